@@ -1,0 +1,54 @@
+{
+  "top": "psr_channel",
+  "files": [
+    "rtl/psr_pkg.sv",
+    "rtl/psr_fifo.sv",
+    "rtl/psr_sram_256x128.sv",
+    "rtl/psr_ingress.sv",
+    "rtl/psr_edge.sv",
+    "rtl/psr_product.sv",
+    "rtl/psr_align.sv",
+    "rtl/psr_accum.sv",
+    "rtl/psr_record.sv",
+    "rtl/psr_ring.sv",
+    "rtl/psr_normalize.sv",
+    "rtl/psr_link.sv",
+    "rtl/psr_config.sv",
+    "rtl/psr_timestamp.sv",
+    "rtl/psr_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "psr_tb",
+    "instance": "dut.u_ch0",
+    "files": [
+      "rtl/psr_sram_256x256.sv",
+      "rtl/psr_clock_gate.sv",
+      "rtl/psr_sync.sv",
+      "rtl/psr_clock_reset.sv",
+      "rtl/psr_axi_slave.sv",
+      "rtl/psr_access.sv",
+      "rtl/psr_merge.sv",
+      "rtl/psr_hist.sv",
+      "rtl/psr_trend.sv",
+      "rtl/psr_relay.sv",
+      "rtl/psr_irq.sv",
+      "rtl/psr_timebase.sv",
+      "rtl/psr_top.sv",
+      "tb/psr_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/psr_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/psr_channel/config.mk", "sdc": ["constraints/psr_channel_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

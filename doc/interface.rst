@@ -1,0 +1,757 @@
+==============================
+Dugong-PSR ports and registers
+==============================
+
+A host sees Dugong-PSR as an AXI4-Lite slave with a small register bank and
+one indirect window into the core. The four sample streams come in on the
+south and north edges, one 96-bit word per clock per channel with no
+back-pressure, and everything else is on the west edge. Inside, each channel
+partition talks to the top over three short protocols: the summary link, the
+configuration bus and the edge markers. The function behind these ports, the
+record formats and the reset lengths are given in *Dugong-PSR specification*.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 12 8 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - Core clock, 1.0 GHz, at the middle of the edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core domain reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - AXI domain reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - west
+     - Write address handshake
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - west
+     - Write byte address
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - west
+     - Write data handshake
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - west
+     - Write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - west
+     - Write response handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - west
+     - OKAY (0b00) or SLVERR (0b10)
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - west
+     - Read address handshake
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - west
+     - Read byte address
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - west
+     - Read data handshake
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - west
+     - Read data, 0 with SLVERR
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - west
+     - OKAY or SLVERR
+   * - ``irq``
+     - out
+     - 1
+     - ``axi_clk``
+     - west
+     - OR of ``IRQ_STATUS & IRQ_ENABLE``, registered
+   * - ``axi_phase``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 1 in the ``clk`` cycles that end with an ``axi_clk`` rise
+   * - ``timebase_sync``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Time-base sync, a rise captures the time base
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in ``shift`` and ``capture``, the AXI gate then passes every pulse
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - ``clk``
+     - west
+     - Bits 4c+3..4c are channel c's chains, bits 19..16 the top's
+   * - ``smp0_valid``, ``smp0_data``
+     - in
+     - 1, 96
+     - ``clk``
+     - south
+     - Channel 0 sample word
+   * - ``smp1_valid``, ``smp1_data``
+     - in
+     - 1, 96
+     - ``clk``
+     - south
+     - Channel 1 sample word
+   * - ``smp2_valid``, ``smp2_data``
+     - in
+     - 1, 96
+     - ``clk``
+     - north
+     - Channel 2 sample word
+   * - ``smp3_valid``, ``smp3_data``
+     - in
+     - 1, 96
+     - ``clk``
+     - north
+     - Channel 3 sample word, west of the keep-out
+
+Sample words
+------------
+
+A word is taken at every ``clk`` edge and is valid when ``smpN_valid`` is 1
+at that edge. Lane k holds v in bits 24k+11..24k and i in bits 24k+23..24k+12
+(12-bit two's complement). There is no back-pressure and no word is ever
+dropped while the core is out of reset. Words presented while the core is in
+reset are ignored.
+
+AXI clock phase
+---------------
+
+``axi_clk`` is ``clk`` divided by two inside the top, so the AXI ports change
+and are sampled only at every other ``clk`` edge. ``axi_phase`` says which.
+It is registered on ``clk`` and is 1 in exactly the ``clk`` cycles that end
+with an ``axi_clk`` rise. At a ``clk`` edge where a flop samples
+``axi_phase`` = 1, ``axi_clk`` rises as well. A master clocked by ``clk``
+drives and samples the AXI ports only at such edges. While both domains are
+in reset, and with ``test_mode`` = 1, ``axi_phase`` is 1 in every cycle. A
+reset of one domain alone never changes the phase.
+
+.. code-block:: text
+
+   clk edge            e0   e1   e2   e3   e4   e5
+   axi_phase sampled    1    0    1    0    1    0
+   axi_clk rises        x         x         x
+   master moves         x         x         x
+
+AXI4-Lite
+=========
+
+The slave follows AXI4-Lite with 12-bit byte addresses and 32-bit data, with
+these rules:
+
+* One transaction at a time. A write needs both AW and W, in either order or
+  together, and B follows both. After taking a request the slave takes no
+  other AW, W or AR until the response has been accepted. Ready may come
+  before or after valid.
+* When a read and a write are waiting at the same time, which one is taken
+  first is not specified. A master that needs an order waits for the first
+  response.
+* There is no WSTRB (every write is a whole word) and no PROT.
+* An address with bits 1:0 not 0 gets SLVERR, read data 0, and changes
+  nothing, whatever the register.
+* An access marked C in the register map needs the core. While core ready is
+  0 it gets SLVERR and changes nothing. One that was already handed to the
+  core when a core reset starts also gets SLVERR.
+* Every other access gets OKAY. Unmapped addresses read 0 and ignore writes,
+  read-only registers ignore writes, and write-only registers read 0.
+* Bits outside a register's fields read 0 and are ignored on writes.
+* Every access is answered within 512 ``clk`` cycles. The longest is a
+  histogram read that waits for a clear.
+
+Register map
+============
+
+Byte addresses. C marks an access that needs the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 7 5 14 45
+
+   * - Address
+     - Name
+     - Access
+     - C
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     -
+     - 0x50535201
+     - Block identity and version
+   * - 0x004
+     - ``STATUS``
+     - RO
+     -
+     - see text
+     - [0] core ready, [1] ``pct_busy``, [5:2] ``clearing[c]``,
+       [9:6] ``pct_valid[c]``
+   * - 0x008
+     - ``IRQ_STATUS``
+     - W1C
+     -
+     - 0
+     - [3:0] ``pct_done[c]``, [4] trend bucket closed, [5] time-base sync
+       captured
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     -
+     - 0
+     - Same bits as ``IRQ_STATUS``
+   * - 0x010
+     - ``SYNC_TIME_LO``
+     - RO
+     - C
+     - 0
+     - Time base at the last sync, bits 31:0
+   * - 0x014
+     - ``SYNC_TIME_HI``
+     - RO
+     - C
+     - 0
+     - [15:0] time base at the last sync, bits 47:32
+   * - 0x018
+     - ``SYNC_COUNT``
+     - RO
+     - C
+     - 0
+     - Syncs since the core reset, wraps
+   * - 0x020 + 4m
+     - ``BIN_MAP0`` to ``BIN_MAP3``
+     - RW
+     -
+     - 0
+     - Metric m: [23:0] offset (signed), [28:24] shift
+   * - 0x030
+     - ``PCT_CFG``
+     - RW
+     -
+     - 0x80808080
+     - [8m+7:8m] percentile of metric m, as p/256
+   * - 0x034
+     - ``PCT_CMD``
+     - W
+     - C
+     -
+     - [1:0] channel, [8] start
+   * - 0x038
+     - ``HIST_CLEAR``
+     - W
+     - C
+     -
+     - [3:0] channel mask
+   * - 0x03C
+     - ``TREND_CFG``
+     - RW
+     -
+     - 10
+     - [4:0] bucket shift, bucket = 2\ :sup:`shift` clocks, values below 5
+       act as 5 and read back as written
+   * - 0x040 + 4c
+     - ``PCT_RESULT0`` to ``PCT_RESULT3``
+     - RO
+     - C
+     - 0
+     - [8m+7:8m] result bin of metric m for channel c
+   * - 0x050 + 4c
+     - ``HIST_COUNT0`` to ``HIST_COUNT3``
+     - RO
+     - C
+     - 0
+     - Summaries counted into channel c's histogram since its last clear
+   * - 0x060
+     - ``TREND_LAST``
+     - RO
+     - C
+     - 0
+     - Bits 31:0 of the index of the last closed bucket
+   * - 0x070
+     - ``IND_ADDR``
+     - RW
+     -
+     - 0
+     - [11:0] address, [14:12] target
+   * - 0x074
+     - ``IND_DATA``
+     - RW
+     - C
+     -
+     - One core access at (target, address), then the address steps
+
+``STATUS`` can be read at any time. Core ready rises when the last stage of
+the core reset tree releases the channels. Bits 1 to 9 are core state and
+read 0 while the core is in reset. After every core reset ``clearing`` reads
+0xF for the 256 clocks of the histogram clear.
+
+An event sets its ``IRQ_STATUS`` bit exactly once. Writing 1 clears a bit,
+and an event in the same ``axi_clk`` cycle as the clear leaves the bit set.
+``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one ``axi_clk`` cycle later.
+
+A ``PCT_CMD`` write with bit 8 set starts a scan of the channel in bits 1:0.
+It is ignored (with OKAY) while ``pct_busy`` is 1. A ``HIST_CLEAR`` write
+clears every channel whose bit is set. Each write of either register is one
+command.
+
+Indirect access
+---------------
+
+Each ``IND_DATA`` read or write is exactly one access to the target and
+address in ``IND_ADDR``. After it the address steps by one (0xFFF wraps to
+0x000) and the target stays. An access answered with SLVERR leaves
+``IND_ADDR`` as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Target
+     - Space
+     - Address and data
+   * - 0 to 3
+     - channel c configuration
+     - Word address on the configuration bus, read and write
+   * - 4
+     - histograms
+     - c << 10 \| bin << 2 \| metric. Metric 0 loads the 128-bit holding
+       register from the SRAM and returns bits 31:0, metrics 1 to 3 return
+       bits 32m+31..32m of it. Writes are ignored.
+   * - 5
+     - trend
+     - word << 3 \| lane (word 0 to 511). Lane 0 loads the 256-bit holding
+       register and returns bits 31:0, lanes 1 to 7 return bits
+       32l+31..32l of it. Writes are ignored.
+   * - 6, 7
+     - none
+     - Read 0, writes ignored
+
+.. list-table:: Channel configuration space (word addresses, targets 0 to 3)
+   :header-rows: 1
+   :widths: 14 13 8 10 55
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable, [1] ``detect_i`` (0 detects on v, 1 on i),
+       [3:2] source channel, [4] freeze
+   * - 0x001
+     - ``THRESH``
+     - RW
+     - 0
+     - [11:0] ``th_hi``, [27:16] ``th_lo``, both signed
+   * - 0x002
+     - ``HOLDOFF``
+     - RW
+     - 32
+     - [15:0] clocks, a write below 32 stores 32
+   * - 0x003
+     - ``TIMEOUT``
+     - RW
+     - 16384
+     - [14:0] clocks, a write below 32 stores 32
+   * - 0x004
+     - ``DUTY_TH``
+     - RW
+     - 0
+     - [11:0] signed threshold on v
+   * - 0x005
+     - ``RECORDS``
+     - RO
+     - 0
+     - Records closed since reset, wraps
+   * - 0x006
+     - ``WRPTR``
+     - RO
+     - 0
+     - [7:0] ring address of the next record
+   * - 0x008 + w
+     - ``SUMMARY0`` to ``SUMMARY3``
+     - RO
+     - 0
+     - Last summary sent on the link, 32-bit word w. Word 0 loads the
+       summary into bits 127:0 of the holding register, words 1 to 3 read
+       the holding register.
+   * - 0x800 + 8r + w
+     - ``RING``
+     - RO
+     -
+     - Word w (0 to 7) of ring record r (0 to 255). Word 0 loads the
+       256-bit holding register from both SRAMs at once, words 1 to 7 read
+       the holding register.
+
+The other configuration addresses read 0 and ignore writes. A channel has one
+holding register, shared by ``SUMMARY0`` and ring word-0 reads, and words 1
+and up return slices of whatever was loaded last. Ring words 4 to 7 after a
+``SUMMARY0`` load are unspecified. Ring records not written since reset are
+undefined, since the SRAMs are not cleared.
+
+Partition ports
+===============
+
+Every partition port is timed on ``clk`` and is registered inside the
+partition, with only buffers between the flop and the pin. Sample pins are on
+M5 in the western 25 um of the north edge, and every other pin is on M4 on
+the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 9 8 54
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - Core clock, at the middle of the edge
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset from the last stage of the top's reset tree
+   * - ``smp_valid``, ``smp_data``
+     - in
+     - 1, 96
+     - north
+     - Sample word, straight from the top's ``smpN`` pins through buffers
+   * - ``sum_valid``, ``sum_data``
+     - out
+     - 1, 128
+     - west
+     - Summary beat
+   * - ``sum_ready``
+     - in
+     - 1
+     - west
+     - The top can take beats
+   * - ``mark_out``
+     - out
+     - 4
+     - west
+     - One-hot lane of this channel's edge marker
+   * - ``mark_in``
+     - in
+     - 16
+     - west
+     - Markers of channels 0 to 3, channel c in bits 4c+3..4c
+   * - ``chan_id``
+     - in
+     - 2
+     - west
+     - Channel number, tied at the top (``u_chN`` gets N)
+   * - ``cfg_req``, ``cfg_we``
+     - in
+     - 1
+     - west
+     - Request pulse and write flag
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 12, 32
+     - west
+     - Word address and write data
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - west
+     - Answer pulse and read data
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - west
+     - Four chains, stitched in the flow (``scan_out`` is 0 in the RTL)
+
+Configuration bus
+-----------------
+
+``psr_access`` is the only master. ``cfg_req`` is high for one clock, and
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are valid in that clock. The
+channel answers with ``cfg_ack`` high for one clock, 2 to 8 clocks after the
+request at the pins, with ``cfg_rdata`` valid in the same clock (0 for a
+write). Only one request is outstanding, so the next ``cfg_req`` comes after
+``cfg_ack``. A write has taken effect by the time of its ack. Outside these
+clocks the data pins carry no meaning.
+
+Summary link
+------------
+
+``sum_valid`` and ``sum_data`` come from channel flops, and ``sum_ready``
+from a top flop. The channel registers ``sum_ready`` at its pin and raises
+``sum_valid`` only in a clock that follows an edge at which its registered
+copy was 1. Every clock with ``sum_valid`` = 1 carries one beat, and the top
+takes every beat. The top drives ``sum_ready`` = 1 while its input FIFO has
+more than three free entries, so the up to three beats that can still come
+after it falls always fit. Outside reset ``sum_ready`` never falls. In reset
+both ``sum_valid`` and ``sum_ready`` are 0. Beats leave a channel in the
+order of their closes, on average no more than one per 32 clocks.
+
+Markers
+-------
+
+``mark_out`` has at most one bit set and each marker lasts one clock. It comes
+a fixed number of clocks after the arrival edge of the word it was found in,
+the same in every channel, and two markers of one channel are at least
+``HOLDOFF`` clocks apart. The top's relay register makes bits 4c+3..4c of
+``mark_in`` at every channel's pins equal to channel c's ``mark_out`` one
+clock earlier, the own channel included. From the ``mark_out`` flop through
+the relay to the ``mark_in`` flop there are three flops, the same for every
+pair.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Ring SRAMs of a channel
+     - Record write and ring word-0 read in the same clock
+     - The write goes first and the read follows one clock later. A read
+       returns the record as it stands after every write before its SRAM
+       cycle, so a read of the address being written returns the new
+       record. ``CTRL.freeze`` gives a stable ring, and the newest record is
+       at ``WRPTR`` - 1.
+   * - Channel holding register
+     - Word-0 read, then words 1 to 7 while records land
+     - Words 1 to 7 come from the holding register and belong to the record
+       that word 0 loaded. The same holds for ``SUMMARY0`` to ``SUMMARY3``.
+   * - ``RECORDS``, ``WRPTR``, ``SUMMARY0``
+     - Read in the clock of a close
+     - The value before or after the close. The order is free.
+   * - Channel registers
+     - Write against the sample stream
+     - Takes effect at one edge between the AXI write's acceptance and its
+       response. Words before the acceptance see the old value, words after
+       the response the new one.
+   * - Histogram SRAM of a channel
+     - Update against an AXI read
+     - The read waits only for a clear of that channel. It returns every
+       count with each update either fully applied or not at all. Which
+       queued updates it sees is free.
+   * - Histogram SRAM
+     - AXI read during a clear
+     - Waits for the end of the clear, then reads the cleared word with any
+       updates applied since.
+   * - Histogram SRAM
+     - Update against a percentile scan
+     - Updates of the scanned channel wait in its queue from the scan's start
+       to its end, so the scan sees the histogram as at its start. Other
+       channels are not delayed. An AXI read during the scan sees the same
+       histogram as the scan.
+   * - Percentile unit
+     - ``PCT_CMD`` while ``pct_busy``
+     - Ignored, OKAY, no interrupt.
+   * - Percentile unit
+     - ``PCT_CMD`` against a clear or queued updates
+     - The scan starts when the channel is not clearing and its queue is
+       empty, and includes everything applied by then.
+   * - Histogram clear
+     - ``HIST_CLEAR`` of a channel being scanned
+     - The clear waits for the end of the scan, and the result reflects the
+       histogram before the clear.
+   * - Histogram clear
+     - ``HIST_CLEAR`` of a channel already clearing
+     - No further effect.
+   * - Trend SRAMs
+     - Bucket write and lane-0 read in the same clock
+     - The write goes first, and a read of that word returns the new word.
+   * - Trend holding register
+     - Lane-0 read, then lanes 1 to 7 while buckets close
+     - Lanes 1 to 7 belong to the word that lane 0 loaded.
+   * - Trend
+     - ``TREND_CFG`` write against the open bucket
+     - The trend restarts and the open bucket is dropped without a write.
+   * - Core-side registers
+     - ``HIST_COUNT``, ``PCT_RESULT``, ``TREND_LAST``, ``SYNC_*`` read
+       in the clock of an update
+     - The value before or after. The order is free.
+   * - ``IRQ_STATUS``
+     - Write 1 to clear against an event setting the same bit
+     - The bit stays set.
+   * - AXI slave
+     - Read and write waiting together
+     - One after the other. The order is free.
+   * - ``IND_ADDR``
+     - Consecutive ``IND_DATA`` accesses
+     - One transaction at a time, so each access uses the address that the
+       previous one left.
+   * - Configuration bus
+     - Requests of the AXI side
+     - One outstanding, in the order the host issued them.
+   * - Summary link
+     - ``sum_ready`` falling with beats in flight
+     - The top takes every beat.
+   * - Merge
+     - Summaries with equal ``ts_end``
+     - The lower channel goes first.
+
+Resets and transfers in flight
+==============================
+
+A domain is in reset from at most 8 ``clk`` edges after its pin falls until
+at most 8 ``clk`` edges after it rises. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - Reset
+     - Transfer
+     - Outcome
+   * - core
+     - AXI access that needs the core, already handed to the core
+     - SLVERR. A channel write that landed before the reset is undone by the
+       reset.
+   * - core
+     - AXI access that needs the core, arriving while core ready is 0
+     - SLVERR, no effect.
+   * - core
+     - AXI access that does not need the core
+     - Completes as usual.
+   * - core
+     - Summary beat, configuration request or marker in flight
+     - Lost. Both ends are reset at the same edge.
+   * - core
+     - Sample words
+     - Ignored until the channels leave reset. Open cycles are lost.
+   * - core
+     - Percentile scan
+     - Abandoned. ``pct_busy`` and ``pct_valid`` read 0, no interrupt.
+   * - core
+     - Histogram clear or trend bucket
+     - Replaced by the clear after the reset, and the trend restarts at
+       bucket 0.
+   * - AXI
+     - AXI transaction in flight
+     - Not answered. Ready and valid outputs stay low until the domain leaves
+       reset. The master must be reset with it.
+   * - AXI
+     - Core access handed to ``psr_access``
+     - Abandoned and its result discarded. A write may or may not have taken
+       effect in the core.
+   * - AXI
+     - Core events (scan done, bucket closed, sync)
+     - No interrupt bit is set while the domain is in reset. ``PCT_RESULT``,
+       ``TREND_LAST`` and ``SYNC_*`` keep the core's values.
+   * - AXI
+     - Register bank contents
+     - Back to reset values, which the core uses from then on. The trend
+       restarts if ``TREND_CFG`` changed.
+   * - both
+     - Any
+     - Each as above. While both domains are in reset ``axi_phase`` is 1 in
+       every cycle and ``axi_clk`` follows every ``clk`` pulse.
+
+Examples
+========
+
+Reading a ring record
+---------------------
+
+To read record 5 of channel 2 the host writes ``IND_ADDR`` = 0x00002828
+(target 2 in bits 14:12, address 0x800 + 5 x 8 = 0x828) and then reads
+``IND_DATA`` eight times. The first read loads the channel's holding register
+from both SRAMs and returns bits 31:0, which is ``ts_end[31:0]``. The second
+returns bits 63:32, with ``ts_end[47:32]`` in bits 15:0 and ``length[15:0]``
+in bits 31:16, and so on up to bits 255:224. After the eight reads
+``IND_ADDR`` holds 0x00002830, the first word of record 6, so a host can walk
+the ring without writing ``IND_ADDR`` again. A record that closes during the
+eight reads does not disturb them.
+
+A histogram word works the same way. Bin 17 of channel 3 is at address
+3 << 10 \| 17 << 2 = 0xC44, so ``IND_ADDR`` = 0x00004C44 and four reads of
+``IND_DATA`` return the counts of metrics 0 to 3.
+
+First access after a core reset
+-------------------------------
+
+The host pulls ``rst_n`` low for at least 16 ``clk`` cycles and releases it.
+While it waits, it may write ``IND_ADDR`` = 0x00001000 (channel 1, ``CTRL``),
+which does not need the core and gets OKAY. A write of 0x00000005 to
+``IND_DATA`` (enable, source 1) before core ready gets SLVERR and leaves
+``IND_ADDR`` at 0x1000. The host polls ``STATUS`` until bit 0 is 1, which
+happens at most 8 clocks after the release, and then reads 0x0000003D
+(core ready and ``clearing`` = 0xF). The same ``IND_DATA`` write now gets
+OKAY, channel 1 opens its first cycle at the next accepted marker of channel
+1's own detector, and ``IND_ADDR`` steps to 0x1001. A histogram read issued
+now waits until the 256-clock clear is done and returns zeros.

@@ -1,0 +1,994 @@
+=========================
+Dugong-PSR specification
+=========================
+
+Design
+======
+
+Dugong-PSR is the power statistics reducer of our four-channel power
+oscilloscope. Each channel watches one voltage and current probe pair of a
+switching converter. It receives four sample pairs per clock, finds the
+switching edges, and reduces every switching cycle to a raw record (energy,
+sums of squares, peaks and duty count) and a normalized summary (mean power,
+Vrms, Irms and duty). The top level merges the four summary streams in
+timestamp order, counts every summary into a per-channel histogram, keeps a
+min/max trend of mean power in time buckets, and lets a host read all of it
+over AXI4-Lite.
+
+A channel does not have to use its own edges. Every channel's edge markers go
+round the top and back to all four channels, so a channel can cut its cycles
+on the edges of another probe pair, for example to cut the input current's
+cycles on the switch-node voltage of the same converter. Because the own
+channel's markers take the same route, the marker latency is the same for
+every pair, and each channel delays its samples by that fixed latency so that
+a marker meets exactly the sample word it was found in.
+
+The block runs at 1.0 GHz in ASAP7. It is built as a top level with four
+placements of one hardened channel partition, about 120,000 cells and 14
+SRAMs in all. ``LANES`` (sample lanes per channel) is planned at 4 and may be
+set from 3 to 6 after the trial placement, so that a partition comes nearest
+26,000 cells as placed (every standard cell except taps, fill and decap). All
+widths below are given for ``LANES = 4``. The sustained rate is ``LANES``
+samples per clock per channel, and a channel closes at most one cycle every
+32 clocks.
+
+The ports, the register map, the protocols between units and the outcome of
+colliding requests are given in *Dugong-PSR ports and registers*.
+
+Levels and units
+================
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 12 16 22 18 32
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - partition
+     - ``psr_channel``
+     - ``u_ch0`` to ``u_ch3``
+     - 26,000 each
+     - 2 x ``fakeram_256x128`` (record ring)
+   * - top
+     - ``psr_top``
+     - one
+     - 16,000 of its own
+     - 4 x ``fakeram_256x128`` (histograms), 2 x ``fakeram7_256x256`` (trend)
+
+The SRAMs, the clock gate and the synchronizers are reached only through
+their wrappers (``psr_sram_256x128``, ``psr_sram_256x256``,
+``psr_clock_gate``, ``psr_sync``). An SRAM read returns data in the clock
+after the request, a write replaces the whole word, and the output is
+undefined in a clock without a request, so every unit registers what it reads.
+
+.. list-table:: Channel units (``psr_channel``, on ``clk`` only)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``psr_ingress``
+     - Registers ``smp_valid`` and ``smp_data`` at the pins and splits the
+       word into lanes.
+   * - ``psr_edge``
+     - Hysteresis comparator on the selected own signal, first rising
+       crossing in the word, detector holdoff, drives ``mark_out``.
+   * - ``psr_product``
+     - Per lane v*i, v\ :sup:`2` and i\ :sup:`2` (12 x 12 signed), pipelined.
+   * - ``psr_align``
+     - Delays products and lane flags so that word n meets the selected
+       marker found in word n.
+   * - ``psr_accum``
+     - Source select, holdoff after the select, cycle state, segmented
+       running sums, peaks and duty count.
+   * - ``psr_record``
+     - Forms the 256-bit raw record at every close, writes it to the ring and
+       hands it to the normalizer.
+   * - ``psr_ring``
+     - The last 256 records in two 256x128 SRAMs (bits 127:0 in the low SRAM,
+       255:128 in the high SRAM, same address).
+   * - ``psr_normalize``
+     - Iterative dividers and square roots, one record every 32 clocks.
+   * - ``psr_link``
+     - Summary FIFO (depth 4) and the registered link to the top.
+   * - ``psr_config``
+     - Channel registers, ring reads and the holding register, on the
+       configuration bus.
+   * - ``psr_timestamp``
+     - 48-bit free-running clock counter.
+
+.. list-table:: Top units (``psr_top``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``psr_clock_reset``
+     - ``clk`` root, ``axi_clk`` gate and its phase register, ``axi_phase``,
+       the two reset synchronizers and the reset pipelines.
+   * - ``psr_axi_slave``
+     - AXI4-Lite slave, register bank and ``psr_irq``, on ``axi_clk``.
+   * - ``psr_access``
+     - Core-side engine for register accesses that need the core:
+       configuration bus master and indirect reads of the rings, the
+       histograms and the trend words.
+   * - ``psr_merge``
+     - Input FIFOs of the four summary links and the timestamp-ordered merge.
+   * - ``psr_hist``
+     - Four histogram units (one 256x128 each) with update queues, clear and
+       the percentile scan.
+   * - ``psr_trend``
+     - Min/max trend of the merged stream in 512 bucket words (two 256x256).
+   * - ``psr_relay``
+     - One register that carries all four channels' markers.
+   * - ``psr_irq``
+     - Interrupt status and enables, drives ``irq``.
+   * - ``psr_timebase``
+     - The top's copy of the time base and the capture of
+       ``timebase_sync``.
+
+Time base
+=========
+
+Every rising ``clk`` edge e has a number T(e). Each channel's
+``psr_timestamp`` and the top's ``psr_timebase`` are 48-bit counters that step
+by one at every edge and hold the same value at the same edge, because every
+branch of the core reset tree has the same depth and all of them leave reset
+at the same edge. T counts from the core reset release and is never loaded or
+cleared otherwise. It wraps after 2\ :sup:`48` clocks (about 78 hours), and
+every comparison of timestamps is taken modulo 2\ :sup:`48`.
+
+The arrival edge of a sample word is the edge at which the ingress flop
+samples the ``smp`` pins, and all timestamps are arrival edges. A testbench
+does not need the reset tree's exact depth. It finds the offset between its
+own edge count and T from ``SYNC_TIME`` after a ``timebase_sync`` rise at a
+known edge.
+
+``timebase_sync`` is registered at the pin. When the registered copy is 1 at
+edge e and was 0 at edge e-1, with the core out of reset at both edges, T(e)
+is captured into ``SYNC_TIME``, ``SYNC_COUNT`` steps and interrupt bit 5 is
+set. A level that is already high when the core leaves reset is not a sync.
+
+Edge detection and cycle accounting
+===================================
+
+Lanes
+-----
+
+Lane k of ``smp_data`` holds v in bits 24k+11..24k and i in bits
+24k+23..24k+12, both 12-bit two's complement. A word is valid when
+``smp_valid`` is 1 at its arrival edge. An invalid word adds nothing to any
+sum, count or state, but the clock it arrives in still counts for the holdoff
+and the timeout, and a marker can still act in it.
+
+Detector
+--------
+
+Each channel runs a hysteresis detector on its own samples, on v or on i as
+``CTRL.detect_i`` selects. The state s is 0 after reset. For a valid word the
+lanes are taken in order 0 to ``LANES``-1:
+
+* with s = 0 and x >= ``th_hi``, s becomes 1 and the lane is a rising
+  crossing,
+* with s = 1 and x < ``th_lo``, s becomes 0.
+
+The word's candidate is its first rising crossing. A candidate at edge e
+becomes a marker only if no marker was emitted at an edge e' with
+e - e' < ``HOLDOFF``, so the first candidate after reset always passes. The
+marker drives ``mark_out`` one-hot at its lane for
+one clock, a fixed number of clocks after the arrival edge. The detector runs
+whether or not the channel is enabled, since other channels may use it.
+
+For example, with ``th_hi`` = 100 and ``th_lo`` = -100 and v = (-300, 50,
+120, 400) in lanes 0 to 3, the state rises at lane 2, the candidate is lane 2
+and ``mark_out`` is 0b0100. A later word with v = 90 does not drop the state,
+so a wobble around ``th_hi`` gives no second edge.
+
+Marker path and source select
+-----------------------------
+
+``mark_out`` is a port flop. The top's relay register takes all four
+channels' markers and drives ``mark_in`` of every channel, where it is taken
+into another port flop, three clocks in all, the same for every pair and for
+the own channel. ``CTRL.source`` selects channel c's four bits of
+``mark_in``. The select adds one stage.
+
+Pairing by clock
+----------------
+
+Markers and samples are paired by clock. The marker found in the source
+channel's word that arrived at edge e meets the receiving channel's word that
+arrived at the same edge e. ``psr_align`` delays the receiver's products and
+flags by
+
+   detector depth + 3 + select stage - product pipeline depth
+
+clocks, all fixed in the RTL. A marker always acts in its clock, whether the
+receiver had a valid word at e or not. Without a valid word the word just
+contributes no samples to either side of the split.
+
+Cycle accounting
+----------------
+
+A channel is idle (no open cycle) after reset and while ``CTRL.enable`` is 0.
+A marker is accepted at edge e only if e - e\ :sub:`last` >= ``HOLDOFF``,
+where e\ :sub:`last` is the edge of the last open or close of any kind. After
+reset no open or close has happened and the first marker is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event at edge e
+     - Action
+   * - idle, enabled, marker accepted at lane k
+     - Opens a cycle with lanes k and up of the word at e. No record.
+   * - open, marker accepted at lane k
+     - Closes the cycle with lanes below k and opens the next with lanes k
+       and up. Record with ``ts_end`` = T(e).
+   * - open, e - e\ :sub:`open` = ``TIMEOUT``
+     - Closes at the word boundary. The closing cycle gets nothing of the
+       word at e, the new one gets all of it and e\ :sub:`open` = e. Record
+       flag ``timeout``. A marker accepted at the same edge wins and closes
+       normally.
+   * - enable 1 to 0, or a source change while enabled, with a cycle open
+     - Forced close at the first edge that the holdoff allows. Words before
+       that edge still go to the closing cycle, and no marker or timeout
+       acts in between. The closing cycle gets nothing of the word at the
+       close. Record flag ``forced``. The channel is then idle and opens
+       again at the next accepted marker if it is enabled.
+
+e\ :sub:`open` is the edge that opened the cycle. Every open and close sets
+e\ :sub:`last`, so closes are never less than 32 clocks apart
+(``HOLDOFF`` and ``TIMEOUT`` both store at least 32). With ``HOLDOFF`` above
+``TIMEOUT`` an open cycle always ends by timeout and no marker is accepted
+again, which is what such a setting asks for.
+
+A cycle's content is its length (valid samples), Σvi (signed), Σv\ :sup:`2`,
+Σi\ :sup:`2`, the peaks max\|v\| and max\|i\| (\|-2048\| = 2048) and the duty
+count (samples with v >= ``DUTY_TH``, signed). Empty fields are 0. With
+``TIMEOUT`` at most 32,767 clocks and ``LANES`` at most 6 the length stays
+below 2\ :sup:`18` and no 48-bit sum can overflow, so there is no saturation.
+
+The running sums close in one cycle. For every split point k (0 to
+``LANES``) the products of the lanes below k and of the lanes k and up are
+summed in the pipeline ahead of the loop, so the loop itself is one 48-bit add
+and one select between adding the word's upper part to the open sum or
+starting from it.
+
+Configuration changes
+---------------------
+
+A configuration write takes effect at one edge between the AXI write's
+acceptance and its response. Words that arrive before the acceptance see the
+old value and words after the response see the new one. A test therefore
+compares records whose cycles do not straddle such a window, or accepts
+either outcome for the one that does. Changes of ``detect_i``, the
+thresholds, ``DUTY_TH`` or ``freeze`` close nothing.
+
+Records and summaries
+=====================
+
+At every close ``psr_record`` forms the raw record, writes it into the ring at
+``WRPTR`` unless ``CTRL.freeze`` is set, steps ``WRPTR`` (mod 256) and
+``RECORDS``, and hands the record to the normalizer. With ``freeze`` set
+records still close, count and reach the normalizer, but the ring and
+``WRPTR`` stay as they are. Ring entries not written since reset are
+undefined.
+
+.. list-table:: Raw record, 256 bits
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``ts_end``
+     - T of the closing edge
+   * - 65:48
+     - ``length``
+     - valid samples in the cycle
+   * - 113:66
+     - ``sum_vi``
+     - Σvi, two's complement
+   * - 161:114
+     - ``sum_vv``
+     - Σv\ :sup:`2`
+   * - 209:162
+     - ``sum_ii``
+     - Σi\ :sup:`2`
+   * - 221:210
+     - ``peak_v``
+     - max\|v\|
+   * - 233:222
+     - ``peak_i``
+     - max\|i\|
+   * - 251:234
+     - ``duty``
+     - samples with v >= ``DUTY_TH``
+   * - 252
+     - ``timeout``
+     - closed by the timeout
+   * - 253
+     - ``forced``
+     - closed by an enable or source change
+   * - 255:254
+     - ``source``
+     - ``CTRL.source`` at the close (for a close forced by a source change,
+       the new source)
+
+Normalizer
+----------
+
+The normalizer takes one record every 32 clocks, which the 32-clock spacing of
+closes guarantees. With len = ``length``:
+
+* ``mean_power`` = Σvi / len, truncated toward zero, 24-bit signed,
+* ``vrms`` = floor(sqrt(floor(Σv\ :sup:`2` / len))), 12 bits, and
+  ``irms`` likewise from Σi\ :sup:`2`,
+* ``duty`` = min(1023, floor(1024 x duty count / len)), 10 bits,
+* all four are 0 when len = 0.
+
+The ranges fit by construction. \|vi\| is at most 2048 x 2048 = 2\ :sup:`22`,
+so the mean fits 24 bits signed and each root is at most 2048. We plan
+restoring division on the magnitude (23 quotient bits for the means, 11 for
+duty) and integer square roots by the bit-pair method (12 steps), in stages
+of at most 32 clocks each, so the unit accepts a record every 32 clocks.
+Any method that gives exactly these results will do. For example
+Σvi = -1001 over len = 4 gives -250, and Σv\ :sup:`2` = 1,000,000 over
+len = 16 gives floor(sqrt(62,500)) = 250.
+
+.. list-table:: Summary, 128 bits
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``ts_end``
+     - from the record
+   * - 49:48
+     - ``channel``
+     - ``chan_id``
+   * - 67:50
+     - ``length``
+     - from the record
+   * - 91:68
+     - ``mean_power``
+     - signed
+   * - 103:92
+     - ``vrms``
+     -
+   * - 115:104
+     - ``irms``
+     -
+   * - 125:116
+     - ``duty``
+     - fraction of 1024
+   * - 126
+     - ``timeout``
+     - from the record
+   * - 127
+     - ``forced``
+     - from the record
+
+The latency from the arrival edge of the closing word to the summary's entry
+into the top's input FIFO is at most 128 clocks: the alignment, the record,
+two normalizer stages, the link FIFO and the registered link. The merge
+relies on this bound.
+
+Merge
+=====
+
+``psr_merge`` orders summaries by (``ts_end``, ``channel``). Summary a goes
+before b when (b.ts - a.ts) mod 2\ :sup:`48` lies in (0, 2\ :sup:`47`), or
+when the timestamps are equal and a's channel is lower. The merge emits the
+smallest head when every other link has a head, or when the time base shows
+T - ts\ :sub:`head` >= L with L = 192 clocks, since no older summary can
+still be on its way after that (128 clocks of latency at most, and 64 clocks
+of margin). It emits at most one summary per clock.
+
+The merge rule holds only if no link ever waits, so nothing downstream of the
+merge holds it back. The histogram and trend units take one merged summary
+in every clock. ``sum_ready`` falls only in reset, and each input FIFO keeps
+three entries free for the beats that the registered round trip can still
+bring. A summary can wait at most L + 3 clocks in its FIFO, and a channel's
+summaries are at least 32 clocks apart, so each FIFO needs at most
+floor((L + 3 - λ)/32) + 1 entries for waiting summaries plus the three, where
+λ is the shortest latency from a close to the FIFO.
+
+Histograms
+==========
+
+Each channel has one 256x128 SRAM. Word b holds four 32-bit counts, metric m
+in bits 32m+31..32m, of the channel's summaries whose metric-m bin is b. The
+counts wrap.
+
+.. list-table:: Metrics
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - m
+     - Metric
+     - Range
+   * - 0
+     - ``mean_power``
+     - signed, -2\ :sup:`22` to 2\ :sup:`22`
+   * - 1
+     - ``vrms``
+     - 0 to 2048
+   * - 2
+     - ``irms``
+     - 0 to 2048
+   * - 3
+     - ``duty``
+     - 0 to 1023
+
+The bin of metric m is clamp(floor((x - offset\ :sub:`m`) /
+2\ :sup:`shift_m`), 0, 255), with the signed 24-bit offset and the 5-bit shift
+from ``BIN_MAPm``. The subtraction is exact (25 bits) and the division is
+an arithmetic right shift. To cover the whole power range,
+offset = -2\ :sup:`22` (``0xC00000``) and shift = 15 map -2\ :sup:`22` to
+bin 0 and 2\ :sup:`22` to 256, which clamps to 255. For ``vrms`` offset 0 and
+shift 3 give 8 codes per bin.
+
+Every merged summary of channel c enters c's update queue (16 deep) and is
+applied in order as four read-modify-writes, one per metric, with forwarding
+between updates to the same word. ``HIST_COUNT[c]`` steps when an update is
+applied, and no update is ever dropped.
+
+A clear (a ``HIST_CLEAR`` bit, or the end of a core reset) writes zeros to all
+256 words in 256 clocks and sets ``HIST_COUNT[c]`` to 0. Updates that arrive
+meanwhile wait in the queue and are applied after it.
+
+Percentiles
+-----------
+
+A ``PCT_CMD`` start for channel c is ignored while ``pct_busy`` is set.
+Otherwise ``pct_busy`` is set and the scan starts as soon as c's queue is empty
+and c is not clearing. Updates of c wait in the queue during the scan, so the
+scan sees the histogram as it stood at its start. ``PCT_CFG`` and
+count = ``HIST_COUNT[c]`` are taken at the start. One pass over the 256 words
+gives all four metrics. With t\ :sub:`m` = floor(count x p\ :sub:`m` / 256),
+result\ :sub:`m` is the smallest bin b whose cumulative count over bins 0 to
+b exceeds t\ :sub:`m`. With count = 0 all results are 0 and ``pct_valid[c]``
+is 0, otherwise 1. At the end ``PCT_RESULT[c]`` is written, ``pct_busy``
+falls and interrupt bit c is set.
+
+For example, ten summaries in bins 3, 3, 4, 7, 7, 7, 9, 12, 12, 40 with
+p = 128 give t = 5. The cumulative counts are 2 at bin 3, 3 at bin 4 and 6 at
+bin 7, so the result is bin 7.
+
+A scan reads 256 words while at most about 8 of c's summaries arrive. The
+queue was empty at the start and is drained at most 8 port clocks per
+summary against one summary per 32 clocks, so 16 entries cover a scan or a
+clear with the merge's bursts.
+
+Trend
+=====
+
+The trend keeps, for each time bucket, the count and the min and max of
+``mean_power`` of every channel. Bucket b covers ts in [b x 2\ :sup:`shift`,
+(b+1) x 2\ :sup:`shift`), with shift from ``TREND_CFG`` (values below 5 act
+as 5). Word b mod 512 lives at address b mod 256 of the first 256x256 for
+words 0 to 255 and of the second for 256 to 511.
+
+.. list-table:: Trend word, 256 bits, channel c in bits 64c+63..64c
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 64c+23..64c
+     - ``min``
+     - least ``mean_power``, signed
+   * - 64c+47..64c+24
+     - ``max``
+     - greatest ``mean_power``, signed
+   * - 64c+63..64c+48
+     - ``count``
+     - summaries, saturating at 65535
+
+A channel with no summary in the bucket reads all zeros. The open bucket B is
+0 after a core reset. B closes when T - L >= (B+1) x 2\ :sup:`shift`, or
+when a merged summary of a later bucket arrives, which is held until B and
+any empty buckets between are closed. At a close the word is written,
+``TREND_LAST`` = B, interrupt bit 4 is set and B steps. A ``TREND_CFG`` write,
+or an AXI reset that changes its value, restarts the trend. The open bucket's
+accumulators are dropped without a write, B = floor((T - L) / 2\ :sup:`shift`)
++ 1 with the new shift (T - L taken as 0 while negative), and summaries of
+earlier buckets are not counted. Words not written since reset are undefined.
+
+Clocks and modes
+================
+
+``clk`` comes from the west pin at 1.0 GHz. ``axi_clk`` is ``clk`` through
+``psr_clock_gate``, whose enable is a phase register that toggles every clock,
+so the gate passes every other pulse and ``axi_clk`` runs at 500 MHz,
+synchronous to ``clk``. ``axi_phase`` is a second register loaded with the
+same value as the gate's enable, so it is 1 in exactly the ``clk`` cycles
+that end with an ``axi_clk`` rise. The gate passes every pulse while both
+resets are asserted and in test modes.
+
+Transfers between ``clk`` and ``axi_clk`` are synchronous. The core side
+knows the divider phase and holds every result and pulse for two ``clk``
+cycles where the AXI side samples it. The only asynchronous inputs are
+``rst_n`` and ``axi_rst_n``.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Mode
+     - ``clk``
+     - ``axi_clk``
+     - Case analysis
+   * - ``func``
+     - 1.0 ns
+     - 2.0 ns, generated on the gate output, rising with every other
+       ``clk`` rise
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - not defined, the gate passes ``clk``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``capture``
+     - 10 ns
+     - not defined
+     - ``scan_en`` = 0, ``test_mode`` = 1
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode, with 5% OCV
+on cells and nets and 10% on the SRAMs, whose Liberty is typical only. There
+are 20 scan chains, four in each channel and four in the top, stitched in the
+flow. Clock gates take ``scan_en`` on their test enable.
+
+Resets
+======
+
+``rst_n`` resets the core domain, which is every ``clk`` flop (channels,
+merge, histograms, trend, access, time base and relay). ``axi_rst_n`` resets
+the AXI domain, which is every ``axi_clk`` flop (slave, register bank,
+interrupt). Both are asynchronous at the pins. Each goes through its own
+two-flop synchronizer on ``clk`` and then a pipelined reset tree, synchronous
+everywhere after the synchronizer because the ASAP7 scan flops have no
+asynchronous reset. Every branch of a tree has the same depth. "Core ready"
+(``STATUS[0]``) is the last stage of the core tree, the one that releases the
+channels, and it rises at most 8 clocks after ``rst_n`` rises. Both resets
+must be asserted together once after power-up.
+
+Core reset alone
+   Every core flop resets. The register bank keeps its values. While core
+   ready is 0 an access that needs the core completes with SLVERR and changes
+   nothing, and an access that was already handed to the core when the reset
+   started completes with SLVERR. Summaries and records in flight are lost.
+   After the release every histogram is cleared (256 clocks,
+   ``STATUS.clearing``), the trend restarts at B = 0 and T starts again.
+   ``axi_clk`` keeps its phase.
+
+AXI reset alone
+   The AXI ready and valid outputs are low. The register bank takes its reset
+   values and the core uses them from then on (``BIN_MAP``, ``PCT_CFG``,
+   ``TREND_CFG``). ``psr_access`` abandons any request of the AXI side and
+   discards its result. Core traffic continues and ``axi_clk`` keeps its
+   phase. Core events while the AXI domain is in reset set no interrupt bit.
+
+Both together
+   Each domain behaves as when reset alone. In addition the phase register
+   is cleared while both resets are asserted at the pipeline stage that
+   resets the AXI flops, and the gate then passes every ``clk`` pulse, so
+   the AXI flops see edges whatever the phase was. This is the only way the
+   phase is ever set, so a reset of one domain never stops or shifts
+   ``axi_clk``.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 16 ``clk`` cycles, alone or
+together. The reset pipelines delay both ends of a reset equally, so every
+flop sees a window as long as the pin's low time, less at most one clock lost
+at the synchronizer. The window must cover the slowest thing that a reset has
+to clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Need
+     - ``clk`` cycles
+   * - Synchronizer: the asynchronous pin can miss one edge, then two flops
+     - 3
+   * - A configuration bus round trip that an AXI reset abandons runs out
+       inside the reset, so ``psr_access`` and every channel are idle when
+       the AXI domain leaves it (request flop, channel port flop, a ring
+       write ahead of a ring read, SRAM read, holding register, ack port
+       flop, top flop, with margin)
+     - 10
+   * - One ``axi_clk`` edge with the final reset state, whatever the phase
+     - 2
+   * - Sum, rounded up
+     - 16
+
+The core reset needs less (one ``clk`` edge for every core flop, one
+``axi_clk`` edge for the AXI side to see core ready at 0, and both ends of
+the summary link and the configuration bus reset at the same edge), but we
+keep one figure for both resets so that one rule serves the host and the
+testbench. Together, the overlap of the two resets must be 16 clocks, so
+that the phase register clears and the AXI flops are reset on ``clk``-rate
+edges.
+
+Floorplan
+=========
+
+These are first estimates. Every size and position below is derived again
+from the measured area at RTL freeze.
+
+Partition
+---------
+
+A partition holds 26,000 cells at about 0.13 um\ :sup:`2` each with scan
+flops, about 3,380 um\ :sup:`2`. We add 15% for the clock tree, repair and
+hold buffers (3,890 um\ :sup:`2`) and the two SRAMs (2 x 16.72 x 84 um =
+2,810 um\ :sup:`2`), which gives about 6,700 um\ :sup:`2`. At 54%
+utilization that needs 12,400 um\ :sup:`2`, so P = 112 um (53.4%).
+Utilization counts standard cells, taps and macros over the core area on the
+routed partition without fill or decap, and the check accepts 52% to 56%.
+
+The two ring SRAMs stand side by side near the east edge and face each other
+across a 12 um gap, which holds the address and control fan-out and the hold
+buffers that the early SRAM clock does not remove. Their pins are on M4, so
+only R0 and MY are used.
+
+.. list-table:: Partition placement (partition coordinates, um)
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Object
+     - Lower left
+     - Size
+     - Orientation
+   * - outline
+     - (0, 0)
+     - 112 x 112
+     -
+   * - ring SRAM, bits 127:0
+     - (64.5, 14.0)
+     - 16.72 x 84
+     - MY
+   * - ring SRAM, bits 255:128
+     - (93.3, 14.0)
+     - 16.72 x 84
+     - R0
+
+Sample pins are on M5 in the western 25 um of the north edge. Every other
+pin is on M4 on the west edge, ``clk`` at its middle (y = 56). The pin plan is
+the same for all four placements. Partitions route on M1 to M5.
+
+Die
+---
+
+.. code-block:: text
+
+     y=334 +----------+--------------+--------+
+           | hist     | north band:  |keep-   |
+           | SRAMs    | ch2 and ch3  |out     |
+           |          | samples,     |83.5 um |
+           | west     | trend SRAMs  +--------+ y=250.5
+     y=234 | band:    +----------+ +----------+
+           | AXI,     |  u_ch2   | |  u_ch3   |
+           | merge,   |          | |          |
+           | hist,    +----------+ +----------+   10 um channels
+    clk -> | access,  +----------+ +----------+
+           | relay    |  u_ch0   | |  u_ch1   |
+           |          |          | |          |
+       y=0 +----------+----------+-+----------+
+          x=0        x=100                 x=334
+
+The array of four partitions with 10 um channels is A = 2 x 112 + 10 =
+234 um square and sits in the south-east corner. The die side S follows from
+two rules:
+
+* The keep-out is S/4 on a side at the north-east corner, and its lower edge
+  must stay a channel width above the array, so 3S/4 >= A + 10, which gives
+  S >= 4(A + 10)/3 = 325.3 um.
+* The west and north bands must hold the 84 um tall SRAMs with a 12 um strip
+  for the wiring into the partitions' north pins and 4 um to the die edge,
+  so S >= A + 100 = 334 um.
+
+We take S = 334 um. The keep-out runs from 250.5 to 334 um in x and y, and a
+16.5 um strip separates it from ``u_ch3``. The top area is S\ :sup:`2` -
+A\ :sup:`2` - (S/4)\ :sup:`2` = 49,800 um\ :sup:`2` against about
+13,600 um\ :sup:`2` of top cells and SRAMs, so the keep-out, not the top's
+logic, sets the die and the bands are sparse.
+
+The channel width is 10 um, inside the specification's 12 um. A channel holds
+only a column of H-tree buffers (a BUFx12f is about 1 um wide), the top's
+repeaters, an M5 strap pair and the via stacks down to the east partitions'
+M4 pins. Most top wiring crosses over the partitions on M6 and M7.
+
+.. list-table:: Die placement (um)
+   :header-rows: 1
+   :widths: 32 26 22 20
+
+   * - Object
+     - Lower left
+     - Size
+     - Orientation
+   * - die
+     - (0, 0)
+     - 334 x 334
+     -
+   * - ``u_ch0``
+     - (100, 0)
+     - 112 x 112
+     - R0
+   * - ``u_ch1``
+     - (222, 0)
+     - 112 x 112
+     - R0
+   * - ``u_ch2``
+     - (100, 122)
+     - 112 x 112
+     - R0
+   * - ``u_ch3``
+     - (222, 122)
+     - 112 x 112
+     - R0
+   * - keep-out
+     - (250.5, 250.5)
+     - 83.5 x 83.5
+     -
+   * - histogram SRAMs, channels 0 to 3
+     - (4.0, 246), (32.7, 246), (52.0, 246), (80.7, 246)
+     - 16.72 x 84
+     - MY, R0, MY, R0
+   * - trend SRAMs, words 0-255 and 256-511
+     - (132.0, 246), (177.3, 246)
+     - 33.25 x 84
+     - MY, R0
+
+The keep-out is a placement blockage, a routing blockage on M1 to M9 and a
+hole in the grid. The top SRAMs face in pairs across 12 um gaps, where their
+units' SRAM-side registers and hold buffers sit.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - Pins
+     - Edge
+     - Position (um)
+     - Layer
+   * - ``scan_*``, ``test_mode``
+     - west
+     - y = 8 to 60
+     - M4
+   * - AXI4-Lite, ``irq``, ``axi_phase``
+     - west
+     - y = 70 to 160
+     - M4
+   * - ``clk``
+     - west
+     - y = 167
+     - M4
+   * - ``rst_n``, ``axi_rst_n``, ``timebase_sync``
+     - west
+     - y = 172 to 180
+     - M4
+   * - ``smp0_*``, ``smp1_*``
+     - south
+     - x = 100 to 125, 222 to 247
+     - M7
+   * - ``smp2_*``, ``smp3_*``
+     - north
+     - x = 100 to 125, 222 to 247
+     - M5
+
+Channels 2 and 3 take their samples straight down the north band to the
+partitions' north pins. Channels 0 and 1 come in over their own partition on
+M7 and drop to the pins in the middle horizontal channel, where the input
+buffers stand. Channel 3's pins stay west of the keep-out at x = 250.5.
+
+Clock tree
+==========
+
+The H-tree is a Tcl script at the top that finds the four partition ``clk``
+pins by query. A root buffer stands by the ``clk`` pin at (0, 167). The trunk
+runs on M7 down the west band to y = 117 and on M6 east along the middle
+horizontal channel to the H centre. The H centre is the centroid of the four
+partition clock pins, (161, 117), not the centre of the array or of the die.
+The pins sit at the middle of each west edge, at (100, 56), (222, 56),
+(100, 178) and (222, 178), so the bar runs on M6 in the middle horizontal
+channel and the legs run on M7 beside x = 100 in the west band and in the
+middle vertical channel. Every branch is 61 um of bar and 61 um of leg with
+the same buffers, and the keep-out touches only the trunk.
+
+The top's own registers hang on a separate branch from the root, built by the
+stock tree builder with a latency target equal to the mean arrival at the
+partitions' port flops. The mean arrival at the top's boundary flops stays
+within 30 ps of the mean arrival at the partitions' port flops, at SS and FF.
+SRAM clock pins at both levels are hung on the register tree about 40 ps ahead
+of the registers that drive their inputs, since the fakeram inputs need about
+50 ps of hold and the read paths have room.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Budget
+   * - ``clk`` pin to partition tap
+     - 250 ps
+   * - tap to register inside a partition
+     - 300 ps
+   * - core insertion (limit 600 ps)
+     - 550 ps
+   * - ``axi_clk`` insertion
+     - 700 ps
+   * - tap spread, SS and FF
+     - 25 ps
+   * - skew over all core registers of both levels
+     - 100 ps
+   * - top boundary flops against partition port flops (mean arrival)
+     - 30 ps
+
+Power
+=====
+
+Partitions have M1 and M2 rails and M5 straps over the rows and over the
+SRAMs' M4 supply stripes, with their supply pins on M5. The top has M1 and M2
+rails, M5 straps in the bands and channels and over the top SRAMs, and an M8
+and M9 mesh with via stacks from M8 down to the M5 straps and to the
+partitions' M5 pins. M2 and M8 are both horizontal, so the rails are reached
+only through the M5 straps. Nothing is drawn in the keep-out. The IR sources
+are bump sites on a 50 um grid on M9 from (25, 25), VDD and VSS alternating,
+45 sites with the four inside the keep-out left out.
+
+The static drop limit of 3% per rail is split 2% to the top and 1% to the
+partition, since the drops add. SRAMs count 3 mW per 256x128 and 5 mW per
+256x256 (active at 1 GHz), which is 6 mW in each partition and 22 mW at the
+top. The strap pitch is set in the grid script against these budgets and
+checked by the IR runs at each level.
+
+Timing budgets
+==============
+
+Every boundary path, partition to top or partition to partition through the
+relay, starts and ends at a flop with only buffers between the flop and the
+pin. A partition's budgets are one set for all four placements, taken from
+the worst one, and flat timing at SS and FF confirms them. Budgets count from
+the mean clock arrival at the registers, which is the sign-off convention.
+
+The partition keeps about 40% of the period on each side of a pin for its own
+flop and buffers, and the top gets 600 ps for clock-to-output, wire and
+repeaters (up to about 200 um from a partition's west edge to the relay),
+tap spread and OCV on the unshared tree. The min budgets of -60 ps are the
+30 ps bound between the top's boundary flops and the port flops plus about
+30 ps of OCV on the unshared part of the tree (5% of each side's few hundred
+ps), so most hold repair is done inside the partition. The 8 ps hold
+uncertainty is applied on top in every SDC.
+
+.. list-table:: Partition budgets, ``func`` (ps from the mean arrival)
+   :header-rows: 1
+   :widths: 46 13 13 14 14
+
+   * - Pins
+     - In max
+     - In min
+     - Out max
+     - Out min
+   * - ``smp_valid``, ``smp_data``
+     - 550
+     - -30
+     -
+     -
+   * - ``rst_n``, ``sum_ready``, ``mark_in``, ``cfg_req``, ``cfg_we``,
+       ``cfg_addr``, ``cfg_wdata``, ``chan_id``
+     - 600
+     - -60
+     -
+     -
+   * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``,
+       ``cfg_rdata``
+     -
+     -
+     - 600
+     - -60
+
+The sample budget is the specification's 400 ps at the top pin, about 120 ps
+of top buffer and wire, and the 30 ps by which the top's mean arrival may lead
+the partition's. In ``shift`` and ``capture`` the scan pins get 6.0 ns in and
+out and -60 ps min at the partition, and 4.0 ns and 0 at the top. The other
+pins keep their ``func`` values in those modes.
+
+At the top, ``smp*`` has 0 to 400 ps and ``timebase_sync`` 0 to 550 ps of
+input delay on ``clk``, and ``s_axi_*`` and ``irq`` have 0 to 1.0 ns in and
+out on ``axi_clk``, all as the specification requires. ``axi_phase`` gets 0 to
+500 ps of output delay on ``clk``. The reset pins are asynchronous and get a
+max delay to their synchronizers with the hold check removed, each with its
+reason in the SDC.
+
+Verification
+============
+
+The reference model (``model/``, Python) takes the same sample streams and
+register writes and gives records, summaries, histograms, percentiles and
+trend words. It counts edges from the start of the stream, and the testbench
+adds the offset to T that it measures from a ``timebase_sync`` rise.
+
+The top-level testbench is self-checking against the model. It is written
+from this specification and *Dugong-PSR ports and registers*, drives the top
+pins only, and its AXI master moves only at edges where it samples
+``axi_phase`` = 1. Vector files come from the model and live in
+``tests/cases/``. All runs together stay under 40 seconds.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - All four channels at full rate with 32-clock cycles, summaries,
+       histograms and trend against the model, the throughput figures
+       (``FIGURE lanes``, ``FIGURE gsps_per_channel``,
+       ``FIGURE summaries_lost``) and the activity for power.
+   * - ``+test=edges``
+     - Hysteresis, an edge in each lane, both holdoffs, every source for
+       every channel, cycles around the timeout, enable and source changes in
+       mid-cycle, an assertion on the 32-clock spacing of closes, no summary
+       lost.
+   * - ``+test=sync``
+     - Several ``timebase_sync`` rises in mid-traffic, two close together,
+       merged order and trend words, ``SYNC_TIME`` and ``SYNC_COUNT``.
+   * - ``+test=scans``
+     - Back-to-back percentile scans on every channel under full traffic,
+       clears, an assertion that ``sum_ready`` stays high outside reset,
+       histograms against the model.
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic and both together, at 16 clocks, from
+       a random start, asserted in each cycle of an AXI-to-core access and
+       with the release varied by one clock, an access in the first cycle
+       after each reset, ``axi_phase`` and the ``axi_clk`` phase kept, equal
+       timestamps in all channels from the first cycle.
+   * - ``+test=reads``
+     - Ring reads at the write pointer while records land, freeze, trend and
+       histogram reads against writes and updates, misaligned and unmapped
+       addresses, SLVERR rules, ``IND_ADDR`` wrap.
+   * - ``+test=gaps``
+     - Invalid sample words, markers from another channel in clocks without
+       a valid word, pairing by clock.
+
+Beside the testbench and the sign-off command, the project's own checks are a
+scan shift simulation through every chain, a four-state simulation (Icarus)
+from an unknown start in which no control output is unknown after reset, and
+these scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Script
+     - Measures
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization window, channel widths, keep-out, pin sides, macro
+       orientation, routing layers, scan chains, on the placed design.
+   * - ``scripts/tap_spread.tcl``
+     - Tap spread, insertion delay, skew, and the arrival gap between the
+       top's boundary flops and the partitions' port flops, at SS and FF.
+   * - ``scripts/flat_timing.tcl``
+     - Setup and hold across both levels at SS and FF in every mode, with
+       extracted parasitics, and the partition budgets against it.
+   * - ``scripts/hold_area.tcl``
+     - Hold-buffer share of cell area and the SLVT share of cells, at each
+       level.
+   * - ``scripts/ir_budget.tcl``
+     - Static drop of each level against its share of the 3%.
+
+Cell counts, utilization, slack, insertion and IR figures are measured at
+placement and later stages and kept in the run records, not here.
