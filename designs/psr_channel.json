@@ -18,8 +18,18 @@
     "rtl/psr_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "psr_tb",
     "instance": "dut.u_ch0",
@@ -31,6 +41,8 @@
       "rtl/psr_axi_slave.sv",
       "rtl/psr_access.sv",
       "rtl/psr_merge.sv",
+      "rtl/psr_hist_channel.sv",
+      "rtl/psr_percentile.sv",
       "rtl/psr_hist.sv",
       "rtl/psr_trend.sv",
       "rtl/psr_relay.sv",
@@ -40,15 +52,41 @@
       "tb/psr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=sync",
+      "+test=pct",
+      "+test=reset",
+      "+test=reset +shift=1",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=ring",
+      "+test=gaps",
+      "+test=regs"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/psr_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/psr_channel/config.mk", "sdc": ["constraints/psr_channel_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/psr_channel/config.mk",
+    "sdc": [
+      "constraints/psr_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -23,6 +23,8 @@
     "rtl/psr_axi_slave.sv",
     "rtl/psr_access.sv",
     "rtl/psr_merge.sv",
+    "rtl/psr_hist_channel.sv",
+    "rtl/psr_percentile.sv",
     "rtl/psr_hist.sv",
     "rtl/psr_trend.sv",
     "rtl/psr_relay.sv",
@@ -31,22 +33,68 @@
     "rtl/psr_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "psr_tb",
-    "files": ["tb/psr_tb.sv"],
+    "files": [
+      "tb/psr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=sync",
+      "+test=pct",
+      "+test=reset",
+      "+test=reset +shift=1",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=ring",
+      "+test=gaps",
+      "+test=regs"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/psr_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x256", "psr_channel"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "psr_channel"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/psr_top/config.mk", "sdc": ["constraints/psr_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/psr_top/config.mk",
+    "sdc": [
+      "constraints/psr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -42,7 +42,7 @@ the plan.
      - A scan starts only on an empty queue, with a busy bit, and one pass
        gives all metrics. Nothing back-pressures the merge, ``sum_ready``
        falls only in reset and each input FIFO keeps room for three beats.
-     - ``+test=scans``
+     - ``+test=pct``
    * - R4
      - A divider phase cleared by either reset alone stopped ``axi_clk`` or
        shifted it under running traffic, and one with no reset stayed
@@ -51,7 +51,7 @@ the plan.
      - The phase register clears only while both resets are asserted, and
        the gate then passes every pulse. Both resets are asserted together
        once after power-up.
-     - ``+test=resets``, four-state simulation
+     - ``+test=reset``, four-state simulation
    * - R5
      - A read waiting behind a scan survived an AXI reset and answered the
        first read after it. A core reset during an access hung the bus. Core
@@ -61,7 +61,7 @@ the plan.
      - ``psr_access`` abandons the AXI side's request in an AXI reset and
        discards its result. A core reset answers a pending access with
        SLVERR. Core ready comes from the last stage of the reset tree.
-     - ``+test=resets``
+     - ``+test=reset``
    * - R6
      - The boundary hold budget left out the mismatch between the top's
        flops and the partitions' port flops. A ``mark_out`` path into the
@@ -121,12 +121,12 @@ the plan.
      - minor
      - Word 0 loads a holding register, and a freeze bit per channel stops
        ring writes.
-     - ``+test=reads``
+     - ``+test=ring``
    * - m5
      - Time bases could leave reset in different cycles.
      - minor
      - Every branch of the reset tree has the same depth.
-     - ``+test=resets`` (equal timestamps from the first cycle)
+     - ``+test=reset`` (equal timestamps from the first cycle)
    * - S1
      - ``axi_clk`` is divided inside the top and no port carried its phase,
        so a master on ``clk`` could use the wrong edges and lose a write.
@@ -134,7 +134,7 @@ the plan.
      - The ``axi_phase`` output, registered on ``clk`` and 1 in the cycles
        that end with an ``axi_clk`` rise. The testbench's master moves only
        on it.
-     - ``+test=resets`` (release varied by one clock) and every run's AXI
+     - ``+test=reset`` (release varied by one clock) and every run's AXI
        master
    * - S2
      - The sample inputs were said to need about 600 ps of hold delay,

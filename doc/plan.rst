@@ -946,17 +946,17 @@ pins only, and its AXI master moves only at edges where it samples
    * - ``+test=sync``
      - Several ``timebase_sync`` rises in mid-traffic, two close together,
        merged order and trend words, ``SYNC_TIME`` and ``SYNC_COUNT``.
-   * - ``+test=scans``
+   * - ``+test=pct``
      - Back-to-back percentile scans on every channel under full traffic,
        clears, an assertion that ``sum_ready`` stays high outside reset,
        histograms against the model.
-   * - ``+test=resets``
+   * - ``+test=reset``
      - Each reset alone in mid-traffic and both together, at 16 clocks, from
        a random start, asserted in each cycle of an AXI-to-core access and
        with the release varied by one clock, an access in the first cycle
        after each reset, ``axi_phase`` and the ``axi_clk`` phase kept, equal
        timestamps in all channels from the first cycle.
-   * - ``+test=reads``
+   * - ``+test=ring``
      - Ring reads at the write pointer while records land, freeze, trend and
        histogram reads against writes and updates, misaligned and unmapped
        addresses, SLVERR rules, ``IND_ADDR`` wrap.

@@ -1,0 +1,732 @@
+#!/usr/bin/env python3
+"""Writes the testbench case files tests/cases/<run>.hex from the reference model."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import psr_model as m  # noqa: E402
+
+COMMAND = "python3 model/gen_cases.py"
+
+KIND = {
+    "wave": 1, "sync": 2, "cfg": 3, "axiw": 4, "core_reset": 5, "axi_reset": 6, "both_reset": 7,
+    "snap": 8, "pct": 9, "ringpeek": 10, "syncchk": 11, "ringchk": 12, "calib": 13, "end": 14,
+    "readchk": 15,
+}
+
+# check flags in the header
+CHECK_RING = 1
+CHECK_HIST = 2
+CHECK_TREND = 8
+CHECK_SUMMARY = 16
+CHECK_FIGURES = 32
+CHECK_COUNTS = 64
+
+# AXI byte addresses
+BIN_MAP = 0x020
+PCT_CFG = 0x030
+TREND_CFG = 0x03C
+
+TREND_VARIANTS = 32
+TREND_D_MIN = -4
+CHOICES = ("lo", "mid", "hi")
+
+
+class Program:
+    """Stimulus, register traffic and checks of one run, in program edges."""
+
+    def __init__(self, name, window=64, reset_edges=20):
+        self.name = name
+        self.window = window
+        self.events = []
+        self.bin_maps = [0] * 4
+        self.pct_cfg = 0x80808080
+        self.trend_shift = 10
+        self.trend_first = 0
+        self.checks = CHECK_RING | CHECK_HIST | CHECK_SUMMARY | CHECK_COUNTS
+        self.ring_policy = (16, 0)
+        self.list_all = False
+        self.drain = 1500
+        self.end_edge = None
+        self.release = reset_edges
+        self.add(0, "both_reset", length=reset_edges)
+
+    def add(self, edge, kind, **fields):
+        event = m.Event(edge, kind, **fields)
+        self.events.append(event)
+        return event
+
+    def wave(self, edge, channel, **params):
+        return self.add(edge, "wave", channel=channel, wave=m.Wave(**params))
+
+    def cfg(self, edge, channel, addr, data):
+        return self.add(edge, "cfg", channel=channel, addr=addr, data=data,
+                        window=(edge, edge + self.window))
+
+    def axiw(self, edge, addr, data):
+        if BIN_MAP <= addr < BIN_MAP + 16:
+            self.bin_maps[(addr - BIN_MAP) // 4] = data
+        if addr == PCT_CFG:
+            self.pct_cfg = data
+        if addr == TREND_CFG:
+            self.trend_shift = data & 0x1F
+            self.trend_first = 1
+        return self.add(edge, "axiw", addr=addr, data=data)
+
+    def setup_channel(self, edge, channel, ctrl, th_hi=500, th_lo=-500, holdoff=32,
+                      timeout=16384, duty_th=0, step=None):
+        """Configuration writes of one channel, enable last; returns the next free edge."""
+        step = step or self.window + 4
+        writes = [(m.THRESH, ((th_lo & 0xFFF) << 16) | (th_hi & 0xFFF)),
+                  (m.HOLDOFF, holdoff), (m.TIMEOUT, timeout), (m.DUTY_TH, duty_th & 0xFFF),
+                  (m.CTRL, ctrl)]
+        for addr, data in writes:
+            self.cfg(edge, channel, addr, data)
+            edge += step
+        return edge
+
+    def calibrate(self, edge):
+        self.add(edge, "sync", length=2)
+        self.add(edge + 20, "calib")
+        return edge + 20 + self.window
+
+    def end(self, edge):
+        self.end_edge = edge
+        self.add(edge, "end")
+
+
+# expected data
+
+def run_variants(program):
+    results = {}
+    for choice in CHOICES:
+        # the design keeps running through the drain, where pending closes still happen
+        results[choice] = m.simulate(program.events, program.end_edge + program.drain, choice)
+    return results
+
+
+def compare_records(program, results):
+    """Field masks of every record: a field differs between variants is not compared."""
+    base = results["lo"]
+    masks = []
+    for c in range(4):
+        counts = {choice: len(r.records[c]) for choice, r in results.items()}
+        if len(set(counts.values())) != 1:
+            raise SystemExit(f"{program.name}: channel {c} record count depends on timing: {counts}")
+        channel_masks = []
+        for j, entry in enumerate(base.records[c]):
+            record_fields = set()
+            summary_fields = set()
+            bins_certain = True
+            for r in results.values():
+                other = r.records[c][j]
+                if other.address != entry.address:
+                    raise SystemExit(f"{program.name}: channel {c} record {j} ring address depends on timing")
+                for name in entry.record:
+                    if other.record[name] != entry.record[name]:
+                        record_fields.add(name)
+                for name in entry.summary:
+                    if other.summary[name] != entry.summary[name]:
+                        summary_fields.add(name)
+                if m.summary_bins(other.summary, program.bin_maps) != m.summary_bins(entry.summary, program.bin_maps):
+                    bins_certain = False
+            if entry.record["forced"]:
+                # a source change may report the old or the new source
+                record_fields.add("source")
+            channel_masks.append((record_fields, summary_fields, bins_certain))
+        masks.append(channel_masks)
+    return masks
+
+
+def choose_ring_checks(program, entries, ring_end, masks):
+    """Records read back at the end: the last few, every stride-th and every special one."""
+    last, stride = program.ring_policy
+    current = sorted(ring_end.values())
+    chosen = set(current[-last:]) if last else set()
+    for position, index in enumerate(current):
+        record = entries[index].record
+        special = record["timeout"] or record["forced"] or masks[index][0]
+        if (stride and position % stride == 0) or special:
+            chosen.add(index)
+            for near in (index - 1, index + 1):
+                if near in ring_end.values():
+                    chosen.add(near)
+    return chosen
+
+
+def build(program, out_dir):
+    results = run_variants(program)
+    base = results["lo"]
+    masks = compare_records(program, results)
+    final = base.final_segment
+
+    lines = {}
+
+    def put(address, value):
+        lines[address] = value
+
+    # events
+    event_base = 16
+    events = sorted(program.events, key=lambda e: e.edge)
+    for j, event in enumerate(events):
+        word = event.edge & 0xFFFFFFFF
+        word |= KIND[event.kind] << 32
+        word |= (event.channel & 0xFF) << 40
+        word |= (event.addr & 0xFFFF) << 48
+        word |= (event.data & 0xFFFFFFFF) << 64
+        word |= (event.length & 0xFFFFFFFF) << 96
+        if event.wave is not None:
+            w = event.wave
+            word |= (w.period & 0xFFFF) << 128
+            word |= (w.high & 0xFFFF) << 144
+            word |= (w.phase & 0xFFFF) << 160
+            word |= (w.v_hi & 0xFFF) << 176
+            word |= (w.v_lo & 0xFFF) << 188
+            word |= (w.i_lo & 0xFFF) << 200
+            word |= (w.i_step & 0xFFF) << 212
+            word |= (w.noise_v & 0xFFF) << 224
+            word |= (w.noise_i & 0xFFF) << 236
+            word |= (w.gap & 0xFF) << 248
+            word |= (w.on & 1) << 256
+            word |= (w.shape & 7) << 257
+            word |= (w.seed & 0xFFFFFFFF) << 260
+        put(event_base + j, word)
+    cursor = event_base + len(events)
+
+    # records and summaries
+    record_info = []
+    summary_info = []
+    for c in range(4):
+        entries = base.records[c]
+        final_entries = [e for e in entries if e.segment == final]
+        ring_end = {a: e.index for a, e in base.ring[c].items()
+                    if e.ring_certain and e.segment == final}
+        chosen = choose_ring_checks(program, entries, ring_end, masks[c])
+        rec_base = cursor
+        listed = 0
+        for e in entries:
+            if e.index not in chosen and not program.list_all:
+                continue
+            record_fields, _, _ = masks[c][e.index]
+            value = m.pack(m.RECORD_FIELDS, e.record)
+            mask = 0
+            for bit, (name, _, _) in enumerate(m.RECORD_FIELDS):
+                if name not in record_fields:
+                    mask |= 1 << bit
+            word = value | (mask << 256)
+            if e.address is not None:
+                word |= (e.address & 0xFF) << 272
+                word |= 1 << 281
+            if e.index in chosen:
+                word |= 1 << 280
+            word |= (e.segment & 0xF) << 284
+            word |= e.index << 288
+            put(cursor, word)
+            cursor += 1
+            listed += 1
+        record_info.append((rec_base, listed))
+
+        sum_base = cursor
+        for e in final_entries:
+            _, summary_fields, bins_certain = masks[c][e.index]
+            value = m.pack(m.SUMMARY_FIELDS, e.summary)
+            mask = 0
+            for bit, (name, _, _) in enumerate(m.SUMMARY_FIELDS):
+                if name not in summary_fields:
+                    mask |= 1 << bit
+            bins = m.summary_bins(e.summary, program.bin_maps)
+            word = value | (mask << 128)
+            for k, b in enumerate(bins):
+                word |= b << (144 + 8 * k)
+            word |= (1 if bins_certain else 0) << 176
+            word |= (e.segment & 0xF) << 180
+            put(cursor, word)
+            cursor += 1
+        summary_info.append((sum_base, len(final_entries)))
+
+    # histograms: bounds per bin and metric
+    hist_info = []
+    pct_info = []
+    for c in range(4):
+        final_entries = [e for e in base.records[c] if e.segment == final]
+        low = [[0] * 4 for _ in range(256)]
+        high = [[0] * 4 for _ in range(256)]
+        uncertain = 0
+        for e in final_entries:
+            if masks[c][e.index][2]:
+                bins = m.summary_bins(e.summary, program.bin_maps)
+                for k, b in enumerate(bins):
+                    low[b][k] += 1
+                    high[b][k] += 1
+            else:
+                uncertain += 1
+                seen = set()
+                for r in results.values():
+                    bins = m.summary_bins(r.records[c][e.index].summary, program.bin_maps)
+                    for k, b in enumerate(bins):
+                        if (b, k) not in seen:
+                            seen.add((b, k))
+                            high[b][k] += 1
+        hist_base = cursor
+        for b in range(256):
+            if not any(high[b]):
+                continue
+            word = b
+            for k in range(4):
+                word |= low[b][k] << (8 + 32 * k)
+                word |= high[b][k] << (136 + 32 * k)
+            put(cursor, word)
+            cursor += 1
+        hist_info.append((hist_base, cursor - hist_base, uncertain))
+
+        # percentile results for every count the scan can see
+        pct_base = cursor
+        histogram = [[0] * 4 for _ in range(256)]
+        known = True
+        scans = any(e.kind == "pct" for e in program.events)
+        for n in range(len(final_entries) + 1 if scans else 0):
+            results_n = m.percentiles(histogram, n, program.pct_cfg)
+            word = results_n[0] | (results_n[1] << 8) | (results_n[2] << 16) | (results_n[3] << 24)
+            word |= (1 if n else 0) << 32
+            word |= (1 if known else 0) << 33
+            put(cursor, word)
+            cursor += 1
+            if n < len(final_entries):
+                e = final_entries[n]
+                if not masks[c][e.index][2]:
+                    known = False
+                for k, b in enumerate(m.summary_bins(e.summary, program.bin_maps)):
+                    histogram[b][k] += 1
+        pct_info.append((pct_base, cursor - pct_base))
+
+    # trend words for every time-base offset the reset can give
+    trend_base = cursor
+    release = base.segment_starts[-1][2] if base.segment_starts else program.release
+    summaries = {choice: [e.summary for c in range(4) for e in r.records[c] if e.segment == r.final_segment]
+                 for choice, r in results.items()}
+    last_ts = max((s["ts"] for s in summaries["lo"]), default=0)
+    shift = max(5, program.trend_shift)
+    stride = ((last_ts + m.MERGE_BOUND) >> shift) + 3 if program.checks & CHECK_TREND else 0
+    for v in range(TREND_VARIANTS if stride else 0):
+        offset = -(release + TREND_D_MIN + v)
+        per_choice = {choice: m.trend_words(s, offset, shift, program.trend_first) for choice, s in summaries.items()}
+        for j in range(stride):
+            b = program.trend_first + j
+            slot = per_choice["lo"].get(b)
+            word = m.trend_word(slot)
+            slot_mask = 0xF
+            for c in range(4):
+                lane_lo = (m.trend_word(slot) >> (64 * c)) & ((1 << 64) - 1)
+                for other in per_choice.values():
+                    if (m.trend_word(other.get(b)) >> (64 * c)) & ((1 << 64) - 1) != lane_lo:
+                        slot_mask &= ~(1 << c)
+            put(cursor, word | (slot_mask << 256))
+            cursor += 1
+
+    # header
+    header0 = 0x50535243
+    header0 |= len(events) << 32
+    header0 |= event_base << 64
+    header0 |= program.window << 96
+    header0 |= program.end_edge << 128
+    header0 |= trend_base << 160
+    header0 |= (TREND_VARIANTS if stride else 0) << 192
+    header0 |= stride << 224
+    header0 |= (TREND_D_MIN & 0xFFFFFFFF) << 256
+    header0 |= program.trend_first << 288
+    header0 |= shift << 320
+    header0 |= release << 352
+    header0 |= program.checks << 384
+    header0 |= program.pct_cfg << 416
+    header0 |= program.drain << 448
+    put(0, header0)
+    header1 = 0
+    header2 = 0
+    header3 = 0
+    header4 = 0
+    for c in range(4):
+        header1 |= (record_info[c][0] | (record_info[c][1] << 32) | (summary_info[c][0] << 64)
+                    | (summary_info[c][1] << 96)) << (128 * c)
+        header2 |= (hist_info[c][0] | (hist_info[c][1] << 32) | (pct_info[c][0] << 64)
+                    | (pct_info[c][1] << 96)) << (128 * c)
+        final_count = sum(1 for e in base.records[c] if e.segment == final)
+        header3 |= (base.records_count[c] | (base.wrptr[c] << 32) | (final_count << 64)
+                    | (base.hashes[c] << 96)) << (128 * c)
+        header4 |= (program.bin_maps[c] | (hist_info[c][2] << 32)) << (64 * c)
+    put(1, header1)
+    put(2, header2)
+    put(3, header3)
+    put(4, header4)
+
+    path = os.path.join(out_dir, f"{program.name}.hex")
+    with open(path, "w") as out:
+        out.write(f"// generated by {COMMAND}: run {program.name}, do not edit\n")
+        expected = 0
+        for address in sorted(lines):
+            if address != expected:
+                out.write(f"@{address:x}\n")
+            out.write(f"{lines[address]:x}\n")
+            expected = address + 1
+    return path, base, masks, cursor
+
+
+# runs
+
+def square(period, high=None, v_hi=1500, v_lo=-200, i_lo=200, i_step=None, noise_v=63, noise_i=31,
+           phase=0, gap=0, on=1, seed=0, shape=0):
+    if high is None:
+        high = period // 2
+    if i_step is None:
+        i_step = (800 * 16) // period
+    return dict(on=on, shape=shape, period=period, high=high, phase=phase, v_hi=v_hi, v_lo=v_lo,
+                i_lo=i_lo, i_step=i_step, noise_v=noise_v, noise_i=noise_i, gap=gap, seed=seed)
+
+
+def dry_run(program, end_edge):
+    return m.simulate(program.events, end_edge, "lo")
+
+
+def quiet_edge(program, channel, after, span, horizon=None):
+    """First edge at or after `after` with no marker of `channel` from 8 edges before to span after."""
+    horizon = horizon or after + span + 3000
+    markers = [pe for pe, _ in dry_run(program, horizon).marker_edges[channel]]
+    edge = after
+    while True:
+        near = [pe for pe in markers if edge - 8 <= pe <= edge + span + 8]
+        if not near:
+            return edge
+        edge = near[-1] + 9
+
+
+def finish(program, stop, idle=200):
+    """Samples off at stop, then every channel disabled where no close of its own can meet the write.
+
+    Without this an open cycle would time out during the final register reads.
+    """
+    for c in range(4):
+        program.wave(stop, c, **square(128, on=0))
+    ctrl = {c: 0 for c in range(4)}
+    for event in program.events:
+        if event.kind == "cfg" and event.addr == m.CTRL:
+            ctrl[event.channel] = event.data
+    edge = stop + 40
+    for c in range(4):
+        horizon = edge + 3000
+        closes = [e.edge for e in dry_run(program, horizon).records[c]]
+        while any(edge - 8 <= pe <= edge + program.window + 8 for pe in closes):
+            edge += 4
+        program.cfg(edge, c, m.CTRL, ctrl[c] & ~1)
+        edge += program.window + 4
+    program.end(edge + idle)
+
+
+def bin_events(program, edge):
+    """BIN_MAP writes, filled in by fit_bins once the summaries are known."""
+    events = []
+    for k in range(4):
+        events.append(program.axiw(edge + 8 * k, BIN_MAP + 4 * k, 0))
+    return events, edge + 40
+
+
+def fit_bins(program, events):
+    """Bin maps that spread each metric of the run over the 256 bins."""
+    result = dry_run(program, program.end_edge)
+    values = [[], [], [], []]
+    for c in range(4):
+        for e in result.records[c]:
+            s = e.summary
+            for k, x in enumerate((s["power"], s["vrms"], s["irms"], s["duty"])):
+                values[k].append(x)
+    for k, event in enumerate(events):
+        if not values[k]:
+            continue
+        low = min(values[k])
+        span = max(values[k]) - low + 1
+        shift = 0
+        while span >> shift > 200:
+            shift += 1
+        offset = low - (20 << shift)
+        event.data = (offset & 0xFFFFFF) | (shift << 24)
+        program.bin_maps[k] = event.data
+
+
+def run_workload():
+    p = Program("workload")
+    p.checks |= CHECK_TREND | CHECK_FIGURES
+    p.ring_policy = (24, 0)
+    edge = p.calibrate(60)
+    bins, edge = bin_events(p, edge)
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2) | (2 if c == 3 else 0),
+                               th_hi=500 if c != 3 else 600, th_lo=-100 if c != 3 else 300)
+    start = edge + 16
+    periods = [128, 132, 129, 200]
+    for c in range(4):
+        p.wave(start, c, **square(periods[c], periods[c] // 2 + 3 * c, phase=17 * c, seed=0x1000 + c))
+    for k in range(6):
+        p.add(start + 2000 + 2000 * k, "snap", channel=k % 4)
+    finish(p, start + 14000)
+    p.drain = 1700
+    fit_bins(p, bins)
+    return p
+
+
+def run_edges():
+    p = Program("edges")
+    p.ring_policy = (12, 3)
+    edge = p.calibrate(60)
+    bins, edge = bin_events(p, edge)
+    edge = p.setup_channel(edge, 0, ctrl=1, th_hi=400, th_lo=-400, duty_th=100)
+    edge = p.setup_channel(edge, 1, ctrl=1 | (0 << 2), th_hi=300, th_lo=-300, duty_th=-50)
+    edge = p.setup_channel(edge, 2, ctrl=1 | (2 << 2) | 2, th_hi=500, th_lo=-500)
+    edge = p.setup_channel(edge, 3, ctrl=1 | (3 << 2), th_hi=400, th_lo=-400, timeout=100)
+    start = edge + 16
+
+    # edges in every lane, a detector on i, timeouts around the timeout value
+    p.wave(start, 0, **square(161, 80, v_hi=600, v_lo=-600, noise_v=255, seed=0x2000))
+    p.wave(start, 1, **square(300, 120, v_hi=900, v_lo=-300, noise_v=127, seed=0x2001))
+    p.wave(start, 2, **square(151, 60, v_hi=700, v_lo=-100, i_lo=-1000, i_step=212, noise_i=15, seed=0x2002))
+    timeout_periods = [396, 400, 404, 464, 1000, 403]
+    for k, period in enumerate(timeout_periods):
+        p.wave(start + 900 * k, 3, **square(period, period // 3, v_hi=800, v_lo=-800, noise_v=0))
+
+    # hysteresis: chatter across th_hi in a long high phase
+    phase_b = start + 900 * len(timeout_periods)
+    p.wave(phase_b, 0, **square(801, 400, v_hi=600, v_lo=-600, noise_v=1023))
+
+    # exact thresholds: v_hi equal to th_hi crosses, v_lo equal to th_lo never re-arms
+    phase_c = phase_b + 2400
+    p.wave(phase_c, 0, **square(801, 400, v_hi=400, v_lo=-400, noise_v=0))
+    p.wave(phase_c + 1600, 0, **square(801, 400, v_hi=400, v_lo=-401, noise_v=0))
+
+    # mid-cycle changes on slow cycles, with the receiving channel's samples off around each write
+    phase_d = phase_c + 3200
+    p.wave(phase_d, 0, **square(1601, 800, v_hi=900, v_lo=-900))
+    p.wave(phase_d, 2, **square(1203, 600, v_hi=700, v_lo=-100, i_lo=-1000, i_step=30, noise_i=15))
+    p.wave(phase_d, 3, **square(1001, 300, v_hi=800, v_lo=-800, noise_v=0))
+    slow = dict(v_hi=900, v_lo=-300, noise_v=127)
+    p.wave(phase_d, 1, **square(1203, 400, **slow))
+
+    def quiet_write(after, channel, sources, addr, data, samples_off=()):
+        span = p.window + 40
+        edge = after
+        while True:
+            candidates = [quiet_edge(p, s, edge, span) for s in sources]
+            if max(candidates) == edge:
+                break
+            edge = max(candidates)
+        for c, wave in samples_off:
+            p.wave(edge - 4, c, **dict(wave, on=0))
+            p.wave(edge + p.window + 4, c, **wave)
+        p.cfg(edge, channel, addr, data)
+        return edge + p.window + 20
+
+    edge = quiet_write(phase_d + 600, 1, [0, 1], m.CTRL, 1 | (1 << 2), [(1, square(1203, 400, **slow))])
+    edge = quiet_write(edge + 300, 2, [2], m.CTRL, 2 | (2 << 2),
+                       [(2, square(1203, 600, v_hi=700, v_lo=-100, i_lo=-1000, i_step=30, noise_i=15))])
+    edge = quiet_write(edge + 500, 2, [2], m.CTRL, 1 | 2 | (2 << 2))
+    edge = quiet_write(edge + 200, 0, [0], m.HOLDOFF, 700, [(0, square(1601, 800, v_hi=900, v_lo=-900))])
+    edge = quiet_write(edge + 200, 3, [3], m.DUTY_TH, 0x100)
+    edge = quiet_write(edge + 400, 1, [0, 1], m.CTRL, 1 | (0 << 2), [(1, square(1203, 400, **slow))])
+    stop = edge + 3000
+    finish(p, stop)
+    fit_bins(p, bins)
+    return p
+
+
+def run_sync():
+    p = Program("sync")
+    p.checks |= CHECK_TREND
+    p.ring_policy = (16, 8)
+    edge = p.calibrate(60)
+    p.axiw(edge, TREND_CFG, 9)
+    bins, edge = bin_events(p, edge + 10)
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (0 << 2), th_hi=500, th_lo=-100)
+    start = edge + 16
+    for c in range(4):
+        p.wave(start, c, **square(150 + 7 * c, 60 + 5 * c, phase=11 * c, seed=0x3000 + c, noise_v=127))
+    syncs = [start + 1500, start + 4100, start + 4103, start + 7000, start + 9001, start + 9003, start + 12000]
+    for k, at in enumerate(syncs):
+        p.add(at, "sync", length=1)
+        if k + 1 == len(syncs) or syncs[k + 1] - at > 100:
+            p.add(at + 30, "syncchk")
+    for k in range(8):
+        p.add(start + 1000 + 1700 * k, "snap", channel=k % 4)
+    stop = start + 14000
+    finish(p, stop)
+    p.drain = 1200
+    fit_bins(p, bins)
+    return p
+
+
+def run_pct():
+    p = Program("pct")
+    p.ring_policy = (8, 0)
+    edge = p.calibrate(60)
+    p.axiw(edge, PCT_CFG, 0xF0401080)
+    bins, edge = bin_events(p, edge + 10)
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100)
+    start = edge + 16
+    for c in range(4):
+        p.wave(start, c, **square(128 + 3 * c, 40 + 9 * c, v_hi=1200, v_lo=-300, noise_v=1023, noise_i=255,
+                                  phase=5 * c, seed=0x4000 + c))
+    for rounds in range(3):
+        for c in range(4):
+            p.add(start + 1500 + 4500 * rounds, "pct", channel=c)
+    stop = start + 14000
+    finish(p, stop)
+    fit_bins(p, bins)
+    return p
+
+
+def run_reset():
+    p = Program("reset")
+    p.ring_policy = (16, 0)
+    waves = [square(600 + 8 * c, 250, phase=13 * c, seed=0x5000 + c) for c in range(4)]
+
+    def configure(edge):
+        for c in range(4):
+            for addr, data in ((m.THRESH, (((-100) & 0xFFF) << 16) | 500), (m.DUTY_TH, 300)):
+                p.cfg(edge, c, addr, data)
+                edge += p.window + 4
+        for c in range(4):
+            edge = quiet_edge(p, c, edge, p.window + 40)
+            p.cfg(edge, c, m.CTRL, 1 | (c << 2))
+            edge += p.window + 4
+        return edge
+
+    edge = p.calibrate(60)
+    start = edge + 16
+    for c in range(4):
+        p.wave(start, c, **waves[c])
+    edge = configure(start)
+    core_reset = edge + 2500
+    p.add(core_reset, "core_reset", length=16)
+    edge = p.calibrate(core_reset + 60)
+    edge = configure(edge)
+    axi_reset = edge + 2000
+    p.add(axi_reset, "axi_reset", length=16)
+    both_reset = axi_reset + 1500
+    p.add(both_reset, "both_reset", length=16)
+    edge = p.calibrate(both_reset + 60)
+    edge = configure(edge)
+    finish(p, edge + 4000)
+    return p
+
+
+def run_ring():
+    p = Program("ring")
+    p.list_all = True
+    p.ring_policy = (24, 0)
+    edge = p.calibrate(60)
+    bins, edge = bin_events(p, edge)
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100)
+    start = edge + 16
+    fast = square(128, 50, seed=0x6000)
+    p.wave(start, 0, **fast)
+    for c in range(1, 4):
+        p.wave(start, c, **square(400 + 20 * c, 150, phase=7 * c, seed=0x6000 + c))
+    for k in range(24):
+        p.add(start + 500 + 450 * k, "ringpeek", channel=0)
+        p.add(start + 700 + 450 * k, "snap", channel=0)
+
+    # freeze and unfreeze channel 0 while its samples are off, so no close meets the write
+    freeze_at = start + 11300
+    p.wave(freeze_at - 40, 0, **dict(fast, on=0))
+    p.cfg(freeze_at, 0, m.CTRL, 1 | 0x10)
+    p.wave(freeze_at + p.window + 40, 0, **fast)
+    check = p.add(freeze_at + p.window + 400, "ringchk", channel=0)
+    p.add(freeze_at + p.window + 4000, "ringpeek", channel=0)
+    thaw_at = freeze_at + 5000
+    p.wave(thaw_at - 40, 0, **dict(fast, on=0))
+    p.cfg(thaw_at, 0, m.CTRL, 1)
+    p.wave(thaw_at + p.window + 40, 0, **fast)
+    stop = thaw_at + 3000
+    finish(p, stop)
+    fit_bins(p, bins)
+    frozen = sum(1 for e in dry_run(p, freeze_at).records[0])
+    check.addr = frozen - 16
+    check.length = 16
+    return p
+
+
+def run_gaps():
+    p = Program("gaps")
+    p.checks |= CHECK_TREND
+    p.ring_policy = (16, 4)
+    edge = p.calibrate(60)
+    bins, edge = bin_events(p, edge)
+    sources = [0, 0, 3, 3]
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (sources[c] << 2), th_hi=500, th_lo=-100)
+    start = edge + 16
+    gaps = [40, 80, 60, 0]
+    for c in range(4):
+        p.wave(start, c, **square(140 + 19 * c, 60, phase=3 * c, gap=gaps[c], seed=0x7000 + c))
+
+    # long gaps on each source channel
+    p.wave(start + 5000, 0, **square(140, 60, gap=255, on=0))
+    p.wave(start + 5400, 0, **square(140, 60, gap=40))
+    p.wave(start + 8000, 3, **square(197, 60, on=0))
+    p.wave(start + 8300, 3, **square(197, 60, gap=20))
+    p.wave(start + 10000, 1, **square(159, 60, on=0))
+    p.wave(start + 10500, 1, **square(159, 60, gap=200))
+    stop = start + 14000
+    finish(p, stop)
+    p.drain = 1700
+    fit_bins(p, bins)
+    return p
+
+
+def run_regs():
+    p = Program("regs")
+    p.ring_policy = (16, 0)
+    edge = p.calibrate(60)
+    bins, edge = bin_events(p, edge)
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100, holdoff=40 + c)
+    p.add(edge, "readchk", addr=TREND_CFG, data=10, length=0xFFFFFFFF)
+    start = edge + 16
+    for c in range(4):
+        p.wave(start, c, **square(160 + 4 * c, seed=0x8000 + c))
+    p.add(start + 2000, "pct", channel=1)
+    p.add(start + 2500, "syncchk")
+    stop = start + 4000
+    finish(p, stop)
+    fit_bins(p, bins)
+    return p
+
+
+RUNS = {
+    "workload": run_workload,
+    "edges": run_edges,
+    "sync": run_sync,
+    "pct": run_pct,
+    "reset": run_reset,
+    "ring": run_ring,
+    "gaps": run_gaps,
+    "regs": run_regs,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    args = parser.parse_args()
+    names = args.runs or list(RUNS)
+    for name in names:
+        program = RUNS[name]()
+        path, base, _, size = build(program, args.out)
+        counts = [sum(1 for e in base.records[c] if e.segment == base.final_segment) for c in range(4)]
+        print(f"{name}: {size} words, records per channel {counts}, {os.path.getsize(path)} bytes")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1708 @@
+// Dugong-PSR top-level testbench, checked against the reference model's case files
+`timescale 1ns/1ps
+
+module psr_tb;
+
+  // event kinds of the case files
+  localparam int EV_WAVE = 1;
+  localparam int EV_SYNC = 2;
+  localparam int EV_CFG = 3;
+  localparam int EV_AXIW = 4;
+  localparam int EV_CORE_RESET = 5;
+  localparam int EV_AXI_RESET = 6;
+  localparam int EV_BOTH_RESET = 7;
+  localparam int EV_SNAP = 8;
+  localparam int EV_PCT = 9;
+  localparam int EV_RINGPEEK = 10;
+  localparam int EV_SYNCCHK = 11;
+  localparam int EV_RINGCHK = 12;
+  localparam int EV_CALIB = 13;
+  localparam int EV_END = 14;
+  localparam int EV_READCHK = 15;
+
+  localparam int CHECK_RING = 1;
+  localparam int CHECK_HIST = 2;
+  localparam int CHECK_TREND = 8;
+  localparam int CHECK_SUMMARY = 16;
+  localparam int CHECK_FIGURES = 32;
+  localparam int CHECK_COUNTS = 64;
+
+  // AXI register map
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h004;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] A_SYNC_LO = 12'h010;
+  localparam logic [11:0] A_SYNC_HI = 12'h014;
+  localparam logic [11:0] A_SYNC_COUNT = 12'h018;
+  localparam logic [11:0] A_BIN_MAP = 12'h020;
+  localparam logic [11:0] A_PCT_CFG = 12'h030;
+  localparam logic [11:0] A_PCT_CMD = 12'h034;
+  localparam logic [11:0] A_HIST_CLEAR = 12'h038;
+  localparam logic [11:0] A_TREND_CFG = 12'h03C;
+  localparam logic [11:0] A_PCT_RESULT = 12'h040;
+  localparam logic [11:0] A_HIST_COUNT = 12'h050;
+  localparam logic [11:0] A_TREND_LAST = 12'h060;
+  localparam logic [11:0] A_IND_ADDR = 12'h070;
+  localparam logic [11:0] A_IND_DATA = 12'h074;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int ABORTED = 4;
+
+  localparam int CASE_WORDS = 32768;
+  localparam int MERGE_BOUND = 192;
+
+  // DUT ports
+  logic clk;
+  logic rst_n;
+  logic axi_rst_n;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic irq;
+  logic axi_phase;
+  logic timebase_sync;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+  logic smp_valid [4];
+  logic [95:0] smp_data [4];
+
+  psr_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .axi_phase     (axi_phase),
+    .timebase_sync (timebase_sync),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .smp0_valid    (smp_valid[0]),
+    .smp0_data     (smp_data[0]),
+    .smp1_valid    (smp_valid[1]),
+    .smp1_data     (smp_data[1]),
+    .smp2_valid    (smp_valid[2]),
+    .smp2_data     (smp_data[2]),
+    .smp3_valid    (smp_valid[3]),
+    .smp3_data     (smp_data[3])
+  );
+
+  // run settings
+  real period_ns;
+  string test_name;
+  int shift;
+  int errors;
+  longint cyc;
+  logic [511:0] case_mem [CASE_WORDS];
+
+  initial begin
+    errors = 0;
+    cyc = 0;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("shift=%d", shift)) begin
+      shift = 0;
+    end
+  end
+
+  // clock and cycle count
+  initial begin
+    #(period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+  end
+
+  // failures
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 30) begin
+      $display("BENCH FAIL at cycle %0d: %s", cyc, what);
+    end
+    if (errors == 30) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endtask
+
+  function automatic string hex(input logic [255:0] value);
+    return $sformatf("%h", value);
+  endfunction
+
+  // header of the case file
+  logic [511:0] header [5];
+  int n_events;
+  int event_base;
+  int window;
+  int end_edge;
+  int trend_base;
+  int trend_variants;
+  int trend_stride;
+  int trend_d_min;
+  int trend_first;
+  int trend_shift;
+  int final_release;
+  int checks;
+  logic [31:0] pct_cfg;
+  int drain;
+
+  function automatic int hfield(input int word, input int lsb);
+    return int'(header[word][lsb +: 32]);
+  endfunction
+
+  task automatic load_case();
+    string path;
+    path = {"tests/cases/", test_name, ".hex"};
+    for (int k = 0; k < CASE_WORDS; k++) begin
+      case_mem[k] = '0;
+    end
+    $readmemh(path, case_mem);
+    for (int k = 0; k < 5; k++) begin
+      header[k] = case_mem[k];
+    end
+    if (header[0][31:0] != 32'h50535243) begin
+      fail($sformatf("case file %s missing or unreadable", path));
+      return;
+    end
+    n_events = hfield(0, 32);
+    event_base = hfield(0, 64);
+    window = hfield(0, 96);
+    end_edge = hfield(0, 128);
+    trend_base = hfield(0, 160);
+    trend_variants = hfield(0, 192);
+    trend_stride = hfield(0, 224);
+    trend_d_min = hfield(0, 256);
+    trend_first = hfield(0, 288);
+    trend_shift = hfield(0, 320);
+    final_release = hfield(0, 352);
+    checks = hfield(0, 384);
+    pct_cfg = header[0][416 +: 32];
+    drain = hfield(0, 448);
+  endtask
+
+  function automatic int rec_base(input int c);
+    return int'(header[1][128 * c +: 32]);
+  endfunction
+
+  function automatic int rec_count(input int c);
+    return int'(header[1][128 * c + 32 +: 32]);
+  endfunction
+
+  function automatic int sum_base(input int c);
+    return int'(header[1][128 * c + 64 +: 32]);
+  endfunction
+
+  function automatic int sum_count(input int c);
+    return int'(header[1][128 * c + 96 +: 32]);
+  endfunction
+
+  function automatic int hist_base(input int c);
+    return int'(header[2][128 * c +: 32]);
+  endfunction
+
+  function automatic int hist_count(input int c);
+    return int'(header[2][128 * c + 32 +: 32]);
+  endfunction
+
+  function automatic int pct_base(input int c);
+    return int'(header[2][128 * c + 64 +: 32]);
+  endfunction
+
+  function automatic int pct_count(input int c);
+    return int'(header[2][128 * c + 96 +: 32]);
+  endfunction
+
+  // program time: edge pe is the clk edge that samples the pins driven at the negedge before it
+  int origin;
+  bit prog_on;
+  bit prog_done;
+  int seg;
+  longint k_off [16];
+  bit k_known [16];
+  int sync_count [16];
+  int sync_pe [16];
+
+  function automatic int next_pe();
+    return int'(cyc) + 1 - origin;
+  endfunction
+
+  function automatic int now_pe();
+    return int'(cyc) - origin;
+  endfunction
+
+  function automatic logic [511:0] ev(input int j);
+    return case_mem[event_base + j];
+  endfunction
+
+  // stimulus generator, the same arithmetic as the model's
+  int w_on [4];
+  int w_shape [4];
+  int w_period [4];
+  int w_high [4];
+  int w_phase [4];
+  int w_vhi [4];
+  int w_vlo [4];
+  int w_ilo [4];
+  int w_istep [4];
+  int w_nv [4];
+  int w_ni [4];
+  int w_gap [4];
+  logic [31:0] lcg_x [4];
+  logic [31:0] stim_hash [4];
+
+  function automatic logic [31:0] lcg(input logic [31:0] x);
+    return x * 32'd1664525 + 32'd1013904223;
+  endfunction
+
+  function automatic int sext12(input logic [11:0] x);
+    return int'({{20{x[11]}}, x});
+  endfunction
+
+  function automatic int clamp12(input int x);
+    if (x > 2047) begin
+      return 2047;
+    end
+    if (x < -2048) begin
+      return -2048;
+    end
+    return x;
+  endfunction
+
+  task automatic stim_init();
+    for (int c = 0; c < 4; c++) begin
+      lcg_x[c] = 32'h01234567 + 32'(c) * 32'h9E3779B9;
+      stim_hash[c] = 32'h811C9DC5;
+      w_on[c] = 0;
+      w_shape[c] = 0;
+      w_period[c] = 128;
+      w_high[c] = 64;
+      w_phase[c] = 0;
+      w_vhi[c] = 1000;
+      w_vlo[c] = -1000;
+      w_ilo[c] = 0;
+      w_istep[c] = 0;
+      w_nv[c] = 0;
+      w_ni[c] = 0;
+      w_gap[c] = 0;
+    end
+  endtask
+
+  task automatic set_wave(input logic [511:0] w);
+    int c;
+    c = int'(w[47:40]);
+    w_period[c] = int'(w[143:128]);
+    w_high[c] = int'(w[159:144]);
+    w_phase[c] = int'(w[175:160]);
+    w_vhi[c] = sext12(w[187:176]);
+    w_vlo[c] = sext12(w[199:188]);
+    w_ilo[c] = sext12(w[211:200]);
+    w_istep[c] = sext12(w[223:212]);
+    w_nv[c] = int'(w[235:224]);
+    w_ni[c] = int'(w[247:236]);
+    w_gap[c] = int'(w[255:248]);
+    w_on[c] = int'(w[256]);
+    w_shape[c] = int'(w[259:257]);
+    if (w[291:260] != 0) begin
+      lcg_x[c] = w[291:260];
+    end
+  endtask
+
+  task automatic stim_step(input int c, input int pe, output logic valid, output logic [95:0] data);
+    logic [31:0] x;
+    int pos;
+    int v;
+    int i;
+    x = lcg(lcg_x[c]);
+    valid = (w_on[c] != 0) && (int'(x[31:24]) >= w_gap[c]);
+    data = '0;
+    for (int k = 0; k < 4; k++) begin
+      pos = (4 * pe + k + w_phase[c]) % w_period[c];
+      if (w_shape[c] == 1) begin
+        v = w_vlo[c] + (pos * (w_vhi[c] - w_vlo[c])) / w_period[c];
+      end else begin
+        v = (pos < w_high[c]) ? w_vhi[c] : w_vlo[c];
+      end
+      i = w_ilo[c] + ((pos * w_istep[c]) >>> 4);
+      x = lcg(x);
+      v = v + int'((x >> 16) & 32'(w_nv[c])) - (w_nv[c] >>> 1);
+      x = lcg(x);
+      i = i + int'((x >> 16) & 32'(w_ni[c])) - (w_ni[c] >>> 1);
+      v = clamp12(v);
+      i = clamp12(i);
+      data[24 * k +: 12] = v[11:0];
+      data[24 * k + 12 +: 12] = i[11:0];
+    end
+    lcg_x[c] = x;
+    if (valid) begin
+      for (int k = 0; k < 3; k++) begin
+        stim_hash[c] = (stim_hash[c] ^ data[32 * k +: 32]) * 32'h01000193;
+      end
+    end
+  endtask
+
+  // pin drivers: everything changes at the falling edge, half a period before the DUT samples it
+  int core_reset_left;
+  int axi_reset_left;
+  int sync_left;
+  int tp;
+  logic sync_prev;
+
+  initial begin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    timebase_sync = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int c = 0; c < 4; c++) begin
+      smp_valid[c] = 1'b0;
+      smp_data[c] = '0;
+    end
+    core_reset_left = 1000000;
+    axi_reset_left = 1000000;
+    sync_left = 0;
+    sync_prev = 1'b0;
+    tp = 0;
+    prog_on = 1'b0;
+    prog_done = 1'b0;
+    origin = 0;
+    seg = 0;
+    for (int s = 0; s < 16; s++) begin
+      k_off[s] = 0;
+      k_known[s] = 1'b0;
+      sync_count[s] = 0;
+      sync_pe[s] = 0;
+    end
+    stim_init();
+  end
+
+  always @(negedge clk) begin
+    int pe;
+    logic [511:0] w;
+    logic valid;
+    logic [95:0] data;
+    pe = next_pe();
+    if (prog_on && pe >= 0) begin
+      while (tp < n_events) begin
+        w = ev(tp);
+        if (int'(w[31:0]) > pe) begin
+          break;
+        end
+        case (int'(w[39:32]))
+          EV_WAVE: set_wave(w);
+          EV_SYNC: sync_left = int'(w[127:96]);
+          EV_CORE_RESET: begin
+            core_reset_left = int'(w[127:96]);
+            seg++;
+            sync_count[seg] = 0;
+          end
+          EV_AXI_RESET: axi_reset_left = int'(w[127:96]);
+          EV_BOTH_RESET: begin
+            core_reset_left = int'(w[127:96]);
+            axi_reset_left = int'(w[127:96]);
+            seg++;
+            sync_count[seg] = 0;
+          end
+          default: ;
+        endcase
+        tp++;
+      end
+      for (int c = 0; c < 4; c++) begin
+        stim_step(c, pe, valid, data);
+        smp_valid[c] = valid;
+        smp_data[c] = data;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        smp_valid[c] = 1'b0;
+      end
+    end
+
+    // time-base sync, counted as the model counts it
+    timebase_sync = (sync_left > 0);
+    if (sync_left > 0) begin
+      sync_left--;
+    end
+    if (timebase_sync && !sync_prev && prog_on && core_reset_left == 0) begin
+      sync_count[seg]++;
+      sync_pe[seg] = pe;
+    end
+    sync_prev = timebase_sync;
+
+    rst_n = (core_reset_left == 0);
+    axi_rst_n = (axi_reset_left == 0);
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+    end
+    if (axi_reset_left > 0) begin
+      axi_reset_left--;
+    end
+  end
+
+  // AXI4-Lite master: it acts only after clk edges at which it sampled axi_phase = 1
+  logic phase_seen;
+  logic awready_seen;
+  logic wready_seen;
+  logic bvalid_seen;
+  logic [1:0] bresp_seen;
+  logic arready_seen;
+  logic rvalid_seen;
+  logic [31:0] rdata_seen;
+  logic [1:0] rresp_seen;
+
+  bit req_go;
+  bit req_write;
+  logic [11:0] req_addr;
+  logic [31:0] req_wdata;
+  bit req_busy;
+  bit req_done;
+  int req_resp;
+  logic [31:0] req_rdata;
+  bit aw_sent;
+  bit w_sent;
+  bit ar_sent;
+
+  initial begin
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    phase_seen = 1'b0;
+    awready_seen = 1'b0;
+    wready_seen = 1'b0;
+    bvalid_seen = 1'b0;
+    bresp_seen = '0;
+    arready_seen = 1'b0;
+    rvalid_seen = 1'b0;
+    rdata_seen = '0;
+    rresp_seen = '0;
+    req_go = 1'b0;
+    req_busy = 1'b0;
+    req_done = 1'b0;
+    req_write = 1'b0;
+    req_addr = '0;
+    req_wdata = '0;
+    req_resp = 0;
+    req_rdata = '0;
+    aw_sent = 1'b0;
+    w_sent = 1'b0;
+    ar_sent = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (!axi_rst_n) begin
+      // a reset abandons the transfer in flight
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      if (req_busy || req_go) begin
+        req_busy = 1'b0;
+        req_go = 1'b0;
+        req_resp = ABORTED;
+        req_done = 1'b1;
+      end
+    end else if (phase_seen) begin
+      // the edge just passed was an axi_clk edge: complete its handshakes
+      if (bvalid_seen && !(req_busy && req_write && s_axi_bready)) begin
+        fail("write response without a write in flight");
+      end
+      if (rvalid_seen && !(req_busy && !req_write && s_axi_rready)) begin
+        fail("read response without a read in flight");
+      end
+      if (req_busy) begin
+        if (req_write) begin
+          if (s_axi_awvalid && awready_seen) begin
+            s_axi_awvalid = 1'b0;
+            aw_sent = 1'b1;
+          end
+          if (s_axi_wvalid && wready_seen) begin
+            s_axi_wvalid = 1'b0;
+            w_sent = 1'b1;
+          end
+          if (s_axi_bready && bvalid_seen) begin
+            if (!(aw_sent && w_sent)) begin
+              fail("write response before the address and data were taken");
+            end
+            s_axi_bready = 1'b0;
+            req_resp = int'(bresp_seen);
+            req_busy = 1'b0;
+                req_done = 1'b1;
+          end
+        end else begin
+          if (s_axi_arvalid && arready_seen) begin
+            s_axi_arvalid = 1'b0;
+            ar_sent = 1'b1;
+          end
+          if (s_axi_rready && rvalid_seen) begin
+            if (!ar_sent) begin
+              fail("read data before the address was taken");
+            end
+            s_axi_rready = 1'b0;
+            req_resp = int'(rresp_seen);
+            req_rdata = rdata_seen;
+            req_busy = 1'b0;
+                req_done = 1'b1;
+          end
+        end
+      end else if (req_go) begin
+        req_go = 1'b0;
+        req_busy = 1'b1;
+        aw_sent = 1'b0;
+        w_sent = 1'b0;
+        ar_sent = 1'b0;
+        if (req_write) begin
+          s_axi_awaddr = req_addr;
+          s_axi_wdata = req_wdata;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          s_axi_bready = 1'b1;
+        end else begin
+          s_axi_araddr = req_addr;
+          s_axi_arvalid = 1'b1;
+          s_axi_rready = 1'b1;
+        end
+      end
+    end
+
+    // sample the DUT outputs that the next rising edge sees
+    phase_seen = axi_phase;
+    awready_seen = s_axi_awready;
+    wready_seen = s_axi_wready;
+    bvalid_seen = s_axi_bvalid;
+    bresp_seen = s_axi_bresp;
+    arready_seen = s_axi_arready;
+    rvalid_seen = s_axi_rvalid;
+    rdata_seen = s_axi_rdata;
+    rresp_seen = s_axi_rresp;
+  end
+
+  task automatic axi_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output int resp, output logic [31:0] rdata);
+    longint start;
+    req_write = write;
+    req_addr = addr;
+    req_wdata = wdata;
+    req_done = 1'b0;
+    req_go = 1'b1;
+    start = cyc;
+    while (!req_done) begin
+      @(negedge clk);
+      if (cyc - start > 4000) begin
+        fail($sformatf("AXI %s at %h never completed", write ? "write" : "read", addr));
+        req_go = 1'b0;
+        resp = -1;
+        rdata = '0;
+        return;
+      end
+    end
+    req_done = 1'b0;
+    resp = req_resp;
+    rdata = req_rdata;
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, output int resp);
+    logic [31:0] unused;
+    axi_access(1'b1, addr, data, resp, unused);
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output int resp);
+    axi_access(1'b0, addr, '0, resp, data);
+  endtask
+
+  task automatic write_ok(input logic [11:0] addr, input logic [31:0] data);
+    int resp;
+    axi_write(addr, data, resp);
+    if (resp != OKAY) begin
+      fail($sformatf("write %h = %h: response %0d, expected OKAY", addr, data, resp));
+    end
+  endtask
+
+  task automatic read_ok(input logic [11:0] addr, output logic [31:0] data);
+    int resp;
+    axi_read(addr, data, resp);
+    if (resp != OKAY) begin
+      fail($sformatf("read %h: response %0d, expected OKAY", addr, resp));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] data;
+    read_ok(addr, data);
+    if (((data ^ expected) & mask) != 0) begin
+      fail($sformatf("%s (%h): expected %h, got %h", what, addr, expected & mask, data & mask));
+    end
+  endtask
+
+  task automatic expect_resp(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             input int expected, input string what);
+    int resp;
+    logic [31:0] data;
+    axi_access(write, addr, wdata, resp, data);
+    if (resp != expected) begin
+      fail($sformatf("%s (%h): response %0d, expected %0d", what, addr, resp, expected));
+    end
+    if (!write && resp == SLVERR && data != 0) begin
+      fail($sformatf("%s (%h): SLVERR read data %h, expected 0", what, addr, data));
+    end
+  endtask
+
+  // indirect access
+  task automatic ind_addr(input int target, input int addr);
+    write_ok(A_IND_ADDR, 32'((target << 12) | (addr & 12'hFFF)));
+  endtask
+
+  task automatic ind_read(output logic [31:0] data);
+    read_ok(A_IND_DATA, data);
+  endtask
+
+  task automatic cfg_write(input int c, input int addr, input logic [31:0] data);
+    ind_addr(c, addr);
+    write_ok(A_IND_DATA, data);
+  endtask
+
+  task automatic cfg_read(input int c, input int addr, output logic [31:0] data);
+    ind_addr(c, addr);
+    ind_read(data);
+  endtask
+
+  task automatic cfg_expect(input int c, input int addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    cfg_read(c, addr, data);
+    if (data != expected) begin
+      fail($sformatf("channel %0d %s (word %h): expected %h, got %h", c, what, addr, expected, data));
+    end
+  endtask
+
+  task automatic read_wide(input int target, input int addr, input int words, output logic [255:0] value);
+    logic [31:0] data;
+    ind_addr(target, addr);
+    value = '0;
+    for (int k = 0; k < words; k++) begin
+      ind_read(data);
+      value[32 * k +: 32] = data;
+    end
+  endtask
+
+  // record and summary comparison
+  function automatic logic [255:0] record_mask(input logic [10:0] fields);
+    logic [255:0] mask;
+    int lsb [11] = '{0, 48, 66, 114, 162, 210, 222, 234, 252, 253, 254};
+    int width [11] = '{48, 18, 48, 48, 48, 12, 12, 18, 1, 1, 2};
+    mask = '0;
+    for (int f = 0; f < 11; f++) begin
+      if (fields[f]) begin
+        for (int b = 0; b < width[f]; b++) begin
+          mask[lsb[f] + b] = 1'b1;
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [127:0] summary_mask(input logic [8:0] fields);
+    logic [127:0] mask;
+    int lsb [9] = '{0, 48, 50, 68, 92, 104, 116, 126, 127};
+    int width [9] = '{48, 2, 18, 24, 12, 12, 10, 1, 1};
+    mask = '0;
+    for (int f = 0; f < 9; f++) begin
+      if (fields[f]) begin
+        for (int b = 0; b < width[f]; b++) begin
+          mask[lsb[f] + b] = 1'b1;
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [47:0] ts_abs(input logic [47:0] rel, input int s);
+    return rel + k_off[s][47:0];
+  endfunction
+
+  function automatic logic [255:0] record_expected(input logic [511:0] entry);
+    logic [255:0] expected;
+    expected = entry[255:0];
+    expected[47:0] = ts_abs(entry[47:0], int'(entry[287:284]));
+    return expected;
+  endfunction
+
+  function automatic logic [127:0] summary_expected(input logic [511:0] entry);
+    logic [127:0] expected;
+    expected = entry[127:0];
+    expected[47:0] = ts_abs(entry[47:0], int'(entry[183:180]));
+    return expected;
+  endfunction
+
+  function automatic bit record_matches(input logic [511:0] entry, input logic [255:0] got);
+    logic [255:0] expected;
+    logic [255:0] mask;
+    int s;
+    s = int'(entry[287:284]);
+    expected = entry[255:0];
+    expected[47:0] = ts_abs(entry[47:0], s);
+    mask = record_mask(entry[266:256]);
+    return ((expected ^ got) & mask) == 0;
+  endfunction
+
+  function automatic bit summary_matches(input logic [511:0] entry, input logic [127:0] got);
+    logic [127:0] expected;
+    logic [127:0] mask;
+    int s;
+    s = int'(entry[183:180]);
+    expected = entry[127:0];
+    expected[47:0] = ts_abs(entry[47:0], s);
+    mask = summary_mask(entry[136:128]);
+    return ((expected ^ got) & mask) == 0;
+  endfunction
+
+  task automatic read_record(input int c, input int address, output logic [255:0] value);
+    read_wide(c, 12'h800 + address * 8, 8, value);
+  endtask
+
+  task automatic check_record(input int c, input int j, input string what);
+    logic [511:0] entry;
+    logic [255:0] got;
+    entry = case_mem[rec_base(c) + j];
+    read_record(c, int'(entry[279:272]), got);
+    if (!record_matches(entry, got)) begin
+      fail($sformatf("%s: channel %0d record %0d at ring %0d: expected %s mask %h, got %s", what, c, j,
+                     int'(entry[279:272]), hex(record_expected(entry)), entry[266:256], hex(got)));
+    end
+  endtask
+
+  // checks named by the program
+  int snap_index [4];
+
+  task automatic do_cfg(input logic [511:0] w);
+    int c;
+    int limit;
+    c = int'(w[47:40]);
+    limit = int'(w[31:0]) + window;
+    cfg_write(c, int'(w[63:48]), w[95:64]);
+    if (now_pe() > limit) begin
+      fail($sformatf("channel %0d word %h write finished at edge %0d, after the window ending at %0d that the model allows",
+                     c, w[63:48], now_pe(), limit));
+    end
+  endtask
+
+  task automatic do_calib();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [47:0] t;
+    read_ok(A_SYNC_LO, low);
+    read_ok(A_SYNC_HI, high);
+    t = {high[15:0], low};
+    k_off[seg] = longint'(t) - longint'(sync_pe[seg]);
+    k_known[seg] = 1'b1;
+    $display("time base: T(edge) = edge + (%0d) in segment %0d", k_off[seg], seg);
+    read_expect(A_SYNC_COUNT, 32'(sync_count[seg]), 32'hFFFFFFFF, "SYNC_COUNT");
+  endtask
+
+  task automatic do_syncchk();
+    logic [47:0] expected;
+    logic [31:0] status;
+    expected = 48'(longint'(sync_pe[seg]) + k_off[seg]);
+    read_expect(A_SYNC_LO, expected[31:0], 32'hFFFFFFFF, "SYNC_TIME_LO");
+    read_expect(A_SYNC_HI, {16'h0, expected[47:32]}, 32'hFFFFFFFF, "SYNC_TIME_HI");
+    read_expect(A_SYNC_COUNT, 32'(sync_count[seg]), 32'hFFFFFFFF, "SYNC_COUNT");
+    read_ok(A_IRQ_STATUS, status);
+    if (!status[5]) begin
+      fail("IRQ_STATUS sync bit not set after a sync");
+    end
+    write_ok(A_IRQ_STATUS, 32'h20);
+    read_ok(A_IRQ_STATUS, status);
+    if (status[5]) begin
+      fail("IRQ_STATUS sync bit not cleared by writing 1");
+    end
+  endtask
+
+  task automatic do_snap(input int c);
+    logic [255:0] value;
+    bit found;
+    read_wide(c, 12'h008, 4, value);
+    if (value[127:0] == 0 && snap_index[c] < 0) begin
+      return;
+    end
+    found = 1'b0;
+    for (int j = (snap_index[c] < 0) ? 0 : snap_index[c]; j < sum_count(c); j++) begin
+      if (summary_matches(case_mem[sum_base(c) + j], value[127:0])) begin
+        snap_index[c] = j;
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("channel %0d last summary %h is none of the model's summaries after number %0d",
+                     c, value[127:0], snap_index[c]));
+    end
+  endtask
+
+  task automatic do_ringpeek(input int c);
+    logic [31:0] wrptr;
+    logic [255:0] got;
+    int address;
+    int start_pe;
+    bit settled;
+    bit found;
+    logic [511:0] entry;
+    cfg_read(c, 12'h006, wrptr);
+    for (int back = 0; back < 2; back++) begin
+      address = (int'(wrptr[7:0]) - back) & 255;
+      start_pe = now_pe();
+      read_record(c, address, got);
+
+      // any record written there before the read ended may be seen; one closed well before it must be
+      settled = 1'b0;
+      found = 1'b0;
+      for (int j = 0; j < rec_count(c); j++) begin
+        entry = case_mem[rec_base(c) + j];
+        if (entry[281] && int'(entry[279:272]) == address && int'(entry[287:284]) == seg
+            && int'(entry[47:0]) <= now_pe()) begin
+          if (int'(entry[47:0]) < start_pe - 40) begin
+            settled = 1'b1;
+          end
+          if (record_matches(entry, got)) begin
+            found = 1'b1;
+          end
+        end
+      end
+      if (settled && !found) begin
+        fail($sformatf("channel %0d ring %0d read while records land: %s is no record the model wrote there",
+                       c, address, hex(got)));
+      end
+    end
+  endtask
+
+  task automatic do_ringchk(input int c, input int first, input int count);
+    for (int j = first; j < first + count; j++) begin
+      check_record(c, j, "ring while frozen");
+    end
+  endtask
+
+  task automatic do_pct(input int c);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [511:0] entry;
+    longint start;
+    bit matched;
+    bit any_known;
+    read_ok(A_HIST_COUNT + 12'(4 * c), count_before);
+    write_ok(A_PCT_CMD, 32'h100 | 32'(c));
+    // a second command while busy must be ignored
+    write_ok(A_PCT_CMD, 32'h100 | 32'((c + 1) % 4));
+    start = cyc;
+    do begin
+      read_ok(A_STATUS, status);
+      if (cyc - start > 40000) begin
+        fail($sformatf("percentile scan of channel %0d never finished", c));
+        return;
+      end
+    end while (status[1]);
+    read_ok(A_HIST_COUNT + 12'(4 * c), count_after);
+    read_ok(A_PCT_RESULT + 12'(4 * c), result);
+    read_ok(A_STATUS, status);
+    matched = 1'b0;
+    any_known = 1'b0;
+    for (int n = int'(count_before); n <= int'(count_after) && n < pct_count(c); n++) begin
+      entry = case_mem[pct_base(c) + n];
+      if (entry[33]) begin
+        any_known = 1'b1;
+        if (entry[31:0] == result && entry[32] == status[6 + c]) begin
+          matched = 1'b1;
+        end
+      end
+    end
+    if (any_known && !matched) begin
+      fail($sformatf("channel %0d percentiles %h valid %0d match no histogram of %0d..%0d summaries", c,
+                     result, status[6 + c], count_before, count_after));
+    end
+    read_ok(A_IRQ_STATUS, status);
+    if (status[3:0] != 4'(1 << c)) begin
+      fail($sformatf("IRQ_STATUS after the scan of channel %0d: pct_done %b", c, status[3:0]));
+    end
+    write_ok(A_IRQ_STATUS, 32'(1 << c));
+    read_ok(A_IRQ_STATUS, status);
+    if (status[3:0] != 0) begin
+      fail("IRQ_STATUS pct_done not cleared by writing 1");
+    end
+  endtask
+
+  // final checks after the drain
+  longint ring_ts [4][$];
+  longint ring_len [4][$];
+
+  task automatic final_counts();
+    logic [31:0] data;
+    logic [31:0] records;
+    logic [31:0] counted;
+    longint lost;
+    for (int c = 0; c < 4; c++) begin
+      if (stim_hash[c] != header[3][128 * c + 96 +: 32]) begin
+        fail($sformatf("channel %0d stimulus differs from the model's (hash %h, model %h)", c, stim_hash[c],
+                       header[3][128 * c + 96 +: 32]));
+      end
+    end
+    lost = 0;
+    for (int c = 0; c < 4; c++) begin
+      cfg_read(c, 12'h005, records);
+      if (records != header[3][128 * c +: 32]) begin
+        fail($sformatf("channel %0d RECORDS: expected %0d, got %0d", c, header[3][128 * c +: 32], records));
+      end
+      cfg_read(c, 12'h006, data);
+      if (data != header[3][128 * c + 32 +: 32]) begin
+        fail($sformatf("channel %0d WRPTR: expected %0d, got %0d", c, header[3][128 * c + 32 +: 32], data));
+      end
+      read_ok(A_HIST_COUNT + 12'(4 * c), counted);
+      if (counted != header[3][128 * c + 64 +: 32]) begin
+        fail($sformatf("HIST_COUNT%0d: expected %0d, got %0d", c, header[3][128 * c + 64 +: 32], counted));
+      end
+      lost += longint'(records) - longint'(counted);
+    end
+    if (checks & CHECK_FIGURES) begin
+      $display("FIGURE summaries_lost %0d", lost);
+    end
+  endtask
+
+  task automatic final_ring();
+    logic [511:0] entry;
+    logic [255:0] got;
+    longint last_index;
+    longint last_ts;
+    bit last_timed;
+    bit timed;
+    for (int c = 0; c < 4; c++) begin
+      ring_ts[c].delete();
+      ring_len[c].delete();
+      last_index = -2;
+      last_ts = 0;
+      last_timed = 1'b0;
+      for (int j = 0; j < rec_count(c); j++) begin
+        entry = case_mem[rec_base(c) + j];
+        if (!entry[280]) begin
+          continue;
+        end
+        read_record(c, int'(entry[279:272]), got);
+        if (!record_matches(entry, got)) begin
+          fail($sformatf("channel %0d ring %0d: expected %s mask %h, got %s", c, int'(entry[279:272]),
+                         hex(record_expected(entry)), entry[266:256], hex(got)));
+        end
+
+        // closes of one channel never come closer than the 32-clock holdoff floor
+        timed = entry[256];
+        if (timed && last_timed && longint'(entry[319:288]) == last_index + 1
+            && longint'(got[47:0]) - last_ts < 32) begin
+          fail($sformatf("channel %0d: closes %0d clocks apart", c, longint'(got[47:0]) - last_ts));
+        end
+        last_index = longint'(entry[319:288]);
+        last_ts = longint'(got[47:0]);
+        last_timed = timed;
+
+        if (got[253:252] == 2'b00) begin
+          ring_ts[c].push_back(longint'(got[47:0]));
+          ring_len[c].push_back(longint'(got[65:48]));
+        end
+      end
+    end
+  endtask
+
+  task automatic final_figures();
+    real least;
+    real rate;
+    longint samples;
+    int n;
+    least = 1.0e9;
+    for (int c = 0; c < 4; c++) begin
+      n = ring_ts[c].size();
+      if (n < 2) begin
+        fail($sformatf("channel %0d: too few records for the throughput figure", c));
+        continue;
+      end
+      samples = 0;
+      for (int j = 1; j < n; j++) begin
+        samples += ring_len[c][j];
+      end
+      rate = real'(samples) / (real'(ring_ts[c][n - 1] - ring_ts[c][0]) * period_ns);
+      $display("channel %0d: %0d samples in %0d records over %0d clocks, %0.3f GS/s", c, samples, n - 1,
+               ring_ts[c][n - 1] - ring_ts[c][0], rate);
+      if (rate < least) begin
+        least = rate;
+      end
+    end
+    $display("FIGURE lanes 4");
+    $display("FIGURE gsps_per_channel %0.3f", least);
+  endtask
+
+  task automatic final_summary();
+    logic [255:0] value;
+    logic [511:0] entry;
+    for (int c = 0; c < 4; c++) begin
+      read_wide(c, 12'h008, 4, value);
+      if (sum_count(c) == 0) begin
+        if (value[127:0] != 0) begin
+          fail($sformatf("channel %0d last summary %h, expected none", c, value[127:0]));
+        end
+        continue;
+      end
+      entry = case_mem[sum_base(c) + sum_count(c) - 1];
+      if (!summary_matches(entry, value[127:0])) begin
+        fail($sformatf("channel %0d last summary: expected %h mask %h, got %h", c, summary_expected(entry),
+                       entry[136:128], value[127:0]));
+      end
+    end
+  endtask
+
+  task automatic final_hist();
+    logic [511:0] entry;
+    logic [31:0] data;
+    longint total [4];
+    logic [31:0] counted;
+    int b;
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 0; m < 4; m++) begin
+        total[m] = 0;
+      end
+      for (int j = 0; j < hist_count(c); j++) begin
+        entry = case_mem[hist_base(c) + j];
+        b = int'(entry[7:0]);
+        ind_addr(4, (c << 10) | (b << 2));
+        for (int m = 0; m < 4; m++) begin
+          ind_read(data);
+          total[m] += longint'(data);
+          if (data < entry[8 + 32 * m +: 32] || data > entry[136 + 32 * m +: 32]) begin
+            fail($sformatf("channel %0d histogram bin %0d metric %0d: expected %0d..%0d, got %0d", c, b, m,
+                           entry[8 + 32 * m +: 32], entry[136 + 32 * m +: 32], data));
+          end
+        end
+      end
+      // every summary must sit in a bin that was read, so the other bins are empty
+      read_ok(A_HIST_COUNT + 12'(4 * c), counted);
+      for (int m = 0; m < 4; m++) begin
+        if (total[m] != longint'(counted)) begin
+          fail($sformatf("channel %0d metric %0d: listed bins hold %0d of %0d summaries", c, m, total[m],
+                         counted));
+        end
+      end
+    end
+  endtask
+
+  task automatic final_trend();
+    logic [31:0] last;
+    longint variant;
+    longint b_low;
+    longint j;
+    logic [255:0] got;
+    logic [511:0] entry;
+    logic [255:0] expected;
+    logic [255:0] mask;
+    longint t_now;
+    longint closed;
+    read_ok(A_TREND_LAST, last);
+    t_now = longint'(now_pe()) + k_off[seg];
+    closed = (t_now - MERGE_BOUND) / (longint'(1) << trend_shift) - 1;
+    if (longint'(last) > closed + 1 || longint'(last) < closed - 2) begin
+      fail($sformatf("TREND_LAST %0d, expected about %0d at time %0d", last, closed, t_now));
+    end
+    variant = -k_off[seg] - longint'(final_release) - longint'(trend_d_min);
+    if (variant < 0 || variant >= trend_variants) begin
+      fail($sformatf("time-base offset %0d outside the range the model covers", k_off[seg]));
+      return;
+    end
+    b_low = longint'(last) - 511;
+    if (b_low < trend_first) begin
+      b_low = trend_first;
+    end
+    for (longint b = b_low; b <= longint'(last); b++) begin
+      j = b - trend_first;
+      if (j < trend_stride) begin
+        entry = case_mem[trend_base + int'(variant) * trend_stride + int'(j)];
+      end else begin
+        // buckets after the last summary close empty
+        entry = '0;
+        entry[259:256] = 4'hF;
+      end
+      expected = entry[255:0];
+      mask = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (entry[256 + c]) begin
+          mask[64 * c +: 64] = '1;
+        end
+      end
+      read_wide(5, int'((b % 512) << 3), 8, got);
+      if (((got ^ expected) & mask) != 0) begin
+        fail($sformatf("trend bucket %0d: expected %s mask %h, got %s", b, hex(expected), entry[259:256],
+                       hex(got)));
+      end
+    end
+  endtask
+
+  task automatic final_checks();
+    final_counts();
+    if (checks & CHECK_RING) begin
+      final_ring();
+    end
+    if (checks & CHECK_FIGURES) begin
+      final_figures();
+    end
+    if (checks & CHECK_SUMMARY) begin
+      final_summary();
+    end
+    if (checks & CHECK_HIST) begin
+      final_hist();
+    end
+    if (checks & CHECK_TREND) begin
+      final_trend();
+    end
+  endtask
+
+  // program events that use the bus, in order
+  task automatic run_program();
+    logic [511:0] w;
+    int kind;
+    int edge_at;
+    for (int c = 0; c < 4; c++) begin
+      snap_index[c] = -1;
+    end
+    for (int j = 0; j < n_events; j++) begin
+      w = ev(j);
+      kind = int'(w[39:32]);
+      edge_at = int'(w[31:0]);
+      if (kind == EV_WAVE || kind == EV_SYNC || kind == EV_CORE_RESET || kind == EV_AXI_RESET
+          || kind == EV_BOTH_RESET) begin
+        continue;
+      end
+      while (next_pe() < edge_at) begin
+        @(negedge clk);
+      end
+      case (kind)
+        EV_CFG: do_cfg(w);
+        EV_AXIW: write_ok(w[59:48], w[95:64]);
+        EV_SNAP: do_snap(int'(w[47:40]));
+        EV_PCT: do_pct(int'(w[47:40]));
+        EV_RINGPEEK: do_ringpeek(int'(w[47:40]));
+        EV_SYNCCHK: do_syncchk();
+        EV_RINGCHK: do_ringchk(int'(w[47:40]), int'(w[63:48]), int'(w[127:96]));
+        EV_CALIB: do_calib();
+        EV_READCHK: read_expect(w[59:48], w[95:64], w[127:96], "register");
+        EV_END: begin
+          repeat (drain) @(negedge clk);
+          final_checks();
+        end
+        default: fail($sformatf("unknown event kind %0d", kind));
+      endcase
+    end
+    prog_done = 1'b1;
+  endtask
+
+  // axi_phase: alternates in every cycle unless both resets are in force
+  int both_low;
+  int settle;
+  logic phase_prev;
+  int axi_low;
+
+  initial begin
+    both_low = 0;
+    settle = 1000000;
+    phase_prev = 1'b0;
+    axi_low = 0;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n && !axi_rst_n) begin
+      both_low++;
+      settle = 12;
+    end else begin
+      both_low = 0;
+      if (settle > 0) begin
+        settle--;
+      end
+    end
+    if (both_low > 12 && axi_phase !== 1'b1) begin
+      fail("axi_phase not 1 while both resets are asserted");
+    end
+    if (settle == 0 && axi_phase === phase_prev) begin
+      fail("axi_phase lost its alternation");
+    end
+    phase_prev = axi_phase;
+
+    axi_low = axi_rst_n ? 0 : axi_low + 1;
+    if (axi_low > 8 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+                        || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      fail("AXI ready or valid output high in AXI reset");
+    end
+  end
+
+  // test-specific sequences before the program
+  task automatic release_both(input int length);
+    core_reset_left = length;
+    axi_reset_left = length;
+    repeat (length + 2) @(negedge clk);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    longint start;
+    start = cyc;
+    do begin
+      read_ok(A_STATUS, status);
+      if (cyc - start > 2000) begin
+        fail("core_ready never rose");
+        return;
+      end
+    end while (!status[0]);
+  endtask
+
+  // register map, before the program
+  task automatic check_rw(input logic [11:0] addr, input logic [31:0] reset_value, input logic [31:0] bits,
+                          input string what);
+    read_expect(addr, reset_value, 32'hFFFFFFFF, {what, " reset value"});
+    write_ok(addr, 32'hFFFFFFFF);
+    read_expect(addr, bits, 32'hFFFFFFFF, {what, " all ones"});
+    write_ok(addr, 32'h5A5A5A5A & bits);
+    read_expect(addr, 32'h5A5A5A5A & bits, 32'hFFFFFFFF, {what, " pattern"});
+    write_ok(addr, reset_value);
+  endtask
+
+  task automatic pulse_sync();
+    sync_left = 1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic prologue_regs();
+    logic [31:0] data;
+    logic [31:0] first_low;
+    logic [31:0] second_low;
+    longint first_cyc;
+    longint second_cyc;
+    longint start;
+    logic [11:0] unmapped [9] = '{12'h01C, 12'h064, 12'h068, 12'h06C, 12'h078, 12'h07C, 12'h080, 12'h400,
+                                  12'hFFC};
+    logic [11:0] misaligned [7] = '{12'h001, 12'h002, 12'h003, 12'h00D, 12'h071, 12'h075, 12'h0FF};
+
+    release_both(16);
+    wait_core_ready();
+    repeat (300) @(negedge clk);
+
+    // identification and status
+    read_expect(A_ID, 32'h50535201, 32'hFFFFFFFF, "ID");
+    write_ok(A_ID, 32'h0);
+    read_expect(A_ID, 32'h50535201, 32'hFFFFFFFF, "ID after a write");
+    read_expect(A_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS when idle");
+    read_expect(A_IRQ_STATUS, 32'h0, 32'hFFFFFFEF, "IRQ_STATUS after reset");
+    read_expect(A_SYNC_COUNT, 32'h0, 32'hFFFFFFFF, "SYNC_COUNT after reset");
+
+    // interrupt enable, status and the irq pin
+    check_rw(A_IRQ_ENABLE, 32'h0, 32'h3F, "IRQ_ENABLE");
+    write_ok(A_IRQ_ENABLE, 32'h20);
+    repeat (8) @(negedge clk);
+    if (irq !== 1'b0) begin
+      fail("irq high with no enabled event");
+    end
+    pulse_sync();
+    first_cyc = cyc - 3;
+    repeat (12) @(negedge clk);
+    if (irq !== 1'b1) begin
+      fail("irq low after an enabled sync event");
+    end
+    read_expect(A_IRQ_STATUS, 32'h20, 32'h2F, "IRQ_STATUS after a sync");
+    read_expect(A_SYNC_COUNT, 32'h1, 32'hFFFFFFFF, "SYNC_COUNT after a sync");
+    read_ok(A_SYNC_LO, first_low);
+    read_expect(A_SYNC_HI, 32'h0, 32'hFFFFFFFF, "SYNC_TIME_HI");
+    write_ok(A_IRQ_STATUS, 32'h0);
+    read_expect(A_IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS after writing 0");
+    write_ok(A_IRQ_STATUS, 32'h20);
+    read_expect(A_IRQ_STATUS, 32'h0, 32'h2F, "IRQ_STATUS after writing 1");
+    repeat (8) @(negedge clk);
+    if (irq !== 1'b0) begin
+      fail("irq still high after the status was cleared");
+    end
+    repeat (37) @(negedge clk);
+    pulse_sync();
+    second_cyc = cyc - 3;
+    repeat (4) @(negedge clk);
+    read_ok(A_SYNC_LO, second_low);
+    if (longint'(second_low) - longint'(first_low) != second_cyc - first_cyc) begin
+      fail($sformatf("two syncs %0d clocks apart captured times %0d apart", second_cyc - first_cyc,
+                     longint'(second_low) - longint'(first_low)));
+    end
+    read_expect(A_SYNC_COUNT, 32'h2, 32'hFFFFFFFF, "SYNC_COUNT after two syncs");
+    write_ok(A_IRQ_STATUS, 32'h3F);
+    write_ok(A_IRQ_ENABLE, 32'h0);
+
+    // plain read-write registers
+    for (int m = 0; m < 4; m++) begin
+      check_rw(A_BIN_MAP + 12'(4 * m), 32'h0, 32'h1FFFFFFF, $sformatf("BIN_MAP%0d", m));
+    end
+    check_rw(A_PCT_CFG, 32'h80808080, 32'hFFFFFFFF, "PCT_CFG");
+    check_rw(A_TREND_CFG, 32'd10, 32'h1F, "TREND_CFG");
+    check_rw(A_IND_ADDR, 32'h0, 32'h7FFF, "IND_ADDR");
+    for (int c = 0; c < 4; c++) begin
+      read_expect(A_PCT_RESULT + 12'(4 * c), 32'h0, 32'hFFFFFFFF, "PCT_RESULT after reset");
+      read_expect(A_HIST_COUNT + 12'(4 * c), 32'h0, 32'hFFFFFFFF, "HIST_COUNT after reset");
+    end
+
+    // unmapped and misaligned addresses
+    for (int k = 0; k < 9; k++) begin
+      expect_resp(1'b0, unmapped[k], 32'h0, OKAY, "unmapped read");
+      read_expect(unmapped[k], 32'h0, 32'hFFFFFFFF, "unmapped read");
+      expect_resp(1'b1, unmapped[k], 32'hFFFFFFFF, OKAY, "unmapped write");
+    end
+    write_ok(A_IRQ_ENABLE, 32'h11);
+    write_ok(A_IND_ADDR, 32'h0005);
+    for (int k = 0; k < 7; k++) begin
+      expect_resp(1'b0, misaligned[k], 32'h0, SLVERR, "misaligned read");
+      expect_resp(1'b1, misaligned[k], 32'hFFFFFFFF, SLVERR, "misaligned write");
+    end
+    read_expect(A_IRQ_ENABLE, 32'h11, 32'hFFFFFFFF, "IRQ_ENABLE after misaligned writes");
+    read_expect(A_IND_ADDR, 32'h0005, 32'hFFFFFFFF, "IND_ADDR after misaligned accesses");
+    write_ok(A_IRQ_ENABLE, 32'h0);
+
+    // channel configuration space
+    for (int c = 0; c < 4; c++) begin
+      cfg_expect(c, 12'h000, 32'h0, "CTRL reset value");
+      cfg_expect(c, 12'h001, 32'h0, "THRESH reset value");
+      cfg_expect(c, 12'h002, 32'd32, "HOLDOFF reset value");
+      cfg_expect(c, 12'h003, 32'd16384, "TIMEOUT reset value");
+      cfg_expect(c, 12'h004, 32'h0, "DUTY_TH reset value");
+      cfg_expect(c, 12'h005, 32'h0, "RECORDS reset value");
+      cfg_expect(c, 12'h006, 32'h0, "WRPTR reset value");
+      cfg_expect(c, 12'h007, 32'h0, "unmapped word");
+      for (int k = 0; k < 4; k++) begin
+        cfg_expect(c, 12'h008 + 12'(k), 32'h0, "SUMMARY reset value");
+      end
+      cfg_expect(c, 12'h00C, 32'h0, "unmapped word");
+      cfg_expect(c, 12'h7FF, 32'h0, "unmapped word");
+
+      cfg_write(c, 12'h000, 32'hFFFFFFFE);
+      cfg_expect(c, 12'h000, 32'h1E, "CTRL all ones but enable");
+      cfg_write(c, 12'h000, 32'h0);
+      cfg_write(c, 12'h001, 32'hFFFFFFFF);
+      cfg_expect(c, 12'h001, 32'h0FFF0FFF, "THRESH all ones");
+      cfg_write(c, 12'h001, 32'h0A5C05A3);
+      cfg_expect(c, 12'h001, 32'h0A5C05A3, "THRESH pattern");
+      cfg_write(c, 12'h002, 32'd5);
+      cfg_expect(c, 12'h002, 32'd32, "HOLDOFF below the floor");
+      cfg_write(c, 12'h002, 32'h00012345);
+      cfg_expect(c, 12'h002, 32'h2345, "HOLDOFF pattern");
+      cfg_write(c, 12'h002, 32'd32);
+      cfg_write(c, 12'h003, 32'hFFFFFFFF);
+      cfg_expect(c, 12'h003, 32'h7FFF, "TIMEOUT all ones");
+      cfg_write(c, 12'h003, 32'd31);
+      cfg_expect(c, 12'h003, 32'd32, "TIMEOUT below the floor");
+      cfg_write(c, 12'h003, 32'd16384);
+      cfg_write(c, 12'h004, 32'hFFFFFFFF);
+      cfg_expect(c, 12'h004, 32'hFFF, "DUTY_TH all ones");
+      cfg_write(c, 12'h004, 32'h0);
+      cfg_write(c, 12'h005, 32'h1234);
+      cfg_write(c, 12'h006, 32'h12);
+      cfg_write(c, 12'h007, 32'h12);
+      cfg_write(c, 12'h009, 32'h12);
+      cfg_expect(c, 12'h005, 32'h0, "RECORDS after a write");
+      cfg_expect(c, 12'h006, 32'h0, "WRPTR after a write");
+      cfg_expect(c, 12'h007, 32'h0, "unmapped word after a write");
+      cfg_expect(c, 12'h009, 32'h0, "SUMMARY1 after a write");
+      cfg_write(c, 12'h001, 32'h0);
+    end
+
+    // address increment and its 12-bit wrap
+    write_ok(A_IND_ADDR, 32'h2004);
+    ind_read(data);
+    read_expect(A_IND_ADDR, 32'h2005, 32'hFFFFFFFF, "IND_ADDR after a read");
+    write_ok(A_IND_DATA, 32'h0);
+    read_expect(A_IND_ADDR, 32'h2006, 32'hFFFFFFFF, "IND_ADDR after a write");
+    write_ok(A_IND_ADDR, 32'h2FFF);
+    ind_read(data);
+    read_expect(A_IND_ADDR, 32'h2000, 32'hFFFFFFFF, "IND_ADDR wrap");
+
+    // targets without storage, and the histogram, which takes no writes
+    for (int target = 6; target < 8; target++) begin
+      ind_addr(target, 12'h010);
+      write_ok(A_IND_DATA, 32'hFFFFFFFF);
+      ind_addr(target, 12'h010);
+      ind_read(data);
+      if (data != 0) begin
+        fail($sformatf("target %0d read %h, expected 0", target, data));
+      end
+    end
+    ind_addr(4, 12'h004);
+    write_ok(A_IND_DATA, 32'hFFFFFFFF);
+    for (int c = 0; c < 4; c++) begin
+      ind_addr(4, (c << 10) | (1 << 2));
+      for (int m = 0; m < 4; m++) begin
+        ind_read(data);
+        if (data != 0) begin
+          fail($sformatf("histogram %0d bin 1 metric %0d after reset: %h", c, m, data));
+        end
+      end
+    end
+
+    // clear and an empty percentile scan
+    write_ok(A_HIST_CLEAR, 32'h5);
+    read_expect(A_STATUS, 32'h15, 32'h3D, "STATUS while clearing");
+    repeat (300) @(negedge clk);
+    read_expect(A_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS after clearing");
+    write_ok(A_IRQ_STATUS, 32'h3F);
+    write_ok(A_PCT_CMD, 32'h102);
+    repeat (600) @(negedge clk);
+    read_expect(A_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS after an empty scan");
+    read_expect(A_PCT_RESULT + 12'h8, 32'h0, 32'hFFFFFFFF, "PCT_RESULT2 of an empty histogram");
+    read_expect(A_IRQ_STATUS, 32'h4, 32'h2F, "IRQ_STATUS after a scan");
+    write_ok(A_IRQ_STATUS, 32'h3F);
+    write_ok(A_PCT_CMD, 32'h002);
+    repeat (100) @(negedge clk);
+    read_expect(A_IRQ_STATUS, 32'h0, 32'h2F, "IRQ_STATUS after PCT_CMD without start");
+    start = cyc;
+    do begin
+      read_ok(A_IRQ_STATUS, data);
+      if (cyc - start > 2000) begin
+        fail("IRQ_STATUS trend bucket bit never set");
+        break;
+      end
+    end while (!data[4]);
+    write_ok(A_IRQ_STATUS, 32'h10);
+    read_expect(A_IRQ_STATUS, 32'h0, 32'h10, "IRQ_STATUS trend bit after writing 1");
+  endtask
+
+  // resets asserted in each cycle of an access that reaches the core
+  task automatic hold_reset(input int kind, input int length);
+    if (kind != 1) begin
+      core_reset_left = length;
+    end
+    if (kind != 0) begin
+      axi_reset_left = length;
+    end
+  endtask
+
+  task automatic wait_released();
+    while (core_reset_left > 0 || axi_reset_left > 0 || !rst_n || !axi_rst_n) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic core_ready_now(output bit ready);
+    logic [31:0] status;
+    read_ok(A_STATUS, status);
+    ready = status[0];
+  endtask
+
+  task automatic prologue_reset();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int resp;
+    int duration;
+    longint start;
+    string names [3] = '{"core", "AXI", "both"};
+
+    repeat (shift) @(negedge clk);
+    release_both(16);
+
+    // an access in the first cycle after both resets end
+    read_expect(A_ID, 32'h50535201, 32'hFFFFFFFF, "ID in the first cycle after reset");
+    wait_core_ready();
+    cfg_write(0, 12'h000, 32'h10);
+
+    // length of an indirect read
+    cfg_write(1, 12'h001, 32'h01230456);
+    ind_addr(1, 12'h001);
+    start = cyc;
+    ind_read(data);
+    duration = int'(cyc - start);
+    $display("indirect read takes %0d clocks", duration);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int j = 0; j < duration + 4; j++) begin
+        pattern = 32'h01230456 ^ 32'(j << 16) ^ 32'(kind);
+        wait_core_ready();
+        if (kind != 0) begin
+          cfg_write(0, 12'h000, 32'h10);
+        end
+        cfg_write(1, 12'h001, pattern);
+        ind_addr(1, 12'h001);
+        fork
+          axi_read(A_IND_DATA, data, resp);
+          begin
+            repeat (j) @(negedge clk);
+            hold_reset(kind, 16);
+          end
+        join
+        if (resp == OKAY) begin
+          if (data != pattern) begin
+            fail($sformatf("%s reset at cycle %0d of a read: OKAY with %h, expected %h", names[kind], j, data,
+                           pattern));
+          end
+        end else if (!(resp == SLVERR || (kind != 0 && resp == ABORTED))) begin
+          fail($sformatf("%s reset at cycle %0d of a read: response %0d", names[kind], j, resp));
+        end
+        wait_released();
+
+        // an access in the first cycle after the reset ends
+        case (kind)
+          0: begin
+            axi_read(A_IND_DATA, data, resp);
+            // the read cut by the reset may or may not have advanced IND_ADDR to HOLDOFF
+            if (!(resp == SLVERR || (resp == OKAY && (data == 0 || data == 32)))) begin
+              fail($sformatf("read right after a core reset: response %0d data %h", resp, data));
+            end
+            wait_core_ready();
+            cfg_expect(1, 12'h001, 32'h0, "THRESH after a core reset");
+          end
+          1: begin
+            read_expect(A_IND_ADDR, 32'h0, 32'hFFFFFFFF, "IND_ADDR right after an AXI reset");
+            ind_read(data);
+            if (data != 32'h10) begin
+              fail($sformatf("first indirect read after an AXI reset: %h, expected CTRL 10", data));
+            end
+            cfg_expect(1, 12'h001, pattern, "THRESH kept through an AXI reset");
+          end
+          default: begin
+            read_expect(A_ID, 32'h50535201, 32'hFFFFFFFF, "ID right after both resets");
+            read_expect(A_IND_ADDR, 32'h0, 32'hFFFFFFFF, "IND_ADDR right after both resets");
+            wait_core_ready();
+            cfg_expect(1, 12'h001, 32'h0, "THRESH after both resets");
+          end
+        endcase
+      end
+    end
+
+    // a long core reset: core accesses fail, the register bank keeps its values
+    write_ok(A_BIN_MAP, 32'h01000123);
+    write_ok(A_IRQ_ENABLE, 32'h0);
+    write_ok(A_IND_ADDR, 32'h1005);
+    hold_reset(0, 400);
+    repeat (12) @(negedge clk);
+    expect_resp(1'b0, A_IND_DATA, 32'h0, SLVERR, "IND_DATA read in core reset");
+    expect_resp(1'b1, A_IND_DATA, 32'h1, SLVERR, "IND_DATA write in core reset");
+    expect_resp(1'b0, A_IND_ADDR, 32'h0, SLVERR, "IND_ADDR read in core reset");
+    expect_resp(1'b1, A_PCT_CMD, 32'h100, SLVERR, "PCT_CMD in core reset");
+    expect_resp(1'b1, A_HIST_CLEAR, 32'hF, SLVERR, "HIST_CLEAR in core reset");
+    expect_resp(1'b0, A_SYNC_LO, 32'h0, SLVERR, "SYNC_TIME_LO in core reset");
+    expect_resp(1'b0, A_SYNC_COUNT, 32'h0, SLVERR, "SYNC_COUNT in core reset");
+    expect_resp(1'b0, A_PCT_RESULT, 32'h0, SLVERR, "PCT_RESULT0 in core reset");
+    expect_resp(1'b0, A_HIST_COUNT + 12'hC, 32'h0, SLVERR, "HIST_COUNT3 in core reset");
+    expect_resp(1'b0, A_TREND_LAST, 32'h0, SLVERR, "TREND_LAST in core reset");
+    read_expect(A_STATUS, 32'h0, 32'h1, "STATUS.core_ready in core reset");
+    read_expect(A_BIN_MAP, 32'h01000123, 32'hFFFFFFFF, "BIN_MAP0 in core reset");
+    write_ok(A_IRQ_ENABLE, 32'h3);
+    read_expect(A_IRQ_ENABLE, 32'h3, 32'hFFFFFFFF, "IRQ_ENABLE written in core reset");
+    wait_released();
+    wait_core_ready();
+    read_expect(A_STATUS, 32'h3D, 32'h3D, "STATUS clearing after a core reset");
+    read_expect(A_IND_ADDR, 32'h1005, 32'hFFFFFFFF, "IND_ADDR after SLVERR accesses");
+    read_expect(A_BIN_MAP, 32'h01000123, 32'hFFFFFFFF, "BIN_MAP0 after a core reset");
+    read_expect(A_SYNC_COUNT, 32'h0, 32'hFFFFFFFF, "SYNC_COUNT after a core reset");
+
+    // an AXI reset returns the register bank to its reset values
+    write_ok(A_PCT_CFG, 32'h11223344);
+    write_ok(A_TREND_CFG, 32'h0C);
+    write_ok(A_IND_ADDR, 32'h1234);
+    hold_reset(1, 16);
+    wait_released();
+    read_expect(A_BIN_MAP, 32'h0, 32'hFFFFFFFF, "BIN_MAP0 after an AXI reset");
+    read_expect(A_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE after an AXI reset");
+    read_expect(A_PCT_CFG, 32'h80808080, 32'hFFFFFFFF, "PCT_CFG after an AXI reset");
+    read_expect(A_TREND_CFG, 32'd10, 32'hFFFFFFFF, "TREND_CFG after an AXI reset");
+    read_expect(A_IND_ADDR, 32'h0, 32'hFFFFFFFF, "IND_ADDR after an AXI reset");
+  endtask
+
+  task automatic run_prologue();
+    case (test_name)
+      "regs": prologue_regs();
+      "reset": prologue_reset();
+      default: ;
+    endcase
+  endtask
+
+
+  // main sequence
+  initial begin
+    #(period_ns / 4.0);
+    load_case();
+    if (errors == 0) begin
+      $display("run %s: %0d events, end at edge %0d, window %0d", test_name, n_events, end_edge, window);
+      run_prologue();
+      origin = int'(cyc) + 2 + shift;
+      prog_on = 1'b1;
+      run_program();
+    end
+    if (errors == 0) begin
+      $display("run %s finished at cycle %0d", test_name, cyc);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // The RTL's assertions judge design states only. From a random start they stay off until the
+  // first reset, asserted from time 0, has reached every flop.
+  initial begin
+    $assertoff;
+    repeat (16) @(posedge clk);
+    $asserton;
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("max_cycles=%d", limit)) begin
+      limit = 3000000;
+    end
+    while (cyc < limit) begin
+      @(posedge clk);
+    end
+    errors++;
+    $display("BENCH FAIL: watchdog at cycle %0d", cyc);
+    $finish;
+  end
+
+endmodule

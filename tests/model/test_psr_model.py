@@ -1,0 +1,174 @@
+"""Checks of the reference model against hand-worked cases."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+
+import psr_model as m  # noqa: E402
+
+
+def flat(v, i=0):
+    return [(v, i)] * m.LANES
+
+
+class Sink:
+    def __init__(self):
+        self.records = []
+
+    def __call__(self, channel, record, address):
+        self.records.append((record, address))
+
+
+def enabled_channel(holdoff=32, timeout=16384):
+    ch = m.Channel(0)
+    ch.write(m.THRESH, ((-100 & 0xFFF) << 16) | 100)
+    ch.write(m.HOLDOFF, holdoff)
+    ch.write(m.TIMEOUT, timeout)
+    ch.write(m.CTRL, 1)
+    return ch
+
+
+def test_hysteresis_needs_a_sample_below_th_lo():
+    ch = enabled_channel()
+    assert ch.detect(0, True, [(0, 0), (100, 0), (50, 0), (200, 0)]) == 1
+    # -100 is not below th_lo, so the detector stays armed high
+    assert ch.detect(40, True, flat(-100)) is None
+    assert ch.detect(80, True, flat(150)) is None
+    assert ch.detect(120, True, [(-101, 0), (99, 0), (100, 0), (0, 0)]) == 2
+
+
+def test_detector_holdoff_drops_close_candidates():
+    ch = enabled_channel(holdoff=40)
+    assert ch.detect(0, True, flat(200)) == 0
+    ch.detect(10, True, flat(-200))
+    assert ch.detect(39, True, flat(200)) is None
+    ch.detect(45, True, flat(-200))
+    assert ch.detect(50, True, flat(200)) == 0
+
+
+def test_marker_splits_the_word_at_its_lane():
+    ch = enabled_channel()
+    sink = Sink()
+    ch.accumulate(0, True, flat(10, 1), 2, sink)
+    ch.accumulate(1, True, flat(10, 1), None, sink)
+    ch.accumulate(40, True, flat(10, 1), 3, sink)
+    record, address = sink.records[0]
+    assert address == 0
+    assert record["length"] == 2 + 4 + 3
+    assert record["ts"] == 40
+    assert record["sum_vi"] == 90
+    assert record["timeout"] == 0
+
+
+def test_marker_on_an_invalid_word_still_closes():
+    ch = enabled_channel()
+    sink = Sink()
+    ch.accumulate(0, True, flat(5), 0, sink)
+    ch.accumulate(50, False, flat(5), 1, sink)
+    ch.accumulate(51, True, flat(5), None, sink)
+    ch.accumulate(90, True, flat(5), 0, sink)
+    assert [r["length"] for r, _ in sink.records] == [4, 4]
+
+
+def test_timeout_restarts_the_holdoff():
+    # a real edge 16 clocks after a timeout close is ignored
+    ch = enabled_channel(timeout=100)
+    sink = Sink()
+    ch.accumulate(0, True, flat(1), 0, sink)
+    for pe in range(1, 117):
+        ch.accumulate(pe, True, flat(1), None, sink)
+    ch.accumulate(116, True, flat(1), 0, sink)
+    assert len(sink.records) == 1
+    record, _ = sink.records[0]
+    assert record["timeout"] == 1
+    assert record["ts"] == 100
+    assert record["length"] == 100 * 4
+
+
+def test_marker_wins_over_timeout_at_the_same_edge():
+    ch = enabled_channel(timeout=100)
+    sink = Sink()
+    ch.accumulate(0, True, flat(1), 0, sink)
+    ch.accumulate(100, True, flat(1), 2, sink)
+    record, _ = sink.records[0]
+    assert record["timeout"] == 0
+    assert record["length"] == 4 + 2
+
+
+def test_disable_forces_a_close_after_the_holdoff():
+    ch = enabled_channel(holdoff=50)
+    sink = Sink()
+    ch.accumulate(0, True, flat(1), 0, sink)
+    ch.write(m.CTRL, 0)
+    for pe in range(10, 60):
+        ch.accumulate(pe, True, flat(1), None, sink)
+    record, _ = sink.records[0]
+    assert record["forced"] == 1
+    assert record["ts"] == 50
+    assert ch.cycle is None
+
+
+def test_normalizer_truncates_toward_zero():
+    record = {"ts": 7, "length": 3, "sum_vi": -10, "sum_vv": 10, "sum_ii": 27, "duty": 3,
+              "timeout": 0, "forced": 1}
+    summary = m.normalize(record, 2)
+    assert summary["power"] == -3
+    assert summary["vrms"] == 1
+    assert summary["irms"] == 3
+    assert summary["duty"] == 1023
+    assert summary["forced"] == 1
+    empty = dict(record, length=0)
+    assert m.normalize(empty, 0)["power"] == 0
+
+
+def test_bins_clamp_and_floor():
+    bin_map = (-64 & 0xFFFFFF) | (2 << 24)
+    assert m.bin_of(-64, bin_map) == 0
+    assert m.bin_of(-61, bin_map) == 0
+    assert m.bin_of(-60, bin_map) == 1
+    assert m.bin_of(-1000, bin_map) == 0
+    assert m.bin_of(10 ** 6, bin_map) == 255
+
+
+def test_percentile_takes_the_first_bin_past_the_target():
+    histogram = [[0] * 4 for _ in range(256)]
+    for b, count in ((3, 2), (5, 1), (9, 1)):
+        histogram[b][0] = count
+    assert m.percentiles(histogram, 4, 0x80)[0] == 5
+    assert m.percentiles(histogram, 4, 0x00)[0] == 3
+    assert m.percentiles(histogram, 4, 0xFF)[0] == 9
+    assert m.percentiles(histogram, 0, 0x80) == [0, 0, 0, 0]
+
+
+def test_record_packing_round_trip():
+    values = {"ts": 0xABCDEF012345, "length": 0x3FFFF, "sum_vi": -5, "sum_vv": 7, "sum_ii": 9,
+              "peak_v": 2048, "peak_i": 1, "duty": 3, "timeout": 1, "forced": 0, "source": 2}
+    word = m.pack(m.RECORD_FIELDS, values)
+    fields = m.unpack(m.RECORD_FIELDS, word)
+    assert m.signed(fields["sum_vi"], 48) == -5
+    assert fields["source"] == 2
+    assert word >> 254 == 2
+
+
+def test_trend_buckets_by_time():
+    summaries = [{"ts": 100, "channel": 1, "power": -4}, {"ts": 1000, "channel": 1, "power": 9},
+                 {"ts": 1100, "channel": 1, "power": 2}]
+    buckets = m.trend_words(summaries, offset=-50, shift=10)
+    assert sorted(buckets) == [0, 1]
+    word = m.trend_word(buckets[0])
+    lane = (word >> 64) & ((1 << 64) - 1)
+    assert lane & 0xFFFFFF == 0xFFFFFC
+    assert (lane >> 24) & 0xFFFFFF == 9
+    assert lane >> 48 == 2
+
+
+def test_stimulus_is_repeatable():
+    first = m.Stimulus(1)
+    second = m.Stimulus(1)
+    wave = m.Wave(on=1, period=129, high=60, noise_v=63, noise_i=31, gap=30)
+    first.set_wave(wave)
+    second.set_wave(wave)
+    for pe in range(200):
+        assert first.step(pe) == second.step(pe)
+    assert first.hash == second.hash
