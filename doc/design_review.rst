@@ -6,7 +6,8 @@ Each case below was worked step by step through the plan. Where it held, the
 plan was fixed before design went on, and the last column names the
 testbench run or the project's script that covers it. Scripts marked
 (planned) are not written yet. Cases S1 to S3 came from a second pass over
-the plan.
+the plan, and S4 to S6 from a pass over the RTL against the plan. S5 and S6
+are still open and need RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,34 @@ the plan.
      - Markers and samples are paired by clock. A marker always acts in its
        clock, and an invalid word adds no samples to either side.
      - ``+test=gaps``
+   * - S4
+     - Trend buckets closed when T - 192 reached their end, but the merge
+       emits a summary that waits for the L rule only once its age has
+       reached 192, plus a few clocks for the compare and the emission. A
+       summary near the end of a bucket reached the trend after the bucket
+       had closed and was not counted.
+     - serious
+     - Buckets close when T - 224 reaches their end, and a trend restart
+       uses the same 224.
+     - ``+test=workload``, ``+test=sync``, ``+test=gaps`` (trend words)
+   * - S5
+     - A ``HIST_CLEAR`` of channel c that arrives while one of c's summaries
+       is between its first and last read-modify-write (6 clocks) stops the
+       remaining increments, while the clear waits for them to finish. The
+       channel's histogram stops for good, its queue overflows, summaries
+       are lost and a host read of it is never answered.
+     - serious
+     - Open. A pending clear must let the update in flight finish.
+     - None yet. Needs a ``HIST_CLEAR`` under full traffic in
+       ``+test=pct``.
+   * - S6
+     - A ``HIST_CLEAR`` of channel c during a percentile scan of c starts
+       when the scan ends, so c's queue is held for about 530 clocks. At one
+       summary per 32 clocks up to 17 arrive, and the 16-entry queue loses
+       one. A host read of c waiting meanwhile takes 517 clocks in the
+       histogram unit alone, over the 512-clock answer bound.
+     - serious
+     - Open. The queue must drain and host reads be served between the end
+       of the scan and the start of the clear, or the queue must hold 32.
+     - None yet. Needs a ``HIST_CLEAR`` during a scan under full traffic in
+       ``+test=pct``.

@@ -118,7 +118,8 @@ Top ports
      - 1
      - ``clk``
      - west
-     - 1 in the ``clk`` cycles that end with an ``axi_clk`` rise
+     - 1 in the ``clk`` cycles that end with an ``axi_clk`` rise, keeps
+       toggling in test modes
    * - ``timebase_sync``
      - in
      - 1
@@ -174,8 +175,9 @@ Sample words
 A word is taken at every ``clk`` edge and is valid when ``smpN_valid`` is 1
 at that edge. Lane k holds v in bits 24k+11..24k and i in bits 24k+23..24k+12
 (12-bit two's complement). There is no back-pressure and no word is ever
-dropped while the core is out of reset. Words presented while the core is in
-reset are ignored.
+dropped while the core is out of reset. The sample port flops are not reset,
+so the word sampled at the last edge of a core reset is processed and the
+words before it are ignored.
 
 AXI clock phase
 ---------------
@@ -186,8 +188,10 @@ It is registered on ``clk`` and is 1 in exactly the ``clk`` cycles that end
 with an ``axi_clk`` rise. At a ``clk`` edge where a flop samples
 ``axi_phase`` = 1, ``axi_clk`` rises as well. A master clocked by ``clk``
 drives and samples the AXI ports only at such edges. While both domains are
-in reset, and with ``test_mode`` = 1, ``axi_phase`` is 1 in every cycle. A
-reset of one domain alone never changes the phase.
+in reset ``axi_phase`` is 1 in every cycle and the gate passes every pulse.
+A reset of one domain alone never changes the phase. With ``test_mode`` = 1
+the gate passes every pulse, but ``axi_phase`` keeps toggling and then does
+not mark the ``axi_clk`` edges.
 
 .. code-block:: text
 
@@ -203,28 +207,32 @@ The slave follows AXI4-Lite with 12-bit byte addresses and 32-bit data, with
 these rules:
 
 * One transaction at a time. A write needs both AW and W, in either order or
-  together, and B follows both. After taking a request the slave takes no
-  other AW, W or AR until the response has been accepted. Ready may come
-  before or after valid.
-* When a read and a write are waiting at the same time, which one is taken
-  first is not specified. A master that needs an order waits for the first
-  response.
+  together, and B follows both. While idle the slave holds ``arready``,
+  ``awready`` and ``wready`` high, so ready comes before valid. Once it has
+  taken AR, AW or W it takes no AR, and no second AW or W, until the
+  response has been accepted.
+* A read and a write accepted at the same edge are served read first.
 * There is no WSTRB (every write is a whole word) and no PROT.
 * An address with bits 1:0 not 0 gets SLVERR, read data 0, and changes
   nothing, whatever the register.
-* An access marked C in the register map needs the core. While core ready is
-  0 it gets SLVERR and changes nothing. One that was already handed to the
-  core when a core reset starts also gets SLVERR.
+* An access marked C in the register map needs the core. These are reads
+  and writes of 0x010 to 0x018 and of 0x040 to 0x074, which include
+  ``IND_ADDR`` and the unused 0x064 to 0x06C, and writes of ``PCT_CMD`` and
+  ``HIST_CLEAR``. While core ready is 0 such an access gets SLVERR and
+  changes nothing. One that was already handed to the core when a core reset
+  starts also gets SLVERR.
 * Every other access gets OKAY. Unmapped addresses read 0 and ignore writes,
   read-only registers ignore writes, and write-only registers read 0.
 * Bits outside a register's fields read 0 and are ignored on writes.
 * Every access is answered within 512 ``clk`` cycles. The longest is a
-  histogram read that waits for a clear.
+  histogram read that waits for a clear or a percentile scan of the same
+  channel, about 280 clocks.
 
 Register map
 ============
 
-Byte addresses. C marks an access that needs the core.
+Byte addresses. C marks an address whose accesses need the core (C/W: its
+writes only).
 
 .. list-table::
    :header-rows: 1
@@ -295,13 +303,13 @@ Byte addresses. C marks an access that needs the core.
    * - 0x034
      - ``PCT_CMD``
      - W
-     - C
+     - C/W
      -
      - [1:0] channel, [8] start
    * - 0x038
      - ``HIST_CLEAR``
      - W
-     - C
+     - C/W
      -
      - [3:0] channel mask
    * - 0x03C
@@ -329,10 +337,16 @@ Byte addresses. C marks an access that needs the core.
      - C
      - 0
      - Bits 31:0 of the index of the last closed bucket
+   * - 0x064 to 0x06C
+     - unused
+     -
+     - C
+     -
+     - Read 0
    * - 0x070
      - ``IND_ADDR``
      - RW
-     -
+     - C
      - 0
      - [11:0] address, [14:12] target
    * - 0x074
@@ -342,19 +356,24 @@ Byte addresses. C marks an access that needs the core.
      -
      - One core access at (target, address), then the address steps
 
-``STATUS`` can be read at any time. Core ready rises when the last stage of
-the core reset tree releases the channels. Bits 1 to 9 are core state and
-read 0 while the core is in reset. After every core reset ``clearing`` reads
-0xF for the 256 clocks of the histogram clear.
+``STATUS`` can be read at any time. Core ready is 1 from the edge at which
+the channels leave reset. ``pct_busy`` and ``pct_valid`` read 0 while the
+core is in reset. ``clearing`` reads 0xF from the first edge of a core reset
+until the 256-clock histogram clear after it has ended.
 
-An event sets its ``IRQ_STATUS`` bit exactly once. Writing 1 clears a bit,
-and an event in the same ``axi_clk`` cycle as the clear leaves the bit set.
-``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one ``axi_clk`` cycle later.
+Events of one kind that fall in one ``axi_clk`` cycle set their
+``IRQ_STATUS`` bit once. Writing 1 clears a bit, and an event in the same
+``axi_clk`` cycle as the clear leaves the bit set. ``irq`` follows
+``IRQ_STATUS & IRQ_ENABLE`` one ``axi_clk`` cycle later.
 
 A ``PCT_CMD`` write with bit 8 set starts a scan of the channel in bits 1:0.
 It is ignored (with OKAY) while ``pct_busy`` is 1. A ``HIST_CLEAR`` write
 clears every channel whose bit is set. Each write of either register is one
-command.
+command, and a read of either returns 0 with OKAY, even while core ready is
+0.
+
+A ``TREND_CFG`` write restarts the trend even when it writes the value
+already there, and reads back as written. The shift in use is at least 5.
 
 Indirect access
 ---------------
@@ -387,6 +406,11 @@ address in ``IND_ADDR``. After it the address steps by one (0xFFF wraps to
    * - 6, 7
      - none
      - Read 0, writes ignored
+
+The histogram and the trend each have one holding register. Metrics 1 to 3
+and lanes 1 to 7 read it whatever channel, bin or word their address names,
+so they return slices of the word that the last metric-0 or lane-0 read
+loaded.
 
 .. list-table:: Channel configuration space (word addresses, targets 0 to 3)
    :header-rows: 1
@@ -437,22 +461,23 @@ address in ``IND_ADDR``. After it the address steps by one (0xFFF wraps to
      - ``SUMMARY0`` to ``SUMMARY3``
      - RO
      - 0
-     - Last summary sent on the link, 32-bit word w. Word 0 loads the
-       summary into bits 127:0 of the holding register, words 1 to 3 read
-       the holding register.
+     - Last summary sent on the link (the ``sum_data`` register), 32-bit
+       word w. Word 0 returns bits 31:0 and copies bits 127:32 into the
+       summary holding register, which words 1 to 3 read.
    * - 0x800 + 8r + w
      - ``RING``
      - RO
      -
      - Word w (0 to 7) of ring record r (0 to 255). Word 0 loads the
-       256-bit holding register from both SRAMs at once, words 1 to 7 read
-       the holding register.
+       256-bit ring holding register from both SRAMs at once, words 1 to 7
+       read the ring holding register.
 
-The other configuration addresses read 0 and ignore writes. A channel has one
-holding register, shared by ``SUMMARY0`` and ring word-0 reads, and words 1
-and up return slices of whatever was loaded last. Ring words 4 to 7 after a
-``SUMMARY0`` load are unspecified. Ring records not written since reset are
-undefined, since the SRAMs are not cleared.
+The other configuration addresses read 0 and ignore writes. A channel has
+two holding registers, one for the summary and one for the ring. Summary
+words 1 to 3 return the summary that the last ``SUMMARY0`` read saw (0 after
+reset), and ring words 1 to 7 return the record that the last ring word-0
+read loaded, whatever record their address names. Ring records not written
+since reset are undefined, since the SRAMs are not cleared.
 
 Partition ports
 ===============
@@ -480,7 +505,9 @@ the west edge.
      - in
      - 1
      - west
-     - Synchronous reset from the last stage of the top's reset tree
+     - Synchronous reset from the second stage of the top's core reset
+       tree. The port flop is the third stage, so the channel leaves reset
+       at the same edge as the top's core logic.
    * - ``smp_valid``, ``smp_data``
      - in
      - 1, 96
@@ -542,34 +569,55 @@ Configuration bus
 
 ``psr_access`` is the only master. ``cfg_req`` is high for one clock, and
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are valid in that clock. The
-channel answers with ``cfg_ack`` high for one clock, 2 to 8 clocks after the
-request at the pins, with ``cfg_rdata`` valid in the same clock (0 for a
-write). Only one request is outstanding, so the next ``cfg_req`` comes after
-``cfg_ack``. A write has taken effect by the time of its ack. Outside these
-clocks the data pins carry no meaning.
+channel answers with ``cfg_ack`` high for one clock, with ``cfg_rdata``
+valid in the same clock (0 for a write). Only one request is outstanding,
+so the next ``cfg_req`` comes after ``cfg_ack``. Outside these clocks the
+data pins carry no meaning.
+
+With a the edge at which the channel's port flop samples ``cfg_req``, the
+channel sets its ``cfg_ack`` flop at these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Request
+     - ``cfg_ack`` set at
+   * - Register read or write, ring write (ignored)
+     - a+1
+   * - Ring words 1 to 7
+     - a+2
+   * - Ring word 0
+     - a+4, or a+5 if a record write takes the SRAMs in that clock
+
+A register write takes effect at a+1, together with its ack. Which sample
+words see it is given in *Dugong-PSR specification*, section Configuration
+changes.
 
 Summary link
 ------------
 
 ``sum_valid`` and ``sum_data`` come from channel flops, and ``sum_ready``
-from a top flop. The channel registers ``sum_ready`` at its pin and raises
-``sum_valid`` only in a clock that follows an edge at which its registered
-copy was 1. Every clock with ``sum_valid`` = 1 carries one beat, and the top
-takes every beat. The top drives ``sum_ready`` = 1 while its input FIFO has
-more than three free entries, so the up to three beats that can still come
-after it falls always fit. Outside reset ``sum_ready`` never falls. In reset
-both ``sum_valid`` and ``sum_ready`` are 0. Beats leave a channel in the
-order of their closes, on average no more than one per 32 clocks.
+from a top flop. The channel registers ``sum_ready`` at its pin and presents
+a beat only while that registered copy is 1. Every clock with
+``sum_valid`` = 1 carries one beat, and the top takes every beat, so there
+is no handshake on the beat itself. Up to two beats can still arrive after
+``sum_ready`` falls at the pins, and the top keeps room for them and for one
+beat already on the link when it decided. Outside reset ``sum_ready`` never
+falls. In reset both ``sum_valid`` and ``sum_ready`` are 0. Beats leave a
+channel in the order of their closes, at least 32 clocks apart, 48 clocks
+after the arrival edge of the closing word. ``sum_data`` holds the last beat
+until the next one, and reads back as ``SUMMARY0`` to ``SUMMARY3``.
 
 Markers
 -------
 
-``mark_out`` has at most one bit set and each marker lasts one clock. It comes
-a fixed number of clocks after the arrival edge of the word it was found in,
-the same in every channel, and two markers of one channel are at least
-``HOLDOFF`` clocks apart. The top's relay register makes bits 4c+3..4c of
-``mark_in`` at every channel's pins equal to channel c's ``mark_out`` one
-clock earlier, the own channel included. From the ``mark_out`` flop through
+``mark_out`` has at most one bit set and each marker lasts one clock. It is
+set at edge e+2 for the word that arrived at edge e, the same in every
+channel, and two markers of one channel are at least ``HOLDOFF`` clocks
+apart. The top's relay register makes bits 4c+3..4c of ``mark_in`` at every
+channel's pins equal to channel c's ``mark_out`` one clock earlier, the own
+channel included. From the ``mark_out`` flop through
 the relay to the ``mark_in`` flop there are three flops, the same for every
 pair.
 
@@ -590,23 +638,31 @@ Where requests meet
        cycle, so a read of the address being written returns the new
        record. ``CTRL.freeze`` gives a stable ring, and the newest record is
        at ``WRPTR`` - 1.
-   * - Channel holding register
+   * - Channel holding registers
      - Word-0 read, then words 1 to 7 while records land
-     - Words 1 to 7 come from the holding register and belong to the record
-       that word 0 loaded. The same holds for ``SUMMARY0`` to ``SUMMARY3``.
+     - Words 1 to 7 come from the ring holding register and belong to the
+       record that word 0 loaded. In the same way ``SUMMARY1`` to
+       ``SUMMARY3`` belong to the summary that ``SUMMARY0`` returned.
    * - ``RECORDS``, ``WRPTR``, ``SUMMARY0``
      - Read in the clock of a close
      - The value before or after the close. The order is free.
    * - Channel registers
      - Write against the sample stream
      - Takes effect at one edge between the AXI write's acceptance and its
-       response. Words before the acceptance see the old value, words after
-       the response the new one.
+       response. Words up to the acceptance see the old value, words after
+       the response the new one. The edge of each field is given in
+       *Dugong-PSR specification*, section Configuration changes.
+   * - Bin maps
+     - ``BIN_MAP`` write against merged summaries
+     - Summaries merged after the write's response use the new map. One
+       that is being binned at the write may use the old or the new value
+       of each field.
    * - Histogram SRAM of a channel
      - Update against an AXI read
-     - The read waits only for a clear of that channel. It returns every
-       count with each update either fully applied or not at all. Which
-       queued updates it sees is free.
+     - The read goes ahead of the channel's queued updates and waits only
+       for a clear or a scan of that channel. Each count is read before or
+       after any one increment, and a summary's four increments may be seen
+       in part. Which queued updates it sees is free.
    * - Histogram SRAM
      - AXI read during a clear
      - Waits for the end of the clear, then reads the cleared word with any
@@ -622,14 +678,19 @@ Where requests meet
      - Ignored, OKAY, no interrupt.
    * - Percentile unit
      - ``PCT_CMD`` against a clear or queued updates
-     - The scan starts when the channel is not clearing and its queue is
-       empty, and includes everything applied by then.
+     - The scan starts when the channel is not clearing, no update is in
+       flight and its queue is empty, and includes everything applied by
+       then.
+   * - Histogram clear
+     - ``HIST_CLEAR`` against an update in flight
+     - The clear starts after the update has written all four counts.
+       Summaries still queued then are counted after the clear.
    * - Histogram clear
      - ``HIST_CLEAR`` of a channel being scanned
      - The clear waits for the end of the scan, and the result reflects the
        histogram before the clear.
    * - Histogram clear
-     - ``HIST_CLEAR`` of a channel already clearing
+     - ``HIST_CLEAR`` of a channel already waiting to clear or clearing
      - No further effect.
    * - Trend SRAMs
      - Bucket write and lane-0 read in the same clock
@@ -639,7 +700,8 @@ Where requests meet
      - Lanes 1 to 7 belong to the word that lane 0 loaded.
    * - Trend
      - ``TREND_CFG`` write against the open bucket
-     - The trend restarts and the open bucket is dropped without a write.
+     - The trend restarts, even when the value is unchanged, and the open
+       bucket is dropped without a write.
    * - Core-side registers
      - ``HIST_COUNT``, ``PCT_RESULT``, ``TREND_LAST``, ``SYNC_*`` read
        in the clock of an update
@@ -648,8 +710,8 @@ Where requests meet
      - Write 1 to clear against an event setting the same bit
      - The bit stays set.
    * - AXI slave
-     - Read and write waiting together
-     - One after the other. The order is free.
+     - Read and write accepted at the same edge
+     - The read is served first.
    * - ``IND_ADDR``
      - Consecutive ``IND_DATA`` accesses
      - One transaction at a time, so each access uses the address that the
@@ -667,9 +729,11 @@ Where requests meet
 Resets and transfers in flight
 ==============================
 
-A domain is in reset from at most 8 ``clk`` edges after its pin falls until
-at most 8 ``clk`` edges after it rises. No port accepts a transfer while the
-logic behind it is in reset.
+Let y be the first ``clk`` edge that samples a reset pin low and x the first
+that samples it high again. The core flops are reset at every edge from y+5
+to x+4 and run from x+5, and core ready reads 1 from x+5 on. The AXI flops
+are reset at every ``axi_clk`` edge from y+4 to x+3. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -693,10 +757,12 @@ logic behind it is in reset.
      - Lost. Both ends are reset at the same edge.
    * - core
      - Sample words
-     - Ignored until the channels leave reset. Open cycles are lost.
+     - Ignored up to the last reset edge. The word sampled at that edge is
+       processed. Open cycles are lost.
    * - core
      - Percentile scan
-     - Abandoned. ``pct_busy`` and ``pct_valid`` read 0, no interrupt.
+     - Abandoned. ``pct_busy``, ``pct_valid`` and ``PCT_RESULT`` read 0, no
+       interrupt.
    * - core
      - Histogram clear or trend bucket
      - Replaced by the clear after the reset, and the trend restarts at
@@ -708,7 +774,8 @@ logic behind it is in reset.
    * - AXI
      - Core access handed to ``psr_access``
      - Abandoned and its result discarded. A write may or may not have taken
-       effect in the core.
+       effect in the core. A new core access waits until the abandoned one
+       has run out.
    * - AXI
      - Core events (scan done, bucket closed, sync)
      - No interrupt bit is set while the domain is in reset. ``PCT_RESULT``,
@@ -730,13 +797,13 @@ Reading a ring record
 
 To read record 5 of channel 2 the host writes ``IND_ADDR`` = 0x00002828
 (target 2 in bits 14:12, address 0x800 + 5 x 8 = 0x828) and then reads
-``IND_DATA`` eight times. The first read loads the channel's holding register
-from both SRAMs and returns bits 31:0, which is ``ts_end[31:0]``. The second
-returns bits 63:32, with ``ts_end[47:32]`` in bits 15:0 and ``length[15:0]``
-in bits 31:16, and so on up to bits 255:224. After the eight reads
-``IND_ADDR`` holds 0x00002830, the first word of record 6, so a host can walk
-the ring without writing ``IND_ADDR`` again. A record that closes during the
-eight reads does not disturb them.
+``IND_DATA`` eight times. The first read loads the channel's ring holding
+register from both SRAMs and returns bits 31:0, which is ``ts_end[31:0]``.
+The second returns bits 63:32, with ``ts_end[47:32]`` in bits 15:0 and
+``length[15:0]`` in bits 31:16, and so on up to bits 255:224. After the
+eight reads ``IND_ADDR`` holds 0x00002830, the first word of record 6, so a
+host can walk the ring without writing ``IND_ADDR`` again. A record that
+closes during the eight reads does not disturb them.
 
 A histogram word works the same way. Bin 17 of channel 3 is at address
 3 << 10 \| 17 << 2 = 0xC44, so ``IND_ADDR`` = 0x00004C44 and four reads of
@@ -746,12 +813,15 @@ First access after a core reset
 -------------------------------
 
 The host pulls ``rst_n`` low for at least 16 ``clk`` cycles and releases it.
-While it waits, it may write ``IND_ADDR`` = 0x00001000 (channel 1, ``CTRL``),
-which does not need the core and gets OKAY. A write of 0x00000005 to
-``IND_DATA`` (enable, source 1) before core ready gets SLVERR and leaves
-``IND_ADDR`` at 0x1000. The host polls ``STATUS`` until bit 0 is 1, which
-happens at most 8 clocks after the release, and then reads 0x0000003D
-(core ready and ``clearing`` = 0xF). The same ``IND_DATA`` write now gets
-OKAY, channel 1 opens its first cycle at the next accepted marker of channel
-1's own detector, and ``IND_ADDR`` steps to 0x1001. A histogram read issued
-now waits until the 256-clock clear is done and returns zeros.
+Until core ready rises, a write of ``IND_ADDR`` or ``IND_DATA`` gets SLVERR
+and changes nothing, while ``STATUS`` and the register bank (``BIN_MAP``,
+``PCT_CFG``, ``TREND_CFG``, ``IRQ_ENABLE``) can be read and written as usual
+and keep their values. ``STATUS`` reads 0x0000003C during the reset
+(``clearing`` = 0xF). The host polls it and, 5 clocks after the
+first edge that samples ``rst_n`` high, reads 0x0000003D (core ready and
+``clearing`` = 0xF). ``IND_ADDR`` still holds what was written before the
+reset. The host now writes ``IND_ADDR`` = 0x00001000 (channel 1, ``CTRL``)
+and 0x00000005 to ``IND_DATA`` (enable, source 1). Both get OKAY, channel 1
+opens its first cycle at the next accepted marker of channel 1's own
+detector, and ``IND_ADDR`` steps to 0x1001. A histogram read issued now
+waits until the 256-clock clear is done and returns zeros.

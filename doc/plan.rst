@@ -89,16 +89,18 @@ undefined in a clock without a request, so every unit registers what it reads.
        hands it to the normalizer.
    * - ``psr_ring``
      - The last 256 records in two 256x128 SRAMs (bits 127:0 in the low SRAM,
-       255:128 in the high SRAM, same address).
+       255:128 in the high SRAM, same address) and the 256-bit ring holding
+       register.
    * - ``psr_normalize``
      - Iterative dividers and square roots, one record every 32 clocks.
    * - ``psr_link``
      - Summary FIFO (depth 4) and the registered link to the top.
    * - ``psr_config``
-     - Channel registers, ring reads and the holding register, on the
-       configuration bus.
+     - Channel registers and the summary holding register on the
+       configuration bus, and ring reads.
    * - ``psr_timestamp``
-     - 48-bit free-running clock counter.
+     - 48-bit free-running clock counter, held 6 clocks behind T (see the
+       channel pipeline).
 
 .. list-table:: Top units (``psr_top``)
    :header-rows: 1
@@ -110,7 +112,7 @@ undefined in a clock without a request, so every unit registers what it reads.
      - ``clk`` root, ``axi_clk`` gate and its phase register, ``axi_phase``,
        the two reset synchronizers and the reset pipelines.
    * - ``psr_axi_slave``
-     - AXI4-Lite slave, register bank and ``psr_irq``, on ``axi_clk``.
+     - AXI4-Lite slave and register bank, on ``axi_clk``.
    * - ``psr_access``
      - Core-side engine for register accesses that need the core:
        configuration bus master and indirect reads of the rings, the
@@ -118,14 +120,16 @@ undefined in a clock without a request, so every unit registers what it reads.
    * - ``psr_merge``
      - Input FIFOs of the four summary links and the timestamp-ordered merge.
    * - ``psr_hist``
-     - Four histogram units (one 256x128 each) with update queues, clear and
-       the percentile scan.
+     - The bin maps, four ``psr_hist_channel`` units (one 256x128 each, with
+       its update queue and clear), the shared histogram holding register and
+       the percentile scan (``psr_percentile``).
    * - ``psr_trend``
-     - Min/max trend of the merged stream in 512 bucket words (two 256x256).
+     - Min/max trend of the merged stream in 512 bucket words (two 256x256)
+       and the trend holding register.
    * - ``psr_relay``
      - One register that carries all four channels' markers.
    * - ``psr_irq``
-     - Interrupt status and enables, drives ``irq``.
+     - Interrupt status and enables on ``axi_clk``, drives ``irq``.
    * - ``psr_timebase``
      - The top's copy of the time base and the capture of
        ``timebase_sync``.
@@ -133,24 +137,28 @@ undefined in a clock without a request, so every unit registers what it reads.
 Time base
 =========
 
-Every rising ``clk`` edge e has a number T(e). Each channel's
-``psr_timestamp`` and the top's ``psr_timebase`` are 48-bit counters that step
-by one at every edge and hold the same value at the same edge, because every
-branch of the core reset tree has the same depth and all of them leave reset
-at the same edge. T counts from the core reset release and is never loaded or
+Every rising ``clk`` edge e has a number T(e), the value that the top's
+48-bit ``psr_timebase`` counter takes at that edge. T is 0 at the last edge
+of a core reset, steps by one at every edge after it and is never loaded or
 cleared otherwise. It wraps after 2\ :sup:`48` clocks (about 78 hours), and
-every comparison of timestamps is taken modulo 2\ :sup:`48`.
+every comparison of timestamps is taken modulo 2\ :sup:`48`. Every branch of
+the core reset tree has the same depth, so the channels leave reset at the
+same edge as the top and each channel's ``psr_timestamp`` runs in step with
+T.
 
+An input is stamped with T of the edge at which its port flop samples it.
 The arrival edge of a sample word is the edge at which the ingress flop
-samples the ``smp`` pins, and all timestamps are arrival edges. A testbench
-does not need the reset tree's exact depth. It finds the offset between its
-own edge count and T from ``SYNC_TIME`` after a ``timebase_sync`` rise at a
-known edge.
+samples the ``smp`` pins, and a record's ``ts_end`` is T of the arrival edge
+of its closing word. In the same way, when the ``timebase_sync`` pin flop
+samples 1 at edge e after sampling 0 at edge e-1, T(e) is captured into
+``SYNC_TIME``, ``SYNC_COUNT`` steps and interrupt bit 5 is set. The port
+flops are not reset, so a word or a rise that is sampled at the last edge of
+a core reset (T = 0) counts, and a level that is already high before that
+edge is not a sync.
 
-``timebase_sync`` is registered at the pin. When the registered copy is 1 at
-edge e and was 0 at edge e-1, with the core out of reset at both edges, T(e)
-is captured into ``SYNC_TIME``, ``SYNC_COUNT`` steps and interrupt bit 5 is
-set. A level that is already high when the core leaves reset is not a sync.
+A testbench does not need the depth of the reset tree. It raises
+``timebase_sync`` at a known edge of its own count and reads ``SYNC_TIME``,
+and the offset found this way holds for every ``ts_end`` as well.
 
 Edge detection and cycle accounting
 ===================================
@@ -178,9 +186,9 @@ lanes are taken in order 0 to ``LANES``-1:
 The word's candidate is its first rising crossing. A candidate at edge e
 becomes a marker only if no marker was emitted at an edge e' with
 e - e' < ``HOLDOFF``, so the first candidate after reset always passes. The
-marker drives ``mark_out`` one-hot at its lane for
-one clock, a fixed number of clocks after the arrival edge. The detector runs
-whether or not the channel is enabled, since other channels may use it.
+marker drives ``mark_out`` one-hot at its lane for one clock, from edge e+2.
+The detector runs whether or not the channel is enabled, since other
+channels may use it.
 
 For example, with ``th_hi`` = 100 and ``th_lo`` = -100 and v = (-300, 50,
 120, 400) in lanes 0 to 3, the state rises at lane 2, the candidate is lane 2
@@ -194,21 +202,19 @@ Marker path and source select
 channels' markers and drives ``mark_in`` of every channel, where it is taken
 into another port flop, three clocks in all, the same for every pair and for
 the own channel. ``CTRL.source`` selects channel c's four bits of
-``mark_in``. The select adds one stage.
+``mark_in`` in the decision stage, which adds one more.
 
 Pairing by clock
 ----------------
 
 Markers and samples are paired by clock. The marker found in the source
 channel's word that arrived at edge e meets the receiving channel's word that
-arrived at the same edge e. ``psr_align`` delays the receiver's products and
-flags by
-
-   detector depth + 3 + select stage - product pipeline depth
-
-clocks, all fixed in the RTL. A marker always acts in its clock, whether the
-receiver had a valid word at e or not. Without a valid word the word just
-contributes no samples to either side of the split.
+arrived at the same edge e. The marker reaches the decision stage at e+5
+(two detector stages, three marker flops) and the products are ready at e+2,
+so ``psr_align`` delays the receiver's products and flags by 3 clocks. A
+marker always acts in its clock, whether the receiver had a valid word at e
+or not. Without a valid word the word just contributes no samples to either
+side of the split.
 
 Cycle accounting
 ----------------
@@ -216,7 +222,10 @@ Cycle accounting
 A channel is idle (no open cycle) after reset and while ``CTRL.enable`` is 0.
 A marker is accepted at edge e only if e - e\ :sub:`last` >= ``HOLDOFF``,
 where e\ :sub:`last` is the edge of the last open or close of any kind. After
-reset no open or close has happened and the first marker is accepted.
+reset no open or close has happened and the first marker is accepted. All
+edges here are arrival edges. The decision for the word that arrived at e is
+taken at e+5 (see the channel pipeline), with the configuration in force
+then.
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +238,30 @@ reset no open or close has happened and the first marker is accepted.
    * - open, marker accepted at lane k
      - Closes the cycle with lanes below k and opens the next with lanes k
        and up. Record with ``ts_end`` = T(e).
-   * - open, e - e\ :sub:`open` = ``TIMEOUT``
+   * - open, e - e\ :sub:`open` >= ``TIMEOUT``
      - Closes at the word boundary. The closing cycle gets nothing of the
        word at e, the new one gets all of it and e\ :sub:`open` = e. Record
        flag ``timeout``. A marker accepted at the same edge wins and closes
        normally.
-   * - enable 1 to 0, or a source change while enabled, with a cycle open
-     - Forced close at the first edge that the holdoff allows. Words before
-       that edge still go to the closing cycle, and no marker or timeout
-       acts in between. The closing cycle gets nothing of the word at the
-       close. Record flag ``forced``. The channel is then idle and opens
-       again at the next accepted marker if it is enabled.
+   * - enable 1 to 0, or a source change, with a cycle open
+     - Forced close at the first edge that the holdoff allows or at which
+       e - e\ :sub:`open` >= ``TIMEOUT``, whichever comes first. Words
+       before that edge still go to the closing cycle, and no marker or
+       timeout acts in between. A marker at the edge of the close is
+       dropped, and the closing cycle gets nothing of that word. Record flag
+       ``forced`` (never together with ``timeout``). The channel is then idle
+       and opens again at the next accepted marker if it is enabled.
 
 e\ :sub:`open` is the edge that opened the cycle. Every open and close sets
 e\ :sub:`last`, so closes are never less than 32 clocks apart
 (``HOLDOFF`` and ``TIMEOUT`` both store at least 32). With ``HOLDOFF`` above
 ``TIMEOUT`` an open cycle always ends by timeout and no marker is accepted
-again, which is what such a setting asks for.
+while it is open, which is what such a setting asks for. The timeout compare
+is "at or past", so a write that lowers ``TIMEOUT`` below the age of the open
+cycle ends it at once. A forced close, once due, goes ahead even if
+``enable`` or ``source`` is set back before it. The source is compared with
+the source of the marker that opened the cycle, and a source change while
+the channel is idle closes nothing.
 
 A cycle's content is its length (valid samples), Σvi (signed), Σv\ :sup:`2`,
 Σi\ :sup:`2`, the peaks max\|v\| and max\|i\| (\|-2048\| = 2048) and the duty
@@ -253,18 +269,90 @@ count (samples with v >= ``DUTY_TH``, signed). Empty fields are 0. With
 ``TIMEOUT`` at most 32,767 clocks and ``LANES`` at most 6 the length stays
 below 2\ :sup:`18` and no 48-bit sum can overflow, so there is no saturation.
 
-The running sums close in one cycle. For every split point k (0 to
-``LANES``) the products of the lanes below k and of the lanes k and up are
-summed in the pipeline ahead of the loop, so the loop itself is one 48-bit add
-and one select between adding the word's upper part to the open sum or
-starting from it.
+The running sums close in one cycle. Once the decision stage has chosen the
+split, the part stage sums the lanes for the open cycle and the lanes for the
+next cycle separately in carry-save form. The loop is then one add of a short
+part to the 48-bit sum, with the +1 and -1 of the upper bits prepared beside
+it, and one select between that sum and a reload from the next cycle's part.
+
+Channel pipeline
+----------------
+
+Nothing in the channel waits, so every stage sits at a fixed distance from
+the arrival edge e of a word. A summary reaches the top's input flop
+exactly 49 clocks after the arrival edge of its closing word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Stage
+   * - e
+     - Ingress port flops (``smp_valid``, ``smp_data``)
+   * - e+1
+     - Detector threshold compares, product partial rows, duty flags
+   * - e+2
+     - ``mark_out`` flop, products
+   * - e+3
+     - Relay flop in the top, first alignment stage
+   * - e+4
+     - ``mark_in`` flop, second alignment stage
+   * - e+5
+     - Decision: source select, holdoff, timeout, forced close, lane split
+       (third alignment stage)
+   * - e+6
+     - Part sums of the two lane groups, close flag
+   * - e+7
+     - Running sums, record register
+   * - e+8
+     - Ring write, ``WRPTR`` and ``RECORDS`` step, normalizer load strobe
+   * - e+9 to e+32
+     - Dividers: load, then 23 quotient bits
+   * - e+33 to e+45
+     - Square roots: load, then 12 root bits
+   * - e+46
+     - Summary valid, into the link FIFO at e+47
+   * - e+48
+     - ``sum_valid`` and ``sum_data`` flops (42 clocks after the close flag)
+   * - e+49
+     - The top's input flop
+
+``psr_timestamp`` starts at -6 (mod 2\ :sup:`48`) when the channel leaves
+reset, so it always shows T - 6. In the clock after the close flag it holds
+T(e), which the record register takes as ``ts_end`` without a subtract.
 
 Configuration changes
 ---------------------
 
-A configuration write takes effect at one edge between the AXI write's
-acceptance and its response. Words that arrive before the acceptance see the
-old value and words after the response see the new one. A test therefore
+A configuration write reaches a channel as one request on the configuration
+bus. Let a be the edge at which the channel's port flop samples ``cfg_req``.
+The new value acts on sample words by their arrival edge as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Field
+     - New value acts on
+   * - ``CTRL.enable``, ``CTRL.source``, ``HOLDOFF`` at the select,
+       ``TIMEOUT``
+     - words that arrived from edge a-3 on (decision at a+2)
+   * - ``THRESH``, ``CTRL.detect_i``, ``DUTY_TH``
+     - words that arrived from edge a+1 on
+   * - ``HOLDOFF`` at the detector
+     - words that arrived from edge a on
+   * - ``CTRL.freeze``
+     - ring writes from edge a+2 on, which are the records whose closing
+       word arrived from edge a-6 on
+
+A new ``HOLDOFF`` or ``TIMEOUT`` is compared with the running counts at
+once. When the write is served at once (no read ahead of it and
+``psr_access`` idle), a = w+4, where w is the ``axi_clk`` edge at which the
+slave has taken both halves of the write, and ``s_axi_bvalid`` rises at
+w+8. Every change therefore acts at an edge between the AXI write's
+acceptance and its response. Words that arrive up to the acceptance
+see the old value and words after the response see the new one. A test
 compares records whose cycles do not straddle such a window, or accepts
 either outcome for the one that does. Changes of ``detect_i``, the
 thresholds, ``DUTY_TH`` or ``freeze`` close nothing.
@@ -288,7 +376,7 @@ undefined.
      - Meaning
    * - 47:0
      - ``ts_end``
-     - T of the closing edge
+     - T of the arrival edge of the closing word
    * - 65:48
      - ``length``
      - valid samples in the cycle
@@ -334,11 +422,14 @@ closes guarantees. With len = ``length``:
 * all four are 0 when len = 0.
 
 The ranges fit by construction. \|vi\| is at most 2048 x 2048 = 2\ :sup:`22`,
-so the mean fits 24 bits signed and each root is at most 2048. We plan
-restoring division on the magnitude (23 quotient bits for the means, 11 for
-duty) and integer square roots by the bit-pair method (12 steps), in stages
-of at most 32 clocks each, so the unit accepts a record every 32 clocks.
-Any method that gives exactly these results will do. For example
+so the mean fits 24 bits signed and each root is at most 2048. Four
+restoring dividers run side by side on \|Σvi\|, Σv\ :sup:`2`, Σi\ :sup:`2`
+and 1024 x duty count, one quotient bit per clock for 23 clocks, and the
+sign is put back on the mean afterwards. Two square roots by the bit-pair
+method then take 12 clocks. Dividers and roots form a two-stage pipeline.
+The dividers read the divisor from the record register, which holds still
+until the next close, at least 32 clocks later. Any method that gives
+exactly these results will do. For example
 Σvi = -1001 over len = 4 gives -250, and Σv\ :sup:`2` = 1,000,000 over
 len = 16 gives floor(sqrt(62,500)) = 250.
 
@@ -377,30 +468,45 @@ len = 16 gives floor(sqrt(62,500)) = 250.
      - ``forced``
      - from the record
 
-The latency from the arrival edge of the closing word to the summary's entry
-into the top's input FIFO is at most 128 clocks: the alignment, the record,
-two normalizer stages, the link FIFO and the registered link. The merge
-relies on this bound.
+A summary reaches the top's input flop 49 clocks after the arrival edge of
+its closing word and the merge's input FIFO one clock later (see the channel
+pipeline). The link FIFO never holds a summary longer than one clock, since
+``sum_ready`` stays high outside reset and closes are at least 32 clocks
+apart. The merge relies on this latency.
 
 Merge
 =====
 
 ``psr_merge`` orders summaries by (``ts_end``, ``channel``). Summary a goes
 before b when (b.ts - a.ts) mod 2\ :sup:`48` lies in (0, 2\ :sup:`47`), or
-when the timestamps are equal and a's channel is lower. The merge emits the
-smallest head when every other link has a head, or when the time base shows
-T - ts\ :sub:`head` >= L with L = 192 clocks, since no older summary can
-still be on its way after that (128 clocks of latency at most, and 64 clocks
-of margin). It emits at most one summary per clock.
+when the timestamps are equal and a's channel is lower. Each link enters
+through an input flop and a 12-entry FIFO, whose head moves into a slot. The
+slots are compared pairwise in one clock and the smallest is emitted in the
+next, when all four slots are full or when the time base shows
+T - ts\ :sub:`head` >= L with L = 192 clocks. No older summary can still be
+on its way by then, since a summary reaches the FIFO 50 clocks after the
+arrival of its closing word.
+
+No summary is emitted while a slot is loading or has just changed, so the
+merge emits at most one summary every two clocks, or every three while the
+slots are refilled. The four links together bring one every 8 clocks on
+average. A summary held back by the L rule leaves within a few clocks after
+its age reaches L, which the trend relies on.
+
+The FIFOs keep only the low 16 bits of ``ts_end`` and rebuild the rest from
+the time base as the latest time not after T. This is exact for a summary
+less than 2\ :sup:`16` clocks old, and no summary stays in the top for more
+than a few hundred clocks.
 
 The merge rule holds only if no link ever waits, so nothing downstream of the
-merge holds it back. The histogram and trend units take one merged summary
-in every clock. ``sum_ready`` falls only in reset, and each input FIFO keeps
-three entries free for the beats that the registered round trip can still
-bring. A summary can wait at most L + 3 clocks in its FIFO, and a channel's
-summaries are at least 32 clocks apart, so each FIFO needs at most
-floor((L + 3 - λ)/32) + 1 entries for waiting summaries plus the three, where
-λ is the shortest latency from a close to the FIFO.
+merge holds it back. The histogram and trend units take every merged summary
+without back-pressure. ``sum_ready`` falls only in reset. The top drives it
+high while at least four FIFO entries are free, counting the beat in the
+input flop, and the registered round trip can bring at most three beats that
+this count has not seen. A summary waits in its FIFO and slot for at most
+about L - 50 clocks plus a few, and a channel's summaries are at least 32
+clocks apart, so no more than five of them wait in one FIFO, well inside the
+eight that keep ``sum_ready`` high.
 
 Histograms
 ==========
@@ -437,23 +543,33 @@ offset = -2\ :sup:`22` (``0xC00000``) and shift = 15 map -2\ :sup:`22` to
 bin 0 and 2\ :sup:`22` to 256, which clamps to 255. For ``vrms`` offset 0 and
 shift 3 give 8 codes per bin.
 
-Every merged summary of channel c enters c's update queue (16 deep) and is
-applied in order as four read-modify-writes, one per metric, with forwarding
-between updates to the same word. ``HIST_COUNT[c]`` steps when an update is
-applied, and no update is ever dropped.
+Every merged summary of channel c enters c's update queue (16 deep). The
+summaries leave it in order, one at a time, and each is applied as four
+read-modify-writes, one per metric, started every second clock, with
+forwarding between updates to the same word. ``HIST_COUNT[c]`` steps when a
+summary leaves the queue, and its four increments are written within about
+ten clocks after that. No update is ever dropped.
 
 A clear (a ``HIST_CLEAR`` bit, or the end of a core reset) writes zeros to all
-256 words in 256 clocks and sets ``HIST_COUNT[c]`` to 0. Updates that arrive
-meanwhile wait in the queue and are applied after it.
+256 words in 256 clocks and sets ``HIST_COUNT[c]`` to 0. It starts when no
+update of c is in flight and no scan of c is waiting or running. Summaries
+still in the queue when it starts, including any merged before the command,
+are applied after it and count in the cleared histogram. A clear command for
+a channel that is already waiting to clear or clearing is ignored.
+
+A host read of a histogram word goes ahead of the channel's queued updates.
+It waits for a clear or a scan of that channel that is running or about to
+start, which takes up to about 270 clocks.
 
 Percentiles
 -----------
 
 A ``PCT_CMD`` start for channel c is ignored while ``pct_busy`` is set.
-Otherwise ``pct_busy`` is set and the scan starts as soon as c's queue is empty
-and c is not clearing. Updates of c wait in the queue during the scan, so the
-scan sees the histogram as it stood at its start. ``PCT_CFG`` and
-count = ``HIST_COUNT[c]`` are taken at the start. One pass over the 256 words
+Otherwise ``pct_busy`` is set and the scan starts as soon as c's queue is
+empty, no update of c is in flight and c is not clearing. Updates of c wait
+in the queue during the scan, so the scan sees the histogram as it stood at
+its start. ``PCT_CFG`` and count = ``HIST_COUNT[c]`` are taken at the
+start. One pass over the 256 words
 gives all four metrics. With t\ :sub:`m` = floor(count x p\ :sub:`m` / 256),
 result\ :sub:`m` is the smallest bin b whose cumulative count over bins 0 to
 b exceeds t\ :sub:`m`. With count = 0 all results are 0 and ``pct_valid[c]``
@@ -464,10 +580,14 @@ For example, ten summaries in bins 3, 3, 4, 7, 7, 7, 9, 12, 12, 40 with
 p = 128 give t = 5. The cumulative counts are 2 at bin 3, 3 at bin 4 and 6 at
 bin 7, so the result is bin 7.
 
-A scan reads 256 words while at most about 8 of c's summaries arrive. The
-queue was empty at the start and is drained at most 8 port clocks per
-summary against one summary per 32 clocks, so 16 entries cover a scan or a
-clear with the merge's bursts.
+A scan holds c's queue for about 270 clocks (the start, eight clocks for the
+thresholds and 256 reads), in which at most 9 of c's summaries arrive, and a
+clear holds it for 256 clocks. The queue drains at 8 clocks per summary
+against at most one summary per 32 clocks, so 16 entries cover one scan or
+one clear with the merge's bursts. A clear requested during a scan of the
+same channel follows the scan, and the two together must not hold the queue
+long enough to lose an update (about 530 clocks would bring up to 17
+summaries).
 
 Trend
 =====
@@ -496,14 +616,26 @@ words 0 to 255 and of the second for 256 to 511.
      - summaries, saturating at 65535
 
 A channel with no summary in the bucket reads all zeros. The open bucket B is
-0 after a core reset. B closes when T - L >= (B+1) x 2\ :sup:`shift`, or
-when a merged summary of a later bucket arrives, which is held until B and
-any empty buckets between are closed. At a close the word is written,
-``TREND_LAST`` = B, interrupt bit 4 is set and B steps. A ``TREND_CFG`` write,
-or an AXI reset that changes its value, restarts the trend. The open bucket's
-accumulators are dropped without a write, B = floor((T - L) / 2\ :sup:`shift`)
-+ 1 with the new shift (T - L taken as 0 while negative), and summaries of
-earlier buckets are not counted. Words not written since reset are undefined.
+0 after a core reset. B closes when T - D >= (B+1) x 2\ :sup:`shift` with
+D = 224 clocks (the close lands within two clocks of that edge), or when a
+merged summary of a later bucket arrives, which is held until B and any
+empty buckets between are closed, one per clock. D is L plus 32 clocks,
+because the merge emits a summary only when its age has reached L plus a few
+clocks, and a bucket must not close before its last summary. At a close the
+word is written, ``TREND_LAST`` = B (low 32 bits), interrupt bit 4 is set and
+B steps.
+
+Every ``TREND_CFG`` write restarts the trend, even one that writes the same
+value, and so does an AXI reset that changes the value. The open bucket's
+accumulators are dropped without a write, B = floor((T - D) / 2\ :sup:`shift`)
++ 1 with the new shift (T - D taken as 0 while negative), and summaries of
+earlier buckets are not counted. The restart takes three clocks, during
+which merged summaries wait. Words not written since reset are undefined.
+
+For example, with shift = 10 a summary with ``ts_end`` = 5,000 belongs to
+bucket 4, which covers 4,096 to 5,119. Bucket 4 closes at T = 5,344 unless a
+summary of bucket 5 or later arrives first, and its word goes to address 4 of
+the first trend SRAM.
 
 Clocks and modes
 ================
@@ -511,10 +643,13 @@ Clocks and modes
 ``clk`` comes from the west pin at 1.0 GHz. ``axi_clk`` is ``clk`` through
 ``psr_clock_gate``, whose enable is a phase register that toggles every clock,
 so the gate passes every other pulse and ``axi_clk`` runs at 500 MHz,
-synchronous to ``clk``. ``axi_phase`` is a second register loaded with the
-same value as the gate's enable, so it is 1 in exactly the ``clk`` cycles
-that end with an ``axi_clk`` rise. The gate passes every pulse while both
-resets are asserted and in test modes.
+synchronous to ``clk``. The same register drives the ``axi_phase`` port, so
+``axi_phase`` is 1 in exactly the ``clk`` cycles that end with an
+``axi_clk`` rise. While the last stages of both reset trees are asserted the
+register is held at 1 and the gate passes every pulse. In test modes
+``test_mode`` drives the gate's test enable, so the gate passes every pulse
+while ``axi_phase`` keeps toggling and no longer marks the ``axi_clk``
+edges.
 
 Transfers between ``clk`` and ``axi_clk`` are synchronous. The core side
 knows the divider phase and holds every result and pulse for two ``clk``
@@ -552,24 +687,37 @@ Resets
 ======
 
 ``rst_n`` resets the core domain, which is every ``clk`` flop (channels,
-merge, histograms, trend, access, time base and relay). ``axi_rst_n`` resets
+merge, histograms, trend, access, time base and relay). Port flops, the
+relay and data registers carry no reset, since the valid and control flops
+behind them are reset. ``axi_rst_n`` resets
 the AXI domain, which is every ``axi_clk`` flop (slave, register bank,
 interrupt). Both are asynchronous at the pins. Each goes through its own
 two-flop synchronizer on ``clk`` and then a pipelined reset tree, synchronous
 everywhere after the synchronizer because the ASAP7 scan flops have no
-asynchronous reset. Every branch of a tree has the same depth. "Core ready"
-(``STATUS[0]``) is the last stage of the core tree, the one that releases the
-channels, and it rises at most 8 clocks after ``rst_n`` rises. Both resets
-must be asserted together once after power-up.
+asynchronous reset. Every branch of a tree has the same depth.
+
+Let x be the first ``clk`` edge that samples ``rst_n`` high. After the
+synchronizer the core tree has two stages in the top, which drive the
+channels' ``rst_n`` pins, and a third stage, which is the channels' own port
+flop and a matching flop for the top's core logic. Channels and top core
+logic are therefore reset for the last time at edge x+4 (T = 0) and run from
+edge x+5. "Core ready" (``STATUS[0]``) is the top's third stage and reads 1
+from then on. The AXI tree has two stages after the synchronizer, so the AXI
+flops run from the first ``axi_clk`` edge at or after x+4, with x the first
+edge that samples ``axi_rst_n`` high. Entry into reset is delayed by the
+same number of edges as the release. Both resets must be asserted together
+once after power-up.
 
 Core reset alone
-   Every core flop resets. The register bank keeps its values. While core
-   ready is 0 an access that needs the core completes with SLVERR and changes
-   nothing, and an access that was already handed to the core when the reset
-   started completes with SLVERR. Summaries and records in flight are lost.
-   After the release every histogram is cleared (256 clocks,
-   ``STATUS.clearing``), the trend restarts at B = 0 and T starts again.
-   ``axi_clk`` keeps its phase.
+   Every core control flop resets. The register bank keeps its values.
+   While core ready is 0 an access that needs the core completes with SLVERR
+   and changes nothing, and an access that was already handed to the core
+   when the reset started completes with SLVERR. Summaries and records in
+   flight are lost.
+   After the release every histogram is cleared (256 clocks), the trend
+   restarts at B = 0 and T starts again. ``STATUS.clearing`` reads 0xF from
+   the first edge of the reset until that clear ends. ``axi_clk`` keeps its
+   phase.
 
 AXI reset alone
    The AXI ready and valid outputs are low. The register bank takes its reset
@@ -580,11 +728,10 @@ AXI reset alone
 
 Both together
    Each domain behaves as when reset alone. In addition the phase register
-   is cleared while both resets are asserted at the pipeline stage that
-   resets the AXI flops, and the gate then passes every ``clk`` pulse, so
-   the AXI flops see edges whatever the phase was. This is the only way the
-   phase is ever set, so a reset of one domain never stops or shifts
-   ``axi_clk``.
+   is held at 1 while the last stages of both trees are asserted, and the
+   gate then passes every ``clk`` pulse, so the AXI flops see edges whatever
+   the phase was. This is the only way the phase is ever set, so a reset of
+   one domain never stops or shifts ``axi_clk``.
 
 Minimum length
 --------------
@@ -601,26 +748,24 @@ to clear.
 
    * - Need
      - ``clk`` cycles
-   * - Synchronizer: the asynchronous pin can miss one edge, then two flops
-     - 3
-   * - A configuration bus round trip that an AXI reset abandons runs out
-       inside the reset, so ``psr_access`` and every channel are idle when
-       the AXI domain leaves it (request flop, channel port flop, a ring
-       write ahead of a ring read, SRAM read, holding register, ack port
-       flop, top flop, with margin)
-     - 10
-   * - One ``axi_clk`` edge with the final reset state, whatever the phase
+   * - Synchronizer: the asynchronous pin can be missed at one edge
+     - 1
+   * - One ``axi_clk`` edge in reset, whatever the phase. The AXI flops
+       need it in an AXI reset, and in a core reset the slave needs it to
+       see core ready at 0 and end a pending core access with SLVERR.
      - 2
-   * - Sum, rounded up
-     - 16
+   * - Both together: the last stages of the two trees are one clock apart,
+       and the phase register needs one edge while both are asserted
+     - 2
+   * - Sum
+     - 5
 
-The core reset needs less (one ``clk`` edge for every core flop, one
-``axi_clk`` edge for the AXI side to see core ready at 0, and both ends of
-the summary link and the configuration bus reset at the same edge), but we
-keep one figure for both resets so that one rule serves the host and the
-testbench. Together, the overlap of the two resets must be 16 clocks, so
-that the phase register clears and the AXI flops are reset on ``clk``-rate
-edges.
+Every core flop needs only one edge, and both ends of the summary link, the
+markers and the configuration bus are reset at the same edge. An AXI reset
+does not have to wait for a core access to finish, because ``psr_access``
+marks it abandoned and takes no new request until it has run out. We
+specify 16 clocks for both resets, alone or together, about three times the
+need, so that one rule serves the host and the testbench.
 
 Floorplan
 =========
@@ -925,7 +1070,12 @@ The top-level testbench is self-checking against the model. It is written
 from this specification and *Dugong-PSR ports and registers*, drives the top
 pins only, and its AXI master moves only at edges where it samples
 ``axi_phase`` = 1. Vector files come from the model and live in
-``tests/cases/``. All runs together stay under 40 seconds.
+``tests/cases/``. Every run compares ring records, each channel's last
+summary (read through ``SUMMARY0`` to ``SUMMARY3``), histograms and the
+channel counters with the model, checks that ``axi_phase`` alternates outside a
+reset of both domains, and ends with ``BENCH PASS``. The runs below are ten
+invocations of one testbench, and all of them together stay under
+40 seconds.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -934,35 +1084,51 @@ pins only, and its AXI master moves only at edges where it samples
    * - Run
      - Covers
    * - ``+test=workload``
-     - All four channels at full rate with 32-clock cycles, summaries,
-       histograms and trend against the model, the throughput figures
-       (``FIGURE lanes``, ``FIGURE gsps_per_channel``,
+     - All four channels at full rate with cycles of 128 to 200 clocks, one
+       of them detecting on i, trend words against the model, the throughput
+       figures (``FIGURE lanes``, ``FIGURE gsps_per_channel``,
        ``FIGURE summaries_lost``) and the activity for power.
    * - ``+test=edges``
-     - Hysteresis, an edge in each lane, both holdoffs, every source for
-       every channel, cycles around the timeout, enable and source changes in
-       mid-cycle, an assertion on the 32-clock spacing of closes, no summary
-       lost.
+     - An edge in each lane, hysteresis against chatter, samples exactly at
+       the thresholds, a detector on i, own and other sources, cycles around
+       a short ``TIMEOUT``, and mid-cycle writes of ``enable``, ``source``,
+       ``detect_i``, ``HOLDOFF`` and ``DUTY_TH``. The RTL asserts the
+       32-clock spacing of closes.
    * - ``+test=sync``
-     - Several ``timebase_sync`` rises in mid-traffic, two close together,
-       merged order and trend words, ``SYNC_TIME`` and ``SYNC_COUNT``.
+     - Seven ``timebase_sync`` rises in mid-traffic, two pairs of them two
+       and three clocks apart, ``SYNC_TIME`` and ``SYNC_COUNT``, merged order
+       and trend words with a shift of 9.
    * - ``+test=pct``
-     - Back-to-back percentile scans on every channel under full traffic,
-       clears, an assertion that ``sum_ready`` stays high outside reset,
-       histograms against the model.
+     - Three rounds of percentile scans on all four channels under full
+       traffic, with a different percentile per metric. The RTL asserts that
+       ``sum_ready`` stays high outside reset and that no queue overflows.
    * - ``+test=reset``
-     - Each reset alone in mid-traffic and both together, at 16 clocks, from
-       a random start, asserted in each cycle of an AXI-to-core access and
-       with the release varied by one clock, an access in the first cycle
-       after each reset, ``axi_phase`` and the ``axi_clk`` phase kept, equal
-       timestamps in all channels from the first cycle.
+     - Both resets released after 16 clocks and an access in the first cycle
+       after; each reset kind asserted for 16 clocks in every cycle of an
+       indirect read, with the access right after it; a long core reset with
+       SLVERR on every core register and the register bank kept; an AXI
+       reset that restores the bank; then core, AXI and both resets of
+       16 clocks in mid-traffic, with records of every channel checked
+       against the top's time base after each.
+   * - ``+test=reset +shift=1``
+     - The same with every event one clock later, so the other
+       ``axi_clk`` phase.
+   * - ``+test=reset``, random start
+     - The same from a random initial state of every flop
+       (``+verilator+rand+reset+2 +verilator+seed+7``).
    * - ``+test=ring``
-     - Ring reads at the write pointer while records land, freeze, trend and
-       histogram reads against writes and updates, misaligned and unmapped
-       addresses, SLVERR rules, ``IND_ADDR`` wrap.
+     - Ring reads while records land, ``SUMMARY`` snapshots, ``freeze`` and
+       its release with the frozen records checked.
    * - ``+test=gaps``
-     - Invalid sample words, markers from another channel in clocks without
-       a valid word, pairing by clock.
+     - Invalid sample words and long gaps on each source channel, two pairs
+       of channels on one marker source, pairing by clock.
+   * - ``+test=regs``
+     - Every register of the map: reset values, writable bits and read-back,
+       read-only and unmapped addresses, misaligned addresses, the channel
+       configuration space with the ``HOLDOFF`` and ``TIMEOUT`` floors,
+       ``IND_ADDR`` stepping and wrap, targets 6 and 7, histogram writes
+       ignored, ``HIST_CLEAR``, an empty percentile scan, ``IRQ_STATUS``,
+       ``IRQ_ENABLE`` and the ``irq`` pin, and ``SYNC_TIME`` of two syncs.
 
 Beside the testbench and the sign-off command, the project's own checks are a
 scan shift simulation through every chain, a four-state simulation (Icarus)
