@@ -687,8 +687,15 @@ Where requests meet
        Summaries still queued then are counted after the clear.
    * - Histogram clear
      - ``HIST_CLEAR`` of a channel being scanned
-     - The clear waits for the end of the scan, and the result reflects the
-       histogram before the clear.
+     - The clear waits for the end of the scan and for the summaries queued
+       during it, which are applied first, so they are cleared even when
+       merged after the command. The result reflects the histogram before
+       the clear, and so does a host read answered before the clear starts.
+   * - Histogram clear
+     - ``HIST_CLEAR`` soon after a scan or a clear of the channel
+     - Summaries and a host read that waited through the scan or clear are
+       served before the clear starts. Summaries merged after the command
+       are counted after the clear.
    * - Histogram clear
      - ``HIST_CLEAR`` of a channel already waiting to clear or clearing
      - No further effect.

@@ -552,14 +552,19 @@ ten clocks after that. No update is ever dropped.
 
 A clear (a ``HIST_CLEAR`` bit, or the end of a core reset) writes zeros to all
 256 words in 256 clocks and sets ``HIST_COUNT[c]`` to 0. It starts when no
-update of c is in flight and no scan of c is waiting or running. Summaries
-still in the queue when it starts, including any merged before the command,
-are applied after it and count in the cleared histogram. A clear command for
-a channel that is already waiting to clear or clearing is ignored.
+update of c is in flight, no scan of c is waiting or running, and the
+summaries and host read that were waiting when c's last scan or clear ended
+have been served. These go ahead as usual while the clear waits, so the queue
+is never held by two passes back to back. An update in flight always writes
+all four counts before the clear starts. Summaries still in the queue when it
+starts, including any merged before the command, are applied after it and
+count in the cleared histogram. A clear command for a channel that is already
+waiting to clear or clearing is ignored.
 
 A host read of a histogram word goes ahead of the channel's queued updates.
-It waits for a clear or a scan of that channel that is running or about to
-start, which takes up to about 270 clocks.
+It waits for a scan or a clear of that channel that is running or about to
+start, which takes up to about 270 clocks. A read that waited through a scan
+or a clear is answered before a clear that follows it.
 
 Percentiles
 -----------
@@ -584,10 +589,14 @@ A scan holds c's queue for about 270 clocks (the start, eight clocks for the
 thresholds and 256 reads), in which at most 9 of c's summaries arrive, and a
 clear holds it for 256 clocks. The queue drains at 8 clocks per summary
 against at most one summary per 32 clocks, so 16 entries cover one scan or
-one clear with the merge's bursts. A clear requested during a scan of the
-same channel follows the scan, and the two together must not hold the queue
-long enough to lose an update (about 530 clocks would bring up to 17
-summaries).
+one clear with the merge's bursts. A clear requested during a scan of
+the same channel, or soon after a scan or a clear of it ends, starts only
+once the summaries held back by that pass have been applied (at most about 9,
+in about 75 clocks). Summaries merged after the command wait for this and for
+the clear, about 340 clocks, which brings at most 11 of c's summaries with
+steady traffic and 15 with the merge's bursts. A clear requested during a
+scan therefore removes every summary merged during the scan, including those
+merged after the command.
 
 Trend
 =====

@@ -1,8 +1,9 @@
 // Histogram of one channel in a 256 x 128 SRAM: four 32-bit counters per bin word.
 // Each summary is queued as four bin numbers and applied as four read-modify-writes, one
-// started every second cycle. A read happens three cycles before its write, so a word written
-// by the previous operation is forwarded from the write register. A clear writes zeros for
-// 256 cycles, and a percentile scan reads all 256 words back to back while the queue waits.
+// started every second cycle, with the word forwarded from the write register when the
+// previous operation wrote it. A clear writes zeros for 256 cycles and a percentile scan reads
+// all 256 words, and the queue waits during either. A clear waits for the update in flight,
+// and for the summaries and host read that waited through the last scan or clear.
 module psr_hist_channel (
   input  logic         clk,
   input  logic         rst_n,
@@ -89,6 +90,8 @@ module psr_hist_channel (
   logic [31:0] update_bins;
   logic        clear_pending;
   logic        clear_active;
+  logic [4:0]  backlog;
+  logic        host_held;
   logic [7:0]  clear_addr;
   logic        scan_active;
   logic [7:0]  scan_addr;
@@ -96,7 +99,9 @@ module psr_hist_channel (
   logic [7:0]  last_write_addr;
 
   logic        pipeline_empty;
-  logic        normal_issue;
+  logic        issue_open;
+  logic        clear_hold;
+  logic        hold_end;
   logic        issue_host;
   logic        issue_update;
   logic        issue_dequeue;
@@ -109,14 +114,18 @@ module psr_hist_channel (
   assign pipeline_empty = !read_valid && !output_valid && !data_valid && !update_active;
 
   // Reads start only in even slots, so every write-back three cycles later falls in an odd one.
-  assign normal_issue = !issue_slot && !clear_pending && !clear_active && !scan_ready && !scan_active;
-  assign issue_host = normal_issue && host_pending;
-  assign issue_update = normal_issue && !host_pending && update_active;
-  assign issue_dequeue = normal_issue && !host_pending && !update_active && !queue_empty;
+  // Once the backlog is served, a pending clear stops host reads and the queue, but never the
+  // rest of an update in flight, since the clear itself waits for that update.
+  assign issue_open = !issue_slot && !clear_active && !scan_ready && !scan_active;
+  assign clear_hold = clear_pending && (backlog == 5'd0) && !host_held;
+  assign issue_host = issue_open && !clear_hold && host_pending;
+  assign issue_update = issue_open && !issue_host && update_active;
+  assign issue_dequeue = issue_open && !clear_hold && !host_pending && !update_active && !queue_empty;
   assign queue_pop = issue_dequeue;
 
   assign write_back = data_valid && (data_kind == KIND_UPDATE);
-  assign clear_start = clear_pending && pipeline_empty && !scan_ready && !scan_active;
+  assign clear_start = clear_hold && pipeline_empty && !scan_ready && !scan_active;
+  assign hold_end = (clear_active && clear_addr == 8'd255) || (scan_active && scan_addr == 8'd255);
   assign scan_hold = scan_request && !scan_ready && !scan_active && !clearing
                   && pipeline_empty && queue_empty;
 
@@ -211,6 +220,8 @@ module psr_hist_channel (
       clear_pending <= 1'b1;
       clear_active <= 1'b0;
       clear_addr <= 8'd0;
+      backlog <= 5'd0;
+      host_held <= 1'b0;
       scan_ready <= 1'b0;
       scan_active <= 1'b0;
       scan_addr <= 8'd0;
@@ -250,6 +261,21 @@ module psr_hist_channel (
         end
       end
 
+      // What waited through a scan or a clear goes before the next clear. Holding the queue
+      // for two passes back to back would take more than its 16 entries, and a waiting host
+      // read would miss its answer bound.
+      if (hold_end) begin
+        backlog <= queue_count;
+        host_held <= host_pending;
+      end else begin
+        if (issue_dequeue && backlog != 5'd0) begin
+          backlog <= backlog - 5'd1;
+        end
+        if (issue_host) begin
+          host_held <= 1'b0;
+        end
+      end
+
       if (scan_hold) begin
         scan_ready <= 1'b1;
       end else if (scan_ready && scan_go) begin
@@ -284,6 +310,7 @@ module psr_hist_channel (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && queue_full));
+      assert (backlog <= queue_count);
     end
   end
 
