@@ -66,7 +66,9 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring",
       "+test=gaps",
-      "+test=regs"
+      "+test=regs",
+      "+test=peaks",
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1138,6 +1138,17 @@ invocations of one testbench, and all of them together stay under
        ``IND_ADDR`` stepping and wrap, targets 6 and 7, histogram writes
        ignored, ``HIST_CLEAR``, an empty percentile scan, ``IRQ_STATUS``,
        ``IRQ_ENABLE`` and the ``irq`` pin, and ``SYNC_TIME`` of two syncs.
+   * - ``+test=peaks``
+     - One v and one i spike of random size per cycle, often in the opening
+       or closing word and a quarter of them at -2048, cycles of 129 and
+       131 samples that start in every lane, so that every lane and bit of
+       ``peak_v`` and ``peak_i`` is reached on every channel.
+   * - ``+test=order``
+     - One channel at a time, so that every head waits for the full merge
+       bound, with a ``HIST_CLEAR`` landing between the latest arrival and
+       the bound; then all four channels closing within a few clocks of each
+       other across bucket boundaries, with a ``TREND_CFG`` change in
+       mid-traffic.
 
 Beside the testbench and the sign-off command, the project's own checks are a
 scan shift simulation through every chain, a four-state simulation (Icarus)

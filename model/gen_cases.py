@@ -28,7 +28,15 @@ CHECK_COUNTS = 64
 # AXI byte addresses
 BIN_MAP = 0x020
 PCT_CFG = 0x030
+PCT_CMD = 0x034
+HIST_CLEAR = 0x038
 TREND_CFG = 0x03C
+HIST_COUNT = 0x050
+
+# core clocks of a histogram clear
+CLEAR_CLOCKS = 256
+# clocks from a register read's request to the read of the core's value, at most
+READ_WINDOW = 40
 
 TREND_VARIANTS = 32
 TREND_D_MIN = -4
@@ -45,7 +53,8 @@ class Program:
         self.bin_maps = [0] * 4
         self.pct_cfg = 0x80808080
         self.trend_shift = 10
-        self.trend_first = 0
+        self.trend_restarts = []
+        self.clears = []
         self.checks = CHECK_RING | CHECK_HIST | CHECK_SUMMARY | CHECK_COUNTS
         self.ring_policy = (16, 0)
         self.list_all = False
@@ -66,15 +75,20 @@ class Program:
         return self.add(edge, "cfg", channel=channel, addr=addr, data=data,
                         window=(edge, edge + self.window))
 
-    def axiw(self, edge, addr, data):
+    def axiw(self, edge, addr, data, window=None):
+        """A register write. With a window, the bench checks that it completes within it, and
+        its effect is taken anywhere from its edge to a few clocks after that."""
+        effect = (edge, edge + (window or self.window) + 4)
         if BIN_MAP <= addr < BIN_MAP + 16:
             self.bin_maps[(addr - BIN_MAP) // 4] = data
         if addr == PCT_CFG:
             self.pct_cfg = data
         if addr == TREND_CFG:
             self.trend_shift = data & 0x1F
-            self.trend_first = 1
-        return self.add(edge, "axiw", addr=addr, data=data)
+            self.trend_restarts.append((effect, data & 0x1F))
+        if addr == HIST_CLEAR:
+            self.clears.append((effect, data & 0xF))
+        return self.add(edge, "axiw", addr=addr, data=data, length=window or 0)
 
     def setup_channel(self, edge, channel, ctrl, th_hi=500, th_lo=-500, holdoff=32,
                       timeout=16384, duty_th=0, step=None):
@@ -157,11 +171,69 @@ def choose_ring_checks(program, entries, ring_end, masks):
     return chosen
 
 
+def final_release(program, result):
+    return result.segment_starts[-1][2] if result.segment_starts else program.release
+
+
+def hist_members(program, results):
+    """Summaries of the final segment in each channel's histogram at the end, by channel.
+
+    Clears are taken from the final segment only, since a core reset clears every histogram.
+    A summary that may or may not survive a clear makes the run inexact, so it is refused.
+    """
+    members = None
+    for choice, r in results.items():
+        release = final_release(program, r)
+        windows = m.emission_windows(r)
+        chosen = []
+        for c in range(4):
+            clears = [effect for effect, mask in program.clears if mask >> c & 1 and effect[0] > release]
+            kept = []
+            for e in r.records[c]:
+                if e.segment != r.final_segment:
+                    continue
+                inside = m.hist_membership(windows[(c, e.index)], clears)
+                if inside is None:
+                    raise SystemExit(f"{program.name}: channel {c} summary {e.index} may or may not be cleared")
+                if inside:
+                    kept.append(e.index)
+            chosen.append(kept)
+        if members is not None and members != chosen:
+            raise SystemExit(f"{program.name}: histogram contents depend on timing")
+        members = chosen
+    return members
+
+
+def figure_window(entries, chosen):
+    """First and last record of the longest run of normal closes read back from the ring whose
+    ends fall at the same lane, so that the time between them is a whole number of words."""
+    best = (0, 0)
+    run = []
+    for e in entries:
+        normal = not e.record["timeout"] and not e.record["forced"]
+        if e.index in chosen and normal and run and run[-1].index + 1 == e.index:
+            run.append(e)
+        elif e.index in chosen and normal:
+            run = [e]
+        else:
+            run = []
+            continue
+        for first in run:
+            if first.lane == e.lane and e.index - first.index > best[1] - best[0]:
+                best = (first.index, e.index)
+                break
+    return best
+
+
 def build(program, out_dir):
+    if program.clears and any(e.kind == "pct" for e in program.events):
+        raise SystemExit(f"{program.name}: percentile results are listed only for runs without clears")
     results = run_variants(program)
     base = results["lo"]
     masks = compare_records(program, results)
     final = base.final_segment
+    members = hist_members(program, results)
+    figure_windows = []
 
     lines = {}
 
@@ -205,6 +277,7 @@ def build(program, out_dir):
         ring_end = {a: e.index for a, e in base.ring[c].items()
                     if e.ring_certain and e.segment == final}
         chosen = choose_ring_checks(program, entries, ring_end, masks[c])
+        figure_windows.append(figure_window(final_entries, chosen))
         rec_base = cursor
         listed = 0
         for e in entries:
@@ -251,7 +324,7 @@ def build(program, out_dir):
     hist_info = []
     pct_info = []
     for c in range(4):
-        final_entries = [e for e in base.records[c] if e.segment == final]
+        final_entries = [base.records[c][j] for j in members[c]]
         low = [[0] * 4 for _ in range(256)]
         high = [[0] * 4 for _ in range(256)]
         uncertain = 0
@@ -304,25 +377,54 @@ def build(program, out_dir):
 
     # trend words for every time-base offset the reset can give
     trend_base = cursor
-    release = base.segment_starts[-1][2] if base.segment_starts else program.release
-    summaries = {choice: [e.summary for c in range(4) for e in r.records[c] if e.segment == r.final_segment]
-                 for choice, r in results.items()}
-    last_ts = max((s["ts"] for s in summaries["lo"]), default=0)
+    release = final_release(program, base)
+    restarts = [(effect, shift) for effect, shift in program.trend_restarts if effect[0] > release]
     shift = max(5, program.trend_shift)
-    stride = ((last_ts + m.MERGE_BOUND) >> shift) + 3 if program.checks & CHECK_TREND else 0
-    for v in range(TREND_VARIANTS if stride else 0):
+    windows = {choice: m.emission_windows(r) for choice, r in results.items()}
+    final_summaries = {choice: [(c, e) for c in range(4) for e in r.records[c] if e.segment == r.final_segment]
+                       for choice, r in results.items()}
+    last_ts = max((e.summary["ts"] for _, e in final_summaries["lo"]), default=0)
+    variants = []
+    for v in range(TREND_VARIANTS if program.checks & CHECK_TREND else 0):
         offset = -(release + TREND_D_MIN + v)
-        per_choice = {choice: m.trend_words(s, offset, shift, program.trend_first) for choice, s in summaries.items()}
+        if restarts:
+            (restart_low, restart_high), _ = restarts[-1]
+            first_low = m.trend_restart_bucket(restart_low, offset, shift)
+            first_high = m.trend_restart_bucket(restart_high, offset, shift)
+        else:
+            restart_low = restart_high = None
+            first_low = first_high = 0
+        variants.append((offset, restart_low, restart_high, first_low, first_high))
+    trend_first = min((v[3] for v in variants), default=0)
+    stride = ((last_ts + m.MERGE_BOUND) >> shift) + 3 - trend_first if variants else 0
+    for offset, restart_low, restart_high, first_low, first_high in variants:
+        per_choice = {}
+        unsure = set()
+        for choice, entries in final_summaries.items():
+            counted = []
+            for c, e in entries:
+                bucket = (e.summary["ts"] + offset) >> shift
+                if restart_low is not None:
+                    low, high = windows[choice][(c, e.index)]
+                    if high < restart_low:
+                        continue
+                    if low <= restart_high:
+                        unsure.add((bucket, c))
+                        continue
+                counted.append(e.summary)
+            per_choice[choice] = m.trend_words(counted, offset, shift, first_high)
         for j in range(stride):
-            b = program.trend_first + j
+            b = trend_first + j
             slot = per_choice["lo"].get(b)
             word = m.trend_word(slot)
-            slot_mask = 0xF
+            slot_mask = 0xF if b >= first_high else 0
             for c in range(4):
-                lane_lo = (m.trend_word(slot) >> (64 * c)) & ((1 << 64) - 1)
+                lane_lo = (word >> (64 * c)) & ((1 << 64) - 1)
                 for other in per_choice.values():
                     if (m.trend_word(other.get(b)) >> (64 * c)) & ((1 << 64) - 1) != lane_lo:
                         slot_mask &= ~(1 << c)
+                if (b, c) in unsure:
+                    slot_mask &= ~(1 << c)
             put(cursor, word | (slot_mask << 256))
             cursor += 1
 
@@ -336,7 +438,7 @@ def build(program, out_dir):
     header0 |= (TREND_VARIANTS if stride else 0) << 192
     header0 |= stride << 224
     header0 |= (TREND_D_MIN & 0xFFFFFFFF) << 256
-    header0 |= program.trend_first << 288
+    header0 |= trend_first << 288
     header0 |= shift << 320
     header0 |= release << 352
     header0 |= program.checks << 384
@@ -352,14 +454,19 @@ def build(program, out_dir):
                     | (summary_info[c][1] << 96)) << (128 * c)
         header2 |= (hist_info[c][0] | (hist_info[c][1] << 32) | (pct_info[c][0] << 64)
                     | (pct_info[c][1] << 96)) << (128 * c)
-        final_count = sum(1 for e in base.records[c] if e.segment == final)
+        final_count = len(members[c])
         header3 |= (base.records_count[c] | (base.wrptr[c] << 32) | (final_count << 64)
                     | (base.hashes[c] << 96)) << (128 * c)
         header4 |= (program.bin_maps[c] | (hist_info[c][2] << 32)) << (64 * c)
+    header5 = 0
+    for c in range(4):
+        first, last = figure_windows[c] if program.checks & CHECK_FIGURES else (0, 0)
+        header5 |= (first | (last << 32)) << (64 * c)
     put(1, header1)
     put(2, header2)
     put(3, header3)
     put(4, header4)
+    put(5, header5)
 
     path = os.path.join(out_dir, f"{program.name}.hex")
     with open(path, "w") as out:
@@ -456,7 +563,7 @@ def fit_bins(program, events):
 def run_workload():
     p = Program("workload")
     p.checks |= CHECK_TREND | CHECK_FIGURES
-    p.ring_policy = (24, 0)
+    p.ring_policy = (40, 0)
     edge = p.calibrate(60)
     bins, edge = bin_events(p, edge)
     for c in range(4):
@@ -662,9 +769,13 @@ def run_gaps():
     p.ring_policy = (16, 4)
     edge = p.calibrate(60)
     bins, edge = bin_events(p, edge)
+    # Channels 1 and 2 take their source's markers with a longer holdoff than the source's
+    # detector, so that markers inside their own holdoff, an odd or even number of clocks after
+    # the last close, must be dropped.
     sources = [0, 0, 3, 3]
+    holdoffs = [32, 36, 60, 32]
     for c in range(4):
-        edge = p.setup_channel(edge, c, ctrl=1 | (sources[c] << 2), th_hi=500, th_lo=-100)
+        edge = p.setup_channel(edge, c, ctrl=1 | (sources[c] << 2), th_hi=500, th_lo=-100, holdoff=holdoffs[c])
     start = edge + 16
     gaps = [40, 80, 60, 0]
     for c in range(4):
@@ -703,6 +814,111 @@ def run_regs():
     return p
 
 
+def run_peaks():
+    p = Program("peaks")
+    p.ring_policy = (256, 0)
+    edge = p.calibrate(60)
+    bins, edge = bin_events(p, edge)
+
+    # Channels 1 and 3 are cut on the edges of channels 0 and 2, with the same timing, so that
+    # their own samples at the split are free to take any value.
+    sources = [0, 0, 2, 2]
+    duty = [0, 60, -60, 120]
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (sources[c] << 2), th_hi=100, th_lo=-100, duty_th=duty[c])
+    start = edge + 16
+
+    # Cycles of 129 and 131 samples start in every lane in turn, and each cycle has one v and one
+    # i spike of random size, mostly in its opening or closing word, so that the peaks land in
+    # every lane and every bit of both parts of a split word.
+    periods = [129, 129, 131, 131]
+    for c in range(4):
+        p.wave(start, c, **square(periods[c], periods[c] // 2, v_hi=150, v_lo=-150, i_lo=-100,
+                                  i_step=(200 * 16) // periods[c], noise_v=31, noise_i=31,
+                                  phase=7 * sources[c], shape=2 if sources[c] == c else 3, seed=0x9100 + c))
+    stop = start + 8800
+    finish(p, stop)
+    fit_bins(p, bins)
+    return p
+
+
+def hist_count_at(program, channel, edge):
+    """HIST_COUNT of a channel as read from `edge` on, refused if an update or clear may be in progress."""
+    result = dry_run(program, edge + 2000)
+    windows = m.emission_windows(result)
+    release = final_release(program, result)
+    clears = [effect for effect, mask in program.clears
+              if mask >> channel & 1 and release < effect[0] <= edge]
+    for low, high in clears:
+        if high + CLEAR_CLOCKS + m.HIST_SLACK >= edge:
+            raise SystemExit(f"{program.name}: read at {edge} meets a clear")
+    count = 0
+    for e in result.records[channel]:
+        if e.segment != result.final_segment:
+            continue
+        low, high = windows[(channel, e.index)]
+        if low > edge + READ_WINDOW:
+            continue
+        applied = high + m.HIST_SLACK
+        for clear_low, clear_high in clears:
+            if clear_low <= applied:
+                applied = max(applied, clear_high + CLEAR_CLOCKS + m.HIST_SLACK)
+        if applied >= edge:
+            raise SystemExit(f"{program.name}: read at {edge} meets an update of channel {channel}")
+        if m.hist_membership((low, high), clears):
+            count += 1
+    return count
+
+
+def run_order():
+    p = Program("order")
+    p.checks |= CHECK_TREND
+    p.ring_policy = (16, 0)
+    edge = p.calibrate(60)
+    p.axiw(edge, TREND_CFG, 8)
+    bins, edge = bin_events(p, edge + 10)
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100, timeout=32767)
+    start = edge + 16
+
+    # One channel at a time, so that every head waits for the time bound. A clear of the channel
+    # lands between the spec's latest arrival and the bound of one of its summaries, which must
+    # therefore be counted after the clear. Some clears also wipe another channel's full histogram.
+    period = 1600
+    phase_edges = 3600
+    masks = [0b0101, 0b0010, 0b0101, 0b1010]
+    for c in range(4):
+        begin = start + c * phase_edges
+        wave = square(period, 600, phase=37 * c, seed=0xA000 + c)
+        p.wave(begin, c, **wave)
+        p.wave(begin + 3200, c, **dict(wave, on=0))
+    for c in range(4):
+        begin = start + c * phase_edges
+        closes = [e.edge for e in dry_run(p, begin + 3200).records[c] if e.edge >= begin]
+        target = closes[3]
+        p.axiw(target + 140, HIST_CLEAR, masks[c], window=24)
+        read_at = target + 700
+        p.add(read_at, "readchk", addr=HIST_COUNT + 4 * c, data=hist_count_at(p, c, read_at),
+              length=0xFFFFFFFF)
+
+    # All four together, closing within a few clocks of each other and drifting across the
+    # bucket boundaries, with a bucket length change in mid-traffic.
+    together = start + 4 * phase_edges
+    periods = [1600, 1604, 1597, 1600]
+    phases = [100, 88, 108, 100]
+    for c in range(4):
+        p.wave(together, c, **square(periods[c], 600, phase=phases[c], seed=0xA100 + c))
+    p.axiw(together + 2500, TREND_CFG, 6, window=24)
+
+    # reads of the write-only registers, which must neither clear nor scan
+    p.add(together + 4000, "readchk", addr=HIST_CLEAR, data=0, length=0xFFFFFFFF)
+    p.add(together + 4100, "readchk", addr=PCT_CMD, data=0, length=0xFFFFFFFF)
+    stop = together + 6000
+    finish(p, stop)
+    fit_bins(p, bins)
+    return p
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -712,6 +928,8 @@ RUNS = {
     "ring": run_ring,
     "gaps": run_gaps,
     "regs": run_regs,
+    "peaks": run_peaks,
+    "order": run_order,
 }
 
 

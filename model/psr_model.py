@@ -5,12 +5,14 @@ sampled for word pe. The model has no notion of the absolute time base. The test
 the offset K = T(e) - pe from a time-base sync and adds it to every timestamp.
 """
 
+import bisect
 from dataclasses import dataclass, field
 
 LANES = 4
 TS_MASK = (1 << 48) - 1
 SUM48 = (1 << 48) - 1
 MERGE_BOUND = 192
+TREND_DELAY = 224
 MIN_HOLDOFF = 32
 
 # configuration word addresses of a channel
@@ -78,6 +80,39 @@ def clamp12(x):
     return max(-2048, min(2047, x))
 
 
+def spike_hash(n, salt):
+    x = (n * 0x9E3779B1 + salt) & 0xFFFFFFFF
+    x ^= x >> 15
+    x = (x * 0x85EBCA77) & 0xFFFFFFFF
+    x ^= x >> 13
+    return x
+
+
+def spike_size(h):
+    """1 to 2048, and 2048 one time in four, since only -2048 sets bit 11 of a peak."""
+    if (h >> 27) & 3 == 0:
+        return 2048
+    return 1 + ((h >> 16) & 0x7FF)
+
+
+def spike_position(h, period, first_lane, next_lane):
+    """Cycle position of a spike: in the opening word, the closing word or anywhere.
+
+    The cycle starts at lane first_lane, so its opening word holds positions 0 to
+    3 - first_lane. The next cycle starts at next_lane, and the lanes below it are the last
+    positions of this one.
+    """
+    region = h & 3
+    pick = (h >> 2) & 0xFF
+    if region == 0:
+        return 0
+    if region == 1:
+        return pick % (LANES - first_lane)
+    if region == 2 and next_lane > 0:
+        return period - 1 - pick % next_lane
+    return (h >> 4) % period
+
+
 @dataclass
 class Wave:
     on: int = 0
@@ -96,7 +131,12 @@ class Wave:
 
 
 class Stimulus:
-    """Sample words of one channel, one call per program edge."""
+    """Sample words of one channel, one call per program edge.
+
+    Shape 0 is a square wave, 1 a ramp and 2 a square wave with one v spike and one i spike in
+    every cycle, of random size, placed mostly at the cycle's first and last samples. Shape 3 is
+    shape 2 with v spikes of either sign.
+    """
 
     def __init__(self, channel):
         self.x = (0x1234567 + channel * 0x9E3779B9) & 0xFFFFFFFF
@@ -125,6 +165,8 @@ class Stimulus:
             v += ((self.x >> 16) & w.noise_v) - (w.noise_v >> 1)
             self.x = lcg(self.x)
             i += ((self.x >> 16) & w.noise_i) - (w.noise_i >> 1)
+            if w.shape in (2, 3):
+                v, i = self.spikes(4 * pe + k, pos, v, i)
             v = clamp12(v)
             i = clamp12(i)
             lanes.append((v, i))
@@ -133,6 +175,31 @@ class Stimulus:
             for chunk in range(3):
                 self.hash = ((self.hash ^ ((word >> (32 * chunk)) & 0xFFFFFFFF)) * 0x01000193) & 0xFFFFFFFF
         return valid, word, lanes
+
+
+    def spikes(self, sample, pos, v, i):
+        w = self.wave
+        start = sample - pos
+        n = (start + w.phase) // w.period
+        first_lane = start % LANES
+        next_lane = (start + w.period) % LANES
+        hv = spike_hash(n, w.seed)
+        hi = spike_hash(n, w.seed ^ 0x5A5A5A5A)
+        # With shape 2 a negative v spike never starts a cycle and falls in the high phase only
+        # next to the crossing, inside the detector holdoff, so it adds no edge. Shape 3 is for a
+        # channel cut on another channel's edges, and any sign goes.
+        if pos == spike_position(hv, w.period, first_lane, next_lane):
+            size = spike_size(hv)
+            negative = (hv >> 31) & 1 or size == 2048
+            if w.shape == 2 and pos < w.high and not 1 <= pos <= 3:
+                negative = False
+            if w.shape == 2 and pos >= w.high:
+                negative = True
+            v = -size if negative else size
+        if pos == spike_position(hi, w.period, first_lane, next_lane):
+            size = spike_size(hi)
+            i = -size if (hi >> 31) & 1 or size == 2048 else size
+        return v, i
 
 
 # channel
@@ -223,6 +290,7 @@ class Channel:
         self.force_pending = False
         self.wrptr = 0
         self.records_count = 0
+        self.close_lane = 0
 
     def write(self, addr, data):
         old_enable = self.regs.enable
@@ -284,7 +352,7 @@ class Channel:
         if marker is not None and allows:
             if self.cycle is not None:
                 self.add_lanes(valid, lanes, 0, marker)
-                self.close(pe, sink, timeout=0, forced=0)
+                self.close(pe, sink, timeout=0, forced=0, lane=marker)
             self.cycle = Cycle()
             self.edge_open = pe
             self.edge_last = pe
@@ -305,8 +373,9 @@ class Channel:
         for v, i in lanes[first:last]:
             self.cycle.add(v, i, signed(self.regs.duty_th, 12))
 
-    def close(self, pe, sink, timeout, forced):
+    def close(self, pe, sink, timeout, forced, lane=0):
         c = self.cycle
+        self.close_lane = lane
         record = {
             "ts": pe,
             "length": c.length,
@@ -456,6 +525,7 @@ class RecordEntry:
     summary: dict = None
     delivered: bool = True
     ring_certain: bool = True
+    lane: int = 0
 
 
 @dataclass
@@ -501,7 +571,7 @@ def simulate(events, end_edge, choice="lo", reset_margin=48):
     pointer = 0
 
     def sink(c, record, address):
-        entry = RecordEntry(c, len(result.records[c]), record, address, segment, pe)
+        entry = RecordEntry(c, len(result.records[c]), record, address, segment, pe, lane=channels[c].close_lane)
         entry.summary = normalize(record, c)
         result.records[c].append(entry)
         if address is not None:
@@ -556,3 +626,58 @@ def simulate(events, end_edge, choice="lo", reset_margin=48):
         result.hashes[c] = stimuli[c].hash
     result.final_segment = segment
     return result
+
+
+# merge timing, histogram clears and trend restarts
+
+EMIT_SLACK = 16
+HIST_SLACK = 32
+
+
+def emission_windows(result, bound=MERGE_BOUND, slack=EMIT_SLACK):
+    """Earliest and latest program edge at which each summary can leave the merge, by (channel, index).
+
+    A head leaves early only when every other link holds a head. If some other channel has no
+    summary that could wait in its link meanwhile, the time bound alone lets it go.
+    """
+    edges = [sorted(e.edge for e in entries) for entries in result.records]
+    windows = {}
+    for c, entries in enumerate(result.records):
+        for e in entries:
+            lonely = False
+            for other in range(4):
+                if other == c:
+                    continue
+                first = bisect.bisect_left(edges[other], e.edge - bound - slack)
+                if first == len(edges[other]) or edges[other][first] >= e.edge + bound:
+                    lonely = True
+            low = e.edge + bound if lonely else e.edge
+            windows[(c, e.index)] = (low, e.edge + bound + slack)
+    return windows
+
+
+def clear_fate(window, clear):
+    """True if a summary leaving the merge within window survives a clear taking effect within
+    clear, False if the clear removes it, None if either can happen."""
+    low, high = window
+    clear_low, clear_high = clear
+    if low > clear_high:
+        return True
+    if high + HIST_SLACK < clear_low:
+        return False
+    return None
+
+
+def hist_membership(window, clears):
+    """Whether a summary is in its channel's histogram after the given clears of that channel."""
+    fates = [clear_fate(window, clear) for clear in clears]
+    if False in fates:
+        return False
+    if None in fates:
+        return None
+    return True
+
+
+def trend_restart_bucket(edge, offset, shift, delay=TREND_DELAY):
+    """First bucket of a trend restarted at program edge `edge`, with T = edge + offset."""
+    return (max(0, edge + offset - delay) >> max(5, shift)) + 1

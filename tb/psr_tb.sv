@@ -51,7 +51,7 @@ module psr_tb;
   localparam int ABORTED = 4;
 
   localparam int CASE_WORDS = 32768;
-  localparam int MERGE_BOUND = 192;
+  localparam int TREND_DELAY = 224;
 
   // DUT ports
   logic clk;
@@ -173,7 +173,7 @@ module psr_tb;
   endfunction
 
   // header of the case file
-  logic [511:0] header [5];
+  logic [511:0] header [6];
   int n_events;
   int event_base;
   int window;
@@ -200,7 +200,7 @@ module psr_tb;
       case_mem[k] = '0;
     end
     $readmemh(path, case_mem);
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       header[k] = case_mem[k];
     end
     if (header[0][31:0] != 32'h50535243) begin
@@ -255,6 +255,15 @@ module psr_tb;
     return int'(header[2][128 * c + 96 +: 32]);
   endfunction
 
+  // records that bound the throughput window
+  function automatic int figure_first(input int c);
+    return int'(header[5][64 * c +: 32]);
+  endfunction
+
+  function automatic int figure_last(input int c);
+    return int'(header[5][64 * c + 32 +: 32]);
+  endfunction
+
   // program time: edge pe is the clk edge that samples the pins driven at the negedge before it
   int origin;
   bit prog_on;
@@ -290,6 +299,7 @@ module psr_tb;
   int w_nv [4];
   int w_ni [4];
   int w_gap [4];
+  logic [31:0] w_seed [4];
   logic [31:0] lcg_x [4];
   logic [31:0] stim_hash [4];
 
@@ -327,6 +337,7 @@ module psr_tb;
       w_nv[c] = 0;
       w_ni[c] = 0;
       w_gap[c] = 0;
+      w_seed[c] = '0;
     end
   endtask
 
@@ -345,8 +356,75 @@ module psr_tb;
     w_gap[c] = int'(w[255:248]);
     w_on[c] = int'(w[256]);
     w_shape[c] = int'(w[259:257]);
+    w_seed[c] = w[291:260];
     if (w[291:260] != 0) begin
       lcg_x[c] = w[291:260];
+    end
+  endtask
+
+  // shape 2: one v and one i spike per cycle, mostly in its first or last word
+  function automatic logic [31:0] spike_hash(input int n, input logic [31:0] salt);
+    logic [31:0] x;
+    x = 32'(n) * 32'h9E3779B1 + salt;
+    x = x ^ (x >> 15);
+    x = x * 32'h85EBCA77;
+    x = x ^ (x >> 13);
+    return x;
+  endfunction
+
+  function automatic int spike_size(input logic [31:0] h);
+    if (h[28:27] == 2'd0) begin
+      return 2048;
+    end
+    return 1 + int'((h >> 16) & 32'h7FF);
+  endfunction
+
+  function automatic int spike_position(input logic [31:0] h, input int period, input int first_lane,
+                                        input int next_lane);
+    int pick;
+    pick = int'((h >> 2) & 32'hFF);
+    if (h[1:0] == 2'd0) begin
+      return 0;
+    end
+    if (h[1:0] == 2'd1) begin
+      return pick % (4 - first_lane);
+    end
+    if (h[1:0] == 2'd2 && next_lane > 0) begin
+      return period - 1 - pick % next_lane;
+    end
+    return int'((h >> 4) % 32'(period));
+  endfunction
+
+  task automatic spike(input int c, input int sample, input int pos, inout int v, inout int i);
+    int start;
+    int n;
+    int first_lane;
+    int next_lane;
+    int size;
+    bit negative;
+    logic [31:0] hv;
+    logic [31:0] hi;
+    start = sample - pos;
+    n = (start + w_phase[c]) / w_period[c];
+    first_lane = ((start % 4) + 4) % 4;
+    next_lane = (((start + w_period[c]) % 4) + 4) % 4;
+    hv = spike_hash(n, w_seed[c]);
+    hi = spike_hash(n, w_seed[c] ^ 32'h5A5A5A5A);
+    // shape 2 keeps v spikes from adding edges of their own, shape 3 takes any sign
+    if (pos == spike_position(hv, w_period[c], first_lane, next_lane)) begin
+      size = spike_size(hv);
+      negative = hv[31] || size == 2048;
+      if (w_shape[c] == 2 && pos < w_high[c] && !(pos >= 1 && pos <= 3)) begin
+        negative = 1'b0;
+      end
+      if (w_shape[c] == 2 && pos >= w_high[c]) begin
+        negative = 1'b1;
+      end
+      v = negative ? -size : size;
+    end
+    if (pos == spike_position(hi, w_period[c], first_lane, next_lane)) begin
+      size = spike_size(hi);
+      i = (hi[31] || size == 2048) ? -size : size;
     end
   endtask
 
@@ -370,6 +448,9 @@ module psr_tb;
       v = v + int'((x >> 16) & 32'(w_nv[c])) - (w_nv[c] >>> 1);
       x = lcg(x);
       i = i + int'((x >> 16) & 32'(w_ni[c])) - (w_ni[c] >>> 1);
+      if (w_shape[c] == 2 || w_shape[c] == 3) begin
+        spike(c, 4 * pe + k, pos, v, i);
+      end
       v = clamp12(v);
       i = clamp12(i);
       data[24 * k +: 12] = v[11:0];
@@ -834,6 +915,16 @@ module psr_tb;
     end
   endtask
 
+  task automatic do_axiw(input logic [511:0] w);
+    int limit;
+    limit = int'(w[31:0]) + int'(w[127:96]);
+    write_ok(w[59:48], w[95:64]);
+    if (w[127:96] != 0 && now_pe() > limit) begin
+      fail($sformatf("write %h = %h finished at edge %0d, after the window ending at %0d that the model allows",
+                     w[59:48], w[95:64], now_pe(), limit));
+    end
+  endtask
+
   task automatic do_calib();
     logic [31:0] low;
     logic [31:0] high;
@@ -981,6 +1072,7 @@ module psr_tb;
   // final checks after the drain
   longint ring_ts [4][$];
   longint ring_len [4][$];
+  longint lost_summaries [4];
 
   task automatic final_counts();
     logic [31:0] data;
@@ -1007,7 +1099,8 @@ module psr_tb;
       if (counted != header[3][128 * c + 64 +: 32]) begin
         fail($sformatf("HIST_COUNT%0d: expected %0d, got %0d", c, header[3][128 * c + 64 +: 32], counted));
       end
-      lost += longint'(records) - longint'(counted);
+      lost_summaries[c] = longint'(records) - longint'(counted);
+      lost += lost_summaries[c];
     end
     if (checks & CHECK_FIGURES) begin
       $display("FIGURE summaries_lost %0d", lost);
@@ -1048,7 +1141,7 @@ module psr_tb;
         last_ts = longint'(got[47:0]);
         last_timed = timed;
 
-        if (got[253:252] == 2'b00) begin
+        if (longint'(entry[319:288]) >= figure_first(c) && longint'(entry[319:288]) <= figure_last(c)) begin
           ring_ts[c].push_back(longint'(got[47:0]));
           ring_len[c].push_back(longint'(got[65:48]));
         end
@@ -1056,25 +1149,41 @@ module psr_tb;
     end
   endtask
 
+  // The window's first and last records close at the same lane, so it spans a whole number of
+  // words. A lost summary takes the window's longest record off the count, because the bench
+  // cannot tell which record it belonged to.
   task automatic final_figures();
     real least;
     real rate;
     longint samples;
+    longint longest;
+    longint span;
     int n;
     least = 1.0e9;
     for (int c = 0; c < 4; c++) begin
       n = ring_ts[c].size();
-      if (n < 2) begin
-        fail($sformatf("channel %0d: too few records for the throughput figure", c));
+      if (n < 2 || n != figure_last(c) - figure_first(c) + 1) begin
+        fail($sformatf("channel %0d: %0d of the records %0d..%0d for the throughput figure were read", c, n,
+                       figure_first(c), figure_last(c)));
+        least = 0.0;
         continue;
       end
       samples = 0;
+      longest = 0;
       for (int j = 1; j < n; j++) begin
         samples += ring_len[c][j];
+        if (ring_len[c][j] > longest) begin
+          longest = ring_len[c][j];
+        end
       end
-      rate = real'(samples) / (real'(ring_ts[c][n - 1] - ring_ts[c][0]) * period_ns);
-      $display("channel %0d: %0d samples in %0d records over %0d clocks, %0.3f GS/s", c, samples, n - 1,
-               ring_ts[c][n - 1] - ring_ts[c][0], rate);
+      samples -= lost_summaries[c] * longest;
+      if (samples < 0) begin
+        samples = 0;
+      end
+      span = ring_ts[c][n - 1] - ring_ts[c][0];
+      rate = real'(samples) / (real'(span) * period_ns);
+      $display("channel %0d: %0d samples in %0d records over %0d clocks, %0d summaries lost, %0.3f GS/s", c,
+               samples, n - 1, span, lost_summaries[c], rate);
       if (rate < least) begin
         least = rate;
       end
@@ -1149,7 +1258,7 @@ module psr_tb;
     longint closed;
     read_ok(A_TREND_LAST, last);
     t_now = longint'(now_pe()) + k_off[seg];
-    closed = (t_now - MERGE_BOUND) / (longint'(1) << trend_shift) - 1;
+    closed = (t_now - TREND_DELAY) / (longint'(1) << trend_shift) - 1;
     if (longint'(last) > closed + 1 || longint'(last) < closed - 2) begin
       fail($sformatf("TREND_LAST %0d, expected about %0d at time %0d", last, closed, t_now));
     end
@@ -1226,7 +1335,7 @@ module psr_tb;
       end
       case (kind)
         EV_CFG: do_cfg(w);
-        EV_AXIW: write_ok(w[59:48], w[95:64]);
+        EV_AXIW: do_axiw(w);
         EV_SNAP: do_snap(int'(w[47:40]));
         EV_PCT: do_pct(int'(w[47:40]));
         EV_RINGPEEK: do_ringpeek(int'(w[47:40]));
@@ -1511,6 +1620,72 @@ module psr_tb;
     end while (!data[4]);
     write_ok(A_IRQ_STATUS, 32'h10);
     read_expect(A_IRQ_STATUS, 32'h0, 32'h10, "IRQ_STATUS trend bit after writing 1");
+
+    // write-only registers read 0 and a read starts nothing
+    read_expect(A_PCT_CMD, 32'h0, 32'hFFFFFFFF, "PCT_CMD read");
+    read_expect(A_HIST_CLEAR, 32'h0, 32'hFFFFFFFF, "HIST_CLEAR read");
+    read_expect(A_STATUS, 32'h1, 32'h3F, "STATUS after reads of PCT_CMD and HIST_CLEAR");
+    repeat (600) @(negedge clk);
+    read_expect(A_IRQ_STATUS, 32'h0, 32'h0F, "IRQ_STATUS after reads of PCT_CMD");
+
+    irq_sources();
+  endtask
+
+  task automatic wait_irq_bit(input int bit_index);
+    logic [31:0] data;
+    longint start;
+    start = cyc;
+    do begin
+      read_ok(A_IRQ_STATUS, data);
+      if (cyc - start > 3000) begin
+        fail($sformatf("IRQ_STATUS bit %0d never set", bit_index));
+        return;
+      end
+    end while (!data[bit_index]);
+  endtask
+
+  task automatic expect_irq(input logic level, input string what);
+    repeat (8) @(negedge clk);
+    if (irq !== level) begin
+      fail($sformatf("irq %b, expected %b: %s", irq, level, what));
+    end
+  endtask
+
+  // each interrupt source alone on the irq pin: percentile done per channel, trend close, sync
+  task automatic irq_sources();
+    logic [31:0] status;
+    string name;
+    for (int b = 0; b < 6; b++) begin
+      name = $sformatf("source %0d", b);
+      write_ok(A_IRQ_ENABLE, 32'h0);
+      write_ok(A_IRQ_STATUS, 32'h3F);
+      write_ok(A_IRQ_ENABLE, 32'(1 << b));
+      if (b != 4) begin
+        // a trend close, which is not enabled, must leave the pin low
+        wait_irq_bit(4);
+        expect_irq(1'b0, {name, " enabled alone, after a trend close"});
+      end
+      if (b < 4) begin
+        write_ok(A_PCT_CMD, 32'h100 | 32'(b));
+        do begin
+          read_ok(A_STATUS, status);
+        end while (status[1]);
+      end else if (b == 4) begin
+        wait_irq_bit(4);
+      end else begin
+        pulse_sync();
+      end
+      expect_irq(1'b1, {name, " after its event"});
+      read_expect(A_IRQ_STATUS, 32'(1 << b), 32'(1 << b), {"IRQ_STATUS ", name});
+      write_ok(A_IRQ_ENABLE, 32'h0);
+      expect_irq(1'b0, {name, " with IRQ_ENABLE cleared"});
+      write_ok(A_IRQ_ENABLE, 32'(1 << b));
+      expect_irq(1'b1, {name, " enabled again"});
+      write_ok(A_IRQ_STATUS, 32'(1 << b));
+      expect_irq(1'b0, {name, " after writing 1 to its status bit"});
+    end
+    write_ok(A_IRQ_ENABLE, 32'h0);
+    write_ok(A_IRQ_STATUS, 32'h3F);
   endtask
 
   // resets asserted in each cycle of an access that reaches the core
@@ -1625,6 +1800,8 @@ module psr_tb;
     expect_resp(1'b0, A_IND_ADDR, 32'h0, SLVERR, "IND_ADDR read in core reset");
     expect_resp(1'b1, A_PCT_CMD, 32'h100, SLVERR, "PCT_CMD in core reset");
     expect_resp(1'b1, A_HIST_CLEAR, 32'hF, SLVERR, "HIST_CLEAR in core reset");
+    read_expect(A_PCT_CMD, 32'h0, 32'hFFFFFFFF, "PCT_CMD read in core reset");
+    read_expect(A_HIST_CLEAR, 32'h0, 32'hFFFFFFFF, "HIST_CLEAR read in core reset");
     expect_resp(1'b0, A_SYNC_LO, 32'h0, SLVERR, "SYNC_TIME_LO in core reset");
     expect_resp(1'b0, A_SYNC_COUNT, 32'h0, SLVERR, "SYNC_COUNT in core reset");
     expect_resp(1'b0, A_PCT_RESULT, 32'h0, SLVERR, "PCT_RESULT0 in core reset");

@@ -172,3 +172,61 @@ def test_stimulus_is_repeatable():
     for pe in range(200):
         assert first.step(pe) == second.step(pe)
     assert first.hash == second.hash
+
+
+def test_close_keeps_the_marker_lane():
+    ch = enabled_channel()
+    sink = Sink()
+    ch.accumulate(0, True, flat(10, 1), 1, sink)
+    ch.accumulate(40, True, flat(10, 1), 3, sink)
+    assert ch.close_lane == 3
+    ch.write(m.TIMEOUT, 32)
+    for pe in range(41, 73):
+        ch.accumulate(pe, True, flat(10, 1), None, sink)
+    assert sink.records[-1][0]["timeout"] == 1
+    assert ch.close_lane == 0
+
+
+def test_spikes_start_the_cycle_high_and_reach_2048():
+    stim = m.Stimulus(0)
+    stim.set_wave(m.Wave(on=1, shape=2, period=129, high=64, v_hi=150, v_lo=-150, seed=0x9100))
+    starts = []
+    peaks = set()
+    for pe in range(4000):
+        _, _, lanes = stim.step(pe)
+        for k, (v, i) in enumerate(lanes):
+            if (4 * pe + k) % 129 == 0:
+                starts.append(v)
+            peaks.add(abs(v))
+            peaks.add(abs(i))
+    assert min(starts) > 0
+    assert 2048 in peaks
+    assert max(abs(v) for v in starts) <= 2047
+
+
+def test_lonely_summary_waits_for_the_bound():
+    result = m.Result()
+    result.records[0] = [m.RecordEntry(0, 0, {}, 0, 0, 1000)]
+    result.records[1] = [m.RecordEntry(1, 0, {}, 0, 0, 1010)]
+    result.records[2] = [m.RecordEntry(2, 0, {}, 0, 0, 990)]
+    windows = m.emission_windows(result)
+    assert windows[(0, 0)] == (1000 + m.MERGE_BOUND, 1000 + m.MERGE_BOUND + m.EMIT_SLACK)
+    result.records[3] = [m.RecordEntry(3, 0, {}, 0, 0, 1100)]
+    windows = m.emission_windows(result)
+    assert windows[(0, 0)][0] == 1000
+
+
+def test_clear_keeps_later_summaries_only():
+    clear = (500, 528)
+    assert m.clear_fate((529, 545), clear) is True
+    assert m.clear_fate((400, 416), clear) is False
+    assert m.clear_fate((480, 496), clear) is None
+    assert m.hist_membership((600, 616), [clear, (700, 728)]) is False
+    assert m.hist_membership((600, 616), []) is True
+
+
+def test_trend_restart_bucket_counts_from_the_delay():
+    assert m.trend_restart_bucket(100, 0, 10) == 1
+    assert m.trend_restart_bucket(m.TREND_DELAY + 2048, 0, 10) == 3
+    assert m.trend_restart_bucket(m.TREND_DELAY + 2047, 0, 10) == 2
+    assert m.trend_restart_bucket(m.TREND_DELAY + 64, 0, 3) == 3
