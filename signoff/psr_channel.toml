@@ -11,6 +11,11 @@ gds = "build/psr_channel/results/asap7/psr_channel/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the top's trend SRAM, met only in the bench around the partition
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psr_channel_func.sdc"]

@@ -1,0 +1,38 @@
+# psr_top, functional mode
+# The flow reads a copy of this file and names the folder in PSR_CONSTRAINTS.
+set psr_constraints constraints
+if {[info exists ::env(PSR_CONSTRAINTS)]} {
+  set psr_constraints $::env(PSR_CONSTRAINTS)
+}
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+
+# axi_clk
+# The gate passes every other clk pulse, so axi_clk is clk divided by two on the
+# gate's output, rising with every other clk rise.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+  [get_pins -hierarchical *u_axi_gate*/GCLK]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# With test_mode low the divider phase alone enables the AXI clock gate.
+set_case_analysis 0 [get_ports test_mode]
+
+set axi_ports_clock axi_clk
+source [file join $psr_constraints psr_top_interface.sdc]
+
+# scan ports
+# Functional mode never shifts, but the scan pins stay clocked ports. Their paths
+# are the chains, which move at the 100 MHz shift rate, ten clk cycles a bit.
+set_multicycle_path 10 -setup -from [get_ports scan_in*]
+# Hold stays at the launch edge, as for a single-cycle path.
+set_multicycle_path 9 -hold -from [get_ports scan_in*]
+# scan_out is strobed at the shift rate, ten clk cycles a bit.
+set_multicycle_path 10 -setup -to [get_ports scan_out*]
+# Hold stays at the launch edge, as for a single-cycle path.
+set_multicycle_path 9 -hold -to [get_ports scan_out*]

@@ -1,0 +1,130 @@
+# psr_top floorplan: keep-out, partitions and pins
+source [file join [file dirname [info script]] geometry.tcl]
+
+# track helpers
+proc nearest_track {tracks value} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $value) < abs($best - $value)} { set best $track }
+  }
+  return $best
+}
+
+proc track_list {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set coordinates {}
+  foreach track [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+    lappend coordinates [expr {double($track) / $dbu}]
+  }
+  return $coordinates
+}
+
+proc track_pitch {layer axis} {
+  set tracks [track_list $layer $axis]
+  return [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+}
+
+# partitions
+# Origins sit on the M4 and M5 track pitch so that every partition's pins land on the
+# top's tracks. The east column is snapped down to stay inside the die.
+set x_pitch [track_pitch M5 x]
+set y_pitch [track_pitch M4 y]
+set east_x [expr {floor(($die - $side) / $x_pitch) * $x_pitch}]
+set west_x [expr {round(($east_x - $partition_pitch) / $x_pitch) * $x_pitch}]
+set north_y [expr {round($partition_pitch / $y_pitch) * $y_pitch}]
+foreach {name x y} [list u_ch0 $west_x 0 u_ch1 $east_x 0 u_ch2 $west_x $north_y u_ch3 $east_x $north_y] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "psr_channel"} {
+    utl::error FLW 811 "no partition instance $name"
+  }
+  $inst setOrient R0
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 812 [format "%s at (%.3f, %.3f) R0" $name $x $y]
+}
+
+# keep-out
+# The PLL corner takes no cells, routing or grid: a hard placement blockage,
+# an obstruction on every metal and no rows.
+set lo [to_dbu $keepout_lo]
+set hi [to_dbu $die]
+odb::dbBlockage_create $block $lo $lo $hi $hi
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $lo $lo $hi $hi
+}
+cut_rows_under $lo $lo $hi $hi
+utl::info FLW 810 [format "keep-out %.1f to %.1f um in x and y" $keepout_lo $die]
+
+# pin helpers
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+    }
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+
+# Spread pins evenly over a span of the west edge, each on an M4 track.
+proc place_west_pins {tracks names y_lo y_hi} {
+  set count [llength $names]
+  set step [expr {($y_hi - $y_lo) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set y [nearest_track $tracks [expr {$y_lo + ($i + 0.5) * $step}]]
+    place_pin -pin_name [lindex $names $i] -layer M4 -location [list 0.12 $y] \
+      -pin_size {0.24 0.024}
+  }
+}
+
+# west edge pins
+# Pins stay 10 um below the 84 um histogram SRAMs at the top of the band. The clock
+# sits at the middle of the edge with a clear gap on both sides for the root buffer.
+set m4_tracks [track_list M4 y]
+set clock_y [nearest_track $m4_tracks [expr {$die / 2.0}]]
+place_pin -pin_name clk -layer M4 -location [list 0.12 $clock_y] -pin_size {0.24 0.024}
+set west_top [expr {$die - 94.0}]
+set clock_gap 3.0
+set below [ports_matching {scan_in* scan_out* scan_en test_mode rst_n axi_rst_n timebase_sync
+  s_axi_ar* s_axi_r*}]
+set above [ports_matching {s_axi_aw* s_axi_w* s_axi_b* irq axi_phase}]
+place_west_pins $m4_tracks $below 4.0 [expr {$clock_y - $clock_gap}]
+place_west_pins $m4_tracks $above [expr {$clock_y + $clock_gap}] $west_top
+
+# sample pins
+# Each top pin sits on the M7 track nearest its partition pin: channels 0 and 1
+# from the south edge over their partitions, channels 2 and 3 from the north edge.
+set m7_tracks [track_list M7 x]
+set m7_pitch [track_pitch M7 x]
+foreach {channel edge_y} [list 0 0.12 1 0.12 2 [expr {$die - 0.12}] 3 [expr {$die - 0.12}]] {
+  set inst [$block findInst u_ch$channel]
+  set targets {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match smp_* $pin]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend targets [list $x [string map [list smp_ smp${channel}_] $pin]]
+  }
+  set previous -1.0
+  foreach target [lsort -real -index 0 $targets] {
+    lassign $target x name
+    set x [nearest_track $m7_tracks [expr {max($x, $previous + 2 * $m7_pitch)}]]
+    place_pin -pin_name $name -layer M7 -location [list $x $edge_y] -pin_size {0.032 0.24}
+    set previous $x
+  }
+  if {$channel == 3 && $previous >= $keepout_lo} {
+    utl::error FLW 814 "channel 3 sample pins reach x = $previous, into the keep-out"
+  }
+}
+
+# every port must have a place in the plan
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    utl::error FLW 813 "port [$bterm getName] has no place in the pin plan"
+  }
+}

@@ -1,0 +1,18 @@
+# psr_top sources and partition views, shared by config.mk and rules.mk (PSR_ROOT set by both)
+
+# The channel's RTL stays out: psr_channel is a macro here, known by its Liberty view.
+PSR_TOP_UNITS = psr_pkg psr_sync psr_fifo psr_clock_gate psr_sram_256x128 psr_sram_256x256 \
+  psr_clock_reset psr_axi_slave psr_access psr_merge psr_hist psr_hist_channel psr_percentile \
+  psr_trend psr_relay psr_irq psr_timebase psr_top
+PSR_TOP_RTL = $(foreach unit,$(PSR_TOP_UNITS),$(PSR_ROOT)/rtl/$(unit).sv)
+
+# partition abstract: the hardened one once it exists, else the stand-in
+PSR_CHANNEL_VIEWS := $(PSR_ROOT)/build/psr_channel/abstract
+ifeq ($(wildcard $(PSR_CHANNEL_VIEWS)/psr_channel.lef),)
+PSR_CHANNEL_VIEWS := $(PSR_ROOT)/build/psr_top/standin
+endif
+PSR_CHANNEL_LEF = $(PSR_CHANNEL_VIEWS)/psr_channel.lef
+PSR_CHANNEL_SLOW_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ss*.lib $(PSR_CHANNEL_VIEWS)/*slow*.lib) \
+  $(PSR_CHANNEL_VIEWS)/psr_channel_ss.lib)
+PSR_CHANNEL_FAST_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ff*.lib $(PSR_CHANNEL_VIEWS)/*fast*.lib) \
+  $(PSR_CHANNEL_VIEWS)/psr_channel_ff.lib)
