@@ -1,0 +1,51 @@
+# Dugong-PSR: RTL checks, flow and sign-off
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+include flow/psr_channel/rules.mk
+include flow/psr_top/rules.mk
+include tests/checks.mk
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci ci-channel bench model-test docs-check signoff-fast channel-gp channel-gate signoff-early-channel signoff-early-top
+
+# model and documents
+model-test:
+	python3 -m pytest -q tests/model
+
+docs-check:
+	for f in doc/*.rst; do python3 -m docutils --report=2 --halt=2 $$f /dev/null || exit 1; done
+
+# bench on the RTL, all runs, both levels
+bench:
+	signoff run signoff/psr_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_top
+
+# sign-off groups that need only the sources
+signoff-fast:
+	signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/fast_top
+	signoff run signoff/psr_channel.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/fast_channel
+
+# channel through global placement, then macros legal and supplies connected
+CHANNEL_GP = $(CHANNEL_RESULTS)/3_3_place_gp.odb
+
+channel-gp:
+	$(CHANNEL_ORFS) $(CHANNEL_GP)
+
+channel-gate: channel-gp
+	GATE_ODB=$(CHANNEL_GP) openroad -exit -no_init -no_splash scripts/flow_gate.tcl
+
+# constraints and taps before routing, on the placed partition and the top's netlist
+signoff-early-channel: channel-gp
+	signoff run signoff/psr_channel.toml --early $(CHANNEL_GP) --out $(SIGNOFF_OUT)/early_channel
+
+signoff-early-top: top-synth
+	signoff run signoff/psr_top.toml --early $(PSR_TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_top
+
+# the landing check; the flow and the function checks run side by side
+ci:
+	$(MAKE) model-test docs-check
+	$(MAKE) -j3 signoff-fast ci-channel signoff-early-top
+
+ci-channel: channel-gate signoff-early-channel
