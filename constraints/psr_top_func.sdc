@@ -18,21 +18,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# Scan shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional mode. The flow leaves scan_en free (PSR_SCAN_EN_FREE),
+# so that it gets a buffer tree and the shift paths get hold repair.
+if {![info exists ::env(PSR_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # With test_mode low the divider phase alone enables the AXI clock gate.
 set_case_analysis 0 [get_ports test_mode]
 
 set axi_ports_clock axi_clk
 source [file join $psr_constraints psr_top_interface.sdc]
-
-# scan ports
-# Functional mode never shifts, but the scan pins stay clocked ports. Their paths
-# are the chains, which move at the 100 MHz shift rate, ten clk cycles a bit.
-set_multicycle_path 10 -setup -from [get_ports scan_in*]
-# Hold stays at the launch edge, as for a single-cycle path.
-set_multicycle_path 9 -hold -from [get_ports scan_in*]
-# scan_out is strobed at the shift rate, ten clk cycles a bit.
-set_multicycle_path 10 -setup -to [get_ports scan_out*]
-# Hold stays at the launch edge, as for a single-cycle path.
-set_multicycle_path 9 -hold -to [get_ports scan_out*]

@@ -28,6 +28,46 @@ sdc = ["constraints/psr_channel_shift.sdc"]
 name = "capture"
 sdc = ["constraints/psr_channel_capture.sdc"]
 
+# Port budgets of the partition: one set for all four placements. Every link port has a flop on
+# each side and the partition keeps 40% of the period for its own flop and buffers. The min
+# budgets cover the 30 ps bound between the top's boundary flops and the port flops and 30 ps of
+# OCV on the unshared tree. Samples come from a top pin with no flop: 400 ps there plus 100 ps of
+# top wire, and at hold the top's 0 less 30 ps of arrival bound and 15 ps of the top tree's OCV.
+[[timing.port]]
+name = ["smp_valid", "smp_data*"]
+modes = ["func"]
+input_ns = [-0.045, 0.5]
+
+[[timing.port]]
+name = ["smp_valid", "smp_data*"]
+modes = ["shift", "capture"]
+input_ns = [-0.045, 0.5]
+
+[[timing.port]]
+name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.06, 0.6]
+
+[[timing.port]]
+name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_en", "scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [-0.06, 6.0]
+
+[[timing.port]]
+name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*", "scan_out*"]
+modes = ["func"]
+output_ns = [-0.06, 0.6]
+
+[[timing.port]]
+name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*", "scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [-0.06, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

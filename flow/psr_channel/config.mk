@@ -23,6 +23,7 @@ export CORNER = WC
 export CORNERS = ss ff
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PSR_SRAM_LIB)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PSR_SRAM_LIB)
+export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PSR_SRAM_LIB)
 
 # synthesis
 export SYNTH_SCRIPT = $(PSR_FLOW)/common/synth.tcl

@@ -13,7 +13,7 @@ CHANNEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CHANNEL_WORK) NUM_CORES=6 \
   DONT_USE_CELLS='$(CHANNEL_DONT_USE)'
 
-.PHONY: channel-synth channel-floorplan channel-place channel-count channel-timing channel-abstract channel-image
+.PHONY: channel-abstract-gp channel-synth channel-floorplan channel-place channel-count channel-timing channel-abstract channel-image
 
 channel-synth:
 	$(CHANNEL_ORFS) synth
@@ -37,6 +37,17 @@ channel-abstract: channel-place
 	mkdir -p $(CHANNEL_ABSTRACT)
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_abstract.tcl RUN_LOG_NAME_STEM=abstract_ss CORNERS=ss PSR_STAGE=3_place PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT) PSR_ABSTRACT_LEF=1
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_abstract.tcl RUN_LOG_NAME_STEM=abstract_ff CORNERS=ff PSR_STAGE=3_place PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT)
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_abstract.tcl RUN_LOG_NAME_STEM=abstract_tt CORNERS=tt PSR_STAGE=3_place PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT)
+
+# views of the globally placed partition, for the top's constraint check before the partition is finished
+CHANNEL_ABSTRACT_GP = $(CHANNEL_WORK)/abstract_gp
+
+channel-abstract-gp:
+	mkdir -p $(CHANNEL_ABSTRACT_GP)
+	for corner in ss ff tt; do \
+	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_abstract.tcl RUN_LOG_NAME_STEM=abstract_gp_$$corner CORNERS=$$corner \
+	    PSR_STAGE=3_3_place_gp PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT_GP) $$( [ $$corner = ss ] && echo PSR_ABSTRACT_LEF=1 ) || exit 1; \
+	done
 
 channel-image: channel-place
 	$(CHANNEL_ORFS) 3_place.odb.def
