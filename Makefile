@@ -9,7 +9,7 @@ include tests/checks.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-channel bench model-test docs-check signoff-fast channel-gp channel-gate signoff-early-channel signoff-early-top
+.PHONY: ci ci-flow channel-check bench model-test docs-check signoff-fast channel-gp channel-gate signoff-early-channel signoff-early-top
 
 # model and documents
 model-test:
@@ -24,8 +24,8 @@ bench:
 
 # sign-off groups that need only the sources
 signoff-fast:
-	signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/fast_top
-	signoff run signoff/psr_channel.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/fast_channel
+	signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/fast_top
+	signoff run signoff/psr_channel.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/fast_channel
 
 # channel through global placement, then macros legal and supplies connected
 CHANNEL_GP = $(CHANNEL_RESULTS)/3_3_place_gp.odb
@@ -36,16 +36,27 @@ channel-gp:
 channel-gate: channel-gp
 	GATE_ODB=$(CHANNEL_GP) openroad -exit -no_init -no_splash scripts/flow_gate.tcl
 
+# floorplan, pin, layer and scan targets of the globally placed partition
+channel-check: channel-gp
+	PSR_CHECK_STAGE=placement tclsh scripts/check_floorplan.tcl $(CHANNEL_GP) flow/psr_channel/floorplan_targets.tcl
+
 # constraints and taps before routing, on the placed partition and the top's netlist
 signoff-early-channel: channel-gp
 	signoff run signoff/psr_channel.toml --early $(CHANNEL_GP) --out $(SIGNOFF_OUT)/early_channel
 
+# The top's check reads views of the globally placed partition.
 signoff-early-top: top-synth
-	signoff run signoff/psr_top.toml --early $(PSR_TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_top
+	signoff run signoff/psr_top.toml --early $(PSR_TOP_RESULTS)/1_2_yosys.v -D channel_views=$(CHANNEL_ABSTRACT_GP) --out $(SIGNOFF_OUT)/early_top
 
 # the landing check; the flow and the function checks run side by side
 ci:
 	$(MAKE) model-test docs-check
-	$(MAKE) -j3 signoff-fast ci-channel signoff-early-top
+	$(MAKE) -j2 signoff-fast ci-flow
 
-ci-channel: channel-gate signoff-early-channel
+ci-flow:
+	$(MAKE) channel-gp
+	$(MAKE) channel-gate
+	$(MAKE) channel-check
+	$(MAKE) signoff-early-channel
+	$(MAKE) channel-abstract-gp
+	$(MAKE) signoff-early-top
