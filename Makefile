@@ -31,6 +31,7 @@ signoff-fast:
 CHANNEL_GP = $(CHANNEL_RESULTS)/3_3_place_gp.odb
 
 channel-gp:
+	$(CHANNEL_ORFS) floorplan
 	$(CHANNEL_ORFS) $(CHANNEL_GP)
 
 channel-gate: channel-gp

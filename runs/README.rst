@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+One row a run of the flow. Slack is at the SS corner for setup and at FF for
+hold, in ps, with ideal clocks before the tree is built. Area is standard
+cells as placed, taps, fill and decap aside. A record of each run that decided
+something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 10 8 8 10 8 8 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - c1
+     - channel
+     - placement, P = 112
+     - +140
+     - 0
+     - -65 (no repair yet)
+     - not run
+     - not run
+     - 25,682
+     - `channel_outline`_
+   * - c2
+     - channel
+     - placement, P = 118
+     - +140.6
+     - 0
+     - -60 (no repair yet)
+     - not run
+     - not run
+     - 25,791
+     - `channel_outline`_
+   * - c3
+     - channel
+     - placement, P = 117
+     - +136.8
+     - 0
+     - -62.7 (no repair yet)
+     - not run
+     - not run
+     - 25,789
+     - `channel_outline`_
+   * - t1
+     - top
+     - detailed placement failed
+     - -
+     - -
+     - -
+     - not run
+     - not run
+     - -
+     - `top_placement`_
+   * - t2
+     - top
+     - placement, stand-in partition views
+     - -2.1
+     - -2.1
+     - -16.2 (SRAM inputs, no repair yet)
+     - not run
+     - not run
+     - 46,971
+     - `top_placement`_
+
+Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate
+that CI runs on the placed partition is recorded in `ci_gate`_.
+
+.. _channel_outline: channel_outline.rst
+.. _top_placement: top_placement.rst
+.. _mutants: mutants.rst
+.. _ci_gate: ci_gate.rst
