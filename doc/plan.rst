@@ -948,6 +948,31 @@ partitions' north pins. Channels 0 and 1 come in over their own partition on
 M7 and drop to the pins in the middle horizontal channel, where the input
 buffers stand. Channel 3's pins stay west of the keep-out at x = 250.5.
 
+Outline after the trial placement
+---------------------------------
+
+The trial placement measured the partition at 3,859.5 um\ :sup:`2` of
+cells (25,789 as placed, scan flops in), 59.3 um\ :sup:`2` of taps and
+2,809 um\ :sup:`2` of SRAM. With 9% more cell area for the tree, the repair
+and the hold buffers up to routing, 54% needs 12,900 um\ :sup:`2` of core,
+so P = 117 um (the core is inset 1.08 um, 13,174 um\ :sup:`2`). The flow
+derives the rest from the partition's LEF:
+
+* A = 2 x 117 + 10 = 244 um.
+* S >= 4(A + 10)/3 = 338.7 um, and S >= A + 100 = 344 um, so S = 344 um and
+  the die is 118,336 um\ :sup:`2`.
+* The keep-out runs from 258 to 344 um in x and y.
+* The partitions sit at (99.984, 0), (226.992, 0), (99.984, 127.008) and
+  (226.992, 127.008), on the M4 and M5 track pitch, so the channels are
+  10.008 um wide.
+
+Inside the partition both ring SRAMs are R0, at x = 70.4 um (bits 255:128)
+and x = 99.1 um (bits 127:0), y = 16.5 um. The western one faces the main
+logic and the eastern one faces the 12 um channel between them. The top
+SRAMs stand at y = 257.5 um (histograms, x = 2.0, 30.7, 49.4 and 78.2 um) and
+y = 252 um (trend, x = 130 and 188.75 um). These figures are measured again
+on the routed partition at RTL freeze.
+
 Clock tree
 ==========
 

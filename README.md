@@ -8,11 +8,40 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-STATUS_TEXT
+Not signed off. Both levels are synthesized and placed on the planned floorplans; routing, the clock trees and the whole sign-off runs are the next work. The figures below come from commit 559b27e and the runs it records in [runs/](runs/README.rst), unless a row says otherwise.
+
+Closed:
+- The RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, with 99.7% line and 99.6% branch coverage and 30 of 30 and 20 of 20 mutants caught on the top.
+- Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
+- The channel partition placed at 117 um with SS setup met with ideal clocks; the top placed with its keep-out, grid and pins; `signoff run --early` passes at both levels.
+- The review cases of the plan and of the second review are in [doc/design_review.rst](doc/design_review.rst), each with the run that covers it.
+
+Open (each in [signoff/pending](signoff/pending) with its figure):
+- Clock trees (the top's H-tree), hold repair, routing, GDS and every layout, timing and deck check of `signoff`; flat timing, tap spread, insertion delay, skew, IR, hold-buffer area and SLVT share.
+- The top's own logic is 46,971 cells as placed, about three times the estimate of 16,000; it stays inside the specification's synthesis bound (1.5 x 32,000).
+- One channel mutant survives (the detector's hysteresis), with no better test yet.
 
 ## Targets and results
 
-TARGETS_TABLE
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload`, `FIGURE gsps_per_channel` |
+| Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
+| Lanes | 3 to 6, nearest 26,000 cells as placed | 4 (25,789 cells) | run c3 |
+| Top cells | about 16,000 | 46,971 as placed | run t2 (open) |
+| Partition utilization | 54% routed (52 to 56%) | 51.1% at placement, before the tree | run c3 (routed figure open) |
+| Channels between partitions | at most 12 um | 10.008 um | top floorplan, commit 559b27e flow |
+| Setup at placement, SS, ideal clocks | WNS no worse than -50 ps | channel +136.8 ps, top -2.1 ps | runs c3, t2 |
+| Setup and hold, flat, both levels, extracted | met at SS and FF | not run | open |
+| Port budgets (samples 400 ps, sync 550 ps, AXI 1.0 ns) | as written | in the SDC; `signoff --early` sdc passes | CI |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | not run | open |
+| Skew | 100 ps | not run | open |
+| Tap spread | 25 ps at SS and FF | not run | open |
+| Hold buffers | at most 10% of cell area | not run | open |
+| SLVT cells | at most 25% | not run | open |
+| Static IR drop | 3% per rail (2% top, 1% partition) | not run | open |
+| Coverage | 90% lines and branches | 99.7% / 99.6% | `signoff --only coverage`, top |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, top |
 
 ## Running it
 
