@@ -143,8 +143,11 @@ the plan, and S4 to S6 from a pass over the RTL against the plan.
      - None needed. Port budgets count from the mean clock arrival at the
        registers, so the 0 min input delay is against that mean. The hold
        need at the sample port flops is the flop's hold time, the 8 ps
-       uncertainty and the OCV and skew around the mean, a few tens of ps,
-       to be measured.
+       uncertainty and the OCV and skew around the mean, a few tens of ps.
+       At placement the partition's sample pins showed -45 ps at FF before
+       repair against their -45 ps min budget, padded inside the partition
+       by its hold repair, and the top's pin-to-partition wire gave +38.7 ps
+       of slack at worst.
      - Hold at FF on ``smp*`` at placement and in
        ``scripts/flat_timing.tcl`` (planned)
    * - S3
