@@ -6,6 +6,7 @@ export TMPDIR ?= /tmp
 include flow/psr_channel/rules.mk
 include flow/psr_top/rules.mk
 include tests/checks.mk
+include scripts/measure.mk
 
 SIGNOFF_OUT = build/signoff
 

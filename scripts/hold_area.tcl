@@ -1,0 +1,43 @@
+# Hold buffers as a share of one level's standard-cell area
+
+source [file join [file dirname [info script]] measure_load.tcl]
+
+measure_run "hold area" {
+  set level [measure_setting MEASURE_LEVEL]
+  measure_load_level $level
+
+  # OpenROAD's hold repair names its buffers hold1, hold2 and so on.
+  set pattern {^hold[0-9]+$}
+  if {[info exists ::env(MEASURE_HOLD_PATTERN)]} {
+    set pattern $::env(MEASURE_HOLD_PATTERN)
+  }
+
+  set block [ord::get_db_block]
+  set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  set cell_count 0
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+        || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $square}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    # hierarchical names keep the module path in front of the buffer's own name
+    if {[regexp $pattern [lindex [split [$instance getName] /] end]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  if {!$cell_count} {
+    error "$level has no standard cell"
+  }
+
+  puts [format "%s: %d hold buffers of %d cells, %.1f of %.1f um2" $level $hold_count $cell_count $hold_area $cell_area]
+  measure_result "$level hold buffer area" [expr {100.0 * $hold_area / $cell_area}] 10 max %
+}
