@@ -4,8 +4,7 @@ Dugong-PSR design review
 
 Each case below was worked step by step through the plan. Where it held, the
 plan was fixed before design went on, and the last column names the
-testbench run or the project's script that covers it. Scripts marked
-(planned) are not written yet. Cases S1 to S3 came from a second pass over
+testbench run or the project's script that covers it. Cases S1 to S3 came from a second pass over
 the plan, and S4 to S6 from a pass over the RTL against the plan.
 
 .. list-table::
@@ -70,37 +69,34 @@ the plan, and S4 to S6 from a pass over the RTL against the plan.
      - The mean arrival at the top's boundary flops stays within 30 ps of
        the partitions' port flops. The partition min budgets (-60 ps) cover
        that bound and OCV, and the top pads where flat timing shows a need.
-     - ``scripts/tap_spread.tcl`` (planned), ``scripts/flat_timing.tcl``
-       (planned) at FF
+     - ``scripts/arrival_gap.tcl``, ``scripts/flat_timing.tcl`` at FF
    * - R7
      - M2 rails and M8 straps are both horizontal, so the channel buffers,
        the root buffer and the six top SRAMs had no path to a bump.
      - serious
      - M5 straps in the top's bands and channels and over the top SRAMs,
        joined to the M8 and M9 mesh.
-     - Sign-off grid and IR checks at the top, ``scripts/ir_budget.tcl``
-       (planned)
+     - Sign-off grid and IR checks at the top, ``scripts/ir_budget.py``
    * - R8
      - With the H centre at the array centre the branches were 67.5 um and
        182.5 um long, about 50 ps of tap spread against 25 ps.
      - serious
      - The H centre is the centroid of the four partition clock pins, so
        every branch is equal.
-     - ``scripts/tap_spread.tcl`` (planned) at SS and FF
+     - ``scripts/tap_spread.tcl`` at SS and FF
    * - R9
      - The 1,084 top SRAM inputs needed about 50 ps of hold each, 16.5% of
        the top's cell area in hold buffers.
      - serious
      - SRAM clock pins hang on the register tree about 40 ps early, since
        the read paths have room.
-     - ``scripts/hold_area.tcl`` (planned), ``scripts/flat_timing.tcl``
-       (planned) at SS
+     - ``scripts/hold_area.tcl``, ``scripts/flat_timing.tcl`` at SS
    * - m1
      - P = 115 um gave 50.6% utilization, not 54%.
      - minor
      - P = 112 um and S = 334 um as the first estimate, derived again at RTL
        freeze, with a 52% to 56% window.
-     - ``scripts/check_floorplan.tcl`` (planned)
+     - ``scripts/check_floorplan.tcl``
    * - m2
      - ``LANES`` sized on the synthesized count misses the placed count by
        10% or more.
@@ -149,7 +145,7 @@ the plan, and S4 to S6 from a pass over the RTL against the plan.
        by its hold repair, and the top's pin-to-partition wire gave +38.7 ps
        of slack at worst.
      - Hold at FF on ``smp*`` at placement and in
-       ``scripts/flat_timing.tcl`` (planned)
+       ``scripts/flat_timing.tcl``
    * - S3
      - A marker from another channel can meet a clock with no valid sample
        word, and the split was undefined.

@@ -1190,16 +1190,24 @@ these scripts:
      - Utilization window, channel widths, keep-out, pin sides, macro
        orientation, routing layers, scan chains, on the placed design.
    * - ``scripts/tap_spread.tcl``
-     - Tap spread, insertion delay, skew, and the arrival gap between the
-       top's boundary flops and the partitions' port flops, at SS and FF.
+     - Clock arrival at the four partition ``clk`` pins, SS and FF.
+   * - ``scripts/clock_report.tcl``
+     - Insertion delay from ``clk`` to every register and skew, per level and
+       flat over both.
+   * - ``scripts/arrival_gap.tcl``
+     - Mean arrival at the top's boundary flops against the partitions' port
+       flops, SS and FF.
    * - ``scripts/flat_timing.tcl``
      - Setup and hold across both levels at SS and FF in every mode, with
        extracted parasitics, and the partition budgets against it.
    * - ``scripts/hold_area.tcl``
-     - Hold-buffer share of cell area and the SLVT share of cells, at each
-       level.
-   * - ``scripts/ir_budget.tcl``
-     - Static drop of each level against its share of the 3%.
+     - Hold-buffer share of cell area at each level.
+   * - ``scripts/vt_share.tcl``
+     - SLVT share of the standard cells at each level.
+   * - ``scripts/channel_widths.tcl``
+     - Plain channels between the partitions.
+   * - ``scripts/ir_budget.py``
+     - Static drop of the two levels added per rail against 3%.
 
 Cell counts, utilization, slack, insertion and IR figures are measured at
 placement and later stages and kept in the run records, not here.
