@@ -3,7 +3,8 @@ Runs
 ====
 
 One row a run of the flow. Slack is at the SS corner for setup and at FF for
-hold, in ps, with ideal clocks before the tree is built. Area is standard
+hold, in ps, with ideal clocks before the tree is built and sign-off's
+figures after routing. Area is standard
 cells as placed, taps, fill and decap aside. A record of each run that decided
 something is linked in the last column.
 
@@ -51,6 +52,16 @@ something is linked in the last column.
      - not run
      - 25,789
      - `channel_outline`_
+   * - c4
+     - channel
+     - routed, GDS, whole sign-off run
+     - -3.6
+     - -5.1
+     - -3.4
+     - 0
+     - 0
+     - 29,826
+     - `channel_first_route`_
    * - t1
      - top
      - detailed placement failed
@@ -76,6 +87,7 @@ Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate
 that CI runs on the placed partition is recorded in `ci_gate`_.
 
 .. _channel_outline: channel_outline.rst
+.. _channel_first_route: channel_first_route.rst
 .. _top_placement: top_placement.rst
 .. _mutants: mutants.rst
 .. _ci_gate: ci_gate.rst

@@ -7,7 +7,7 @@ measure_run "hold area" {
   measure_load_level $level
 
   # OpenROAD's hold repair names its buffers hold1, hold2 and so on.
-  set pattern {^hold[0-9]+$}
+  set pattern {(^|/)hold[0-9]+$}
   if {[info exists ::env(MEASURE_HOLD_PATTERN)]} {
     set pattern $::env(MEASURE_HOLD_PATTERN)
   }

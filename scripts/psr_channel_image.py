@@ -34,6 +34,10 @@ view.clear_layers()
 
 # cell outlines in grey, SRAM (M4) in blue, supply straps on M5 in yellow, pins in red
 shown = {"OUTLINE": 0x8c8c8c, "M4": 0x4a78c8, "M5": 0xe0b000, "M4.PIN": 0xd62728, "M5.PIN": 0xd62728}
+
+# routed view: signal wiring on M2 and M3 as well
+if os.environ.get("PSR_IMAGE_ROUTED"):
+    shown.update({"M2": 0x7fbf7f, "M3": 0xc080c0})
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name or f"{info.layer}/{info.datatype}"

@@ -68,6 +68,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The configuration bus is a full 32-bit word, and no channel register has a field above bit 27.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no channel register has a field above bit 27 of the 32-bit configuration word"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

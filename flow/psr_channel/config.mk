@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = psr_channel
 export PLATFORM = asap7
 
 # sources, in the order of the design description
-export VERILOG_FILES = $(addprefix $(PSR_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PSR_ROOT)/designs/psr_channel.json))
+export VERILOG_FILES := $(addprefix $(PSR_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PSR_ROOT)/designs/psr_channel.json))
 export SDC_FILE = $(PSR_ROOT)/constraints/psr_channel_func.sdc
 export PSR_SCAN_EN_FREE = 1
 export SYNTH_HDL_FRONTEND = slang
@@ -40,7 +40,7 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export PSR_CHANNEL_SIDE ?= 117
 export PSR_CORE_INSET = 1.08
 export DIE_AREA = 0 0 $(PSR_CHANNEL_SIDE) $(PSR_CHANNEL_SIDE)
-export CORE_AREA = $(PSR_CORE_INSET) $(PSR_CORE_INSET) $(shell python3 -c 'print(round($(PSR_CHANNEL_SIDE) - $(PSR_CORE_INSET), 3))') $(shell python3 -c 'print(round($(PSR_CHANNEL_SIDE) - $(PSR_CORE_INSET), 3))')
+export CORE_AREA := $(PSR_CORE_INSET) $(PSR_CORE_INSET) $(shell python3 -c 'print(round($(PSR_CHANNEL_SIDE) - $(PSR_CORE_INSET), 3))') $(shell python3 -c 'print(round($(PSR_CHANNEL_SIDE) - $(PSR_CORE_INSET), 3))')
 export PRE_FLOORPLAN_TCL = $(PSR_FLOW)/psr_channel/netlist.tcl
 export FOOTPRINT_TCL = $(PSR_FLOW)/psr_channel/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PSR_FLOW)/psr_channel/macros.tcl
@@ -57,5 +57,39 @@ export MAX_ROUTING_LAYER = M5
 # placement, with the scan chains stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(PSR_FLOW)/psr_channel/scan.tcl
 export PLACE_DENSITY = 0.55
-export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# Estimates take the clock wire on M5, where the tree is routed (M4 and M5), in place of the
+# platform's 51 ohm/um.
+export LAYER_PARASITICS_FILE = $(PSR_FLOW)/psr_channel/wire_rc.tcl
+
+# One strong LVT buffer through the tree keeps the levels few, for the 300 ps budget from the
+# clk pin to the registers at SS and for the tree's share of OCV.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# A leaf of 30 clock pins (about 0.6 fF each) and 30 um of M4/M5 is about 25 fF on a BUFx12,
+# which it drives well inside the 60 ps clock-pin slew limit.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 30
+
+export PRE_CTS_TCL = $(PSR_FLOW)/psr_channel/pre_cts.tcl
+export POST_CTS_TCL = $(PSR_FLOW)/psr_channel/post_cts.tcl
+export PSR_SDC_FILE = $(SDC_FILE)
+export PSR_SRAM_CLOCK_LEAD = 40
+export PSR_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Repair after the tree is done in the hook, once the SDC has been read on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The hold margin covers part of the gap between estimated and extracted parasitics. It is kept
+# to 5 ps because the link inputs' window (600 ps max, -60 ps min) leaves room for only about
+# 120 ps of padding at FF before the same buffers, 2.6 times slower at SS, break setup.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# finishing
+# Cells with more than 100 ps of setup slack leave SLVT until 22% of the cells remain in it,
+# three points inside the 25% limit.
+export PRE_FINAL_REPORT_TCL = $(PSR_FLOW)/psr_channel/final.tcl
+export PSR_SLVT_SHARE = 22
+export PSR_VT_SWAP_SLACK = 100

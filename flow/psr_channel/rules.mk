@@ -39,8 +39,11 @@ channel-route:
 channel-final:
 	$(CHANNEL_ORFS) do-finish do-gds
 
-channel-count: channel-place
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_count.tcl RUN_LOG_NAME_STEM=count_3_place PSR_STAGE=3_place
+CHANNEL_COUNT_STAGE ?= 6_final
+
+channel-count:
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_count.tcl RUN_LOG_NAME_STEM=count_$(CHANNEL_COUNT_STAGE) \
+	  PSR_STAGE=$(CHANNEL_COUNT_STAGE)
 
 # one session per corner, on the placed database with ideal clocks
 channel-timing: channel-place
