@@ -28,3 +28,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 set axi_ports_clock axi_clk
 source [file join $psr_constraints psr_top_interface.sdc]
+
+# flow sessions
+# The flow times both corners in one session, where OpenSTA gives axi_clk the
+# other corner's latency up to the gate, so hold on axi_clk paths reads up to
+# 200 ps wrong there and repair chases it. The flow leaves that hold to sign-off,
+# which times one corner a session and never sets PSR_FLOW_CORNERS.
+if {[info exists ::env(PSR_FLOW_CORNERS)]} {
+  set_false_path -hold -from [get_clocks axi_clk]
+  set_false_path -hold -to [get_clocks axi_clk]
+}

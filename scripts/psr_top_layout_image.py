@@ -13,7 +13,11 @@ STYLE = {
     "blockage": (0xc03030, 0xe08080, 5),
     "grid": (0x60a060, 0x60a060, 1),
     "pins": (0x102080, 0x102080, 0),
+    "clock": (0xd02020, 0xd02020, 0),
 }
+
+# nets of the H-tree, drawn over the rest when the DEF is routed
+CLOCK_NETS = ("htree_", "clk_root")
 
 
 def main():
@@ -27,6 +31,8 @@ def main():
     config.lef_files = lef_files
     config.read_lef_with_def = False
     config.macro_resolution_mode = 1
+    config.produce_net_names = True
+    config.net_property_name = "net"
     options.lefdef_config = config
     source = db.Layout()
     source.read(def_file, options)
@@ -65,6 +71,10 @@ def main():
             target = "grid"
         elif label.endswith(".PIN"):
             target = "pins"
+        elif label in ("M6", "M7"):
+            for shape in top.shapes(info_index).each():
+                if str(shape.property("net") or "").startswith(CLOCK_NETS):
+                    canvas.shapes(layers["clock"]).insert(shape.bbox().enlarged(300))
         if target:
             for shape in top.shapes(info_index).each():
                 canvas.shapes(layers[target]).insert(shape.bbox().enlarged(400 if target == "pins" else 0))

@@ -1,11 +1,11 @@
 # psr_top: top level with four hardened psr_channel partitions
-PSR_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export PSR_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
 PSR_TOP_DIR := $(PSR_ROOT)/flow/psr_top
 
 export DESIGN_NAME = psr_top
 export DESIGN_NICKNAME = psr_top
 export PLATFORM = asap7
-export NUM_CORES = 4
+export NUM_CORES = 6
 
 # sources
 include $(PSR_TOP_DIR)/sources.mk
@@ -13,6 +13,10 @@ export VERILOG_FILES = $(PSR_TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PSR_ROOT)/constraints/psr_top_func.sdc
 export PSR_CONSTRAINTS = $(PSR_ROOT)/constraints
+# scan_en stays free in the flow, so that it gets a buffer tree and the shift paths get hold repair
+export PSR_SCAN_EN_FREE = 1
+# hold on axi_clk paths is left to sign-off, see the functional SDC
+export PSR_FLOW_CORNERS = 1
 
 # SRAMs have a typical view only, used at both corners
 PSR_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
@@ -36,12 +40,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PSR_CHANNEL_FAST_LIB) $(PSR_SRAM_
 export PRE_FINAL_REPORT_TCL = $(PSR_TOP_DIR)/set_rc.tcl
 
 # floorplan
-# The die is derived from the partition's side in die.tcl.
-export PRE_FLOORPLAN_TCL = $(PSR_TOP_DIR)/die.tcl
+# Scan flops are swapped in first, then the die is derived from the partition's side.
+export PRE_FLOORPLAN_TCL = $(PSR_TOP_DIR)/netlist.tcl
 export POST_FLOORPLAN_TCL = $(PSR_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PSR_TOP_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(PSR_TOP_DIR)/clock_sites.tcl
 export PDN_TCL = $(PSR_TOP_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -51,4 +56,36 @@ export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0
+export POST_GLOBAL_PLACE_TCL = $(PSR_TOP_DIR)/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(PSR_TOP_DIR)/place_repair.tcl
+
+# clock tree
+# The stock builder clocks the top's registers. The H-tree, the SRAM clocks, the
+# branch balance and the timing repair follow in the post-tree hook, which reads
+# the constraints again once the tree exists.
+export PRE_CTS_TCL = $(PSR_TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(PSR_TOP_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PSR_TOP_SDC = $(SDC_FILE)
+export PSR_CHANNEL_SLOW_LIB
+export HOLD_SLACK_MARGIN = 10
+export MIN_CLK_ROUTING_LAYER = M6
+
+# layout
+# The fakerams have no layout in the platform. The partition's GDS is merged once
+# its routed run exists.
+PSR_CHANNEL_GDS = $(PSR_ROOT)/build/psr_channel/results/asap7/psr_channel/base/6_final.gds
+ifneq ($(wildcard $(PSR_CHANNEL_GDS)),)
+export ADDITIONAL_GDS = $(PSR_CHANNEL_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+else
+export GDS_ALLOW_EMPTY = fakeram.*|psr_channel
+endif
+
+# routing
+# The first pass routes without the repair on global routes, which repeats the
+# post-tree hold repair without its cap.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PSR_TOP_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PSR_TOP_DIR)/route_timing.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,252 @@
+# psr_top after the stock tree: H-tree, SRAM clocks, branch balance and timing repair
+source [file join $::env(PSR_ROOT) scripts psr_top_htree.tcl]
+
+# legalize the tree
+# The root and any cell the freed sites touch settle here; the tree buffers are
+# then fixed for the rest of the flow.
+detailed_placement
+foreach name {htree_root htree_trunk htree_centre htree_bar_west htree_bar_east} {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+foreach name $::psr_partition_clocks {
+  [[ord::get_db_block] findInst htree_tap_$name] setPlacementStatus FIRM
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest rising clk arrival at a pin at one corner, in ps
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]} continue
+    if {$path_corner ne $corner || $clock ne "clk"} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  return $latest
+}
+
+# Mean over the pins that clk reaches
+proc mean_arrival {pins corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} { utl::error FLW 861 "clk reaches none of [llength $pins] pins at $corner" }
+  return [expr {$total / $count}]
+}
+
+# clock pins of the top's flops in a list of pins
+proc flop_clock_pins {pins} {
+  set found {}
+  foreach cell [get_cells -quiet -of_objects $pins] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend found [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# nets of the ungated register tree, from the root through its buffers only
+proc register_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [$block findNet clk_root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match htree_* [$inst getName]] \
+          || [string match clock_tree_delay* [$inst getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      # The tree builder's dummy loads drive nothing.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend queue $output }
+    }
+  }
+  return $nets
+}
+
+# branch balance
+# The top's boundary flops should be clocked when the partitions' port flops are:
+# at the tap plus the partition's own insertion, which its view gives as the
+# shortest clock tree path. Delay buffers go after the root on the early side.
+proc view_insertion {liberty} {
+  set file [open $liberty]
+  set state pin
+  while {[gets $file line] >= 0} {
+    switch $state {
+      pin { if {[regexp {^\s*pin\("?clk"?\)} $line]} { set state arc } }
+      arc {
+        if {[regexp {^\s*pin\(} $line]} break
+        if {[regexp {timing_type\s*:\s*min_clock_tree_path} $line]} { set state value }
+      }
+      value {
+        if {[regexp {values\("\s*([-0-9.eE]+)} $line -> value]} {
+          close $file
+          return $value
+        }
+      }
+    }
+  }
+  close $file
+  return 0.0
+}
+set partition_insertion [view_insertion $::env(PSR_CHANNEL_SLOW_LIB)]
+set partition_pins [lmap name $::psr_partition_clocks {get_pins $name/clk}]
+set partition_inputs {}
+set partition_outputs {}
+foreach name $::psr_partition_clocks {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {[string match scan* $pin_name] || $pin_name eq "clk"} continue
+    if {[get_property $pin direction] eq "input"} { lappend partition_inputs $pin } else { lappend partition_outputs $pin }
+  }
+}
+set boundary_flops [lsort -unique [concat \
+  [flop_clock_pins [get_fanin -to $partition_inputs -flat -startpoints_only]] \
+  [flop_clock_pins [get_fanout -from $partition_outputs -flat -endpoints_only]]]]
+
+# A delay buffer ahead of the given loads, which share one net
+proc insert_delay {name cell after_loads} {
+  set block [ord::get_db_block]
+  set root [$block findInst htree_root]
+  set source [[lindex $after_loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  lassign [$root getLocation] x y
+  $buffer setLocation [expr {$x + [ord::microns_to_dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  # The tree's own cells and nets are dont_touch, which guards them against the
+  # repair steps but also against this edit, so the mark is lifted around it.
+  set held {}
+  foreach object [concat [list $source] [lmap iterm $after_loads {$iterm getInst}]] {
+    if {[$object isDoNotTouch]} { lappend held $object }
+  }
+  foreach object $held { $object setDoNotTouch 0 }
+  foreach iterm $after_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach object $held { $object setDoNotTouch 1 }
+  set_dont_touch [get_cells $name]
+}
+
+set tolerance 6.0
+for {set step 0} {$step < 12} {incr step} {
+  estimate_parasitics -placement
+  set tap [mean_arrival $partition_pins slow]
+  set flops [mean_arrival $boundary_flops slow]
+  set gap [expr {$tap + $partition_insertion - $flops}]
+  utl::info FLW 863 [format "taps %.1f ps, partition insertion %.1f ps, %d boundary flops %.1f ps, gap %.1f ps" \
+    $tap $partition_insertion [llength $boundary_flops] $flops $gap]
+  if {abs($gap) <= $tolerance || ($step > 0 && $gap * $previous_gap < 0)} break
+  set previous_gap $gap
+  set root_net [[[[ord::get_db_block] findInst htree_root] findITerm Y] getNet]
+  set trunk_input [[[ord::get_db_block] findInst htree_trunk] findITerm A]
+  if {$gap > 0} {
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "htree_trunk"} { lappend loads $iterm }
+    }
+    insert_delay clock_register_delay_$step BUFx4_ASAP7_75t_L $loads
+  } else {
+    insert_delay clock_tree_delay_$step BUFx12f_ASAP7_75t_L [list $trunk_input]
+  }
+}
+
+# arrivals along the tree
+foreach name [concat htree_root htree_trunk htree_centre htree_bar_west htree_bar_east \
+    [lmap partition $::psr_partition_clocks {string cat htree_tap_ $partition}]] {
+  foreach corner {slow fast} {
+    lappend arrivals [format "%.1f/%.1f" [clock_arrival [get_pins $name/A] $corner] \
+      [clock_arrival [get_pins $name/Y] $corner]]
+  }
+  utl::info FLW 866 "$name in/out at slow and fast: [join $arrivals {, }] ps"
+  unset arrivals
+}
+save_progress 4_1_htree
+
+# SRAM clocks
+# Each SRAM clock pin goes on the register-tree net whose arrival, with about
+# 0.2 ps a micron of leaf wire, comes nearest to 40 ps ahead of the flops that
+# drive the SRAM's inputs. The search widens from 40 um until it lands within
+# 15 ps. The fakeram inputs need about 50 ps of hold, and the read paths have
+# room for the early clock.
+set sram_lead 40.0
+set wire_ps_per_um 0.2
+set candidates {}
+foreach net [register_tree_nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow]
+    if {$arrival ne ""} { lappend candidates [list $net $arrival $x $y] }
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach name $::psr_sram_clocks {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  if {![llength $inputs]} { utl::error FLW 867 "SRAM $name not found in the timing graph" }
+  set drivers [flop_clock_pins [get_fanin -to $inputs -flat -startpoints_only]]
+  set target [expr {[mean_arrival $drivers slow] - $sram_lead}]
+  set clock_pin [[[ord::get_db_block] findInst $name] findITerm clk]
+  set box [$clock_pin getBBox]
+  set best ""
+  for {set radius 40.0} {$best eq "" || ([lindex $best 0] > 15.0 && $radius <= 200.0)} \
+      {set radius [expr {$radius + 20.0}]} {
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      set distance [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
+      if {$distance > $radius} continue
+      set miss [expr {abs($arrival + $wire_ps_per_um * $distance - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $arrival $distance] }
+    }
+  }
+  lassign $best miss net arrival distance
+  $clock_pin connect $net
+  utl::info FLW 862 [format "%s clock on %s: %.1f ps for a target of %.1f ps, %.0f um away" \
+    $name [$net getName] $arrival $target $distance]
+}
+estimate_parasitics -placement
+
+# timing repair with the built tree
+# Port budgets count from the registers' mean arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(PSR_TOP_SDC)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  utl::info FLW 864 [format "after the tree, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+repair_timing_helper -setup
+
+# Hold repair is capped at 5% more instances in this pass, and a cap reached
+# leaves the stage running, so that the run reaches a routed layout and the
+# remaining misses show at sign-off.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+  utl::warn FLW 868 "hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  utl::info FLW 865 [format "after repair, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}

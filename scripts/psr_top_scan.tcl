@@ -1,0 +1,109 @@
+# psr_top scan: the top's own flops, chains 16 to 19
+source [file join $::env(PSR_ROOT) flow common dft.tcl]
+
+# Every clock gate that synthesis inferred takes scan_en on its test enable. The
+# AXI clock gate keeps test_mode from the RTL, so gates whose test enable already
+# comes from a port are left alone.
+proc connect_inferred_gate_enables {} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set old [$test_enable getNet]
+    if {$old ne "NULL" && [llength [$old getBTerms]] > 0} {
+      utl::info FLW 831 "[$inst getName] keeps its test enable on [$old getName]"
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    remove_dead_ties $old
+    incr count
+  }
+  utl::info FLW 832 "$count clock gate test enables on scan_en"
+}
+
+# Chains are cut from one serpentine order over bands of flops, so each chain
+# covers one region of the die. The ports count from the first top chain.
+proc stitch_top_chains {first_chain chains band} {
+  set block [ord::get_db_block]
+  set band_dbu [ord::microns_to_dbu $band]
+  set keys {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $band_dbu}]
+    set along [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
+    lappend keys [list $row $along [$inst getName]]
+  }
+  set order [lmap key [lsort -command compare_scan_keys $keys] {lindex $key 2}]
+
+  set total [llength $order]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$first_chain + $chain}]
+    set end [expr {($chain + 1) * $total / $chains}]
+    set members [lrange $order $start [expr {$end - 1}]]
+    set start $end
+
+    # A chain must not end on a synchronizer's first stage, since the scan output
+    # would then sample a crossing. Such a flop trades places with the one before.
+    if {[string match *sync.meta* [lindex $members end]]} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set previous [port_buffer_output scan_in\[$port\]]
+    foreach name $members {
+      set flop [$block findInst $name]
+      [$flop findITerm SI] connect $previous
+      set previous [flop_output_net $block $flop]
+    }
+    connect_output_port scan_out\[$port\] $previous
+    utl::info FLW 833 "chain $port: [llength $members] flops, [lindex $members 0] to [lindex $members end]"
+  }
+}
+
+# The unused scan inputs got no port buffer in placement, so one is added here
+# beside the pin and legalized with the rest.
+proc port_buffer_output {name} {
+  set block [ord::get_db_block]
+  set net [scan_port_net $block $name]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}_buffer]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${base}_buffered]
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + [ord::microns_to_dbu 1.0]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# The scan output's port buffer, if placement added one, now takes the chain.
+proc connect_output_port {name net} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set port_net [$port getNet]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        set tied [$input getNet]
+        $input disconnect
+        $input connect $net
+        remove_dead_ties $tied
+        return
+      }
+    }
+  }
+  $port disconnect
+  $port connect $net
+  remove_dead_ties $port_net
+}
