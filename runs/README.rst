@@ -82,6 +82,16 @@ something is linked in the last column.
      - not run
      - 46,971
      - `top_placement`_
+   * - t3
+     - top
+     - global route; detailed route stopped
+     - -122.2
+     - -16,500
+     - -129.1
+     - 0
+     - 11,104 (unfinished)
+     - not counted
+     - `top_first_pass`_
 
 Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate
 that CI runs on the placed partition is recorded in `ci_gate`_.
@@ -89,5 +99,6 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_outline: channel_outline.rst
 .. _channel_first_route: channel_first_route.rst
 .. _top_placement: top_placement.rst
+.. _top_first_pass: top_first_pass.rst
 .. _mutants: mutants.rst
 .. _ci_gate: ci_gate.rst

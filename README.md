@@ -8,38 +8,40 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. Both levels are synthesized and placed on the planned floorplans; routing, the clock trees and the whole sign-off runs are the next work. The figures below come from commit 559b27e and the runs it records in [runs/](runs/README.rst), unless a row says otherwise.
+Not signed off. The figures below come from the runs recorded in [runs/](runs/README.rst) on the flow of commit 2c5baa9 (partition) and of the commit after it (top first pass); the function figures from commit 8add67a.
 
 Closed:
-- The RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, with 99.7% line and 99.6% branch coverage and 30 of 30 and 20 of 20 mutants caught on the top.
+- The RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, with 99.7% line and 99.6% branch coverage and 30 of 30 and 20 of 20 mutants caught on the top (the partition's own draw: 96.7% and 100%).
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
-- The channel partition placed at 117 um with SS setup met with ideal clocks; the top placed with its keep-out, grid and pins; `signoff run --early` passes at both levels.
-- The review cases of the plan and of the second review are in [doc/design_review.rst](doc/design_review.rst), each with the run that covers it.
+- The partition is routed to GDS at 117 um. Its first whole `signoff` run passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, sdc, constrained and exceptions.
+- `signoff run --early` passes at both levels in CI; the four-state and scan shift simulations pass.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Clock trees (the top's H-tree), hold repair, routing, GDS and every layout, timing and deck check of `signoff`; flat timing, tap spread, insertion delay, skew, IR, hold-buffer area and SLVT share.
+- Partition: setup -3.6 ps on 4 endpoints and hold -3.4 ps on 14 scan inputs, skew 101.6 ps, clock-pin slew on one gated branch, two scan-out port buffers. These wait for a scripted ECO on the routed database.
+- Top: the first pass reached global routing without overflow, but with SS setup -122.2 ps, FF hold -129.1 ps and an H-tree of 548 ps from the pin to the taps; detailed routing was stopped. No routed top, no top sign-off run, no flat timing, IR sum or RTL freeze yet.
 - The top's own logic is 46,971 cells as placed, about three times the estimate of 16,000; it stays inside the specification's synthesis bound (1.5 x 32,000).
-- One channel mutant survives (the detector's hysteresis), with no better test yet.
+- One channel mutant (the detector's hysteresis) survives in the partition's draw, with no better test yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload`, `FIGURE gsps_per_channel` |
+| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
 | Lanes | 3 to 6, nearest 26,000 cells as placed | 4 (25,789 cells) | run c3 |
 | Top cells | about 16,000 | 46,971 as placed | run t2 (open) |
-| Partition utilization | 54% routed (52 to 56%) | 51.1% at placement, before the tree | run c3 (routed figure open) |
-| Channels between partitions | at most 12 um | 10.008 um | top floorplan, commit 559b27e flow |
-| Setup at placement, SS, ideal clocks | WNS no worse than -50 ps | channel +136.8 ps, top -2.1 ps | runs c3, t2 |
-| Setup and hold, flat, both levels, extracted | met at SS and FF | not run | open |
+| Partition utilization | 54% routed (52 to 56%) | 53.8% | run c4 |
+| Channels between partitions | at most 12 um | 10.008 um | top floorplan |
+| Setup at placement, SS, ideal clocks | WNS no worse than -50 ps | partition +136.8 ps, top -2.1 ps | runs c3, t2 |
+| Setup and hold with extracted parasitics | met at SS and FF | partition -3.6 ps setup, -3.4 ps hold; top not routed | runs c4, t3 (open) |
+| Flat timing over both levels | met at SS and FF | not run | open |
 | Port budgets (samples 400 ps, sync 550 ps, AXI 1.0 ns) | as written | in the SDC; `signoff --early` sdc passes | CI |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | not run | open |
-| Skew | 100 ps | not run | open |
-| Tap spread | 25 ps at SS and FF | not run | open |
-| Hold buffers | at most 10% of cell area | not run | open |
-| SLVT cells | at most 25% | not run | open |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not run | open |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 284 ps; top pin to taps 548 ps | runs c4, t3 (open) |
+| Skew | 100 ps | partition 101.6 ps; top registers about 132 ps | runs c4, t3 (open) |
+| Tap spread | 25 ps at SS and FF | 0.4 ps at the tap buffers after CTS, not routed | run t3 (open) |
+| Hold buffers | at most 10% of cell area | partition 6.15%; top not measured | run c4 |
+| SLVT cells | at most 25% | partition 22.0%; top not measured | run c4 |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition 0.34%; top not run | run c4 (open) |
 | Coverage | 90% lines and branches | 99.7% / 99.6% | `signoff --only coverage`, top |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, top |
 
@@ -51,9 +53,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, checks the documents, runs `signoff run --only lock,design,bench,mutants` at both levels, takes the channel partition through global placement with a gate on macros and supplies, and runs `signoff run --early` on the placed partition and on the top's synthesized netlist.
+It takes about 10 minutes on this machine. It runs the model's tests, checks the documents, runs `signoff run --only lock,design,bench,mutants` at both levels, takes the channel partition through global placement with a gate on macros and supplies, and runs `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-Other targets: `make bench` (bench only, both levels), `make channel-place`, `make channel-abstract`, `make top-place`, `make top-check`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
+Other targets: `make bench`, `make fourstate`, `make scan-shift`, `make measure`, and the flow stages `make channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-check`. `make signoff` end to end is not written yet. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
 
 ## Layout of the repository
 
