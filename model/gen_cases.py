@@ -609,8 +609,14 @@ def run_edges():
     p.wave(phase_c, 0, **square(801, 400, v_hi=400, v_lo=-400, noise_v=0))
     p.wave(phase_c + 1600, 0, **square(801, 400, v_hi=400, v_lo=-401, noise_v=0))
 
+    # A single sample below th_lo, with the next one back above th_hi, must re-arm the detector
+    # in whichever lane it falls. A period of 4n+1 samples moves the dip one lane on per cycle,
+    # and at 32 or 33 clocks per cycle every rise is outside the holdoff and must be a marker.
+    phase_dip = phase_c + 3200
+    p.wave(phase_dip, 0, **square(129, 128, v_hi=600, v_lo=-600))
+
     # mid-cycle changes on slow cycles, with the receiving channel's samples off around each write
-    phase_d = phase_c + 3200
+    phase_d = phase_dip + 520
     p.wave(phase_d, 0, **square(1601, 800, v_hi=900, v_lo=-900))
     p.wave(phase_d, 2, **square(1203, 600, v_hi=700, v_lo=-100, i_lo=-1000, i_step=30, noise_i=15))
     p.wave(phase_d, 3, **square(1001, 300, v_hi=800, v_lo=-800, noise_v=0))

@@ -5,6 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
+import gen_cases  # noqa: E402
 import psr_model as m  # noqa: E402
 
 
@@ -230,3 +231,21 @@ def test_trend_restart_bucket_counts_from_the_delay():
     assert m.trend_restart_bucket(m.TREND_DELAY + 2048, 0, 10) == 3
     assert m.trend_restart_bucket(m.TREND_DELAY + 2047, 0, 10) == 2
     assert m.trend_restart_bucket(m.TREND_DELAY + 64, 0, 3) == 3
+
+
+def test_edges_run_needs_the_detector_to_fall_in_every_lane(monkeypatch):
+    program = gen_cases.run_edges()
+    end = program.end_edge + program.drain
+    expected = m.simulate(program.events, end).records_count
+    detect = m.Channel.detect
+    for lane in range(m.LANES):
+        # We raise the lane's samples to th_lo, so they never clear the state. With th_lo below
+        # th_hi in every channel of the run they add no rise either.
+        def stuck_high(self, pe, valid, lanes, lane=lane):
+            lanes = list(lanes)
+            v, i = lanes[lane]
+            lanes[lane] = (max(v, self.regs.th_lo), max(i, self.regs.th_lo))
+            return detect(self, pe, valid, lanes)
+
+        monkeypatch.setattr(m.Channel, "detect", stuck_high)
+        assert m.simulate(program.events, end).records_count[0] != expected[0], lane
