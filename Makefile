@@ -50,6 +50,28 @@ signoff-early-channel: channel-gp
 signoff-early-top: top-synth
 	signoff run signoff/psr_top.toml --early $(PSR_TOP_RESULTS)/1_2_yosys.v -D channel_views=$(CHANNEL_ABSTRACT_GP) --out $(SIGNOFF_OUT)/early_top
 
+# Whole build and sign-off, outside CI: both levels from the committed files to GDS, the
+# partition's views, signoff at each level (recorded in runs/signoff.csv), then the project's own
+# measurements and simulations on the final layouts. 'make -k signoff' runs every part even when
+# one fails. Each stage reruns only when the content of its inputs changed.
+.PHONY: signoff signoff-channel signoff-top signoff-own
+signoff: signoff-channel signoff-top
+	$(MAKE) signoff-own
+
+signoff-channel: channel-abstract
+	signoff run signoff/psr_channel.toml -j 6 --record --out $(SIGNOFF_OUT)/psr_channel
+
+signoff-top: top-final channel-abstract
+	signoff run signoff/psr_top.toml -j 8 --record --out $(SIGNOFF_OUT)/psr_top
+
+signoff-own:
+	$(MAKE) measure
+	$(MAKE) scan-shift SCAN_LEVEL=psr_channel
+	$(MAKE) scan-shift SCAN_LEVEL=psr_top
+	$(MAKE) fourstate FOURSTATE_CHANNEL_NETLIST=build/psr_channel/results/asap7/psr_channel/base/6_final.v
+	PSR_CHECK_STAGE=final tclsh scripts/check_floorplan.tcl build/psr_channel/results/asap7/psr_channel/base/6_final.odb \
+	  flow/psr_channel/floorplan_targets.tcl
+
 # the landing check; the flow and the function checks run side by side
 ci:
 	$(MAKE) model-test docs-check

@@ -23,6 +23,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {![info exists ::env(PSR_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
+# In that flow session the scan inputs would be timed at 1 GHz all the way to the far
+# partitions' scan_in pins (-180 ps at SS on u_ch3 in the second pass), paths that only
+# shift uses. Sign-off times them in the shift mode, at its 10 ns period, and in this mode
+# scan_en is held at 0 so that no scan input reaches a register. The flow session gives
+# them the shift period too; sign-off never sets PSR_SCAN_EN_FREE.
+if {[info exists ::env(PSR_SCAN_EN_FREE)]} {
+  set_multicycle_path -setup 10 -from [get_ports scan_in*]
+  set_multicycle_path -hold 9 -from [get_ports scan_in*]
+}
 # With test_mode low the divider phase alone enables the AXI clock gate.
 set_case_analysis 0 [get_ports test_mode]
 

@@ -1123,8 +1123,9 @@ invocations of one testbench, and all of them together stay under
        figures (``FIGURE lanes``, ``FIGURE gsps_per_channel``,
        ``FIGURE summaries_lost``) and the activity for power.
    * - ``+test=edges``
-     - An edge in each lane, hysteresis against chatter, samples exactly at
-       the thresholds, a detector on i, own and other sources, cycles around
+     - An edge in each lane, hysteresis against chatter, a single sample
+       below ``th_lo`` in each lane in turn followed at once by a rise,
+       samples exactly at the thresholds, a detector on i, own and other sources, cycles around
        a short ``TIMEOUT``, and mid-cycle writes of ``enable``, ``source``,
        ``detect_i``, ``HOLDOFF`` and ``DUTY_TH``. The RTL asserts the
        32-clock spacing of closes.

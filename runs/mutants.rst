@@ -48,10 +48,25 @@ top bit in channel 1, is caught by longer holdoffs on channels 1 and 2 in
      - passed the bar
      - passed the bar
      - 1
+   * - channel, after the new edges phase
+     - 12
+     - 30 of 30
+     - 20 of 20
+     - 0
 
-The channel's survivor, ``rtl/psr_edge.sv:57: '!below_low[lane]' stuck at 1``
-(the hysteresis never falls once high within the word's lane chain), has no
-better test yet and is listed as a miss.
+The channel's survivor, ``rtl/psr_edge.sv:57: '!below_low[lane]' stuck at 1``,
+keeps the detector high once it has risen in one lane (the draw hit lane 3).
+No case ever dipped below ``th_lo`` in a single lane and rose again at once, so
+a later lane always made the fall. ``+test=edges`` now has a 520-clock phase on
+channel 0 with a square wave of 129 samples, 128 at +600 and one at -600
+against thresholds of +400 and -400, so the dip walks one lane per cycle and
+every lane gets it three or four times; each rise is a marker, 32 or 33 clocks
+apart. The model, with the fall blocked in one lane, loses three or four of
+channel 0's records for each lane, and a model test holds that. On the RTL the
+mutant now fails ``test=edges`` with "channel 0 RECORDS: expected 181, got
+177". Channel figures at 2 threads (``signoff run --only bench,mutants``):
+bench 75 s, mutants 265 s. Only lane 3 was drawn on the RTL; lanes 0 to 2 are
+covered by the model test only.
 
 Coverage of the top's 12 runs: 99.7% of lines and 99.6% of branches. The
 workload run prints ``FIGURE lanes 4``, ``FIGURE gsps_per_channel 4`` and

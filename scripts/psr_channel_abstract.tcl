@@ -14,3 +14,38 @@ write_timing_model -scene $corner $folder/psr_channel_$corner.lib
 if { [info exists ::env(PSR_ABSTRACT_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $folder/psr_channel.lef
 }
+
+# Mean insertion to the port registers, for the top's branch balance
+# Registers that a data input reaches or that reach a data output; the scan and
+# clock ports are left out. Measured from the clk pin at this corner, as the
+# model's arcs are.
+set data_inputs [get_ports -filter "direction == input"]
+set data_outputs [get_ports -filter "direction == output"]
+set inputs {}
+foreach port $data_inputs {
+  if {![string match scan* [get_name $port]] && [get_name $port] ne "clk"} { lappend inputs $port }
+}
+set outputs {}
+foreach port $data_outputs {
+  if {![string match scan* [get_name $port]]} { lappend outputs $port }
+}
+set port_registers [concat \
+  [get_cells -quiet -of_objects [get_fanout -from $inputs -flat -endpoints_only]] \
+  [get_cells -quiet -of_objects [get_fanin -to $outputs -flat -startpoints_only]]]
+set total 0.0
+set count 0
+foreach cell [lsort -unique $port_registers] {
+  if {![string match SDFH* [get_property $cell ref_name]]} { continue }
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { continue }
+  set total [expr {$total + $arrival}]
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 9009 "no clocked port register found at $corner"
+}
+set stream [open $folder/psr_channel_$corner.insertion w]
+puts $stream [format "port_register_insertion_ps %.1f" [expr {$total / $count}]]
+close $stream
+utl::info FLW 9015 [format "%d port registers, mean clk insertion %.1f ps at %s" $count [expr {$total / $count}] $corner]

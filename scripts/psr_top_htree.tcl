@@ -124,33 +124,50 @@ set centre [place_tree_buffer htree_centre $trunk_cell $middle $centre_y PLACED]
 tree_net htree_bar $centre [list [$west_end findITerm A] [$east_end findITerm A]]
 
 # trunk
-# One repeater in the west bar-end site splits the run from the root, and the
-# last stretch runs east along the middle channel on M6.
+# The run from the root to the west bar end is about 150 um. In the first pass it
+# had one repeater, at its far end, and took 171 ps at SS on the estimates: two
+# more repeaters split it into thirds. The last stretch runs east along the middle
+# channel on M6.
 set repeater [place_tree_buffer htree_trunk $trunk_cell \
   [expr {$leg_x(west) - $gap - $trunk_width}] [expr {$centre_y + 0.54}] PLACED]
 tree_net htree_trunk $repeater [list [$centre findITerm A]]
 
-# root
-# The root buffer stands by the clk pin. It drives the trunk and the stock tree
-# that clocks the top's registers, which keeps its own loads.
 set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
 lassign [centre_of [lindex [$clock_port getBPins] 0]] port_x port_y
+lassign [$repeater getLocation] trunk_x trunk_y
+set trunk_x [expr {double($trunk_x) / $dbu}]
+set trunk_y [expr {double($trunk_y) / $dbu}]
+set run_loads [list [$repeater findITerm A]]
+set run_nets {}
+foreach step {2 1} {
+  set fraction [expr {$step / 3.0}]
+  set stage [place_tree_buffer htree_run_$step $trunk_cell \
+    [expr {$port_x + 1.0 + $fraction * ($trunk_x - $port_x - 1.0)}] \
+    [expr {$port_y + $fraction * ($trunk_y - $port_y)}] PLACED]
+  tree_net htree_run_${step}_out $stage $run_loads
+  lappend run_nets htree_run_${step}_out
+  set run_loads [list [$stage findITerm A]]
+}
+
+# root
+# The root buffer stands by the clk pin. It drives the first repeater and the
+# stock tree that clocks the top's registers, which keeps its own loads.
+set port_net [$clock_port getNet]
 set register_loads [$port_net getITerms]
 set root [place_tree_buffer htree_root $tap_cell [expr {$port_x + 1.0}] $port_y PLACED]
 [$root findITerm A] connect $port_net
-tree_net clk_root $root [concat $register_loads [list [$repeater findITerm A]]]
+tree_net clk_root $root [concat $register_loads $run_loads]
 
 # routing rules
 # The nets between tree buffers are non-leaf clock nets, so the global router keeps
 # them on the clock layers (M6 and M7). They get double spacing, and the repair
 # steps leave the tree alone.
-set tree_nets [list clk_root htree_trunk htree_bar htree_leg_west htree_leg_east]
+set tree_nets [concat [list clk_root htree_trunk htree_bar htree_leg_west htree_leg_east] $run_nets]
 create_ndr -name htree -spacing 0.064
 foreach name $tree_nets {
   assign_ndr -ndr htree -net $name
 }
 set_dont_touch [get_nets [concat $tree_nets [lmap tap $taps {string cat [$tap getName] _clk}]]]
-set_dont_touch [get_cells [concat htree_root htree_trunk htree_centre htree_bar_west htree_bar_east \
+set_dont_touch [get_cells [concat htree_root htree_run_1 htree_run_2 htree_trunk htree_centre htree_bar_west htree_bar_east \
   [lmap tap $taps {$tap getName}]]]
-utl::info FLW 844 "H-tree: root, trunk repeater, centre, two bar ends and [llength $taps] taps"
+utl::info FLW 844 "H-tree: root, three trunk repeaters, centre, two bar ends and [llength $taps] taps"

@@ -24,28 +24,38 @@ proc connect_inferred_gate_enables {} {
   utl::info FLW 832 "$count clock gate test enables on scan_en"
 }
 
-# Chains are cut from one serpentine order over bands of flops, so each chain
-# covers one region of the die. The ports count from the first top chain.
+# Each chain takes a quarter of the flops, counted from the south, and runs a
+# serpentine over an even number of rows of its band, so that it starts and ends
+# at the west edge, by the scan ports. The first pass cut the chains from one
+# serpentine over the whole die, which left four chain ends up to 250 um from
+# their ports and missed setup on scan_out[12..15] by 72 ps. The ports count
+# from the first top chain.
 proc stitch_top_chains {first_chain chains band} {
   set block [ord::get_db_block]
-  set band_dbu [ord::microns_to_dbu $band]
-  set keys {}
+  set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    set row [expr {[$box yMin] / $band_dbu}]
-    set along [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
-    lappend keys [list $row $along [$inst getName]]
+    lappend flops [list [$box xMin] [$box yMin] [$inst getName]]
   }
-  set order [lmap key [lsort -command compare_scan_keys $keys] {lindex $key 2}]
-
-  set total [llength $order]
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port [expr {$first_chain + $chain}]
     set end [expr {($chain + 1) * $total / $chains}]
-    set members [lrange $order $start [expr {$end - 1}]]
+    set group [lrange $flops $start [expr {$end - 1}]]
     set start $end
+    set bottom [lindex $group 0 1]
+    set height [expr {max(1, [lindex $group end 1] - $bottom + 1)}]
+    set rows [expr {2 * max(1, round($height / (2.0 * [ord::microns_to_dbu $band])))}]
+    set keys {}
+    foreach flop $group {
+      lassign $flop x y name
+      set row [expr {min($rows - 1, ($y - $bottom) * $rows / $height)}]
+      lappend keys [list $row [expr {$row % 2 ? -$x : $x}] $name]
+    }
+    set members [lmap key [lsort -command compare_scan_keys $keys] {lindex $key 2}]
 
     # A chain must not end on a synchronizer's first stage, since the scan output
     # would then sample a crossing. Such a flop trades places with the one before.

@@ -157,3 +157,42 @@ proc remove_dead_ties { net } {
     odb::dbNet_destroy $net
   }
 }
+
+# A port buffer on each scan output that a chain's last flop drives straight
+# Stitching moves the output from its tie net to the flop, and the tie's port buffer goes with
+# the dead tie, so the first routed partition had scan_out[2] and [3] on bare flops. The buffer
+# is put at the port and legalised with the rest.
+proc buffer_scan_outputs { output_prefix master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 9006 "No master $master_name for the scan output buffers."
+  }
+  set added 0
+  foreach port [$block getBTerms] {
+    if { ![string match "$output_prefix\\\[*" [$port getName]] } {
+      continue
+    }
+    set net [$port getNet]
+    set driver [$net getFirstDriverInst]
+    if { $driver == "NULL" || ![string match SDF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set index [regsub -all {[^0-9]} [$port getName] ""]
+    set buffer [odb::dbInst_create $block $master "psr_${output_prefix}_buffer_$index"]
+    set inner [odb::dbNet_create $block "psr_${output_prefix}_port_$index"]
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  utl::info FLW 9007 "Added $added port buffers on $output_prefix."
+}

@@ -45,6 +45,8 @@ export PRE_FLOORPLAN_TCL = $(PSR_FLOW)/psr_channel/netlist.tcl
 export FOOTPRINT_TCL = $(PSR_FLOW)/psr_channel/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PSR_FLOW)/psr_channel/macros.tcl
 export PSR_SRAM_CHANNEL = 12
+# partial placement blockage over that channel, in percent
+export PSR_SRAM_CHANNEL_DENSITY = 50
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PSR_FLOW)/psr_channel/pdn.tcl
@@ -77,19 +79,37 @@ export POST_CTS_TCL = $(PSR_FLOW)/psr_channel/post_cts.tcl
 export PSR_SDC_FILE = $(SDC_FILE)
 export PSR_SRAM_CLOCK_LEAD = 40
 export PSR_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+# a tree buffer further than this (um) outside the box of its loads moves to their centroid
+export PSR_CLOCK_BUFFER_REACH = 5
+# the scan outputs get the port buffer that the other outputs have
+export PSR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Repair after the tree is done in the hook, once the SDC has been read on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The hold margin covers part of the gap between estimated and extracted parasitics. It is kept
-# to 5 ps because the link inputs' window (600 ps max, -60 ps min) leaves room for only about
-# 120 ps of padding at FF before the same buffers, 2.6 times slower at SS, break setup.
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# The hold margin covers part of the gap between estimated and extracted parasitics, and the
+# 4 to 6 ps by which hold inside a block reads worse in flat timing than alone. The first routed
+# run, at a margin of 5 ps, missed FF hold by 3.4 ps on 14 scan inputs. The link inputs' window
+# (600 ps max, -60 ps min) leaves room for only about 120 ps of padding at FF before the same
+# buffers, 2.6 times slower at SS, break setup, so the margin stays small.
+export HOLD_SLACK_MARGIN = 12
+# The first routed run missed SS setup by 3.6 ps on four cfg_wdata inputs.
+export SETUP_SLACK_MARGIN = 5
+# It also had 17 pins over the 320 ps slew limit at SS once extracted; repair_design keeps
+# 20% below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # finishing
 # Cells with more than 100 ps of setup slack leave SLVT until 22% of the cells remain in it,
 # three points inside the 25% limit.
+# ECO on the routed partition
+# Its slack on extracted wires matched sign-off's to 0.1 ps on the first routed run, so its
+# margins are small: hold keeps the 4 to 6 ps by which flat timing reads a block's hold worse,
+# setup a few ps. The flow's margins above would pad 1,900 endpoints on the routed database.
+export PSR_ECO_SETUP_MARGIN = 3
+export PSR_ECO_HOLD_MARGIN = 6
+
 export PRE_FINAL_REPORT_TCL = $(PSR_FLOW)/psr_channel/final.tcl
 export PSR_SLVT_SHARE = 22
 export PSR_VT_SWAP_SLACK = 100

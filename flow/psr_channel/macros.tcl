@@ -33,3 +33,19 @@ foreach name $srams x [list $west_x $east_x] {
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   [$block findInst $name] setPlacementStatus LOCKED
 }
+
+# The channel between the two SRAMs at half density
+# The first routed run filled it with the divider's registers, so that the tree buffers of their
+# gated clock were legalised west of the west SRAM and drove them over it (127 ps of clock-pin
+# slew at TT against 60). A partial blockage keeps room there for the tree, the east SRAM's
+# input buffers and hold repair.
+set channel_left [expr {$west_x + $width}]
+set channel_right $east_x
+set channel_bottom $y
+set channel_top [expr {$y + $height}]
+set channel_blockage [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $channel_bottom] \
+  [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu $channel_top]]
+$channel_blockage setMaxDensity $::env(PSR_SRAM_CHANNEL_DENSITY)
+utl::info FLW 9005 [format "Channel %.3f to %.3f um between the SRAMs limited to %s%% density." \
+  $channel_left $channel_right $::env(PSR_SRAM_CHANNEL_DENSITY)]

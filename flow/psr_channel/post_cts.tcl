@@ -2,6 +2,13 @@
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# tree buffers back beside their loads, and port buffers on the scan outputs
+source $::env(PSR_FLOW)/common/tree.tcl
+source $::env(PSR_FLOW)/common/dft.tcl
+move_clock_buffers_to_loads $::env(PSR_CLOCK_BUFFER_REACH)
+buffer_scan_outputs scan_out $::env(PSR_SCAN_OUT_BUFFER)
+detailed_placement
 estimate_parasitics -placement
 
 # Rising clk arrival at a pin at one corner in ps, midway between early and late

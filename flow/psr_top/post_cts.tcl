@@ -5,7 +5,7 @@ source [file join $::env(PSR_ROOT) scripts psr_top_htree.tcl]
 # The root and any cell the freed sites touch settle here; the tree buffers are
 # then fixed for the rest of the flow.
 detailed_placement
-foreach name {htree_root htree_trunk htree_centre htree_bar_west htree_bar_east} {
+foreach name {htree_root htree_run_1 htree_run_2 htree_trunk htree_centre htree_bar_west htree_bar_east} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 foreach name $::psr_partition_clocks {
@@ -80,28 +80,22 @@ proc register_tree_nets {} {
 
 # branch balance
 # The top's boundary flops should be clocked when the partitions' port flops are:
-# at the tap plus the partition's own insertion, which its view gives as the
-# shortest clock tree path. Delay buffers go after the root on the early side.
+# at the tap plus the partition's mean insertion to its port registers, which the
+# partition's abstract step measures at each corner and writes beside the view.
+# The view's own min_clock_tree_path is no use here: it comes from the SRAM
+# clocks, hung some 40 ps ahead of the registers.
 proc view_insertion {liberty} {
-  set file [open $liberty]
-  set state pin
-  while {[gets $file line] >= 0} {
-    switch $state {
-      pin { if {[regexp {^\s*pin\("?clk"?\)} $line]} { set state arc } }
-      arc {
-        if {[regexp {^\s*pin\(} $line]} break
-        if {[regexp {timing_type\s*:\s*min_clock_tree_path} $line]} { set state value }
-      }
-      value {
-        if {[regexp {values\("\s*([-0-9.eE]+)} $line -> value]} {
-          close $file
-          return $value
-        }
-      }
-    }
+  set file [file rootname $liberty].insertion
+  if {![file exists $file]} {
+    utl::error FLW 869 "no port-register insertion beside the partition view: $file"
   }
-  close $file
-  return 0.0
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {^port_register_insertion_ps\s+([0-9.]+)\s*$} $text -> value]} {
+    utl::error FLW 870 "unreadable partition insertion in $file"
+  }
+  return $value
 }
 set partition_insertion [view_insertion $::env(PSR_CHANNEL_SLOW_LIB)]
 set partition_pins [lmap name $::psr_partition_clocks {get_pins $name/clk}]
@@ -157,11 +151,11 @@ for {set step 0} {$step < 12} {incr step} {
   if {abs($gap) <= $tolerance || ($step > 0 && $gap * $previous_gap < 0)} break
   set previous_gap $gap
   set root_net [[[[ord::get_db_block] findInst htree_root] findITerm Y] getNet]
-  set trunk_input [[[ord::get_db_block] findInst htree_trunk] findITerm A]
+  set trunk_input [[[ord::get_db_block] findInst htree_run_1] findITerm A]
   if {$gap > 0} {
     set loads {}
     foreach iterm [$root_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "htree_trunk"} { lappend loads $iterm }
+      if {[$iterm isInputSignal] && ![string match htree_* [[$iterm getInst] getName]]} { lappend loads $iterm }
     }
     insert_delay clock_register_delay_$step BUFx4_ASAP7_75t_L $loads
   } else {
@@ -170,7 +164,7 @@ for {set step 0} {$step < 12} {incr step} {
 }
 
 # arrivals along the tree
-foreach name [concat htree_root htree_trunk htree_centre htree_bar_west htree_bar_east \
+foreach name [concat htree_root htree_run_1 htree_run_2 htree_trunk htree_centre htree_bar_west htree_bar_east \
     [lmap partition $::psr_partition_clocks {string cat htree_tap_ $partition}]] {
   foreach corner {slow fast} {
     lappend arrivals [format "%.1f/%.1f" [clock_arrival [get_pins $name/A] $corner] \
@@ -182,13 +176,19 @@ foreach name [concat htree_root htree_trunk htree_centre htree_bar_west htree_ba
 save_progress 4_1_htree
 
 # SRAM clocks
-# Each SRAM clock pin goes on the register-tree net whose arrival, with about
-# 0.2 ps a micron of leaf wire, comes nearest to 40 ps ahead of the flops that
-# drive the SRAM's inputs. The search widens from 40 um until it lands within
-# 15 ps. The fakeram inputs need about 50 ps of hold, and the read paths have
-# room for the early clock.
+# Each SRAM clock pin gets a buffer of its own, which stands by the tree buffer
+# that feeds it, so that the tree net carries only a short stub and the long wire
+# to the SRAM and its 25 fF pin hang on the new buffer. In the first pass the pins
+# were joined straight to tree nets up to 126 um away. The feeding net is the one
+# that brings the pin nearest to 40 ps ahead of the flops that drive the SRAM's
+# inputs. The best net by estimate is measured first, and the estimates of the
+# rest are corrected by its error before four more are tried: the first estimate
+# (22 ps for the buffer, 0.25 ps/um) came out about 100 ps short. The fakeram
+# inputs need about 50 ps of hold, and the read paths have room for the early clock.
 set sram_lead 40.0
-set wire_ps_per_um 0.2
+set sram_buffer_ps 30.0
+set wire_ps_per_um 0.3
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set candidates {}
 foreach net [register_tree_nets] {
   foreach iterm [$net getITerms] {
@@ -200,6 +200,17 @@ foreach net [register_tree_nets] {
   }
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc try_sram_feed {buffer net x y sram_pin} {
+  $buffer setLocation [expr {$x + [ord::microns_to_dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  return [clock_arrival $sram_pin slow]
+}
+
+set index 0
 foreach name $::psr_sram_clocks {
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   if {![llength $inputs]} { utl::error FLW 867 "SRAM $name not found in the timing graph" }
@@ -207,21 +218,46 @@ foreach name $::psr_sram_clocks {
   set target [expr {[mean_arrival $drivers slow] - $sram_lead}]
   set clock_pin [[[ord::get_db_block] findInst $name] findITerm clk]
   set box [$clock_pin getBBox]
-  set best ""
-  for {set radius 40.0} {$best eq "" || ([lindex $best 0] > 15.0 && $radius <= 200.0)} \
-      {set radius [expr {$radius + 20.0}]} {
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      set distance [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
-      if {$distance > $radius} continue
-      set miss [expr {abs($arrival + $wire_ps_per_um * $distance - $target)}]
-      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $arrival $distance] }
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
+    if {$distance > 160.0} continue
+    lappend ranked [list [expr {$arrival + $sram_buffer_ps + $wire_ps_per_um * $distance}] $net $x $y $distance]
+  }
+  if {![llength $ranked]} { utl::error FLW 872 "no tree net within 160 um of $name" }
+  set block [ord::get_db_block]
+  set buffer_name psr_sram_clock_$index
+  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set sram_net [odb::dbNet_create $block psr_sram_clock_net_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  set sram_pin [get_pins $name/clk]
+
+  set first [lindex [lsort -real -index 0 [lmap entry $ranked {list [expr {abs([lindex $entry 0] - $target)}] {*}$entry}]] 0]
+  lassign $first miss estimate net x y distance
+  set arrival [try_sram_feed $buffer $net $x $y $sram_pin]
+  set error [expr {$arrival - $estimate}]
+  utl::info FLW 873 [format "%s from %s: %.1f ps, target %.1f ps, estimate off by %.1f ps" $name [$net getName] $arrival $target $error]
+  set best [list [expr {abs($arrival - $target)}] $net $x $y $arrival $distance]
+  set corrected [lmap entry $ranked {list [expr {abs([lindex $entry 0] + $error - $target)}] {*}$entry}]
+  foreach choice [lrange [lsort -real -index 0 $corrected] 0 3] {
+    lassign $choice miss estimate net x y distance
+    set arrival [try_sram_feed $buffer $net $x $y $sram_pin]
+    utl::info FLW 873 [format "%s from %s: %.1f ps, target %.1f ps" $name [$net getName] $arrival $target]
+    if {abs($arrival - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $target)}] $net $x $y $arrival $distance]
     }
   }
-  lassign $best miss net arrival distance
-  $clock_pin connect $net
-  utl::info FLW 862 [format "%s clock on %s: %.1f ps for a target of %.1f ps, %.0f um away" \
-    $name [$net getName] $arrival $target $distance]
+  lassign $best miss net x y arrival distance
+  try_sram_feed $buffer $net $x $y $sram_pin
+  set_dont_touch [get_cells $buffer_name]
+  utl::info FLW 862 [format "%s clock from %s through %s: %.1f ps for a target of %.1f ps, %.0f um away" \
+    $name [$net getName] $buffer_name $arrival $target $distance]
+  incr index
 }
 estimate_parasitics -placement
 
@@ -237,10 +273,11 @@ foreach corner {slow fast} {
 }
 repair_timing_helper -setup
 
-# Hold repair is capped at 5% more instances in this pass, and a cap reached
-# leaves the stage running, so that the run reaches a routed layout and the
-# remaining misses show at sign-off.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+# Hold repair is capped at 15% more instances. Most of them pad scan inputs
+# between clock-gate groups, with small buffers, which keeps their area near the
+# 10% limit of R9. A cap reached leaves the stage running, so that the run reaches
+# a routed layout and the remaining misses show at sign-off.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
   utl::warn FLW 868 "hold repair stopped: $message"
 }
 detailed_placement

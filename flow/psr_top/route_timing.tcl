@@ -1,6 +1,25 @@
-# Slack at both corners on the global routes
-foreach corner {slow fast} {
-  utl::info FLW 871 [format "global route, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-    $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+# Repair on the global routes
+# The stock repair at this stage is off (SKIP_INCREMENTAL_REPAIR), since it would repeat the
+# post-tree hold repair without its cap. Setup is repaired here in full and hold with a cap of
+# its own, both on global-route parasitics, and the moved cells' nets are routed again.
+proc report_route_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 871 [format "%s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $label $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
 }
+
+estimate_parasitics -global_routing
+report_route_slack "global route"
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+  utl::warn FLW 874 "hold repair on global routes stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+estimate_parasitics -global_routing
+report_route_slack "after repair on global routes"

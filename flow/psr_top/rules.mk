@@ -12,61 +12,85 @@ PSR_TOP_RESULTS := $(PSR_TOP_WORK)/results/asap7/psr_top/base
 PSR_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*
 
 PSR_TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PSR_TOP_CONFIG) \
-  WORK_HOME=$(PSR_TOP_WORK) NUM_CORES=6 DONT_USE_CELLS="$(PSR_TOP_DONT_USE)"
+  WORK_HOME=$(PSR_TOP_WORK) NUM_CORES=8 DONT_USE_CELLS="$(PSR_TOP_DONT_USE)"
 
 # stand-in partition views until the hardened abstract exists
 $(PSR_ROOT)/build/psr_top/standin/%: scripts/psr_top_channel_standin.tcl
 	tclsh scripts/psr_top_channel_standin.tcl $(dir $@) 112
 
-# stages, each rebuilt when its inputs or the top's scripts change
-$(PSR_TOP_RESULTS)/1_synth.odb: $(PSR_CHANNEL_LEF) $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) \
-  $(PSR_TOP_RTL) flow/psr_top/synth.tcl flow/psr_top/config.mk flow/psr_top/sources.mk \
-  $(wildcard constraints/psr_top_*.sdc)
+# Stages, each rerun when the content of its inputs changes or the stage before it was rerun
+# (see the partition's rules). Synthesis reads only the partition's pins; placement and the
+# tree read its timing views and the port-register insertion written beside them.
+PSR_CHANNEL_INSERTION = $(basename $(PSR_CHANNEL_SLOW_LIB)).insertion
+TOP_SYNTH_IN = $(PSR_TOP_RTL) flow/psr_top/synth.tcl flow/psr_top/config.mk flow/psr_top/sources.mk \
+  flow/psr_top/rules.mk $(wildcard constraints/psr_top_*.sdc) $(PSR_CHANNEL_LEF)
+TOP_FLOORPLAN_IN = flow/psr_top/die.tcl flow/psr_top/geometry.tcl flow/psr_top/floorplan.tcl \
+  flow/psr_top/macro_place.tcl flow/psr_top/clock_sites.tcl flow/psr_top/netlist.tcl scripts/psr_top_scan.tcl \
+  flow/common/dft.tcl flow/psr_top/pdn.tcl
+TOP_PLACE_IN = flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl scripts/psr_top_scan.tcl \
+  $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB)
+TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_htree.tcl \
+  $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
+TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl
+TOP_ROUTE_IN = flow/psr_top/config.mk
+TOP_FINAL_IN = flow/psr_top/set_rc.tcl
+
+$(STAMPS)/top_%.inputs: FORCE
+	@scripts/stamp.sh $@ $(TOP_$(shell echo $* | tr a-z A-Z)_IN)
+
+# the stand-in views are made on demand
+$(STAMPS)/top_synth.inputs $(STAMPS)/top_place.inputs: $(PSR_CHANNEL_LEF) $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB)
+
+$(STAMPS)/top_synth.done: $(STAMPS)/top_synth.inputs
 	$(PSR_TOP_ORFS) clean_synth
 	$(PSR_TOP_ORFS) synth
+	touch $@
 
-$(PSR_TOP_RESULTS)/2_floorplan.odb: $(PSR_TOP_RESULTS)/1_synth.odb flow/psr_top/die.tcl \
-  flow/psr_top/geometry.tcl flow/psr_top/floorplan.tcl flow/psr_top/macro_place.tcl flow/psr_top/clock_sites.tcl \
-  flow/psr_top/netlist.tcl scripts/psr_top_scan.tcl flow/psr_top/pdn.tcl
-	$(PSR_TOP_ORFS) clean_floorplan
-	$(PSR_TOP_ORFS) floorplan
+$(STAMPS)/top_floorplan.done: $(STAMPS)/top_floorplan.inputs $(STAMPS)/top_synth.done
+	$(PSR_TOP_ORFS) do-floorplan
+	touch $@
 
-$(PSR_TOP_RESULTS)/3_place.odb: $(PSR_TOP_RESULTS)/2_floorplan.odb flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl
-	$(PSR_TOP_ORFS) clean_place
-	$(PSR_TOP_ORFS) place
+$(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.done
+	$(PSR_TOP_ORFS) do-place
+	touch $@
 
-$(PSR_TOP_RESULTS)/4_cts.odb: $(PSR_TOP_RESULTS)/3_place.odb flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl \
-  scripts/psr_top_htree.tcl
-	$(PSR_TOP_ORFS) clean_cts
-	$(PSR_TOP_ORFS) cts
+$(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
+	$(PSR_TOP_ORFS) do-cts
+	touch $@
 
-$(PSR_TOP_RESULTS)/5_route.odb: $(PSR_TOP_RESULTS)/4_cts.odb flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl
-	$(PSR_TOP_ORFS) clean_route
-	$(PSR_TOP_ORFS) route
+$(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
+	$(PSR_TOP_ORFS) do-5_1_grt
+	touch $@
 
-$(PSR_TOP_RESULTS)/6_final.gds: $(PSR_TOP_RESULTS)/5_route.odb flow/psr_top/set_rc.tcl
-	$(PSR_TOP_ORFS) clean_finish
-	$(PSR_TOP_ORFS) finish
+$(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
+	$(PSR_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-timing top-image top-clean
-top-synth: $(PSR_TOP_RESULTS)/1_synth.odb
-top-floorplan: $(PSR_TOP_RESULTS)/2_floorplan.odb
-top-place: $(PSR_TOP_RESULTS)/3_place.odb
-top-cts: $(PSR_TOP_RESULTS)/4_cts.odb
-top-route: $(PSR_TOP_RESULTS)/5_route.odb
-top-final: $(PSR_TOP_RESULTS)/6_final.gds
+# The partition's GDS is merged into the top's.
+$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(STAMPS)/top_route.done $(STAMPS)/channel_final.done
+	$(PSR_TOP_ORFS) do-finish do-gds
+	touch $@
 
-top-check: $(PSR_TOP_RESULTS)/3_place.odb
-	tclsh scripts/check_floorplan.tcl $< flow/psr_top/floorplan_targets.tcl
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing top-image top-clean
+top-synth: $(STAMPS)/top_synth.done
+top-floorplan: $(STAMPS)/top_floorplan.done
+top-place: $(STAMPS)/top_place.done
+top-cts: $(STAMPS)/top_cts.done
+top-grt: $(STAMPS)/top_grt.done
+top-route: $(STAMPS)/top_route.done
+top-final: $(STAMPS)/top_final.done
 
-top-timing: $(PSR_TOP_RESULTS)/3_place.odb
-	PSR_TOP_ODB=$< PSR_CHANNEL_SLOW_LIB=$(PSR_CHANNEL_SLOW_LIB) PSR_CHANNEL_FAST_LIB=$(PSR_CHANNEL_FAST_LIB) \
+top-check: top-place
+	tclsh scripts/check_floorplan.tcl $(PSR_TOP_RESULTS)/3_place.odb flow/psr_top/floorplan_targets.tcl
+
+top-timing: top-place
+	PSR_TOP_ODB=$(PSR_TOP_RESULTS)/3_place.odb PSR_CHANNEL_SLOW_LIB=$(PSR_CHANNEL_SLOW_LIB) PSR_CHANNEL_FAST_LIB=$(PSR_CHANNEL_FAST_LIB) \
 	  openroad -no_init -no_splash -threads 6 -exit scripts/psr_top_place_timing.tcl \
 	  | tee $(PSR_TOP_WORK)/place_timing.log
 
 # small picture of the placement for the README
-top-image: $(PSR_TOP_RESULTS)/3_place.odb
-	echo "read_db $<; write_def $(PSR_TOP_WORK)/3_place.def" > $(PSR_TOP_WORK)/write_def.tcl
+top-image: top-place
+	echo "read_db $(PSR_TOP_RESULTS)/3_place.odb; write_def $(PSR_TOP_WORK)/3_place.def" > $(PSR_TOP_WORK)/write_def.tcl
 	openroad -no_init -no_splash -threads 1 -exit $(PSR_TOP_WORK)/write_def.tcl
 	$(PYTHON_EXE) scripts/psr_top_layout_image.py $(PSR_TOP_WORK)/3_place.def $(PSR_TOP_WORK)/psr_top_placed.png \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -79,7 +103,7 @@ top-clean:
 
 # clock figures on the routed top, one corner a session
 .PHONY: top-clock-report top-routed-image
-top-clock-report: $(PSR_TOP_RESULTS)/6_final.gds
+top-clock-report: top-final
 	for corner in slow fast; do \
 	  PSR_TOP_ODB=$(PSR_TOP_RESULTS)/6_final.odb PSR_TOP_SPEF=$(PSR_TOP_RESULTS)/6_final.spef PSR_CORNER=$$corner \
 	  PSR_CHANNEL_LIB=$$([ $$corner = slow ] && echo $(PSR_CHANNEL_SLOW_LIB) || echo $(PSR_CHANNEL_FAST_LIB)) \
@@ -88,7 +112,7 @@ top-clock-report: $(PSR_TOP_RESULTS)/6_final.gds
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-top-routed-image: $(PSR_TOP_RESULTS)/6_final.gds
+top-routed-image: top-final
 	$(PYTHON_EXE) scripts/psr_top_layout_image.py $(PSR_TOP_RESULTS)/6_final.def $(PSR_TOP_WORK)/psr_top_routed.png \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \

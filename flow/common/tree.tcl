@@ -1,0 +1,78 @@
+# Clock tree buffers next to their loads
+# The tree builder legalises each buffer where it finds room, which beside an SRAM can be on
+# the far side of it: in the first routed partition a leaf buffer drove its registers 23 um
+# away over the SRAM, at 127 ps of clock-pin slew. Each clock buffer that stands more than
+# max_distance um outside the box of its loads moves to their centroid, leaves first, then the
+# levels above them; the caller legalises.
+proc move_clock_buffers_to_loads { max_distance } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_distance]
+  # depth of each tree buffer below the clock roots
+  set depth [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_0_* [$inst getName]] } {
+      dict set depth [$inst getName] 0
+      lappend queue $inst
+    }
+  }
+  while { [llength $queue] } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match clkbuf_* [$load getName]] && ![dict exists $depth [$load getName]] } {
+        dict set depth [$load getName] [expr {[dict get $depth [$inst getName]] + 1}]
+        lappend queue $load
+      }
+    }
+  }
+  set order {}
+  dict for {name level} $depth {
+    lappend order [list $level $name]
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 0 $order] {
+    set inst [$block findInst [lindex $entry 1]]
+    if { [$inst isFixed] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { ![llength $xs] } {
+      continue
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outside [expr {max(0, $x_min - $cx, $cx - $x_max) + max(0, $y_min - $cy, $cy - $y_max)}]
+    if { $outside <= $limit } {
+      continue
+    }
+    set mx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set my [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    $inst setLocation [expr {$mx - [$box getDX] / 2}] [expr {$my - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 9008 "Moved $moved clock buffers to the centroid of their loads."
+  return $moved
+}

@@ -1,0 +1,31 @@
+# Channel partition: ECO on the routed database (5_route.odb, rewritten in place)
+# The last misses of the routed partition are repaired on extracted parasitics: port buffers
+# on scan outputs that lack one, slew and capacitance with the flow's margins, then setup and
+# hold. Only new and resized cells move; the signal nets are then routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PSR_FLOW)/common/eco.tcl
+source $::env(PSR_FLOW)/common/dft.tcl
+set_propagated_clock [all_clocks]
+
+eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_report "before the ECO"
+set nets [eco_net_signatures]
+set masters [eco_masters]
+
+remove_fillers
+buffer_scan_outputs scan_out $::env(PSR_SCAN_OUT_BUFFER)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(PSR_ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(PSR_ECO_HOLD_MARGIN)
+eco_legalize $masters
+eco_route $nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the result on fresh extraction
+eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_report "after the ECO"
