@@ -45,9 +45,15 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["scan_out*", "axi_phase"]
+name = ["axi_phase"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# The tester does not sample the scan outputs in functional mode.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["smp*"]

@@ -162,6 +162,21 @@ proc remove_dead_ties { net } {
 # Stitching moves the output from its tie net to the flop, and the tie's port buffer goes with
 # the dead tie, so the first routed partition had scan_out[2] and [3] on bare flops. The buffer
 # is put at the port and legalised with the rest.
+# Scan output ports driven straight by a scan flop
+proc bare_scan_outputs { output_prefix } {
+  set found {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if { ![string match "$output_prefix\\\[*" [$port getName]] } {
+      continue
+    }
+    set driver [[$port getNet] getFirstDriverInst]
+    if { $driver != "NULL" && [string match SDF* [[$driver getMaster] getName]] } {
+      lappend found [$port getName]
+    }
+  }
+  return $found
+}
+
 proc buffer_scan_outputs { output_prefix master_name } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -195,4 +210,5 @@ proc buffer_scan_outputs { output_prefix master_name } {
   }
   global_connect
   utl::info FLW 9007 "Added $added port buffers on $output_prefix."
+  return $added
 }

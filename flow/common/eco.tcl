@@ -20,6 +20,17 @@ proc eco_report { label } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# True when the extracted timing needs no repair: setup met and hold at least the
+# margin at every corner, and no slew or capacitance over its limit
+proc eco_clean { hold_margin } {
+  foreach corner $::env(CORNERS) {
+    if { [worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < $hold_margin } {
+      return 0
+    }
+  }
+  return [expr {[sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0}]
+}
+
 # What each net connects to, with the place and master of each cell, so that the nets
 # whose wires no longer fit can be found after the repair
 proc eco_net_signatures { } {

@@ -76,3 +76,102 @@ proc move_clock_buffers_to_loads { max_distance } {
   utl::info FLW 9008 "Moved $moved clock buffers to the centroid of their loads."
   return $moved
 }
+
+# Registers hung on a net that also feeds tree buffers
+# The tree builder left two flops of the partition on a level-2 net, whose long wire gave
+# their clock pins 109 ps of slew at TT against the 60 ps limit. Each such clock pin moves to
+# the nearest leaf net under the same clock gate or port, one that feeds no tree buffer.
+proc tree_mixed_sinks { } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstDriverInst]
+    if { $driver == "NULL" || ![string match clkbuf_* [$driver getName]] } {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [string match clkbuf_* [[$iterm getInst] getName]] } {
+        incr buffers
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend registers $iterm
+      }
+    }
+    if { $buffers > 0 } {
+      lappend found {*}$registers
+    }
+  }
+  return $found
+}
+
+# The clock gate, port or other cell above a tree net, through buffers
+proc tree_source { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstDriverInst]
+    if { $driver == "NULL" } {
+      return "port"
+    }
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set input [[$driver findITerm A] getNet]
+    if { $input == "NULL" } {
+      return [$driver getName]
+    }
+    set net $input
+  }
+  return "deep"
+}
+
+proc move_mixed_sinks_to_leaves { } {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstDriverInst]
+    if { $driver == "NULL" || ![string match clkbuf_* [$driver getName]] } {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] } {
+        set leaf 0
+      }
+    }
+    if { $leaf } {
+      lassign [$driver getLocation] x y
+      lappend leaves [list $net $x $y [tree_source $net]]
+    }
+  }
+  set moved 0
+  foreach iterm [tree_mixed_sinks] {
+    lassign [[$iterm getInst] getLocation] x y
+    set source [tree_source [$iterm getNet]]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net lx ly leaf_source
+      if { $leaf_source ne $source } {
+        continue
+      }
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if { $best eq "" || $distance < [lindex $best 0] } {
+        set best [list $distance $net]
+      }
+    }
+    if { $best eq "" } {
+      utl::warn FLW 9038 "no leaf net under $source for [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    utl::info FLW 9037 [format "%s/CLK to %s, %.1f um away" [[$iterm getInst] getName] \
+      [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+    incr moved
+  }
+  return $moved
+}
