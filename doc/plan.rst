@@ -973,6 +973,23 @@ SRAMs stand at y = 257.5 um (histograms, x = 2.0, 30.7, 49.4 and 78.2 um) and
 y = 252 um (trend, x = 130 and 188.75 um). These figures are measured again
 on the routed partition at RTL freeze.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at the commit that declares it in the README. The routed
+and repaired partition (runs c5 and its ECO) measures 4,330.6 um\ :sup:`2` of
+standard cells, 31,251 as placed with the tree, repair and hold buffers, and
+2,809.0 um\ :sup:`2` of SRAM, 7,139.6 um\ :sup:`2` in all. At 54% that
+needs 13,221 um\ :sup:`2` of core, a core side of 115.0 um and, with the
+1.08 um inset, a partition side of 117.1 um. The side stays at P = 117 um,
+where the utilization is 54.6%, inside the 52 to 56% window (118 um would
+give 53.2%). The partition's die is 117 x 117 = 13,689 um\ :sup:`2`.
+
+The die side follows from the keep-out rule as before: A = 2 x 117 + 10 =
+244 um, S >= A + 100 = 344 um, so the die is 344 x 344 =
+118,336 um\ :sup:`2` and the keep-out runs from 258 to 344 um in x and y.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Clock tree
 ==========
 

@@ -62,6 +62,16 @@ something is linked in the last column.
      - 0
      - 29,826
      - `channel_first_route`_
+   * - c5
+     - channel
+     - routed, ECO, GDS, whole sign-off run: SIGNOFF PASS
+     - +8.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 31,251
+     - `channel_closure`_
    * - t1
      - top
      - detailed placement failed
@@ -92,12 +102,44 @@ something is linked in the last column.
      - 11,104 (unfinished)
      - not counted
      - `top_first_pass`_
+   * - t4
+     - top
+     - tree, c4's views
+     - -36.5 (after tree)
+     - -
+     - -93.0 (hold cap 10%)
+     - not run
+     - not run
+     - -
+     - `top_second_pass`_
+   * - t5, t6
+     - top
+     - tree; SRAM clock buffers
+     - -36.2 (after tree)
+     - -
+     - -21.5
+     - stopped
+     - not run
+     - -
+     - `top_second_pass`_
+   * - t7
+     - top
+     - tree, global route and repair, routed, GDS
+     - -27.8 (global route)
+     - -105
+     - -40.1 (global route)
+     - 0
+     - 0 (router)
+     - TOPCELLS
+     - `top_second_pass`_
 
 Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate
 that CI runs on the placed partition is recorded in `ci_gate`_.
 
 .. _channel_outline: channel_outline.rst
 .. _channel_first_route: channel_first_route.rst
+.. _channel_closure: channel_closure.rst
+.. _top_second_pass: top_second_pass.rst
 .. _top_placement: top_placement.rst
 .. _top_first_pass: top_first_pass.rst
 .. _mutants: mutants.rst

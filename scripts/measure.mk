@@ -8,11 +8,15 @@ MEASURE_CHANNEL_ODB ?= $(MEASURE_CHANNEL_RESULTS)/6_final.odb
 MEASURE_TOP_ODB ?= $(MEASURE_TOP_RESULTS)/6_final.odb
 MEASURE_CHANNEL_VIEWS ?= build/psr_channel/abstract
 
-# Parasitics are the ones that sign-off extracted from the same databases (SS.spef and FF.spef).
+# Parasitics are the ones that sign-off extracted from the same databases (SS.spef and FF.spef),
+# but for the partition. Its tree buffers carry an escaped slash in their names (clkbuf_0_u_ring\/...),
+# which sign-off's SPEF writes bare, so they match nothing in the database and the load check
+# stops. The flow's own extraction of the final partition keeps the escape; sign-off reported the
+# same wire capacitance at every corner, so the one file serves SS and FF.
 MEASURE_CHANNEL_SIGNOFF ?= build/signoff/psr_channel
 MEASURE_TOP_SIGNOFF ?= build/signoff/psr_top
-MEASURE_CHANNEL_PARASITICS ?= $(MEASURE_CHANNEL_SIGNOFF)/parasitics
 MEASURE_TOP_PARASITICS ?= $(MEASURE_TOP_SIGNOFF)/parasitics
+MEASURE_CHANNEL_SPEF ?= $(MEASURE_CHANNEL_RESULTS)/6_final.spef
 
 MEASURE_CHANNEL_NETLIST = $(MEASURE_WORK)/psr_channel.v
 MEASURE_TOP_NETLIST = $(MEASURE_WORK)/psr_top.v
@@ -21,7 +25,7 @@ MEASURE_NETLISTS = $(MEASURE_CHANNEL_NETLIST) $(MEASURE_TOP_NETLIST)
 MEASURE_ENV = FLOW_HOME=$(FLOW_HOME) MEASURE_REPORTS=$(MEASURE_WORK) \
   MEASURE_CHANNEL_ODB=$(MEASURE_CHANNEL_ODB) MEASURE_TOP_ODB=$(MEASURE_TOP_ODB) \
   MEASURE_CHANNEL_VIEWS=$(MEASURE_CHANNEL_VIEWS) \
-  MEASURE_CHANNEL_SPEF_SS=$(MEASURE_CHANNEL_PARASITICS)/SS.spef MEASURE_CHANNEL_SPEF_FF=$(MEASURE_CHANNEL_PARASITICS)/FF.spef \
+  MEASURE_CHANNEL_SPEF_SS=$(MEASURE_CHANNEL_SPEF) MEASURE_CHANNEL_SPEF_FF=$(MEASURE_CHANNEL_SPEF) \
   MEASURE_TOP_SPEF_SS=$(MEASURE_TOP_PARASITICS)/SS.spef MEASURE_TOP_SPEF_FF=$(MEASURE_TOP_PARASITICS)/FF.spef \
   MEASURE_CHANNEL_NETLIST=$(MEASURE_CHANNEL_NETLIST) MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST)
 # A session that hangs counts as failed.

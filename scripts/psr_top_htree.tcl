@@ -40,6 +40,8 @@ proc place_tree_buffer {name cell x y status} {
   $inst setOrient [$row getOrient]
   $inst setLocation $px $origin_y
   $inst setPlacementStatus $status
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
   return $inst
 }
 

@@ -21,4 +21,5 @@ fourstate:
 	  --channel-netlist $(FOURSTATE_CHANNEL_NETLIST) --out build/checks/fourstate_netlist)
 
 scan-shift:
-	bash tests/scan/run_scan.sh $(SCAN_LEVEL) $(SCAN_NETLIST) --out build/checks/scan/$(SCAN_LEVEL)
+	bash tests/scan/run_scan.sh $(SCAN_LEVEL) $(SCAN_NETLIST) --out build/checks/scan/$(SCAN_LEVEL) \
+	  $(if $(filter psr_top,$(SCAN_LEVEL)),--with build/psr_channel/results/asap7/psr_channel/base/6_final.v)

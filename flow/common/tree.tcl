@@ -80,7 +80,9 @@ proc move_clock_buffers_to_loads { max_distance } {
 # Registers hung on a net that also feeds tree buffers
 # The tree builder left two flops of the partition on a level-2 net, whose long wire gave
 # their clock pins 109 ps of slew at TT against the 60 ps limit. Each such clock pin moves to
-# the nearest leaf net under the same clock gate or port, one that feeds no tree buffer.
+# the nearest leaf net under the same clock gate or port that feeds registers only. The first
+# version also took leaves of the clock gates' own tree, which run about 100 ps early, and put a
+# register there (197.7 ps of skew at SS in the partition).
 proc tree_mixed_sinks { } {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -139,7 +141,10 @@ proc move_mixed_sinks_to_leaves { } {
     }
     set leaf 1
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] } {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" } {
+        set leaf 0
+      }
+      if { [$iterm isInputSignal] && ![string match SDF* [[[$iterm getInst] getMaster] getName]] } {
         set leaf 0
       }
     }

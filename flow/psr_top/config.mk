@@ -37,7 +37,7 @@ export SYNTH_MEMORY_MAX_BITS = 65536
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PSR_CHANNEL_SLOW_LIB) $(PSR_SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PSR_CHANNEL_FAST_LIB) $(PSR_SRAM_LIBS)
-export PRE_FINAL_REPORT_TCL = $(PSR_TOP_DIR)/set_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(PSR_TOP_DIR)/final.tcl
 
 # floorplan
 # Scan flops are swapped in first, then the die is derived from the partition's side.

@@ -121,7 +121,9 @@ proc insert_delay {name cell after_loads} {
   lassign [$root getLocation] x y
   $buffer setLocation [expr {$x + [ord::microns_to_dbu 2.0]}] $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   # The tree's own cells and nets are dont_touch, which guards them against the
   # repair steps but also against this edit, so the mark is lifted around it.

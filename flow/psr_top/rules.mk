@@ -33,7 +33,7 @@ TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
 TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl
 TOP_ROUTE_IN = flow/psr_top/config.mk
-TOP_FINAL_IN = flow/psr_top/set_rc.tcl
+TOP_FINAL_IN = flow/psr_top/final.tcl flow/psr_top/set_rc.tcl
 
 $(STAMPS)/top_%.inputs: FORCE
 	@scripts/stamp.sh $@ $(TOP_$(shell echo $* | tr a-z A-Z)_IN)

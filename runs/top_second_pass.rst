@@ -1,0 +1,100 @@
+=====================================
+Top: clock tree and repair (t4 to t7)
+=====================================
+
+Runs t4 to t7 took the top from placement to global routing again at 8
+threads, on the routed partition's views, to fix the clock tree before the
+detailed route. Each run changed what the one before it showed.
+
+H-tree and branch balance
+-------------------------
+
+In t3 the run from the root to the first trunk repeater was about 150 um of
+unbuffered wire (171 ps at SS on the estimates), and each tap drove the placed
+view's 475 fF ``clk`` pin. With two more repeaters on that run and the routed
+view's 8 fF pin, the taps came to 267.5 ps at SS in t4, with the four taps
+within 0.3 ps of each other.
+
+The branch balance compared the taps with the view's ``min_clock_tree_path``,
+which on the routed view comes from the early SRAM clocks. The partition's
+abstract step now measures the mean insertion to its 325 port registers at
+each corner and writes it beside the view (266.7 ps at SS for c4, 238.7 ps for
+c5 after its ECO). Run t7 balanced against c5's figure and put two delay
+buffers ahead of the H, so the taps sit at 302.2 ps and the gap to the top's
+502 boundary flops (535.6 ps) is +5.9 ps on the estimates.
+
+SRAM clocks
+-----------
+
+t4 joined each top SRAM's clock pin straight to a register-tree net, up to
+126 um away. t5 gave each pin a BUFx4f by the feeding tree buffer, chosen by an
+estimate of 22 ps plus 0.25 ps/um, which came out about 100 ps late at every
+SRAM, and the histogram SRAMs' ``wd_in`` then missed hold by up to 130 ps on
+global routes. From t6 on the buffer is a BUFx12f, the first choice is measured
+and its error corrects the estimates of the others, and the six pins land
+between 18 ps early and 21 ps late against their targets.
+
+The spread of the top's own registers did not come from the SRAM pins. With
+the clock wire RC that the tree was built with (M6), the 10,526 registers on
+``clk`` arrive from 481 to 587 ps at SS; the stock builder puts the 154 clock
+gates on a tree of their own, balances it against the ungated registers with
+delay chains, and the gated groups' means spread from 484 to 584 ps. Most of
+the hold misses are scan inputs between neighbours in different gate groups.
+
+Timing repair
+-------------
+
+The flow's SDC leaves ``scan_en`` free, so it timed the scan inputs at 1 GHz
+to the far partitions' ``scan_in`` pins (-180 ps at SS on ``u_ch3``). Those
+paths only shift, at 10 ns in the shift mode, so the flow session now gives
+them ten cycles; sign-off never reads that branch. The scan outputs of
+``u_ch3`` cross the die to the west pins and missed the functional mode's
+half-period budget by 80 ps; the tester does not sample them in that mode, and
+their budget there is now a fifth of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - t4
+     - t6
+     - t7
+   * - Taps, SS
+     - 267.5 ps
+     - 267.7 ps
+     - 302.2 ps
+   * - Partition insertion used
+     - 266.7 ps (c4)
+     - 266.7 ps (c4)
+     - 239.2 ps (c5)
+   * - Hold buffers after the tree
+     - 5,869 (cap 10%)
+     - 7,857
+     - 8,804 (cap 15%)
+   * - After the tree's repair, SS setup / hold
+     - -36.5 / -68.4 ps
+     - -36.2 / -18.0 ps
+     - -79.9 / -66.9 ps
+   * - After the tree's repair, FF hold
+     - -93.0 ps
+     - -21.5 ps
+     - -49.1 ps
+   * - Global route, before repair
+     - not run
+     - stopped
+     - SS -98.0 ps, FF hold -76.2 ps (TNS -30.7 ns)
+   * - Global route, after repair
+     - not run
+     - stopped
+     - SS -27.8 ps (TNS -105 ps), FF hold -40.1 ps (TNS -3.3 ns)
+   * - Overflow
+     - not run
+     - stopped
+     - 0
+
+Run t7's repair on global routes added 86 buffers, resized 475 cells and
+added 3,380 hold buffers before it reached its 5% cap. Its remaining setup
+misses are the percentile unit's cumulative adders (``u_hist.u_percentile``)
+and hold misses are scan inputs. The detailed route of t7 is recorded in the
+run table. The top's placement predates the flow-only multicycle on the scan
+inputs.

@@ -1,0 +1,40 @@
+# Bump feed points of the top for sign-off's IR check, as TOML lines for signoff/psr_top.toml
+# usage: openroad -exit scripts/power_sources.tcl   (PSR_TOP_ODB names the routed top)
+# Each rail gets a point on every other M9 strap of its own, every 50 um along it, so its bumps
+# stand on a 50 um pitch over the die. The straps stop short of the keep-out, so no point falls
+# in it; a point there is refused all the same.
+read_db $::env(PSR_TOP_ODB)
+set block [ord::get_db_block]
+set die [expr {[[$block getDieArea] xMax] / 1000.0}]
+set keepout [expr {$die - $die / 4.0}]
+set pitch 50.0
+
+foreach rail {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+        [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  if {[llength $straps] < 2} {
+    error "$rail has [llength $straps] M9 straps"
+  }
+  set points {}
+  set index 0
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x low high
+    if {$index % 2 == 0} {
+      for {set y [expr {$pitch / 2.0}]} {$y < $die} {set y [expr {$y + $pitch}]} {
+        if {$y < $low + 1.0 || $y > $high - 1.0} continue
+        if {$x >= $keepout && $y >= $keepout} {
+          error "$rail point ($x, $y) lies in the keep-out"
+        }
+        lappend points [format {["M9", %.3f, %.1f]} $x $y]
+      }
+    }
+    incr index
+  }
+  puts "power.sources.$rail = \[[join $points {, }]\]"
+}
