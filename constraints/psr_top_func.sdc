@@ -35,11 +35,12 @@ if {[info exists ::env(PSR_SCAN_EN_FREE)]} {
 # With test_mode low the divider phase alone enables the AXI clock gate.
 set_case_analysis 0 [get_ports test_mode]
 
-# In this mode the scan outputs only follow functional flops and the tester does
-# not sample them, so their outside budget is a fifth of the period. The far
-# partition's chains cross the die to the west pins, which half the period did not
-# leave room for (scan_out[12..15], -80 ps at SS after the tree in the third pass).
-set scan_output_share 0.2
+# In this mode the tester neither drives the scan inputs nor samples the scan
+# outputs, so their outside budget is a fifth of the period. The far partition's
+# chains cross the die from and to the west pins, which half the period did not
+# leave room for (scan_out[12..15] -80 ps after the tree; scan_in to u_ch3 -129 ps
+# at sign-off, where the partition's view times its scan inputs in every mode).
+set scan_share 0.2
 
 set axi_ports_clock axi_clk
 source [file join $psr_constraints psr_top_interface.sdc]

@@ -43,13 +43,12 @@ set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # scan
 # The tester gets half the clock period on each side of the scan ports. A mode may
-# set scan_output_share lower where the tester does not sample the scan outputs.
-set scan_budget [expr {[get_property [get_clocks clk] period] / 2.0}]
-if {![info exists scan_output_share]} { set scan_output_share 0.5 }
-set scan_output_budget [expr {[get_property [get_clocks clk] period] * $scan_output_share}]
+# set scan_share lower where the tester neither drives nor samples them.
+if {![info exists scan_share]} { set scan_share 0.5 }
+set scan_budget [expr {[get_property [get_clocks clk] period] * $scan_share}]
 set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max $scan_output_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # resets

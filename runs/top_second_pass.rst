@@ -94,7 +94,127 @@ their budget there is now a fifth of the period.
 
 Run t7's repair on global routes added 86 buffers, resized 475 cells and
 added 3,380 hold buffers before it reached its 5% cap. Its remaining setup
-misses are the percentile unit's cumulative adders (``u_hist.u_percentile``)
-and hold misses are scan inputs. The detailed route of t7 is recorded in the
-run table. The top's placement predates the flow-only multicycle on the scan
-inputs.
+misses were the percentile unit's cumulative adders (``u_hist.u_percentile``)
+and its hold misses scan inputs. The top's placement predates the flow-only
+multicycle on the scan inputs, and its tree and routes predate the scan
+budgets and fixes listed below.
+
+Routing and sign-off (t7)
+-------------------------
+
+The detailed route took 73 minutes at 8 threads and ended with 0 violations
+(15,757 after the first iteration, 1,569 after the second). Finishing and the
+GDS merge with the partitions' GDS took 6 minutes. The first sign-off start
+stopped at once: the balance step had named a delay buffer and its net alike
+(``clock_tree_delay_0``), which Yosys refuses, and 26 supply pins of the
+dont_touch tree buffers were on no net. A final hook now joins those pins and
+renames such nets, and the tree scripts connect the supplies when they create
+a buffer.
+
+The whole sign-off run on the finished top passed lock, size, placement,
+design, grid, equivalence, bench, coverage, macros, corners, parasitics, LVS
+and power. What it found open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause and fix
+   * - slack
+     - SS setup -128.7 ps (13 endpoints), hold -115.6 ps at SS (234),
+       -97.0 ps at FF (919)
+     - Setup: the far partition's ``scan_in`` pins, which its view times in
+       every mode, against half the period outside. The functional mode now
+       gives the scan ports a fifth of the period, since the tester neither
+       drives nor samples them there. Hold: the 20 worst paths in flat timing
+       at SS and at FF all start at ``axi_clk`` registers and end on scan
+       inputs of ``clk`` registers. The flow's two-corner sessions drop hold
+       on ``axi_clk`` paths (the generated clock's latency mixes corners
+       there), so no repair ever saw them, and the ``axi_clk`` registers sit
+       some 100 ps ahead of the ``clk`` registers (434 ps against up to
+       556 ps at SS). The fix is to balance the ``axi_clk`` tree to the
+       ``clk`` registers and to repair those paths in one-corner sessions.
+   * - electrical
+     - 63 pins over the 320 ps slew limit at SS, worst 632 ps; ``scan_out[16]``
+       without a port buffer
+     - The repair on global routes ran no ``repair_design``; it does now. The
+       top's own chain ends now get a port buffer after the tree.
+   * - crossings
+     - the two reset inputs had no ``[[crossing]]`` entry
+     - entries written
+   * - structure
+     - ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` constant
+     - they are, since the slave answers only OKAY or SLVERR; listed under
+       ``[[allow]]``
+   * - ir
+     - VDD 4.31%, VSS 4.94% against 2%, worst over ``u_ch1`` and ``u_ch3``
+     - one feed point per bump on M9, which is thin; points across each bump's
+       width and more M9 straps over the partitions are the next step
+
+Own measurements on the routed levels (``make measure``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - Tap spread, SS / FF
+     - 2.86 / 2.45 ps
+     - 25 ps
+   * - Top registers, SS: insertion, skew
+     - 556.3 ps, 98.5 ps
+     - 600 ps, 100 ps
+   * - ``axi_clk`` insertion, SS
+     - 434.5 ps
+     - 700 ps
+   * - Partition registers, SS: insertion, skew
+     - 337.0 ps, 98.8 ps
+     - 600 ps, 100 ps
+   * - Arrival gap, top boundary against partition port flops, SS
+     - 7.4 ps (late), 8.8 ps (early)
+     - 30 ps
+   * - Hold-buffer area, top / partition
+     - 9.81% / 8.40%
+     - 10%
+   * - SLVT share, top / partition
+     - 5.24% / 22.0%
+     - 25%
+   * - Channels between partitions
+     - 10.01 um
+     - 12 um
+
+Flat timing, both netlists with their extracted parasitics in one session per
+mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func
+     - -228.9 ps (24)
+     - -115.6 ps (233)
+     - +5.3 ps
+     - -97.0 ps (1,050)
+   * - shift
+     - +454.1 ps
+     - +10.5 ps
+     - +475.2 ps
+     - -24.5 ps (157)
+   * - capture
+     - +454.1 ps
+     - -28.1 ps (9)
+     - +475.2 ps
+     - -35.4 ps (661)
+
+The flat functional setup miss is the same scan input path as at sign-off,
+ending on the first flop of a ``u_ch3`` chain, and was timed with the old
+half-period budget. The flat hold misses are the top's scan inputs as at
+sign-off. None of the reported paths ends inside a partition; the reports list
+the 20 worst paths of each group, so partition endpoints further down the
+list were not read.

@@ -273,6 +273,9 @@ foreach corner {slow fast} {
   utl::info FLW 864 [format "after the tree, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
+# The top's own chains end on bare flops after stitching, as the partition's did.
+source [file join $::env(PSR_ROOT) flow common dft.tcl]
+buffer_scan_outputs scan_out BUFx2_ASAP7_75t_L
 repair_timing_helper -setup
 
 # Hold repair is capped at 15% more instances. Most of them pad scan inputs

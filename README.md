@@ -2,25 +2,26 @@
 
 Dugong-PSR is the cycle-by-cycle power statistics reducer of a four-channel power oscilloscope. Each channel takes a voltage/current probe pair at four samples per clock, finds the switching edges of the converter under test, and reduces every switching cycle to a raw record (energy, sums of squares, peaks, duty count) and a summary (mean power, Vrms, Irms, duty). The top merges the four summary streams in timestamp order, keeps per-channel histograms with percentiles and a min/max trend ring, and gives a host access over AXI4-Lite. It is built in ASAP7 at 1.0 GHz as a top level `psr_top` with four placements of one hardened partition `psr_channel`, 14 SRAMs in all.
 
-![Placed top level](doc/img/psr_top_placed.png)
+![Routed top level](doc/img/psr_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The figures below come from the runs recorded in [runs/](runs/README.rst) on the flow of commit 2c5baa9 (partition) and of the commit after it (top first pass); the function figures from commit 8add67a.
+RTL frozen (see the specification's floorplan section for the outline it gives). Not signed off. Both levels are routed to GDS and have had a whole `signoff` run; the figures below come from runs c5 (partition, after its ECO) and t7 (top) on the flow of commits 2362df4 (top placement, tree and routes) and 80a0f09 (partition ECO and the top's final hook), and from `make measure` on those layouts. The function figures are from commit dd4842e.
 
 Closed:
-- The RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, with 99.7% line and 99.6% branch coverage and 30 of 30 and 20 of 20 mutants caught on the top (the partition's own draw: 96.7% and 100%).
+- The RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, with 99.7% line and 99.6% branch coverage on the top and 100%/100% on the partition; mutants 30 of 30 and 20 of 20 at both levels. Coverage and mutants are judged in CI.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
-- The partition is routed to GDS at 117 um. Its first whole `signoff` run passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, sdc, constrained and exceptions.
-- `signoff run --early` passes at both levels in CI; the four-state and scan shift simulations pass.
+- The partition, routed at 117 um and repaired by a scripted ECO on the routed database, passes every sign-off check but one clock pin's TT slew (60.77 ps against 60 ps). A sign-off run of the same partition after its first ECO gave SIGNOFF PASS; that ECO had hung one register 100 ps early, which our own skew report caught, and the corrected ECO moved one clock pin over the slew limit by 0.77 ps.
+- The top is routed to GDS with 0 router violations, the partitions' GDS merged. Its tap spread (2.9 ps), insertion delay (556 ps at SS), register skew (98.5 ps), hold-buffer area (9.8%), SLVT share (5.2%) and channel widths (10.01 um) meet their targets by our own scripts.
+- Scan: four chains in each partition and four of the top's own, 20 at the top's pins; the scan shift simulation passes on the partition's final netlist.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Partition: setup -3.6 ps on 4 endpoints and hold -3.4 ps on 14 scan inputs, skew 101.6 ps, clock-pin slew on one gated branch, two scan-out port buffers. These wait for a scripted ECO on the routed database.
-- Top: the first pass reached global routing without overflow, but with SS setup -122.2 ps, FF hold -129.1 ps and an H-tree of 548 ps from the pin to the taps; detailed routing was stopped. No routed top, no top sign-off run, no flat timing, IR sum or RTL freeze yet.
-- The top's own logic is 46,971 cells as placed, about three times the estimate of 16,000; it stays inside the specification's synthesis bound (1.5 x 32,000).
-- One channel mutant (the detector's hysteresis) survives in the partition's draw, with no better test yet.
+- Top timing at sign-off: hold misses on 234 endpoints at SS and 919 at FF (worst -116 ps at SS, -97 ps at FF), almost all scan inputs between registers of different clock-gate groups; SS setup -129 ps on the far partition's scan inputs in functional mode; 63 pins over the slew limit at SS, and one scan output without a port buffer. The constraint and flow fixes for the scan ports, the slew repair and the port buffer are committed but the top has not been rebuilt with them.
+- Two reset crossings and two constant AXI response bits now have their entries in the configuration, written after the top's run.
+- Flat timing over both levels misses hold in the functional mode at SS and FF, and in the shift mode at FF (see runs/top_second_pass.rst).
+- The top's own logic is about 47,000 cells before the tree and repair, about three times the estimate of 16,000; it stays inside the specification's synthesis bound (1.5 x 32,000).
 
 ## Targets and results
 
@@ -29,21 +30,21 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 | Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
 | Lanes | 3 to 6, nearest 26,000 cells as placed | 4 (25,789 cells) | run c3 |
-| Top cells | about 16,000 | 46,971 as placed | run t2 (open) |
-| Partition utilization | 54% routed (52 to 56%) | 53.8% | run c4 |
-| Channels between partitions | at most 12 um | 10.008 um | top floorplan |
-| Setup at placement, SS, ideal clocks | WNS no worse than -50 ps | partition +136.8 ps, top -2.1 ps | runs c3, t2 |
-| Setup and hold with extracted parasitics | met at SS and FF | partition -3.6 ps setup, -3.4 ps hold; top not routed | runs c4, t3 (open) |
-| Flat timing over both levels | met at SS and FF | not run | open |
-| Port budgets (samples 400 ps, sync 550 ps, AXI 1.0 ns) | as written | in the SDC; `signoff --early` sdc passes | CI |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 284 ps; top pin to taps 548 ps | runs c4, t3 (open) |
-| Skew | 100 ps | partition 101.6 ps; top registers about 132 ps | runs c4, t3 (open) |
-| Tap spread | 25 ps at SS and FF | 0.4 ps at the tap buffers after CTS, not routed | run t3 (open) |
-| Hold buffers | at most 10% of cell area | partition 6.15%; top not measured | run c4 |
-| SLVT cells | at most 25% | partition 22.0%; top not measured | run c4 |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition 0.34%; top not run | run c4 (open) |
-| Coverage | 90% lines and branches | 99.7% / 99.6% | `signoff --only coverage`, top |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, top |
+| Top cells | about 16,000 | 46,971 as placed, 61,957 routed | runs t2, t7 (open) |
+| Partition utilization | 54% routed (52 to 56%) | 54.6% | run c5, sign-off and `check_floorplan.tcl` |
+| Channels between partitions | at most 12 um | 10.01 um | run t7, `channel_widths.tcl` |
+| Setup and hold, partition, extracted | met at SS and FF | +7.6 ps setup, +5.8 ps hold | run c5, sign-off |
+| Setup and hold, top, extracted | met at SS and FF | SS setup -129 ps, hold -116 ps (SS), -97 ps (FF) | run t7, sign-off (open) |
+| Flat timing over both levels | met at SS and FF | func: SS setup -229 ps, hold -116 ps (SS), -97 ps (FF) | run t7, `flat_timing.tcl` (open) |
+| Port budgets (samples 400 ps, sync 550 ps, AXI 1.0 ns) | as written | met at both levels | runs c5, t7, sign-off |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337 ps; top registers 556 ps, axi_clk 435 ps | runs c5, t7, `clock_report.tcl` |
+| Skew | 100 ps | partition 98.8 ps; top 98.5 ps | runs c5, t7, `clock_report.tcl` |
+| Tap spread | 25 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | run t7, `tap_spread.tcl` |
+| Hold buffers | at most 10% of cell area | partition 8.4%; top 9.8% | runs c5, t7, `hold_area.tcl` |
+| SLVT cells | at most 25% | partition 22.0%; top 5.2% | runs c5, t7, `vt_share.tcl` |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition 0.28%; top IRTOP | runs c5, t7, sign-off |
+| Coverage | 90% lines and branches | 99.7% / 99.6% (top), 100% / 100% (partition) | sign-off, CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | sign-off, CI |
 
 ## Running it
 
