@@ -124,13 +124,13 @@ something is linked in the last column.
      - `top_second_pass`_
    * - t7
      - top
-     - tree, global route and repair, routed, GDS
-     - -27.8 (global route)
-     - -105
-     - -40.1 (global route)
+     - routed, GDS, whole sign-off run
+     - -128.7
+     - -899
+     - -97.0
      - 0
-     - 0 (router)
-     - TOPCELLS
+     - 384 (M6.W.2); router 0
+     - 61,957
      - `top_second_pass`_
 
 Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate

@@ -111,9 +111,11 @@ dont_touch tree buffers were on no net. A final hook now joins those pins and
 renames such nets, and the tree scripts connect the supplies when they create
 a buffer.
 
-The whole sign-off run on the finished top passed lock, size, placement,
-design, grid, equivalence, bench, coverage, macros, corners, parasitics, LVS
-and power. What it found open:
+The whole sign-off run on the finished top (53 minutes at 8 threads, most of it
+in DRC) passed lock, size, placement, design, grid, equivalence, RTL match,
+bench, coverage, gate simulation, macros, corners, parasitics, routing, LVS,
+power (126.9 mW), clocks and mutants. Its verdict is SIGNOFF FAIL, since the
+pending rows that it no longer needed count as failures. What it found open:
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +149,16 @@ and power. What it found open:
      - ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` constant
      - they are, since the slave answers only OKAY or SLVERR; listed under
        ``[[allow]]``
+   * - drc
+     - 384 markers of M6.W.2 (M6 wider than 640 nm across); the deck ran on
+       245 of 1,225 windows
+     - By their coordinates the markers sit at crossings of the grid's M5 and
+       M8 straps, where the M5-to-M8 via stacks land, so the wide M6 shapes
+       are most likely the stacks' landing pads under the 1.6 um M8 straps.
+       Not confirmed in the layout and not fixed.
+   * - levels
+     - the partition's last whole run fails
+     - one clock pin's TT slew inside the partition, 0.77 ps over
    * - ir
      - VDD 4.31%, VSS 4.94% against 2%, worst over ``u_ch1`` and ``u_ch3``
      - one feed point per bump on M9, which is thin; points across each bump's

@@ -16,11 +16,16 @@ Closed:
 - The partition, routed at 117 um and repaired by a scripted ECO on the routed database, passes every sign-off check but one clock pin's TT slew (60.77 ps against 60 ps). A sign-off run of the same partition after its first ECO gave SIGNOFF PASS; that ECO had hung one register 100 ps early, which our own skew report caught, and the corrected ECO moved one clock pin over the slew limit by 0.77 ps.
 - The top is routed to GDS with 0 router violations, the partitions' GDS merged. Its tap spread (2.9 ps), insertion delay (556 ps at SS), register skew (98.5 ps), hold-buffer area (9.8%), SLVT share (5.2%) and channel widths (10.01 um) meet their targets by our own scripts.
 - Scan: four chains in each partition and four of the top's own, 20 at the top's pins; the scan shift simulation passes on the partition's final netlist.
+- The four-state simulation (Icarus) leaves no control output unknown after reset, from an unknown start, on the RTL and with the four partitions as their final netlist.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
+- Top DRC: 384 markers of one rule (M6 wider than 640 nm), at crossings of the grid's M5 and M8 straps, most likely the M5-to-M8 via stacks' landing pads.
+- Top IR drop: 4.31% (VDD) and 4.94% (VSS) against 2%, worst over the east partitions, with one feed point per bump; feed points across each bump's pad are written in the configuration and measured in a later `--only ir` run (see runs/top_second_pass.rst).
 - Top timing at sign-off: hold misses on 234 endpoints at SS and 919 at FF (worst -116 ps at SS, -97 ps at FF), almost all scan inputs between registers of different clock-gate groups; SS setup -129 ps on the far partition's scan inputs in functional mode; 63 pins over the slew limit at SS, and one scan output without a port buffer. The constraint and flow fixes for the scan ports, the slew repair and the port buffer are committed but the top has not been rebuilt with them.
 - Two reset crossings and two constant AXI response bits now have their entries in the configuration, written after the top's run.
-- Flat timing over both levels misses hold in the functional mode at SS and FF, and in the shift mode at FF (see runs/top_second_pass.rst).
+- Flat timing over both levels misses hold in the functional mode at SS and FF, and in the shift and capture modes at FF (see runs/top_second_pass.rst); register skew over both levels is 126.6 ps against 100 ps, since the partitions' registers (up to 584 ps) run later than the top's (458 to 556 ps).
+- The top's scan shift simulation (Icarus, about 190,000 cells with the partitions) did not finish within its 40-minute limit, so the top's chains are traced but not flushed.
+- The worst top hold paths all start at `axi_clk` registers, whose tree runs about 100 ps ahead of the `clk` registers; the flow's two-corner sessions leave `axi_clk` hold to sign-off, so nothing repaired them.
 - The top's own logic is about 47,000 cells before the tree and repair, about three times the estimate of 16,000; it stays inside the specification's synthesis bound (1.5 x 32,000).
 
 ## Targets and results
@@ -30,19 +35,21 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 | Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
 | Lanes | 3 to 6, nearest 26,000 cells as placed | 4 (25,789 cells) | run c3 |
-| Top cells | about 16,000 | 46,971 as placed, 61,957 routed | runs t2, t7 (open) |
+| Top cells | about 16,000 | 47,058 synthesized, 61,957 routed | runs t7 (open) |
 | Partition utilization | 54% routed (52 to 56%) | 54.6% | run c5, sign-off and `check_floorplan.tcl` |
 | Channels between partitions | at most 12 um | 10.01 um | run t7, `channel_widths.tcl` |
 | Setup and hold, partition, extracted | met at SS and FF | +7.6 ps setup, +5.8 ps hold | run c5, sign-off |
 | Setup and hold, top, extracted | met at SS and FF | SS setup -129 ps, hold -116 ps (SS), -97 ps (FF) | run t7, sign-off (open) |
 | Flat timing over both levels | met at SS and FF | func: SS setup -229 ps, hold -116 ps (SS), -97 ps (FF) | run t7, `flat_timing.tcl` (open) |
 | Port budgets (samples 400 ps, sync 550 ps, AXI 1.0 ns) | as written | met at both levels | runs c5, t7, sign-off |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337 ps; top registers 556 ps, axi_clk 435 ps | runs c5, t7, `clock_report.tcl` |
-| Skew | 100 ps | partition 98.8 ps; top 98.5 ps | runs c5, t7, `clock_report.tcl` |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337 ps; top registers 556 ps, axi_clk 435 ps; flat 584 ps | runs c5, t7, `clock_report.tcl` |
+| Skew | 100 ps over all registers of both levels | partition 98.8 ps and top 98.5 ps alone; 126.6 ps over both levels | runs c5, t7, `clock_report.tcl` (open) |
 | Tap spread | 25 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | run t7, `tap_spread.tcl` |
+| Top boundary flops against partition port flops | 30 ps | 7.4 ps late, 8.8 ps early (SS) | run t7, `arrival_gap.tcl` |
 | Hold buffers | at most 10% of cell area | partition 8.4%; top 9.8% | runs c5, t7, `hold_area.tcl` |
 | SLVT cells | at most 25% | partition 22.0%; top 5.2% | runs c5, t7, `vt_share.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition 0.28%; top IRTOP | runs c5, t7, sign-off |
+| Static IR drop | 3% per rail (2% top, 1% partition) | partition 0.28%; top 4.31% (VDD), 4.94% (VSS); sum 4.58% and 5.22% | runs c5, t7, sign-off and `ir_budget.py` (open) |
+| DRC and LVS | clean | partition clean; top LVS clean, 384 markers of M6.W.2 at M5/M8 strap crossings | runs c5, t7, sign-off (open) |
 | Coverage | 90% lines and branches | 99.7% / 99.6% (top), 100% / 100% (partition) | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | sign-off, CI |
 
