@@ -161,8 +161,10 @@ pending rows that it no longer needed count as failures. What it found open:
      - one clock pin's TT slew inside the partition, 0.77 ps over
    * - ir
      - VDD 4.31%, VSS 4.94% against 2%, worst over ``u_ch1`` and ``u_ch3``
-     - one feed point per bump on M9, which is thin; points across each bump's
-       width and more M9 straps over the partitions are the next step
+     - One feed point per bump on M9, which is thin. With five points across
+       each bump's 16 um pad, a later ``signoff run --only ir`` on the same
+       layout read VDD 3.38% and VSS 3.88%, worst still over ``u_ch1`` and
+       ``u_ch3``; more M8 and M9 straps over the partitions are the next step.
 
 Own measurements on the routed levels (``make measure``):
 

@@ -20,8 +20,8 @@ Closed:
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top DRC: 384 markers of one rule (M6 wider than 640 nm), at crossings of the grid's M5 and M8 straps, most likely the M5-to-M8 via stacks' landing pads.
-- Top IR drop: 4.31% (VDD) and 4.94% (VSS) against 2%, worst over the east partitions, with one feed point per bump; feed points across each bump's pad are written in the configuration and measured in a later `--only ir` run (see runs/top_second_pass.rst).
-- Top timing at sign-off: hold misses on 234 endpoints at SS and 919 at FF (worst -116 ps at SS, -97 ps at FF), almost all scan inputs between registers of different clock-gate groups; SS setup -129 ps on the far partition's scan inputs in functional mode; 63 pins over the slew limit at SS, and one scan output without a port buffer. The constraint and flow fixes for the scan ports, the slew repair and the port buffer are committed but the top has not been rebuilt with them.
+- Top IR drop: 4.31% (VDD) and 4.94% (VSS) against 2% in the whole run, with one feed point per bump; with five feed points across each bump's 16 um pad (now in the configuration) a later `signoff run --only ir` read 3.38% and 3.88%, still worst over the east partitions.
+- Top timing at sign-off: hold misses on 234 endpoints at SS and 919 at FF (worst -116 ps at SS, -97 ps at FF), mostly on scan inputs, and the 20 worst paths in flat timing start at `axi_clk` registers (below); SS setup -129 ps on the far partition's scan inputs in functional mode; 63 pins over the slew limit at SS, and one scan output without a port buffer. The constraint and flow fixes for the scan ports, the slew repair and the port buffer are committed but the top has not been rebuilt with them.
 - Two reset crossings and two constant AXI response bits now have their entries in the configuration, written after the top's run.
 - Flat timing over both levels misses hold in the functional mode at SS and FF, and in the shift and capture modes at FF (see runs/top_second_pass.rst); register skew over both levels is 126.6 ps against 100 ps, since the partitions' registers (up to 584 ps) run later than the top's (458 to 556 ps).
 - The top's scan shift simulation (Icarus, about 190,000 cells with the partitions) did not finish within its 40-minute limit, so the top's chains are traced but not flushed.
