@@ -55,8 +55,53 @@ Levels and units
    * - top
      - ``psr_top``
      - one
-     - 16,000 of its own
+     - 47,000 of its own (first estimate 16,000)
      - 4 x ``fakeram_256x128`` (histograms), 2 x ``fakeram7_256x256`` (trend)
+
+The top's planned size was corrected at its trial synthesis. The flat
+synthesis of the flow gives 47,068 cells of the top's own logic, about three
+times the first estimate of 16,000, and the specification's planned size for
+the top is now 94,000 with the usual bound of 1.5 times the synthesized
+count. The flat netlist names no units, so the shares below come from the same
+RTL synthesized with its hierarchy kept (``scripts/psr_top_unit_count.sh``,
+generic gates and flops, 39,480 in all), scaled to the flow's total.
+
+.. list-table:: Top's own logic by unit
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Unit
+     - Share
+     - Cells (scaled)
+     - Main contents
+   * - ``u_hist``
+     - 44.4%
+     - 20,900
+     - four update queues of 16 entries (1,290 each), four bin updaters
+       (1,620 each), the percentile scan (4,070)
+   * - ``u_merge``
+     - 31.8%
+     - 15,000
+     - four link FIFOs of 12 summaries (2,030 each) and the timestamp merge
+   * - ``u_trend``
+     - 14.7%
+     - 6,900
+     - bucket min, max and count for four channels, its queue (650)
+   * - ``u_axi_slave``
+     - 4.7%
+     - 2,200
+     - AXI4-Lite slave and register file
+   * - ``u_access``
+     - 2.6%
+     - 1,200
+     - partition configuration and ring reads
+   * - others
+     - 1.8%
+     - 850
+     - time base, interrupts, relay, clocks and resets
+
+The merge FIFOs and the histogram queues hold whole summaries in flops and
+make up about a third of the top's own logic.
 
 The SRAMs, the clock gate and the synchronizers are reached only through
 their wrappers (``psr_sram_256x128``, ``psr_sram_256x256``,
@@ -577,7 +622,8 @@ its start. ``PCT_CFG`` and count = ``HIST_COUNT[c]`` are taken at the
 start. One pass over the 256 words
 gives all four metrics. With t\ :sub:`m` = floor(count x p\ :sub:`m` / 256),
 result\ :sub:`m` is the smallest bin b whose cumulative count over bins 0 to
-b exceeds t\ :sub:`m`. With count = 0 all results are 0 and ``pct_valid[c]``
+b exceeds t\ :sub:`m`. Each bin word is registered before it is added to the
+running sums. With count = 0 all results are 0 and ``pct_valid[c]``
 is 0, otherwise 1. At the end ``PCT_RESULT[c]`` is written, ``pct_busy``
 falls and interrupt bit c is set.
 
@@ -989,6 +1035,20 @@ The die side follows from the keep-out rule as before: A = 2 x 117 + 10 =
 244 um, S >= A + 100 = 344 um, so the die is 344 x 344 =
 118,336 um\ :sup:`2` and the keep-out runs from 258 to 344 um in x and y.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``psr_percentile``
+     - Each bin word is registered before the running sums add it, so the
+       SRAM read and the channel select leave the adders' clock. A scan
+       takes one clock more.
+     - Top run t7: after repair on global routes the cumulative adders were
+       the remaining SS setup misses (-27.8 ps).
 
 Clock tree
 ==========

@@ -1,7 +1,8 @@
 // Percentile scan of one channel's histogram, all four metrics in one pass.
 // The channel first drains its queue and holds, then the thresholds t = count * p / 256 are
 // formed with an eight-step shift-and-add, then the 256 bin words stream in. Per metric, the
-// result is the first bin whose running sum exceeds the threshold.
+// result is the first bin whose running sum exceeds the threshold. Each word is registered
+// before it is added, so the SRAM read and the channel select stay out of the adders' cycle.
 module psr_percentile (
   input  logic              clk,
   input  logic              rst_n,
@@ -40,6 +41,9 @@ module psr_percentile (
   logic [7:0]       sum_bin;
   logic [127:0]     scan_word;
   logic             scan_take;
+  logic [127:0]     word_held;
+  logic             word_valid;
+  logic [7:0]       word_bin;
 
   assign busy = (state != STATE_IDLE);
   assign scan_word = word[channel];
@@ -111,15 +115,22 @@ module psr_percentile (
     end
   end
 
+  // bin words registered, then summed a clock later
   always_ff @(posedge clk) begin
     if (state == STATE_MULTIPLY) begin
       bin <= 8'd0;
+      word_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= scan_take;
+      word_valid <= scan_take;
+      sum_valid <= word_valid;
       if (scan_take) begin
-        sum_bin <= bin;
+        word_held <= scan_word;
+        word_bin <= bin;
         bin <= bin + 8'd1;
+      end
+      if (word_valid) begin
+        sum_bin <= word_bin;
       end
     end
   end
@@ -141,8 +152,8 @@ module psr_percentile (
     always_ff @(posedge clk) begin
       if (state == STATE_MULTIPLY) begin
         cumulative[m] <= 32'd0;
-      end else if (scan_take) begin
-        cumulative[m] <= cumulative[m] + scan_word[32*m +: 32];
+      end else if (word_valid) begin
+        cumulative[m] <= cumulative[m] + word_held[32*m +: 32];
       end
     end
 

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 117 x 117 um, 54% utilization of the routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 13689

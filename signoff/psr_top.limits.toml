@@ -1,7 +1,9 @@
 # Dugong-PSR top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size corrected at the trial synthesis: about 47,000 cells of the top's own logic
+# (merge FIFOs and histogram update queues), against the first estimate of 16,000.
+cells = 94000
 
 [limits]
 ir_drop_pct = 2.0
@@ -66,3 +68,8 @@ min = 1.0
 [[goal]]
 figure = "bench_summaries_lost"
 max = 0
+
+# outline at RTL freeze: 344 x 344 um, from the keep-out rule on a 117 um partition
+[[goal]]
+figure = "die_area_um2"
+max = 118336

@@ -69,10 +69,13 @@ export LAYER_PARASITICS_FILE = $(PSR_FLOW)/psr_channel/wire_rc.tcl
 # clk pin to the registers at SS and for the tree's share of OCV.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# A leaf of 30 clock pins (about 0.6 fF each) and 30 um of M4/M5 is about 25 fF on a BUFx12,
-# which it drives well inside the 60 ps clock-pin slew limit.
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 30
+# Clock slew target: 40 ps at any clock pin at SS before routing, so that the routed tree
+# stays well inside the 60 ps TT limit. Leaves of 30 pins over 30 um gave 98 ps at SS on
+# the placed partition and 60.8 ps at TT once routed; 20 pins over 20 um gave 35 ps. Levels
+# are balanced between gated and free branches, which took the placed skew from 60 to 47 ps.
+# CTS_ARGS replaces the stock arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 20 -balance_levels
 
 export PRE_CTS_TCL = $(PSR_FLOW)/psr_channel/pre_cts.tcl
 export POST_CTS_TCL = $(PSR_FLOW)/psr_channel/post_cts.tcl

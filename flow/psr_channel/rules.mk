@@ -27,7 +27,7 @@ CHANNEL_SYNTH_IN = designs/psr_channel.json $(CHANNEL_RTL) flow/common/synth.tcl
 CHANNEL_FLOORPLAN_IN = flow/psr_channel/netlist.tcl flow/psr_channel/pins.tcl flow/psr_channel/macros.tcl \
   flow/psr_channel/pdn.tcl flow/common/dft.tcl
 CHANNEL_PLACE_IN = flow/psr_channel/scan.tcl flow/common/dft.tcl
-CHANNEL_CTS_IN = flow/psr_channel/pre_cts.tcl flow/psr_channel/post_cts.tcl flow/psr_channel/wire_rc.tcl \
+CHANNEL_CTS_IN = flow/psr_channel/config.mk flow/psr_channel/pre_cts.tcl flow/psr_channel/post_cts.tcl flow/psr_channel/wire_rc.tcl \
   flow/common/tree.tcl flow/common/dft.tcl
 CHANNEL_GRT_IN = flow/psr_channel/config.mk
 CHANNEL_ROUTE_IN = flow/psr_channel/config.mk
