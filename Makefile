@@ -7,6 +7,7 @@ include flow/psr_channel/rules.mk
 include flow/psr_top/rules.mk
 include tests/checks.mk
 include scripts/measure.mk
+include scripts/views.mk
 
 SIGNOFF_OUT = build/signoff
 
@@ -57,6 +58,7 @@ signoff-early-top: top-synth
 .PHONY: signoff signoff-channel signoff-top signoff-own
 signoff: signoff-channel signoff-top
 	$(MAKE) signoff-own
+	$(MAKE) -j2 views
 
 signoff-channel: channel-abstract
 	signoff run signoff/psr_channel.toml -j 6 --record --out $(SIGNOFF_OUT)/psr_channel

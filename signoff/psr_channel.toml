@@ -44,14 +44,26 @@ modes = ["shift", "capture"]
 input_ns = [-0.045, 0.5]
 
 [[timing.port]]
-name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_en", "scan_in*"]
+name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes = ["func"]
 input_ns = [-0.06, 0.6]
 
 [[timing.port]]
-name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_en", "scan_in*"]
+name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes = ["shift", "capture"]
 input_ns = [-0.06, 6.0]
+
+# The scan enable changes only while the clock is slow or stopped, so the top keeps a fifth
+# of the period for it, as the partition's constraints write.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [-0.06, 0.2]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift", "capture"]
+input_ns = [-0.06, 2.0]
 
 [[timing.port]]
 name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*", "scan_out*"]

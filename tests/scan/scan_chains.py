@@ -373,7 +373,8 @@ def write_bench(path, module, level, results, margin, seed, clock_port, enable_p
     lines.append("  int errors [CHAINS];")
     lines.append("  int checked [CHAINS];")
     lines.append("  initial begin")
-    lines.append("    int failed = 0;")
+    lines.append("    int failed;")
+    lines.append("    failed = 0;")
     lines.append("    for (int chain = 0; chain < CHAINS; chain++) begin")
     lines.append("      errors[chain] = 0;")
     lines.append("      checked[chain] = 0;")
@@ -424,7 +425,7 @@ def main():
     parser.add_argument("--netlist", required=True, action="append", help="gate netlist, repeatable")
     parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
     parser.add_argument("--bench", required=True, help="testbench to write")
-    parser.add_argument("--simulated", required=True, help="netlist copy to write, RVT cell names")
+    parser.add_argument("--simulated", help="netlist copy to write, RVT cell names")
     parser.add_argument("--report", required=True, help="chain list to write")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=7)
@@ -473,9 +474,10 @@ def main():
     test_port = "test_mode" if "test_mode" in top.ports else None
     write_bench(arguments.bench, top, arguments.level, results, arguments.margin, arguments.seed,
                 "clk", "scan_en", test_port, "scan_in", "scan_out")
-    with open(arguments.simulated, "w") as handle:
-        for text in texts:
-            handle.write(FLAVOR.sub(r"\1_R", text))
+    if arguments.simulated:
+        with open(arguments.simulated, "w") as handle:
+            for text in texts:
+                handle.write(FLAVOR.sub(r"\1_R", text))
     return 0
 
 

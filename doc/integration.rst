@@ -1,0 +1,839 @@
+===============================
+Dugong-PSR integration notes
+===============================
+
+Dugong-PSR reaches the chip as one hard block, ``psr_top``, a 344 x 344 um
+square in ASAP7 that runs on one 1.0 GHz clock. Inside it, four placements of
+the hardened channel partition ``psr_channel`` (117 x 117 um, all R0) sit in
+the south-east corner, and the north-east corner is left empty for the ADC
+sample-clock PLL. Signals route on M2 to M7 (M2 to M5 inside the
+partitions), the clock H-tree on M6 and M7, and the power grid ends in an M8
+and M9 mesh that takes the bumps. The function, the registers and the
+clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
+registers*. This page says what the chip needs in order to place, connect,
+power and time the block.
+
+The views described here come from the final databases of runs c5 (partition,
+after its ECO) and t7 (top). The block is not signed off. What is still open
+is listed at the end.
+
+Pins
+====
+
+Every top pin but the sample pins is on M4 on the west edge, with ``clk`` near
+the middle of it. Channels 0 and 1 take their samples on the south edge and
+channels 2 and 3 on the north edge, all on M7, each group directly above or
+below its partition's own sample pins. Channel 3's pins end at
+x = 251.856 um, west of the keep-out. The tables below are written by
+``scripts/integration_pins.tcl`` from the final databases of runs c5 and t7
+(``PINS_ODB`` names the database), and the supply pins are described under
+Power.
+
+.. list-table:: psr_top pins (344 x 344 um, origin at the lower left corner)
+   :header-rows: 1
+   :widths: 30 10 10 38 12
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Count
+   * - ``scan_in[19:0]``
+     - west
+     - M4
+     - y = 4.860 to 37.884
+     - 20
+   * - ``scan_out[19:0]``
+     - west
+     - M4
+     - y = 39.612 to 72.588
+     - 20
+   * - ``scan_en``
+     - west
+     - M4
+     - y = 74.364
+     - 1
+   * - ``test_mode``
+     - west
+     - M4
+     - y = 76.092
+     - 1
+   * - ``rst_n``
+     - west
+     - M4
+     - y = 77.820
+     - 1
+   * - ``axi_rst_n``
+     - west
+     - M4
+     - y = 79.548
+     - 1
+   * - ``timebase_sync``
+     - west
+     - M4
+     - y = 81.276
+     - 1
+   * - ``s_axi_araddr[11:0]``
+     - west
+     - M4
+     - y = 83.004 to 102.108
+     - 12
+   * - ``s_axi_arready``
+     - west
+     - M4
+     - y = 103.884
+     - 1
+   * - ``s_axi_arvalid``
+     - west
+     - M4
+     - y = 105.612
+     - 1
+   * - ``s_axi_rdata[31:0]``
+     - west
+     - M4
+     - y = 107.340 to 161.196
+     - 32
+   * - ``s_axi_rready``
+     - west
+     - M4
+     - y = 162.924
+     - 1
+   * - ``s_axi_rresp[1:0]``
+     - west
+     - M4
+     - y = 164.652 to 166.380
+     - 2
+   * - ``s_axi_rvalid``
+     - west
+     - M4
+     - y = 168.108
+     - 1
+   * - ``clk``
+     - west
+     - M4
+     - y = 171.996
+     - 1
+   * - ``s_axi_awaddr[11:0]``
+     - west
+     - M4
+     - y = 175.692 to 190.956
+     - 12
+   * - ``s_axi_awready``
+     - west
+     - M4
+     - y = 192.348
+     - 1
+   * - ``s_axi_awvalid``
+     - west
+     - M4
+     - y = 193.740
+     - 1
+   * - ``s_axi_wdata[31:0]``
+     - west
+     - M4
+     - y = 195.132 to 238.188
+     - 32
+   * - ``s_axi_wready``
+     - west
+     - M4
+     - y = 239.580
+     - 1
+   * - ``s_axi_wvalid``
+     - west
+     - M4
+     - y = 240.972
+     - 1
+   * - ``s_axi_bready``
+     - west
+     - M4
+     - y = 242.364
+     - 1
+   * - ``s_axi_bresp[1:0]``
+     - west
+     - M4
+     - y = 243.756 to 245.148
+     - 2
+   * - ``s_axi_bvalid``
+     - west
+     - M4
+     - y = 246.540
+     - 1
+   * - ``irq``
+     - west
+     - M4
+     - y = 247.932
+     - 1
+   * - ``axi_phase``
+     - west
+     - M4
+     - y = 249.324
+     - 1
+   * - ``smp0_valid``
+     - south
+     - M7
+     - x = 100.624
+     - 1
+   * - ``smp0_data[95:0]``
+     - south
+     - M7
+     - x = 100.880 to 124.880
+     - 96
+   * - ``smp1_valid``
+     - south
+     - M7
+     - x = 227.600
+     - 1
+   * - ``smp1_data[95:0]``
+     - south
+     - M7
+     - x = 227.856 to 251.856
+     - 96
+   * - ``smp2_valid``
+     - north
+     - M7
+     - x = 100.624
+     - 1
+   * - ``smp2_data[95:0]``
+     - north
+     - M7
+     - x = 100.880 to 124.880
+     - 96
+   * - ``smp3_valid``
+     - north
+     - M7
+     - x = 227.600
+     - 1
+   * - ``smp3_data[95:0]``
+     - north
+     - M7
+     - x = 227.856 to 251.856
+     - 96
+
+The partition's pins are one plan for all four placements. Positions are in
+the partition's own coordinates. A partition at (x0, y0) in the top has its
+``clk`` pin at (x0, y0 + 58.524), for example at (99.984, 58.524) for
+``u_ch0``.
+
+.. list-table:: psr_channel pins (117 x 117 um, origin at the lower left corner)
+   :header-rows: 1
+   :widths: 30 10 10 38 12
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Count
+   * - ``sum_valid``
+     - west
+     - M4
+     - y = 1.692
+     - 1
+   * - ``sum_data[127:0]``
+     - west
+     - M4
+     - y = 2.124 to 55.884
+     - 128
+   * - ``sum_ready``
+     - west
+     - M4
+     - y = 56.268
+     - 1
+   * - ``clk``
+     - west
+     - M4
+     - y = 58.524
+     - 1
+   * - ``rst_n``
+     - west
+     - M4
+     - y = 60.732
+     - 1
+   * - ``cfg_req``
+     - west
+     - M4
+     - y = 61.260
+     - 1
+   * - ``cfg_we``
+     - west
+     - M4
+     - y = 61.740
+     - 1
+   * - ``cfg_addr[11:0]``
+     - west
+     - M4
+     - y = 62.220 to 67.692
+     - 12
+   * - ``cfg_wdata[31:0]``
+     - west
+     - M4
+     - y = 68.172 to 83.532
+     - 32
+   * - ``cfg_ack``
+     - west
+     - M4
+     - y = 84.060
+     - 1
+   * - ``cfg_rdata[31:0]``
+     - west
+     - M4
+     - y = 84.540 to 99.900
+     - 32
+   * - ``mark_in[15:0]``
+     - west
+     - M4
+     - y = 100.380 to 107.820
+     - 16
+   * - ``mark_out[3:0]``
+     - west
+     - M4
+     - y = 108.300 to 109.788
+     - 4
+   * - ``chan_id[1:0]``
+     - west
+     - M4
+     - y = 110.316 to 110.796
+     - 2
+   * - ``scan_en``
+     - west
+     - M4
+     - y = 111.276
+     - 1
+   * - ``scan_in[3:0]``
+     - west
+     - M4
+     - y = 111.804 to 113.292
+     - 4
+   * - ``scan_out[3:0]``
+     - west
+     - M4
+     - y = 113.772 to 115.260
+     - 4
+   * - ``smp_valid``
+     - north
+     - M5
+     - x = 0.636
+     - 1
+   * - ``smp_data[95:0]``
+     - north
+     - M5
+     - x = 0.876 to 24.876
+     - 96
+
+Clock
+=====
+
+``clk`` is the only clock pin. ``axi_clk`` is made inside the top by a clock
+gate that passes every other ``clk`` pulse, so it runs at 500 MHz and rises
+with every other ``clk`` rise. The top's root buffer drives a trunk to the
+centre of an H-tree whose four equal branches end at the partitions' ``clk``
+pins. The top's own registers hang on a separate branch from the root.
+
+.. list-table:: Clock arrival at SS, from the top's ``clk`` pin unless noted
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Item
+     - Figure
+     - Source
+   * - Partition ``clk`` pins (taps), on estimated wires
+     - 302.2 ps
+     - run t7, tree stage
+   * - Spread of the four taps, SS and FF (limit 25 ps)
+     - 2.86 ps, 2.45 ps
+     - run t7, ``tap_spread.tcl``
+   * - Partition port registers, mean, from the partition's ``clk`` pin
+     - 238.7 ps
+     - run c5, final ECO
+   * - Top boundary flops against the partition port flops (limit 30 ps)
+     - 7.4 ps late, 8.8 ps early
+     - run t7, ``arrival_gap.tcl``
+   * - Top registers, insertion and skew
+     - 556.3 ps, 98.5 ps
+     - run t7, ``clock_report.tcl``
+   * - ``axi_clk`` registers, insertion (limit 700 ps)
+     - 434.5 ps
+     - run t7, ``clock_report.tcl``
+   * - All registers of both levels, insertion and skew (limits 600 ps,
+       100 ps)
+     - 584 ps, 126.6 ps
+     - run t7 with c5, flat (open)
+
+The port registers of every partition therefore see ``clk`` about 540 ps
+after the top's pin at SS (302.2 ps to the tap on estimated wires and
+238.7 ps inside), and the port budgets below count from such mean arrivals.
+At FF only the tap spread was measured. The Liberty views carry each level's
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+``clk``.
+
+AXI4-Lite and ``axi_phase``
+---------------------------
+
+The AXI4-Lite ports change and are sampled only at the ``clk`` edges at which
+``axi_clk`` rises. ``axi_phase`` tells the master which edges those are. It is
+registered on ``clk`` and is 1 in exactly the ``clk`` cycles that end with an
+``axi_clk`` rise, so a master clocked by ``clk`` drives and samples the AXI
+ports only at edges where it samples ``axi_phase`` = 1:
+
+.. code-block:: text
+
+   clk edge            e0   e1   e2   e3   e4   e5
+   axi_phase sampled    1    0    1    0    1    0
+   axi_clk rises        x         x         x
+   master moves         x         x         x
+
+While both resets are asserted, ``axi_phase`` is 1 in every cycle and the gate
+passes every pulse. A reset of one domain alone never changes the phase. With
+``test_mode`` = 1 the gate passes every pulse but ``axi_phase`` keeps toggling
+and no longer marks the ``axi_clk`` edges, so a master must not use it in the
+test modes.
+
+Resets
+======
+
+``rst_n`` resets the core domain (every ``clk`` flop: channels, merge,
+histograms, trend, access engine, time base and marker relay) and
+``axi_rst_n`` resets the AXI domain (slave, register bank and interrupt). Both
+are active low and asynchronous at the pins. Each enters a two-flop
+synchronizer on ``clk`` and then a pipelined reset tree, so the block needs
+``clk`` running for a reset to act. Both must be asserted together once after
+power-up, since that is the only time the ``axi_clk`` phase is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum low
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - Every core control flop resets, and summaries and records in flight
+       are lost. The register bank keeps its values. While the core is not
+       ready, an access that needs the core completes with SLVERR and
+       changes nothing. After the release the histograms are cleared
+       (256 clocks), the trend restarts and the time base starts again at 0.
+       ``axi_clk`` keeps its phase.
+   * - ``axi_rst_n`` alone
+     - 16 ``clk`` cycles
+     - The AXI ready and valid outputs are low, the register bank takes its
+       reset values and a pending request into the core is abandoned. Core
+       traffic continues and ``axi_clk`` keeps its phase.
+   * - both
+     - 16 ``clk`` cycles
+     - Each domain as above. The ``axi_clk`` phase register is set and the
+       gate passes every pulse while both are asserted.
+
+With x the first ``clk`` edge that samples ``rst_n`` high, the core logic of
+the top and of every channel runs from edge x+5, and core ready
+(``STATUS[0]``) reads 1 from then on. The AXI domain runs from the first
+``axi_clk`` edge at or after x+4, counted from its own pin. The SDC gives both
+pins a maximum delay of 500 ps to their synchronizers, measured without clock
+latency, and no hold check.
+
+Timing budgets
+==============
+
+Port delays count from the mean clock arrival at the registers of the level
+in question, the sign-off convention. Every SDC in the hand-off names the
+register nearest that mean with ``-reference_pin``. Setup uncertainty is
+30 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets
+and 10% on the SRAMs.
+
+Top pins
+--------
+
+The specification gives the budgets of the sample, time-base and AXI pins in
+the functional mode, and the top's sign-off configuration adds the scan
+ports, ``axi_phase`` and the test modes.
+Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 10 fF.
+
+.. list-table:: Top pin budgets (ns, min and max)
+   :header-rows: 1
+   :widths: 30 16 12 21 21
+
+   * - Pins
+     - Modes
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``smp0_*`` to ``smp3_*``
+     - all
+     - ``clk``
+     - 0 to 0.4
+     -
+   * - ``timebase_sync``
+     - all
+     - ``clk``
+     - 0 to 0.55
+     -
+   * - ``s_axi_*``, ``irq``
+     - ``func``
+     - ``axi_clk``
+     - 0 to 1.0
+     - 0 to 1.0
+   * - ``s_axi_*``, ``irq``
+     - ``shift``, ``capture``
+     - ``clk``
+     - 0 to 1.0
+     - 0 to 1.0
+   * - ``axi_phase``
+     - all
+     - ``clk``
+     -
+     - 0 to 0.5
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - ``clk``
+     - 0 to 0.2
+     - 0 to 0.2
+   * - ``scan_in``, ``scan_out``
+     - ``shift``, ``capture``
+     - ``clk``
+     - 0 to 5.0
+     - 0 to 5.0
+   * - ``rst_n``, ``axi_rst_n``
+     - all
+     - none
+     - at most 0.5 to the synchronizer
+     -
+
+In the functional mode the tester neither drives the scan inputs nor samples
+the scan outputs, so they get a fifth of the period. ``scan_en`` and
+``test_mode`` are held constant by case analysis in each mode.
+
+Partition pins
+--------------
+
+The partition keeps about 40% of the period on each side of a pin for its own
+flop and buffers. Its budgets are one set for all four placements, taken
+from the worst one, and ``build/handoff/psr_channel_budgets_<mode>.csv`` gives
+them pin by pin. The min budgets cover the 30 ps bound between the top's
+boundary flops and the port flops and about 30 ps of OCV on the unshared part
+of the tree. A sample pin has no flop in the top, so its budget is the top
+pin's 400 ps and about 100 ps of top wire.
+
+.. list-table:: Partition budgets (ns, from the mean ``clk`` arrival at the
+   partition's registers)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Pins
+     - Direction
+     - ``func`` (min, max)
+     - ``shift``, ``capture`` (min, max)
+   * - ``smp_valid``, ``smp_data``
+     - in
+     - -0.045, 0.5
+     - -0.045, 0.5
+   * - ``rst_n``, ``sum_ready``, ``mark_in``, ``chan_id``, ``cfg_req``,
+       ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``scan_in``
+     - in
+     - -0.06, 0.6
+     - -0.06, 6.0
+   * - ``scan_en``
+     - in
+     - -0.06, 0.2
+     - -0.06, 2.0
+   * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``, ``cfg_rdata``,
+       ``scan_out``
+     - out
+     - -0.06, 0.6
+     - -0.06, 6.0
+
+Note that the sign-off configuration lists ``scan_en`` with the link inputs
+(0.6 and 6.0 ns), while the partition's SDC gives the outside only a fifth of
+the period, because the partition keeps the rest for its tree of scan flops
+and clock gates. The partition is timed with the SDC's figures, so those are
+the budget, and the CSV files show both.
+
+Flat margins at the four placements
+-----------------------------------
+
+**To be filled from a later closure run.** The margins below come from the
+flat timing check over both levels (``scripts/flat_timing.tcl``), which times
+every boundary path of each placement against the partition's budgets. They
+have not been measured for each placement yet, so every margin cell reads
+"not measured". Setup margins are taken at SS and hold margins at FF.
+
+.. list-table:: Setup margin at SS (ns), to be filled
+   :header-rows: 1
+   :widths: 34 12 14 10 10 10 10
+
+   * - Port group
+     - Mode
+     - Budget max
+     - ``u_ch0``
+     - ``u_ch1``
+     - ``u_ch2``
+     - ``u_ch3``
+   * - samples in
+     - ``func``
+     - 0.5
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - link inputs
+     - ``func``
+     - 0.6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - link outputs
+     - ``func``
+     - 0.6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ``scan_en``
+     - ``shift``, ``capture``
+     - 2.0
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - scan and link pins
+     - ``shift``, ``capture``
+     - 6.0
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+
+.. list-table:: Hold margin at FF (ns), to be filled
+   :header-rows: 1
+   :widths: 34 12 14 10 10 10 10
+
+   * - Port group
+     - Mode
+     - Budget min
+     - ``u_ch0``
+     - ``u_ch1``
+     - ``u_ch2``
+     - ``u_ch3``
+   * - samples in
+     - all
+     - -0.045
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - link inputs
+     - all
+     - -0.06
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - link outputs
+     - all
+     - -0.06
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ``scan_en``
+     - ``shift``, ``capture``
+     - -0.06
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+
+Power
+=====
+
+Each partition has M1 and M2 rails (0.018 um on a 0.54 um pitch) and M5
+straps over the rows and over the SRAMs' M4 supply stripes (0.12 um wide, a
+VDD and VSS pair every 5.4 um), and its supply pins are those M5 straps. In
+the top of run t7, from which the views are made, the same rails and M5
+straps run in the bands and channels and over the top's SRAMs, under an M8
+and M9 mesh of 1.6 um straps, a pair every 25 um. Via stacks join the M8
+straps to the top's M5 straps and to the partitions' M5 pins wherever they
+cross. M2 and M8 both run east to west, so the rails reach the mesh only
+through the M5 straps. Nothing is drawn in the keep-out.
+
+The chip feeds the block from bumps on M9, a bump every 50 um on each rail's
+M9 straps. The top's sign-off configuration represents each 16 um pad by five
+points 4 um apart, generated by ``scripts/power_sources.tcl`` from the routed
+top. SRAMs count
+3 mW per 256x128 and 5 mW per 256x256 for the IR check.
+
+The specification's 3% static drop per rail is shared out between the levels,
+since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Level
+     - Share
+     - Measured
+   * - ``psr_channel``
+     - 1%
+     - 0.28% (run c5, sign-off)
+   * - ``psr_top``
+     - 2%
+     - VDD 4.31%, VSS 4.94% with one feed point a bump (run t7, sign-off);
+       VDD 3.38%, VSS 3.88% with five points a pad (a later
+       ``signoff run --only ir`` on t7), worst over ``u_ch1`` and ``u_ch3``
+
+Keep-out
+========
+
+The north-east corner from 258 um to 344 um in x and in y (a quarter of the
+side) is reserved for the ADC sample-clock PLL. It holds no cells, no rows,
+no routing and no grid on any layer. The top's database has a placement
+blockage and an obstruction on M1 to M9 there, and the grid script leaves it
+out. ``u_ch3`` ends at y = 244 um, 14 um below it, and channel 3's sample
+pins end west of it. Note that the top's LEF is written with
+``-bloat_occupied_layers``, so it obstructs the whole outline on every
+layer, the keep-out included. How the PLL and its wiring enter that corner is
+for the chip to decide.
+
+Test
+====
+
+Full scan covers both levels. There are 20 chains: ``scan_in[4c+3:4c]`` and
+``scan_out[4c+3:4c]`` are channel c's four chains, and bits 19 to 16 are the
+top's own four chains, which held 2,704, 2,704, 2,704 and 2,705 flops in run
+t3. The chains are stitched after placement and start and end at the west
+edge. ``scan_en`` selects shift in every scan flop and is also the test
+enable of every clock gate. ``test_mode`` is static, 1 in both test modes,
+and opens the AXI clock gate so that the AXI flops shift and capture on every
+``clk`` pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 44
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - ``axi_clk``
+   * - ``func``
+     - 1.0 ns
+     - 0
+     - 0
+     - 2.0 ns, every other ``clk`` pulse
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 1
+     - not defined, the gate passes ``clk``
+   * - ``capture``
+     - 10 ns
+     - 0
+     - 1
+     - not defined, the gate passes ``clk``
+
+The scan shift simulation passes through every chain of the partition's final
+netlist. The top's, with all four partitions as netlists, did not finish
+within its 40-minute limit, so the top's chains are traced but not flushed.
+
+Hand-off views
+==============
+
+``make -j2 views`` writes the views into ``build/handoff/`` from the final
+databases of both levels, the partition's abstract and the parasitics of the
+last sign-off run at each level, and fails with a message naming any of them
+that is missing, or any sign-off parasitics older than their database. It
+makes every view again on each run, in one OpenROAD session per level and
+mode or corner, and ends with ``MANIFEST.txt``, which lists every file with
+its size and SHA-256 and the commit it was built from (with ``-dirty`` when
+the checkout had changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``psr_top.gds``
+     - The assembled layout. The flow's GDS of the top already holds the
+       partition's layout, and the step checks that every cell under
+       ``psr_channel`` has the same shapes and placements as the partition's
+       own final GDS (it would merge that GDS in if the cell were empty).
+   * - ``psr_channel.lef``, ``psr_top.lef``
+     - Abstracts written by ``write_abstract_lef -bloat_occupied_layers``.
+       The partition's must equal, byte for byte, the abstract that the
+       top's flow and sign-off read.
+   * - ``psr_channel_{ss,tt,ff}.lib``, ``psr_top_{ss,tt,ff}.lib``
+     - Timing models of the functional mode, each written in a session that
+       loads only its corner, from the functional SDC without driving
+       cells. The top's models read the partition's.
+   * - ``psr_channel.v``, ``psr_top.v``
+     - Final netlists without supply pins. The top's instantiates
+       ``psr_channel`` four times.
+   * - ``psr_channel.pg.v``, ``psr_top.pg.v``
+     - The same with supply pins. Both kinds leave out the cells without
+       signal pins (taps, fill and decap), which are only in the layout.
+   * - ``psr_channel_{ss,tt,ff}.spef``, ``psr_top_{ss,tt,ff}.spef``
+     - The parasitics that sign-off extracted and read.
+   * - ``psr_channel_{func,shift,capture}.sdc``,
+       ``psr_top_{func,shift,capture}.sdc``
+     - Each mode's constraints, written by ``write_sdc`` after the level's
+       SDC was read on its final database at SS. They source nothing, and
+       times are in ps.
+   * - ``psr_channel_budgets_{func,shift,capture}.csv``
+     - The partition's port budgets a bus per row: the sign-off
+       configuration's max and min in ns, the SDC's delay on the pin, the
+       clock, its period and the reference register.
+   * - ``logs/``
+     - One log per session, and a read-back of each level and mode in
+       ``sta`` from the hand-off's own netlist, SS parasitics, models and SDC.
+
+Estimates and limits of the views
+=================================
+
+Several figures and views rest on models rather than on the layout, and are
+estimates:
+
+* The SRAMs have a typical Liberty view only, used at every corner with 10%
+  OCV. Every timing figure and model that includes an SRAM path is an
+  estimate. The kit has no SRAM layout, so the SRAM cells in
+  ``psr_top.gds`` are empty and the chip must supply them.
+* The top's sign-off timing and the top's models time each partition by its
+  Liberty abstract. Flat timing over both netlists is the check that covers
+  the boundary, and it is still open.
+* The extraction has one corner, so the SS, TT and FF SPEF files of a level
+  hold the same values. The partition's SPEF writes the escaped names of a
+  few tree buffers (``clkbuf_0_u_ring/...``) with the divider ``|``, which
+  matches the netlist but not the database.
+* The Liberty models describe the functional mode only. ``scan_en``,
+  ``test_mode`` and the two constant response bits (``s_axi_bresp[0]``,
+  ``s_axi_rresp[0]``) have no arcs. Because a model cannot refer to a clock
+  generated inside it, the top's models time the ``axi_clk`` registers on
+  ``clk`` through the gate, so the AXI ports' arcs are related to ``clk``. A
+  chip that times the top by its model must therefore give the paths to and
+  from the AXI ports two ``clk`` cycles (``set_multicycle_path -setup 2``
+  and ``-hold 1``), as ``axi_phase`` implies.
+
+What stays open
+===============
+
+The open items stand in ``signoff/pending`` with their figures, and the
+README gives the status. For the chip they mean:
+
+* Top timing at sign-off (run t7): hold misses on 234 endpoints at SS and
+  919 at FF, worst -115.6 ps and -97.0 ps, mostly on scan inputs, with the
+  worst paths starting at ``axi_clk`` registers, and 63 pins over the slew
+  limit at SS.
+* Flat timing over both levels (run t7 with c5) misses setup at SS
+  (-228.9 ps) and hold at SS and FF in the functional mode, hold at FF in
+  shift and hold at SS and FF in capture. The register skew over both
+  levels is 126.6 ps against 100 ps.
+* Top DRC: 384 markers of M6.W.2 at crossings of the grid's M5 and M8
+  straps.
+* Static IR drop at the top is over its 2% share (see Power).
+* One clock pin inside the partition is 0.77 ps over the TT slew limit.
+* The top's scan shift simulation did not finish.
+* The constraint and flow fixes written after run t7 (the scan ports'
+  functional budget, slew repair on global routes, a port buffer on the top's
+  chain ends) are committed but the top has not been rebuilt with them. The
+  top's SDC in the hand-off is written from the current constraints, so its
+  functional scan budget is a fifth of the period, while run t7 was signed
+  off against half of it.
