@@ -62,8 +62,8 @@
       "+test=sync",
       "+test=pct",
       "+test=reset",
-      "+test=reset +shift=1",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset +shift=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ring",
       "+test=gaps",
       "+test=regs",

@@ -172,8 +172,11 @@ the plan, and S4 to S6 from a pass over the RTL against the plan.
      - serious
      - A pending clear stops the queue and host reads but never an update
        in flight, which writes all four counts before the clear starts.
-     - None yet. Needs a ``HIST_CLEAR`` under full traffic in
-       ``+test=pct``.
+     - ``+test=pct``: 40 steps of clears under full traffic in every phase
+       of the summary period, with a host read waiting for each of half of
+       them, ``HIST_COUNT`` against the model and the final histograms bin
+       by bin. The histogram unit from before the fix fails it (reads never
+       answered, ``HIST_COUNT`` stuck).
    * - S6
      - A ``HIST_CLEAR`` of channel c during a percentile scan of c starts
        when the scan ends, so c's queue is held for about 530 clocks. At one
@@ -185,5 +188,9 @@ the plan, and S4 to S6 from a pass over the RTL against the plan.
        are served before a following clear starts. The queue then peaks at
        11 entries with steady traffic and 15 with the merge's bursts, and a
        waiting read is answered within about 270 clocks.
-     - None yet. Needs a ``HIST_CLEAR`` during a scan under full traffic in
-       ``+test=pct``.
+     - ``+test=pct``: on every channel a clear 8, 150, 280 and 330 clocks
+       after a scan command under full traffic, with a host read of the
+       channel, the scan result, the read's answer time (512 clocks) and
+       counts, and the histograms against the model. Without the fix the
+       waiting read took 514 to 516 clocks and saw the cleared histogram,
+       and a lost summary showed in the final histogram.

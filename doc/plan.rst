@@ -1184,9 +1184,18 @@ pins only, and its AXI master moves only at edges where it samples
 ``tests/cases/``. Every run compares ring records, each channel's last
 summary (read through ``SUMMARY0`` to ``SUMMARY3``), histograms and the
 channel counters with the model, checks that ``axi_phase`` alternates outside a
-reset of both domains, and ends with ``BENCH PASS``. The runs below are ten
-invocations of one testbench, and all of them together stay under
-40 seconds.
+reset of both domains, and ends with ``BENCH PASS``. The runs below are twelve
+invocations of one testbench, the most that sign-off takes, and all of them
+together stay under 40 seconds.
+
+A clear under traffic may or may not catch a summary that is merged close to
+it, so a run with such clears checks ranges rather than exact counts. A
+histogram always holds consecutive summaries of its channel, those applied
+since its last clear started. The model bounds ``HIST_COUNT`` at each read and
+at the end, and the testbench checks every final histogram bin by bin against
+the newest ``HIST_COUNT`` summaries of the channel. A scan must give the
+percentiles of one histogram of consecutive summaries that the model allows,
+with its size inside the counts read before and after the scan.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1195,9 +1204,9 @@ invocations of one testbench, and all of them together stay under
    * - Run
      - Covers
    * - ``+test=workload``
-     - All four channels at full rate with cycles of 128 to 200 clocks, one
-       of them detecting on i, trend words against the model, the throughput
-       figures (``FIGURE lanes``, ``FIGURE gsps_per_channel``,
+     - All four channels at full rate with cycles of 128 to 200 samples (32 to
+       50 clocks), one of them detecting on i, trend words against the model,
+       the throughput figures (``FIGURE lanes``, ``FIGURE gsps_per_channel``,
        ``FIGURE summaries_lost``) and the activity for power.
    * - ``+test=edges``
      - An edge in each lane, hysteresis against chatter, a single sample
@@ -1214,6 +1223,19 @@ invocations of one testbench, and all of them together stay under
      - Three rounds of percentile scans on all four channels under full
        traffic, with a different percentile per metric. The RTL asserts that
        ``sum_ready`` stays high outside reset and that no queue overflows.
+       Then 40 steps of ``HIST_CLEAR`` under full traffic on one to four
+       channels, at least 653 clocks apart so that the clears fall in every
+       phase of the summary period and meet updates in flight. Each step
+       adds a host read of a cleared bin, which waits for the clear and is
+       answered within 512 clocks without the cleared counts, or a second
+       clear while the first runs (ignored), or a second clear just after
+       the first ends. Then on every channel a clear 8, 150, 280 and 330
+       clocks after a scan command of the same channel, followed by a read
+       of the scanned histogram's fullest bin. The read is answered within
+       512 clocks, and when it was issued during the scan (8 and 150 clocks)
+       it is answered before the clear, with counts the scan could see. The
+       scan result is that of the histogram before the clear. ``HIST_COUNT``
+       is checked against the model after each clear.
    * - ``+test=reset``
      - Both resets released after 16 clocks and an access in the first cycle
        after; each reset kind asserted for 16 clocks in every cycle of an
@@ -1222,12 +1244,23 @@ invocations of one testbench, and all of them together stay under
        reset that restores the bank; then core, AXI and both resets of
        16 clocks in mid-traffic, with records of every channel checked
        against the top's time base after each.
-   * - ``+test=reset +shift=1``
-     - The same with every event one clock later, so the other
-       ``axi_clk`` phase.
-   * - ``+test=reset``, random start
+   * - ``+test=reset +shift=1``, random start
      - The same from a random initial state of every flop
-       (``+verilator+rand+reset+2 +verilator+seed+7``).
+       (``+verilator+rand+reset+2 +verilator+seed+7``), with the program's
+       first reset one clock longer, so that every later program event
+       falls on the other ``axi_clk`` phase.
+   * - ``+test=reset_sweep``, random start
+     - From a random initial state (``+verilator+rand+reset+2
+       +verilator+seed+11``), the resets swept across their ends and across
+       transfers between ``clk`` and ``axi_clk``, every reset 16 clocks
+       long. Then a program with full traffic on all four channels and
+       resets timed exactly, so that the model knows the last reset edge:
+       a core reset alone during a scan with a host read of the scanned
+       channel waiting, both resets with the AXI pin released seven clocks
+       before the core pin during a scan, an AXI reset alone during a scan
+       with a host read waiting, and a 600-clock AXI reset in which a scan
+       ends and a sync comes. Records, histograms and trend words of the
+       last segment span both AXI resets. The cases are listed below.
    * - ``+test=ring``
      - Ring reads while records land, ``SUMMARY`` snapshots, ``freeze`` and
        its release with the frozen records checked.
@@ -1252,6 +1285,71 @@ invocations of one testbench, and all of them together stay under
        the bound; then all four channels closing within a few clocks of each
        other across bucket boundaries, with a ``TREND_CFG`` change in
        mid-traffic.
+
+The reset cases are covered as follows. Every reset below is 16 clocks long,
+the minimum length of section Resets, unless the case says otherwise. Here x
+is the first edge that samples the reset pin high again.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Run
+   * - Core reset alone in mid-traffic: records against the model after it,
+       an AXI access that needs the core completes with SLVERR, the
+       register bank kept
+     - ``+test=reset``
+   * - Core reset alone during a scan with a host read waiting: SLVERR, no
+       ``pct_done``, ``STATUS`` 0x3D after core ready and 0x1 after the
+       clear, ``PCT_RESULT`` 0, a register of the bank read at x
+     - ``+test=reset_sweep``
+   * - AXI reset alone in mid-traffic: the bank back to its reset values,
+       records, histograms and trend words of the channels unbroken
+       across it, the trend restarted by ``TREND_CFG`` going back to 10
+     - ``+test=reset_sweep``
+   * - AXI reset alone during a scan with a host read waiting: the read
+       abandoned, the first core access after the reset gets its own
+       answer, the scan completes with the settings it started with
+     - ``+test=reset_sweep``
+   * - AXI reset in which a scan ends and a sync comes (600 clocks): no
+       interrupt bit, ``PCT_RESULT`` and ``SYNC_*`` keep the core's values
+     - ``+test=reset_sweep``
+   * - Both resets released together, and both during a scan with the AXI
+       pin released seven clocks before the core pin (17 and 24 clocks)
+     - ``+test=reset``, ``+test=reset_sweep``
+   * - A core access started in each of the 14 clocks from x - 1 on (reads
+       and writes): SLVERR and no effect while core ready is 0, OKAY with
+       its effect when taken from x + 5 on, ``IND_ADDR`` stepped only by an
+       OKAY
+     - ``+test=reset_sweep``
+   * - An access started in each of the 8 clocks from x - 1 on after an AXI
+       reset: not taken before x + 4, then served as usual; the AXI ready
+       and valid outputs low from the fifth edge of every AXI reset to
+       x + 3
+     - ``+test=reset_sweep`` (outputs checked in every run)
+   * - An access in the first clock after each kind of reset
+     - ``+test=reset``
+   * - A ``timebase_sync`` rise sampled in each clock from x - 3 to x + 8
+       of a core reset: the first that counts is at x + 4, with T = 0; the
+       time-base offset after each exactly timed reset puts T = 0 at x + 4
+     - ``+test=reset_sweep``
+   * - A sync in each clock from x - 22 to x + 10 of an AXI reset: no
+       interrupt bit up to x, the bit set from x + 8 on, every sync counted
+     - ``+test=reset_sweep``
+   * - Each reset kind asserted in each cycle of an indirect read
+     - ``+test=reset``
+   * - Each reset kind asserted in each cycle of an indirect write and of a
+       ``PCT_CMD`` write: a core reset undoes the write, after an AXI reset
+       the write has landed or not and the next core access gets its own
+       answer, the percentile unit is never left busy
+     - ``+test=reset_sweep``
+   * - Power-up from a random state with both resets, the core released
+       after 16 clocks and the AXI domain 5 clocks later, and a read in the
+       first clock after that
+     - ``+test=reset_sweep``
+   * - Power-up from a random state with both released together
+     - ``+test=reset +shift=1``
 
 Beside the testbench and the sign-off command, the project's own checks are a
 scan shift simulation through every chain, a four-state simulation (Icarus)

@@ -14,7 +14,7 @@ COMMAND = "python3 model/gen_cases.py"
 KIND = {
     "wave": 1, "sync": 2, "cfg": 3, "axiw": 4, "core_reset": 5, "axi_reset": 6, "both_reset": 7,
     "snap": 8, "pct": 9, "ringpeek": 10, "syncchk": 11, "ringchk": 12, "calib": 13, "end": 14,
-    "readchk": 15,
+    "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19,
 }
 
 # check flags in the header
@@ -24,19 +24,47 @@ CHECK_TREND = 8
 CHECK_SUMMARY = 16
 CHECK_FIGURES = 32
 CHECK_COUNTS = 64
+CHECK_SUFFIX = 128
+
+# flags of a percentile event
+PCT_START_ONLY = 1
+PCT_CHECK_ONLY = 2
+PCT_NO_IRQ = 4
+# flag of a histogram read that a reset cuts, and the bench's codes of its outcome
+READ_MAY_FAIL = 1
+SLVERR = 2
+ABORTED = 4
 
 # AXI byte addresses
+STATUS = 0x004
+IRQ_STATUS = 0x008
 BIN_MAP = 0x020
 PCT_CFG = 0x030
 PCT_CMD = 0x034
 HIST_CLEAR = 0x038
 TREND_CFG = 0x03C
+PCT_RESULT = 0x040
 HIST_COUNT = 0x050
+IND_ADDR = 0x070
 
 # core clocks of a histogram clear
 CLEAR_CLOCKS = 256
 # clocks from a register read's request to the read of the core's value, at most
 READ_WINDOW = 40
+# a summary reaches the top's input flop this many clocks after the arrival of its closing word
+LINK_LATENCY = 49
+# percentile scan: thresholds and 256 reads, and the clocks before it can start
+SCAN_CLOCKS = 264
+SCAN_START = 60
+# A scan or a clear can hold a whole queue, which is served before a following clear.
+BACKLOG = 16
+BACKLOG_CLOCKS = 8 * BACKLOG + 32
+# no scan of a channel in this many clocks before a count of it is read
+SCAN_HOLD = 900
+# every AXI access is answered within this many clocks
+ANSWER_CLOCKS = 512
+# extra clocks for the update in flight that a clear waits for
+CLEAR_WAIT = 32
 
 TREND_VARIANTS = 32
 TREND_D_MIN = -4
@@ -61,6 +89,10 @@ class Program:
         self.drain = 1500
         self.end_edge = None
         self.release = reset_edges
+        # with clears that may or may not catch a summary, the histograms are checked as the
+        # newest summaries of their channel, as many as HIST_COUNT says
+        self.suffix = False
+        self.first_records = 0
         self.add(0, "both_reset", length=reset_edges)
 
     def add(self, edge, kind, **fields):
@@ -75,10 +107,10 @@ class Program:
         return self.add(edge, "cfg", channel=channel, addr=addr, data=data,
                         window=(edge, edge + self.window))
 
-    def axiw(self, edge, addr, data, window=None):
+    def axiw(self, edge, addr, data, window=None, effect=None):
         """A register write. With a window, the bench checks that it completes within it, and
         its effect is taken anywhere from its edge to a few clocks after that."""
-        effect = (edge, edge + (window or self.window) + 4)
+        effect = effect or (edge, edge + (window or self.window) + 4)
         if BIN_MAP <= addr < BIN_MAP + 16:
             self.bin_maps[(addr - BIN_MAP) // 4] = data
         if addr == PCT_CFG:
@@ -89,6 +121,29 @@ class Program:
         if addr == HIST_CLEAR:
             self.clears.append((effect, data & 0xF))
         return self.add(edge, "axiw", addr=addr, data=data, length=window or 0)
+
+    def clear(self, edge, mask, effect=None, ignored=False):
+        """HIST_CLEAR. Its effect window covers the start of the clear, which waits for the
+        update in flight. A clear of channels that are already clearing is ignored."""
+        if ignored:
+            return self.add(edge, "axiw", addr=HIST_CLEAR, data=mask)
+        return self.axiw(edge, HIST_CLEAR, mask, effect=effect or (edge, edge + self.window + 4 + CLEAR_WAIT))
+
+    def pct(self, edge, channel, flags=0, slack=None):
+        """A percentile scan; slack is how late the bench may start it after its edge."""
+        event = self.add(edge, "pct", channel=channel, addr=flags)
+        event.pct_cfg = self.pct_cfg
+        event.slack = self.window if slack is None else slack
+        return event
+
+    def bank_reset(self, edge, length):
+        """The register bank of an AXI reset: the core takes its reset values."""
+        if any(self.bin_maps):
+            raise SystemExit(f"{self.name}: an AXI reset with bin maps set is not modelled")
+        self.pct_cfg = 0x80808080
+        if self.trend_shift != 10:
+            self.trend_shift = 10
+            self.trend_restarts.append(((edge, edge + length + 8), 10))
 
     def setup_channel(self, edge, channel, ctrl, th_hi=500, th_lo=-500, holdoff=32,
                       timeout=16384, duty_th=0, step=None):
@@ -102,9 +157,14 @@ class Program:
             edge += step
         return edge
 
-    def calibrate(self, edge):
+    def calibrate(self, edge, exact_release=None):
+        """A sync and its read-back, which give the time-base offset. With the release of an
+        exactly timed core reset, the bench also checks that T was 0 at its last reset edge."""
         self.add(edge, "sync", length=2)
-        self.add(edge + 20, "calib")
+        calib = self.add(edge + 20, "calib")
+        if exact_release is not None:
+            calib.addr = 1
+            calib.data = (-(exact_release + 4)) & 0xFFFFFFFF
         return edge + 20 + self.window
 
     def end(self, edge):
@@ -160,6 +220,7 @@ def choose_ring_checks(program, entries, ring_end, masks):
     last, stride = program.ring_policy
     current = sorted(ring_end.values())
     chosen = set(current[-last:]) if last else set()
+    chosen |= set(current[:program.first_records])
     for position, index in enumerate(current):
         record = entries[index].record
         special = record["timeout"] or record["forced"] or masks[index][0]
@@ -179,8 +240,17 @@ def hist_members(program, results):
     """Summaries of the final segment in each channel's histogram at the end, by channel.
 
     Clears are taken from the final segment only, since a core reset clears every histogram.
-    A summary that may or may not survive a clear makes the run inexact, so it is refused.
+    A summary that may or may not survive a clear makes the run inexact, so it is refused,
+    unless the run checks its histograms as a suffix; then the possible members are listed.
     """
+    if program.suffix:
+        members = [set() for _ in range(4)]
+        for r in results.values():
+            view = HistView(program, r)
+            for c in range(4):
+                fates = view.fates(c, view.clears[c])
+                members[c] |= {e.index for e, fate in zip(view.entries[c], fates) if fate is not False}
+        return [sorted(kept) for kept in members]
     members = None
     for choice, r in results.items():
         release = final_release(program, r)
@@ -204,6 +274,144 @@ def hist_members(program, results):
     return members
 
 
+class HistView:
+    """What each channel's histogram can hold over time, in one variant of a run.
+
+    Summaries of a channel are applied in their order, so a histogram always holds a run of
+    consecutive summaries: those applied since the last clear started. A clear removes every
+    summary applied before its start, which lies in its effect window.
+    """
+
+    def __init__(self, program, result):
+        self.program = program
+        release = final_release(program, result)
+        windows = m.emission_windows(result)
+        self.entries = []
+        self.windows = []
+        self.clears = []
+        for c in range(4):
+            final = [e for e in result.records[c] if e.segment == result.final_segment]
+            self.entries.append(final)
+            arrivals = []
+            for e in final:
+                low, high = windows[(c, e.index)]
+                arrivals.append((max(low, e.edge + LINK_LATENCY), high))
+            self.windows.append(arrivals)
+            self.clears.append(sorted(effect for effect, mask in program.clears
+                                      if mask >> c & 1 and effect[0] > release))
+
+    def fates(self, c, clears):
+        return [m.hist_membership(w, clears) for w in self.windows[c]]
+
+    def removed(self, c, edge):
+        """Least and greatest number of c's first summaries removed by the clears before edge."""
+        for low, high in self.clears[c]:
+            if low <= edge and edge <= high + CLEAR_CLOCKS + BACKLOG_CLOCKS:
+                raise SystemExit(f"{self.program.name}: channel {c} at {edge} meets a clear")
+        fates = self.fates(c, [cut for cut in self.clears[c] if cut[1] < edge])
+        least = 0
+        while least < len(fates) and fates[least] is False:
+            least += 1
+        most = least
+        while most < len(fates) and fates[most] is None:
+            most += 1
+        if any(fate is not True for fate in fates[most:]):
+            raise SystemExit(f"{self.program.name}: channel {c} clears at {edge} remove no prefix")
+        return least, most
+
+    def applied(self, c, early, late):
+        """Least number of c's summaries certainly applied by early, and most applied by late."""
+        least = sum(1 for low, high in self.windows[c] if high + m.HIST_SLACK < early)
+        most = sum(1 for low, high in self.windows[c] if low <= late)
+        return least, most
+
+    def bins(self, c, j):
+        return m.summary_bins(self.entries[c][j].summary, self.program.bin_maps)
+
+    def count_range(self, c, edge):
+        """HIST_COUNT of c read from edge to edge + READ_WINDOW."""
+        for low, high in self.clears[c]:
+            if low <= edge + READ_WINDOW and edge <= high + CLEAR_CLOCKS + BACKLOG_CLOCKS:
+                raise SystemExit(f"{self.program.name}: read of channel {c} at {edge} meets a clear")
+        for event in self.program.events:
+            if event.kind in ("pct", "pctclear") and event.channel == c \
+                    and edge - SCAN_HOLD <= event.edge <= edge + READ_WINDOW:
+                raise SystemExit(f"{self.program.name}: read of channel {c} at {edge} meets a scan")
+        fates = self.fates(c, [cut for cut in self.clears[c] if cut[0] <= edge + READ_WINDOW])
+        least = sum(1 for (low, high), fate in zip(self.windows[c], fates)
+                    if fate is True and high + m.HIST_SLACK < edge)
+        most = sum(1 for (low, high), fate in zip(self.windows[c], fates)
+                   if fate is not False and low <= edge + READ_WINDOW)
+        return least, most
+
+    def final_range(self, c):
+        fates = self.fates(c, self.clears[c])
+        return sum(1 for fate in fates if fate is True), sum(1 for fate in fates if fate is not False)
+
+
+def pct_candidates(program, view, masks, event, read_bin=None):
+    """Percentile results of every histogram that a scan may see: summaries k to a - 1, with
+    k removed by the clears before it and a applied by its start. With read_bin, each also
+    gives the bounds of a host read of that bin (metric 0) answered after the scan, which may
+    see up to a backlog of further summaries."""
+    c = event.channel
+    edge = getattr(event, "scan_edge", event.edge)
+    k_low, k_high = view.removed(c, edge)
+    a_low, a_high = view.applied(c, edge, edge + event.slack + SCAN_START)
+    entries = view.entries[c]
+    candidates = set()
+    for k in range(k_low, k_high + 1):
+        histogram = [[0] * 4 for _ in range(256)]
+        known = True
+        for a in range(k, max(a_high, k) + 1):
+            if a > k:
+                e = entries[a - 1]
+                for metric, b in enumerate(view.bins(c, a - 1)):
+                    histogram[b][metric] += 1
+                if not masks[c][e.index][2]:
+                    known = False
+            if a < a_low:
+                continue
+            results = m.percentiles(histogram, a - k, event.pct_cfg)
+            word = results[0] | (results[1] << 8) | (results[2] << 16) | (results[3] << 24)
+            low = high = 0
+            if read_bin is not None:
+                low = sum(1 for j in range(k, a) if view.bins(c, j)[0] == read_bin)
+                high = sum(1 for j in range(k, min(a + BACKLOG, len(entries))) if view.bins(c, j)[0] == read_bin)
+            candidates.add((word, 1 if a > k else 0, 1 if known else 0, k, a, low, high))
+    return candidates
+
+
+def pct_read_bin(view, event):
+    """The metric-0 bin that the scanned histogram certainly holds most of."""
+    c = event.channel
+    k_low, k_high = view.removed(c, event.edge)
+    a_low, a_high = view.applied(c, event.edge, event.edge + event.slack + SCAN_START)
+    counts = {}
+    for j in range(k_high, a_low) if a_low > k_high else range(k_low, a_high):
+        b = view.bins(c, j)[0]
+        counts[b] = counts.get(b, 0) + 1
+    return max(counts, key=lambda b: (counts[b], -b)) if counts else 0
+
+
+def clear_read(view, event):
+    """Bin and bounds of a host read of c's histogram that waits for a clear of c. The bin is
+    the one that the clear certainly empties of most summaries."""
+    c = event.channel
+    clears = [cut for cut in view.clears[c] if cut[0] <= event.edge]
+    fates = view.fates(c, clears)
+    counts = {}
+    for j, fate in enumerate(fates):
+        if fate is False:
+            b = view.bins(c, j)[0]
+            counts[b] = counts.get(b, 0) + 1
+    read_bin = max(counts, key=lambda b: (counts[b], -b)) if counts else 0
+    late = event.edge + ANSWER_CLOCKS
+    high = sum(1 for j, ((low, _), fate) in enumerate(zip(view.windows[c], fates))
+               if fate is not False and low <= late and view.bins(c, j)[0] == read_bin)
+    return read_bin, high
+
+
 def figure_window(entries, chosen):
     """First and last record of the longest run of normal closes read back from the ring whose
     ends fall at the same lane, so that the time between them is a whole number of words."""
@@ -225,14 +433,49 @@ def figure_window(entries, chosen):
     return best
 
 
+def event_checks(program, results, masks, events, cursor, put):
+    """Fills in what the bench checks at histogram reads and scans, over every variant, and
+    puts the lists of possible percentile results after the events. Returns the next address."""
+    views = [HistView(program, r) for r in results.values()]
+    for event in events:
+        if event.kind in ("pct", "pctclear"):
+            if event.addr & PCT_START_ONLY and event.kind == "pct":
+                continue
+            read_bin = None
+            if event.kind == "pctclear":
+                read_bin = pct_read_bin(views[0], event)
+                event.aux = [read_bin, 1 if event.read_checked else 0]
+            candidates = set()
+            for view in views:
+                candidates |= pct_candidates(program, view, masks, event, read_bin)
+            event.data = cursor
+            event.length = len(candidates)
+            for word, valid, known, k, a, low, high in sorted(candidates, key=lambda x: (x[3], x[4], x[0])):
+                put(cursor, word | (valid << 32) | (known << 33) | (k << 64) | (a << 80) | (low << 96)
+                    | (high << 128))
+                cursor += 1
+        elif event.kind == "readrange":
+            c = (event.addr - HIST_COUNT) // 4
+            ranges = [view.count_range(c, event.edge) for view in views]
+            event.data = min(low for low, _ in ranges)
+            event.length = max(high for _, high in ranges)
+        elif event.kind == "histread" and not getattr(event, "aux", [0])[0] & READ_MAY_FAIL:
+            read_bin, high = clear_read(views[0], event)
+            highs = [high] + [clear_read(view, event)[1] for view in views[1:]]
+            event.addr = read_bin << 2
+            event.data = 0
+            event.length = max(highs)
+    return cursor
+
+
 def build(program, out_dir):
-    if program.clears and any(e.kind == "pct" for e in program.events):
-        raise SystemExit(f"{program.name}: percentile results are listed only for runs without clears")
     results = run_variants(program)
     base = results["lo"]
     masks = compare_records(program, results)
     final = base.final_segment
     members = hist_members(program, results)
+    if program.suffix and not all(certain for channel in masks for _, _, certain in channel):
+        raise SystemExit(f"{program.name}: a suffix check needs the bins of every summary")
     figure_windows = []
 
     lines = {}
@@ -240,9 +483,10 @@ def build(program, out_dir):
     def put(address, value):
         lines[address] = value
 
-    # events
+    # events, then the percentile lists they point to
     event_base = 16
     events = sorted(program.events, key=lambda e: e.edge)
+    cursor = event_checks(program, results, masks, events, event_base + len(events), put)
     for j, event in enumerate(events):
         word = event.edge & 0xFFFFFFFF
         word |= KIND[event.kind] << 32
@@ -265,8 +509,9 @@ def build(program, out_dir):
             word |= (w.on & 1) << 256
             word |= (w.shape & 7) << 257
             word |= (w.seed & 0xFFFFFFFF) << 260
+        for k, value in enumerate(getattr(event, "aux", [])):
+            word |= (value & 0xFFFFFFFF) << (128 + 32 * k)
         put(event_base + j, word)
-    cursor = event_base + len(events)
 
     # records and summaries
     record_info = []
@@ -322,7 +567,6 @@ def build(program, out_dir):
 
     # histograms: bounds per bin and metric
     hist_info = []
-    pct_info = []
     for c in range(4):
         final_entries = [base.records[c][j] for j in members[c]]
         low = [[0] * 4 for _ in range(256)]
@@ -355,25 +599,6 @@ def build(program, out_dir):
             cursor += 1
         hist_info.append((hist_base, cursor - hist_base, uncertain))
 
-        # percentile results for every count the scan can see
-        pct_base = cursor
-        histogram = [[0] * 4 for _ in range(256)]
-        known = True
-        scans = any(e.kind == "pct" for e in program.events)
-        for n in range(len(final_entries) + 1 if scans else 0):
-            results_n = m.percentiles(histogram, n, program.pct_cfg)
-            word = results_n[0] | (results_n[1] << 8) | (results_n[2] << 16) | (results_n[3] << 24)
-            word |= (1 if n else 0) << 32
-            word |= (1 if known else 0) << 33
-            put(cursor, word)
-            cursor += 1
-            if n < len(final_entries):
-                e = final_entries[n]
-                if not masks[c][e.index][2]:
-                    known = False
-                for k, b in enumerate(m.summary_bins(e.summary, program.bin_maps)):
-                    histogram[b][k] += 1
-        pct_info.append((pct_base, cursor - pct_base))
 
     # trend words for every time-base offset the reset can give
     trend_base = cursor
@@ -441,7 +666,7 @@ def build(program, out_dir):
     header0 |= trend_first << 288
     header0 |= shift << 320
     header0 |= release << 352
-    header0 |= program.checks << 384
+    header0 |= (program.checks | (CHECK_SUFFIX if program.suffix else 0)) << 384
     header0 |= program.pct_cfg << 416
     header0 |= program.drain << 448
     put(0, header0)
@@ -449,12 +674,19 @@ def build(program, out_dir):
     header2 = 0
     header3 = 0
     header4 = 0
+    header6 = 0
+    final_counts = []
+    for c in range(4 if program.suffix else 0):
+        ranges = [HistView(program, r).final_range(c) for r in results.values()]
+        final_counts.append((min(low for low, _ in ranges), max(high for _, high in ranges)))
     for c in range(4):
         header1 |= (record_info[c][0] | (record_info[c][1] << 32) | (summary_info[c][0] << 64)
                     | (summary_info[c][1] << 96)) << (128 * c)
-        header2 |= (hist_info[c][0] | (hist_info[c][1] << 32) | (pct_info[c][0] << 64)
-                    | (pct_info[c][1] << 96)) << (128 * c)
+        header2 |= (hist_info[c][0] | (hist_info[c][1] << 32)) << (128 * c)
         final_count = len(members[c])
+        if program.suffix:
+            final_count, most = final_counts[c]
+            header6 |= most << (32 * c)
         header3 |= (base.records_count[c] | (base.wrptr[c] << 32) | (final_count << 64)
                     | (base.hashes[c] << 96)) << (128 * c)
         header4 |= (program.bin_maps[c] | (hist_info[c][2] << 32)) << (64 * c)
@@ -467,6 +699,7 @@ def build(program, out_dir):
     put(3, header3)
     put(4, header4)
     put(5, header5)
+    put(6, header6)
 
     path = os.path.join(out_dir, f"{program.name}.hex")
     with open(path, "w") as out:
@@ -688,10 +921,59 @@ def run_pct():
     for c in range(4):
         p.wave(start, c, **square(128 + 3 * c, 40 + 9 * c, v_hi=1200, v_lo=-300, noise_v=1023, noise_i=255,
                                   phase=5 * c, seed=0x4000 + c))
+    # Back-to-back scans: each waits for the one before it, about 900 clocks at most.
     for rounds in range(3):
         for c in range(4):
-            p.add(start + 1500 + 4500 * rounds, "pct", channel=c)
-    stop = start + 14000
+            p.pct(start + 1500 + 4500 * rounds, c, slack=p.window + 900 * c)
+
+    # Clears under full traffic. Steps of 653 clocks move each clear through every phase of
+    # the 32-clock summary period, so some meet an update between its first and last write.
+    # The kinds of step: a host read waiting for the clear, a second clear while the first is
+    # running (ignored), and a second clear just after the first has ended.
+    p.suffix = True
+    masks = [0x1, 0x2, 0x4, 0x8, 0xF, 0x3, 0xC, 0x5, 0xA, 0x6, 0x9, 0xE]
+    edge = start + 14000
+    for step in range(40):
+        mask = masks[step % len(masks)]
+        kind = step % 4
+        p.clear(edge, mask)
+        wait = CLEAR_CLOCKS + BACKLOG_CLOCKS + p.window + 4 + CLEAR_WAIT + 8
+        if kind in (0, 1):
+            channel = min(c for c in range(4) if mask >> c & 1)
+            p.add(edge + 30, "histread", channel=channel).aux = [0]
+        elif kind == 2:
+            p.clear(edge + 100, mask, ignored=True)
+        else:
+            second = edge + 360
+            p.clear(second, mask, effect=(second, second + p.window + 4 + BACKLOG_CLOCKS))
+            wait += 360 + BACKLOG_CLOCKS
+        read = edge + wait
+        for c in range(4):
+            if mask >> c & 1:
+                p.add(read, "readrange", addr=HIST_COUNT + 4 * c)
+                read += 16
+        edge += 1306 if kind == 3 else 653
+
+    # A clear of the channel being scanned, from the start of the scan to just after its end,
+    # then a host read of that channel. The clear waits for the scan and for the summaries
+    # queued during it, so its start lies between the earliest end of the scan and the latest
+    # command, plus that backlog. Only a read issued well inside the scan certainly waits
+    # through it and sees the histogram before the clear, so after longer delays the read is
+    # only timed. The shortest delay comes last, so that a summary lost from a queue held by
+    # the scan and then the clear would still be missing from the final histograms.
+    edge += 200
+    for delay in (330, 280, 150, 8):
+        for c in range(4):
+            event = p.add(edge, "pctclear", channel=c, addr=delay)
+            event.pct_cfg = p.pct_cfg
+            event.slack = p.window
+            event.read_checked = delay + 100 < SCAN_CLOCKS
+            latest = max(edge + p.window + SCAN_START + SCAN_CLOCKS + 16, edge + delay + p.window + 40)
+            p.clears.append(((edge + min(SCAN_CLOCKS, delay), latest + BACKLOG_CLOCKS), 1 << c))
+            read = latest + 2 * BACKLOG_CLOCKS + CLEAR_CLOCKS + 8
+            p.add(read, "readrange", addr=HIST_COUNT + 4 * c)
+            edge = max(edge + 1000, read + READ_WINDOW + 8)
+    stop = edge + 600
     finish(p, stop)
     fit_bins(p, bins)
     return p
@@ -729,6 +1011,108 @@ def run_reset():
     edge = p.calibrate(both_reset + 60)
     edge = configure(edge)
     finish(p, edge + 4000)
+    return p
+
+
+def run_reset_sweep():
+    """Each reset alone and both together in mid-traffic, with a scan running and a core access
+    waiting for it. Resets are timed exactly, so the model knows the last reset edge (release
+    + 4) and the bench checks that T was 0 there. The bin maps stay at their reset values,
+    which an AXI reset would restore, so the waves keep vrms, irms and duty inside 0 to 255."""
+    p = Program("reset_sweep")
+    p.events[0].delay = (4, 4)
+    p.checks |= CHECK_TREND
+    p.ring_policy = (16, 0)
+    p.first_records = 4
+    waves = [square(136 + 4 * c, 28 + 2 * c, v_hi=220, v_lo=-60, i_lo=40, i_step=(120 * 16) // (136 + 4 * c),
+                    noise_v=31, noise_i=15, phase=9 * c, seed=0xB000 + c) for c in range(4)]
+    ctrl = [1 | (c << 2) for c in range(4)]
+
+    def configure(edge):
+        for c in range(4):
+            for addr, data in ((m.THRESH, (((-20) & 0xFFF) << 16) | 150), (m.DUTY_TH, 100)):
+                p.cfg(edge, c, addr, data)
+                edge += p.window + 4
+        # at full rate there is no quiet gap, so each channel's samples stop around its enable
+        for c in range(4):
+            p.wave(edge - 8, c, **dict(waves[c], on=0))
+            p.cfg(edge, c, m.CTRL, ctrl[c])
+            p.wave(edge + p.window + 8, c, **waves[c])
+            edge += p.window + 20
+        return edge
+
+    def exact(event):
+        event.delay = (4, 4)
+        return event
+
+    edge = p.calibrate(60, exact_release=p.release)
+    p.axiw(edge, PCT_CFG, 0x30A060D0)
+    start = edge + 20
+    for c in range(4):
+        p.wave(start, c, **waves[c])
+    edge = configure(start)
+
+    # core reset alone while channel 1 is scanned and a host read of it waits
+    scan = edge + 2000
+    p.axiw(scan - 200, IRQ_STATUS, 0x3F)
+    p.pct(scan, 1, flags=PCT_START_ONLY)
+    p.add(scan + 40, "histread", channel=1).aux = [READ_MAY_FAIL, SLVERR]
+    core = scan + 120
+    exact(p.add(core, "core_reset", length=16))
+    release = core + 16
+    p.add(release, "readchk", addr=BIN_MAP, data=0, length=0xFFFFFFFF)
+    p.add(release + 40, "readchk", addr=STATUS, data=0x3D, length=0x3FF)
+    p.add(release + 60, "readchk", addr=PCT_RESULT + 4, data=0, length=0xFFFFFFFF)
+    p.add(release + 80, "readchk", addr=IRQ_STATUS, data=0, length=0xF)
+    p.add(release + 400, "readchk", addr=STATUS, data=0x1, length=0x3FF)
+    edge = p.calibrate(release + 450, exact_release=release)
+    edge = configure(edge)
+
+    # both together, the AXI pin released seven clocks before the core's, during a scan
+    scan = edge + 2000
+    p.pct(scan, 2, flags=PCT_START_ONLY)
+    both = exact(p.add(scan + 100, "both_reset", length=24, data=17))
+    p.bank_reset(both.edge, 24)
+    release = both.edge + 24
+    p.add(release, "readchk", addr=PCT_CFG, data=0x80808080, length=0xFFFFFFFF)
+    p.add(release + 20, "readchk", addr=IND_ADDR, data=0, length=0xFFFFFFFF)
+    p.add(release + 60, "readchk", addr=STATUS, data=0x3D, length=0x3FF)
+    p.add(release + 80, "readchk", addr=IRQ_STATUS, data=0, length=0xF)
+    edge = p.calibrate(release + 450, exact_release=release)
+    edge = configure(edge)
+
+    # AXI reset alone of the least length while channel 3 is scanned and a host read waits;
+    # it restores TREND_CFG and PCT_CFG, and the trend restarts
+    p.axiw(edge, TREND_CFG, 9)
+    p.axiw(edge + 20, PCT_CFG, 0x40C02080)
+    scan = edge + 1500
+    started = p.pct(scan, 3, flags=PCT_START_ONLY)
+    p.add(scan + 40, "histread", channel=3).aux = [READ_MAY_FAIL, ABORTED]
+    axi = scan + 120
+    p.add(axi, "axi_reset", length=16)
+    p.bank_reset(axi, 16)
+    release = axi + 16
+    p.add(release, "readchk", addr=TREND_CFG, data=10, length=0xFFFFFFFF)
+    p.add(release + 20, "cfgchk", channel=0, addr=m.CTRL, data=ctrl[0])
+    p.add(release + 60, "readchk", addr=PCT_CFG, data=0x80808080, length=0xFFFFFFFF)
+    check = p.pct(release + 100, 3, flags=PCT_CHECK_ONLY)
+    check.scan_edge = scan
+    check.pct_cfg = started.pct_cfg
+
+    # a long AXI reset in which a scan ends and a sync comes: no interrupt, the core keeps both
+    scan = release + 1500
+    started = p.pct(scan, 0, flags=PCT_START_ONLY)
+    axi = scan + 60
+    p.add(axi, "axi_reset", length=600)
+    p.bank_reset(axi, 600)
+    p.add(axi + 350, "sync", length=1)
+    release = axi + 600
+    p.add(release, "readchk", addr=IRQ_STATUS, data=0, length=0x2F)
+    p.add(release + 20, "syncchk", addr=1)
+    check = p.pct(release + 60, 0, flags=PCT_CHECK_ONLY | PCT_NO_IRQ)
+    check.scan_edge = scan
+    check.pct_cfg = started.pct_cfg
+    finish(p, release + 1500)
     return p
 
 
@@ -812,7 +1196,7 @@ def run_regs():
     start = edge + 16
     for c in range(4):
         p.wave(start, c, **square(160 + 4 * c, seed=0x8000 + c))
-    p.add(start + 2000, "pct", channel=1)
+    p.pct(start + 2000, 1)
     p.add(start + 2500, "syncchk")
     stop = start + 4000
     finish(p, stop)
@@ -931,6 +1315,7 @@ RUNS = {
     "sync": run_sync,
     "pct": run_pct,
     "reset": run_reset,
+    "reset_sweep": run_reset_sweep,
     "ring": run_ring,
     "gaps": run_gaps,
     "regs": run_regs,

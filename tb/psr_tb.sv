@@ -19,6 +19,10 @@ module psr_tb;
   localparam int EV_CALIB = 13;
   localparam int EV_END = 14;
   localparam int EV_READCHK = 15;
+  localparam int EV_READRANGE = 16;
+  localparam int EV_HISTREAD = 17;
+  localparam int EV_PCTCLEAR = 18;
+  localparam int EV_CFGCHK = 19;
 
   localparam int CHECK_RING = 1;
   localparam int CHECK_HIST = 2;
@@ -26,6 +30,12 @@ module psr_tb;
   localparam int CHECK_SUMMARY = 16;
   localparam int CHECK_FIGURES = 32;
   localparam int CHECK_COUNTS = 64;
+  localparam int CHECK_SUFFIX = 128;
+
+  localparam int PCT_START_ONLY = 1;
+  localparam int PCT_CHECK_ONLY = 2;
+  localparam int PCT_NO_IRQ = 4;
+  localparam int READ_MAY_FAIL = 1;
 
   // AXI register map
   localparam logic [11:0] A_ID = 12'h000;
@@ -52,6 +62,8 @@ module psr_tb;
 
   localparam int CASE_WORDS = 32768;
   localparam int TREND_DELAY = 224;
+  localparam int ANSWER_CLOCKS = 512;
+  localparam int READ_LATE = 24;
 
   // DUT ports
   logic clk;
@@ -173,7 +185,7 @@ module psr_tb;
   endfunction
 
   // header of the case file
-  logic [511:0] header [6];
+  logic [511:0] header [7];
   int n_events;
   int event_base;
   int window;
@@ -200,7 +212,7 @@ module psr_tb;
       case_mem[k] = '0;
     end
     $readmemh(path, case_mem);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 7; k++) begin
       header[k] = case_mem[k];
     end
     if (header[0][31:0] != 32'h50535243) begin
@@ -247,12 +259,13 @@ module psr_tb;
     return int'(header[2][128 * c + 32 +: 32]);
   endfunction
 
-  function automatic int pct_base(input int c);
-    return int'(header[2][128 * c + 64 +: 32]);
+  // with clears, the least and the most summaries that the final histogram may hold
+  function automatic longint final_least(input int c);
+    return longint'(header[3][128 * c + 64 +: 32]);
   endfunction
 
-  function automatic int pct_count(input int c);
-    return int'(header[2][128 * c + 96 +: 32]);
+  function automatic longint final_most(input int c);
+    return longint'(header[6][32 * c +: 32]);
   endfunction
 
   // records that bound the throughput window
@@ -471,6 +484,16 @@ module psr_tb;
   int tp;
   logic sync_prev;
 
+  // Edges (cycle counts after them) at which each reset pin was first sampled low and first
+  // sampled high again, and edges at which a reset or a sync pulse is to be sampled first.
+  longint core_fall_edge;
+  longint core_rise_edge;
+  longint axi_fall_edge;
+  longint axi_rise_edge;
+  longint core_reset_at;
+  longint axi_reset_at;
+  longint sync_at;
+
   initial begin
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -486,6 +509,13 @@ module psr_tb;
     axi_reset_left = 1000000;
     sync_left = 0;
     sync_prev = 1'b0;
+    core_fall_edge = 0;
+    core_rise_edge = -1;
+    axi_fall_edge = 0;
+    axi_rise_edge = -1;
+    core_reset_at = -1;
+    axi_reset_at = -1;
+    sync_at = -1;
     tp = 0;
     prog_on = 1'b0;
     prog_done = 1'b0;
@@ -522,8 +552,10 @@ module psr_tb;
           end
           EV_AXI_RESET: axi_reset_left = int'(w[127:96]);
           EV_BOTH_RESET: begin
-            core_reset_left = int'(w[127:96]);
-            axi_reset_left = int'(w[127:96]);
+            // +shift=1 lengthens the program's first reset, which moves every later program
+            // edge to the other axi_clk phase
+            core_reset_left = int'(w[127:96]) + ((w[31:0] == 0) ? shift : 0);
+            axi_reset_left = (w[95:64] != 0) ? int'(w[95:64]) : core_reset_left;
             seg++;
             sync_count[seg] = 0;
           end
@@ -542,6 +574,17 @@ module psr_tb;
       end
     end
 
+    // resets and sync pulses scheduled by the prologue
+    if (cyc + 1 == core_reset_at) begin
+      core_reset_left = 16;
+    end
+    if (cyc + 1 == axi_reset_at) begin
+      axi_reset_left = 16;
+    end
+    if (cyc + 1 == sync_at) begin
+      sync_left = 1;
+    end
+
     // time-base sync, counted as the model counts it
     timebase_sync = (sync_left > 0);
     if (sync_left > 0) begin
@@ -553,6 +596,18 @@ module psr_tb;
     end
     sync_prev = timebase_sync;
 
+    if (rst_n && core_reset_left > 0) begin
+      core_fall_edge = cyc + 1;
+    end
+    if (!rst_n && core_reset_left == 0) begin
+      core_rise_edge = cyc + 1;
+    end
+    if (axi_rst_n && axi_reset_left > 0) begin
+      axi_fall_edge = cyc + 1;
+    end
+    if (!axi_rst_n && axi_reset_left == 0) begin
+      axi_rise_edge = cyc + 1;
+    end
     rst_n = (core_reset_left == 0);
     axi_rst_n = (axi_reset_left == 0);
     if (core_reset_left > 0) begin
@@ -585,6 +640,8 @@ module psr_tb;
   bit aw_sent;
   bit w_sent;
   bit ar_sent;
+  longint req_accept_edge;
+  longint req_response_edge;
 
   initial begin
     s_axi_awvalid = 1'b0;
@@ -615,6 +672,8 @@ module psr_tb;
     aw_sent = 1'b0;
     w_sent = 1'b0;
     ar_sent = 1'b0;
+    req_accept_edge = 0;
+    req_response_edge = 0;
   end
 
   always @(negedge clk) begin
@@ -644,6 +703,7 @@ module psr_tb;
           if (s_axi_awvalid && awready_seen) begin
             s_axi_awvalid = 1'b0;
             aw_sent = 1'b1;
+            req_accept_edge = cyc;
           end
           if (s_axi_wvalid && wready_seen) begin
             s_axi_wvalid = 1'b0;
@@ -655,13 +715,15 @@ module psr_tb;
             end
             s_axi_bready = 1'b0;
             req_resp = int'(bresp_seen);
+            req_response_edge = cyc;
             req_busy = 1'b0;
-                req_done = 1'b1;
+            req_done = 1'b1;
           end
         end else begin
           if (s_axi_arvalid && arready_seen) begin
             s_axi_arvalid = 1'b0;
             ar_sent = 1'b1;
+            req_accept_edge = cyc;
           end
           if (s_axi_rready && rvalid_seen) begin
             if (!ar_sent) begin
@@ -670,8 +732,9 @@ module psr_tb;
             s_axi_rready = 1'b0;
             req_resp = int'(rresp_seen);
             req_rdata = rdata_seen;
+            req_response_edge = cyc;
             req_busy = 1'b0;
-                req_done = 1'b1;
+            req_done = 1'b1;
           end
         end
       end else if (req_go) begin
@@ -925,7 +988,7 @@ module psr_tb;
     end
   endtask
 
-  task automatic do_calib();
+  task automatic do_calib(input logic [511:0] w);
     logic [31:0] low;
     logic [31:0] high;
     logic [47:0] t;
@@ -936,15 +999,27 @@ module psr_tb;
     k_known[seg] = 1'b1;
     $display("time base: T(edge) = edge + (%0d) in segment %0d", k_off[seg], seg);
     read_expect(A_SYNC_COUNT, 32'(sync_count[seg]), 32'hFFFFFFFF, "SYNC_COUNT");
+
+    // after an exactly timed reset, T is 0 at its last reset edge, four after the release
+    if (w[48] && k_off[seg] != longint'(signed'(w[95:64]))) begin
+      fail($sformatf("time base: T(edge) = edge + (%0d), expected 0 at the last reset edge, offset %0d", k_off[seg],
+                     signed'(w[95:64])));
+    end
   endtask
 
-  task automatic do_syncchk();
+  task automatic do_syncchk(input logic [511:0] w);
     logic [47:0] expected;
     logic [31:0] status;
     expected = 48'(longint'(sync_pe[seg]) + k_off[seg]);
     read_expect(A_SYNC_LO, expected[31:0], 32'hFFFFFFFF, "SYNC_TIME_LO");
     read_expect(A_SYNC_HI, {16'h0, expected[47:32]}, 32'hFFFFFFFF, "SYNC_TIME_HI");
     read_expect(A_SYNC_COUNT, 32'(sync_count[seg]), 32'hFFFFFFFF, "SYNC_COUNT");
+
+    // a sync that came while the AXI domain was in reset sets no interrupt bit
+    if (w[48]) begin
+      read_expect(A_IRQ_STATUS, 32'h0, 32'h20, "IRQ_STATUS sync bit after a sync in an AXI reset");
+      return;
+    end
     read_ok(A_IRQ_STATUS, status);
     if (!status[5]) begin
       fail("IRQ_STATUS sync bit not set after a sync");
@@ -1019,53 +1094,202 @@ module psr_tb;
     end
   endtask
 
-  task automatic do_pct(input int c);
-    logic [31:0] count_before;
-    logic [31:0] count_after;
-    logic [31:0] status;
-    logic [31:0] result;
+  // Percentile scans. A scan's result must be one that the model lists for a histogram of
+  // summaries k to a - 1 of its channel, with a - k inside the counts read around the scan.
+  logic [31:0] scan_count [4];
+
+  task automatic check_scan(input logic [511:0] w, input int c, input longint least, input longint most,
+                            input logic [31:0] result, input logic valid, input bit with_read,
+                            input logic [31:0] read_value);
     logic [511:0] entry;
-    longint start;
+    longint size;
+    bit possible;
+    bit known;
     bit matched;
-    bit any_known;
-    read_ok(A_HIST_COUNT + 12'(4 * c), count_before);
-    write_ok(A_PCT_CMD, 32'h100 | 32'(c));
-    // a second command while busy must be ignored
-    write_ok(A_PCT_CMD, 32'h100 | 32'((c + 1) % 4));
+    possible = 1'b0;
+    known = 1'b0;
+    matched = 1'b0;
+    for (int j = 0; j < int'(w[127:96]); j++) begin
+      entry = case_mem[int'(w[95:64]) + j];
+      size = longint'(entry[95:80]) - longint'(entry[79:64]);
+      if (size < least || size > most) begin
+        continue;
+      end
+      possible = 1'b1;
+      if (!entry[33]) begin
+        continue;
+      end
+      known = 1'b1;
+      if (entry[31:0] == result && entry[32] == valid
+          && (!with_read || (read_value >= entry[127:96] && read_value <= entry[159:128]))) begin
+        matched = 1'b1;
+      end
+    end
+    if (!possible) begin
+      fail($sformatf("channel %0d scan over %0d..%0d summaries: the model allows no such histogram", c, least,
+                     most));
+    end else if (known && !matched && with_read) begin
+      fail($sformatf("channel %0d percentiles %h valid %0d and a read of %0d match no histogram of %0d..%0d summaries",
+                     c, result, valid, read_value, least, most));
+    end else if (known && !matched) begin
+      fail($sformatf("channel %0d percentiles %h valid %0d match no histogram of %0d..%0d summaries", c, result,
+                     valid, least, most));
+    end
+  endtask
+
+  task automatic wait_scan(input int c, output bit finished);
+    logic [31:0] status;
+    longint start;
     start = cyc;
+    finished = 1'b1;
     do begin
       read_ok(A_STATUS, status);
       if (cyc - start > 40000) begin
         fail($sformatf("percentile scan of channel %0d never finished", c));
+        finished = 1'b0;
         return;
       end
     end while (status[1]);
-    read_ok(A_HIST_COUNT + 12'(4 * c), count_after);
-    read_ok(A_PCT_RESULT + 12'(4 * c), result);
-    read_ok(A_STATUS, status);
-    matched = 1'b0;
-    any_known = 1'b0;
-    for (int n = int'(count_before); n <= int'(count_after) && n < pct_count(c); n++) begin
-      entry = case_mem[pct_base(c) + n];
-      if (entry[33]) begin
-        any_known = 1'b1;
-        if (entry[31:0] == result && entry[32] == status[6 + c]) begin
-          matched = 1'b1;
-        end
-      end
-    end
-    if (any_known && !matched) begin
-      fail($sformatf("channel %0d percentiles %h valid %0d match no histogram of %0d..%0d summaries", c,
-                     result, status[6 + c], count_before, count_after));
-    end
+  endtask
+
+  task automatic check_pct_irq(input int c, input bit expected);
+    logic [31:0] status;
     read_ok(A_IRQ_STATUS, status);
-    if (status[3:0] != 4'(1 << c)) begin
+    if (expected && status[3:0] != 4'(1 << c)) begin
       fail($sformatf("IRQ_STATUS after the scan of channel %0d: pct_done %b", c, status[3:0]));
+    end
+    if (!expected && status[c]) begin
+      fail($sformatf("IRQ_STATUS pct_done %0d set by a scan that ended in an AXI reset", c));
     end
     write_ok(A_IRQ_STATUS, 32'(1 << c));
     read_ok(A_IRQ_STATUS, status);
     if (status[3:0] != 0) begin
       fail("IRQ_STATUS pct_done not cleared by writing 1");
+    end
+  endtask
+
+  task automatic do_pct(input logic [511:0] w);
+    int c;
+    int flags;
+    bit finished;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    logic [31:0] result;
+    c = int'(w[47:40]);
+    flags = int'(w[63:48]);
+    if (!(flags & PCT_CHECK_ONLY)) begin
+      read_ok(A_HIST_COUNT + 12'(4 * c), scan_count[c]);
+      write_ok(A_PCT_CMD, 32'h100 | 32'(c));
+      // a second command while busy must be ignored
+      write_ok(A_PCT_CMD, 32'h100 | 32'((c + 1) % 4));
+      if (flags & PCT_START_ONLY) begin
+        return;
+      end
+    end
+    wait_scan(c, finished);
+    if (!finished) begin
+      return;
+    end
+    read_ok(A_HIST_COUNT + 12'(4 * c), count_after);
+    read_ok(A_PCT_RESULT + 12'(4 * c), result);
+    read_ok(A_STATUS, status);
+    check_scan(w, c, longint'(scan_count[c]), longint'(count_after), result, status[6 + c], 1'b0, '0);
+    check_pct_irq(c, !(flags & PCT_NO_IRQ));
+  endtask
+
+  // A clear of the channel being scanned, then a host read of one of its bins. The read is
+  // answered in time, and one issued during the scan is answered before the clear. The scan
+  // sees the histogram as it was before the clear.
+  task automatic do_pctclear(input logic [511:0] w);
+    int c;
+    int bin;
+    bit finished;
+    int resp;
+    longint start;
+    longint latency;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] result;
+    c = int'(w[47:40]);
+    bin = int'(w[135:128]);
+    read_ok(A_HIST_COUNT + 12'(4 * c), count_before);
+    write_ok(A_PCT_CMD, 32'h100 | 32'(c));
+    repeat (int'(w[63:48])) @(negedge clk);
+    write_ok(A_HIST_CLEAR, 32'(1 << c));
+    ind_addr(4, (c << 10) | (bin << 2));
+    start = cyc;
+    axi_read(A_IND_DATA, value, resp);
+    latency = cyc - start;
+    if (resp != OKAY) begin
+      fail($sformatf("channel %0d bin %0d read during a scan and a clear: response %0d", c, bin, resp));
+    end
+    if (latency > ANSWER_CLOCKS) begin
+      fail($sformatf("channel %0d bin %0d read during a scan and a clear answered after %0d clocks", c, bin,
+                     latency));
+    end
+    $display("channel %0d: clear %0d clocks after a scan command, a waiting read answered in %0d clocks", c,
+             int'(w[63:48]), latency);
+    wait_scan(c, finished);
+    if (!finished) begin
+      return;
+    end
+    read_ok(A_PCT_RESULT + 12'(4 * c), result);
+    read_ok(A_STATUS, status);
+    check_scan(w, c, longint'(count_before), longint'(count_before) + 8, result, status[6 + c], w[160], value);
+    check_pct_irq(c, 1'b1);
+  endtask
+
+  // HIST_COUNT at an edge where the model bounds it
+  task automatic do_readrange(input logic [511:0] w);
+    logic [31:0] value;
+    if (now_pe() > int'(w[31:0]) + READ_LATE) begin
+      fail($sformatf("read of %h at edge %0d, later than the model allows for edge %0d", w[59:48], now_pe(),
+                     int'(w[31:0])));
+    end
+    read_ok(w[59:48], value);
+    if (value < w[95:64] || value > w[127:96]) begin
+      fail($sformatf("%h at edge %0d: expected %0d..%0d, got %0d", w[59:48], int'(w[31:0]), w[95:64],
+                     w[127:96], value));
+    end
+  endtask
+
+  // A host read of a histogram bin. After a clear of the channel it waits for the clear and
+  // returns the cleared word with the updates since. One that waits for a scan is cut by a
+  // reset: SLVERR from a core reset, no answer from an AXI reset.
+  task automatic do_histread(input logic [511:0] w);
+    int c;
+    int resp;
+    longint start;
+    longint latency;
+    logic [31:0] value;
+    c = int'(w[47:40]);
+    if (w[128]) begin
+      axi_write(A_IND_ADDR, 32'((4 << 12) | (c << 10) | int'(w[57:48])), resp);
+      axi_read(A_IND_DATA, value, resp);
+      if (resp != int'(w[191:160])) begin
+        fail($sformatf("channel %0d histogram read cut by a reset: response %0d, expected %0d", c, resp,
+                       int'(w[191:160])));
+      end
+      return;
+    end
+    if (now_pe() > int'(w[31:0]) + READ_LATE) begin
+      fail($sformatf("histogram read at edge %0d, later than the model allows for edge %0d", now_pe(),
+                     int'(w[31:0])));
+    end
+    ind_addr(4, (c << 10) | int'(w[57:48]));
+    start = cyc;
+    axi_read(A_IND_DATA, value, resp);
+    latency = cyc - start;
+    if (resp != OKAY) begin
+      fail($sformatf("channel %0d histogram read during a clear: response %0d", c, resp));
+    end
+    if (latency > ANSWER_CLOCKS) begin
+      fail($sformatf("channel %0d histogram read during a clear answered after %0d clocks", c, latency));
+    end
+    if (value < w[95:64] || value > w[127:96]) begin
+      fail($sformatf("channel %0d bin %0d read during a clear: expected %0d..%0d, got %0d", c, w[57:50],
+                     w[95:64], w[127:96], value));
     end
   endtask
 
@@ -1096,7 +1320,11 @@ module psr_tb;
         fail($sformatf("channel %0d WRPTR: expected %0d, got %0d", c, header[3][128 * c + 32 +: 32], data));
       end
       read_ok(A_HIST_COUNT + 12'(4 * c), counted);
-      if (counted != header[3][128 * c + 64 +: 32]) begin
+      if (checks & CHECK_SUFFIX) begin
+        if (longint'(counted) < final_least(c) || longint'(counted) > final_most(c)) begin
+          fail($sformatf("HIST_COUNT%0d: expected %0d..%0d, got %0d", c, final_least(c), final_most(c), counted));
+        end
+      end else if (counted != header[3][128 * c + 64 +: 32]) begin
         fail($sformatf("HIST_COUNT%0d: expected %0d, got %0d", c, header[3][128 * c + 64 +: 32], counted));
       end
       lost_summaries[c] = longint'(records) - longint'(counted);
@@ -1211,6 +1439,58 @@ module psr_tb;
     end
   endtask
 
+  // With clears, a histogram holds the newest HIST_COUNT summaries of its channel, each in all
+  // four metrics, so every listed bin must count exactly those.
+  task automatic final_hist_suffix();
+    logic [511:0] entry;
+    logic [31:0] data;
+    logic [31:0] counted;
+    int expected [256][4];
+    longint total [4];
+    int first;
+    int b;
+    for (int c = 0; c < 4; c++) begin
+      read_ok(A_HIST_COUNT + 12'(4 * c), counted);
+      for (int k = 0; k < 256; k++) begin
+        for (int m = 0; m < 4; m++) begin
+          expected[k][m] = 0;
+        end
+      end
+      first = sum_count(c) - int'(counted);
+      if (first < 0) begin
+        fail($sformatf("channel %0d: HIST_COUNT %0d over the %0d summaries", c, counted, sum_count(c)));
+        continue;
+      end
+      for (int j = first; j < sum_count(c); j++) begin
+        entry = case_mem[sum_base(c) + j];
+        for (int m = 0; m < 4; m++) begin
+          expected[int'(entry[144 + 8 * m +: 8])][m]++;
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        total[m] = 0;
+      end
+      for (int j = 0; j < hist_count(c); j++) begin
+        b = int'(case_mem[hist_base(c) + j][7:0]);
+        ind_addr(4, (c << 10) | (b << 2));
+        for (int m = 0; m < 4; m++) begin
+          ind_read(data);
+          total[m] += longint'(data);
+          if (data != 32'(expected[b][m])) begin
+            fail($sformatf("channel %0d histogram bin %0d metric %0d: expected %0d of the newest %0d summaries, got %0d",
+                           c, b, m, expected[b][m], counted, data));
+          end
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        if (total[m] != longint'(counted)) begin
+          fail($sformatf("channel %0d metric %0d: listed bins hold %0d of %0d summaries", c, m, total[m],
+                         counted));
+        end
+      end
+    end
+  endtask
+
   task automatic final_hist();
     logic [511:0] entry;
     logic [31:0] data;
@@ -1306,7 +1586,9 @@ module psr_tb;
     if (checks & CHECK_SUMMARY) begin
       final_summary();
     end
-    if (checks & CHECK_HIST) begin
+    if ((checks & CHECK_HIST) && (checks & CHECK_SUFFIX)) begin
+      final_hist_suffix();
+    end else if (checks & CHECK_HIST) begin
       final_hist();
     end
     if (checks & CHECK_TREND) begin
@@ -1337,12 +1619,16 @@ module psr_tb;
         EV_CFG: do_cfg(w);
         EV_AXIW: do_axiw(w);
         EV_SNAP: do_snap(int'(w[47:40]));
-        EV_PCT: do_pct(int'(w[47:40]));
+        EV_PCT: do_pct(w);
         EV_RINGPEEK: do_ringpeek(int'(w[47:40]));
-        EV_SYNCCHK: do_syncchk();
+        EV_SYNCCHK: do_syncchk(w);
         EV_RINGCHK: do_ringchk(int'(w[47:40]), int'(w[63:48]), int'(w[127:96]));
-        EV_CALIB: do_calib();
+        EV_CALIB: do_calib(w);
         EV_READCHK: read_expect(w[59:48], w[95:64], w[127:96], "register");
+        EV_READRANGE: do_readrange(w);
+        EV_HISTREAD: do_histread(w);
+        EV_PCTCLEAR: do_pctclear(w);
+        EV_CFGCHK: cfg_expect(int'(w[47:40]), int'(w[59:48]), w[95:64], "register");
         EV_END: begin
           repeat (drain) @(negedge clk);
           final_checks();
@@ -1358,12 +1644,14 @@ module psr_tb;
   int settle;
   logic phase_prev;
   int axi_low;
+  int axi_margin;
 
   initial begin
     both_low = 0;
     settle = 1000000;
     phase_prev = 1'b0;
     axi_low = 0;
+    axi_margin = 8;
   end
 
   always @(negedge clk) begin
@@ -1388,6 +1676,19 @@ module psr_tb;
     if (axi_low > 8 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
                         || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
       fail("AXI ready or valid output high in AXI reset");
+    end
+
+    // The AXI flops are reset at every axi_clk edge from the fourth edge of an AXI reset to
+    // the third after its release, so after the fifth the outputs offer and take nothing. From
+    // a phase that is not yet steady the first such edge can come up to three clocks later.
+    if (cyc == axi_fall_edge) begin
+      axi_margin = (settle == 0) ? 5 : 8;
+    end
+    if (cyc >= axi_fall_edge + axi_margin && (axi_rise_edge < axi_fall_edge || cyc <= axi_rise_edge + 3)
+        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+            || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      fail($sformatf("AXI ready or valid output high after edge %0d of an AXI reset, %0d edges before its release",
+                     cyc - axi_fall_edge, axi_rise_edge < axi_fall_edge ? -1 : axi_rise_edge - cyc));
     end
   end
 
@@ -1831,10 +2132,289 @@ module psr_tb;
     read_expect(A_IND_ADDR, 32'h0, 32'hFFFFFFFF, "IND_ADDR after an AXI reset");
   endtask
 
+  // reset sweeps, every reset of the least length (16 clocks)
+  task automatic wait_cycle(input longint target);
+    while (cyc < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // An access that needs the core, started in each clock from the release x of a core reset
+  // on. Core ready reads 1 from x+5: an access answered before that cannot be OKAY, one taken
+  // from then on cannot get SLVERR, and an OKAY write must have landed.
+  task automatic sweep_core_ready();
+    int resp;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    longint release_edge;
+    bit write;
+    int first_okay;
+    int word;
+    first_okay = -1;
+    for (int d = 0; d < 14; d++) begin
+      write = (d % 2 == 0);
+      word = write ? 12'h001 : 12'h003;
+      pattern = 32'h00AB0123 ^ 32'(d << 4);
+      wait_core_ready();
+      ind_addr(1, word);
+      core_reset_at = cyc + 3;
+      release_edge = core_reset_at + 16;
+      wait_cycle(release_edge - 1 + d);
+      axi_access(write, A_IND_DATA, pattern, resp, data);
+      if (core_fall_edge != core_reset_at || core_rise_edge != release_edge) begin
+        fail($sformatf("core reset from edge %0d to %0d, expected %0d to %0d", core_fall_edge, core_rise_edge,
+                       core_reset_at, release_edge));
+      end
+      if (resp == OKAY && req_response_edge <= release_edge + 4) begin
+        fail($sformatf("core access %0d clocks after a core reset: OKAY at release + %0d, before core ready", d,
+                       req_response_edge - release_edge));
+      end
+      if (resp == SLVERR && req_accept_edge >= release_edge + 5) begin
+        fail($sformatf("core access %0d clocks after a core reset: SLVERR, taken at release + %0d after core ready",
+                       d, req_accept_edge - release_edge));
+      end
+      if (resp != OKAY && resp != SLVERR) begin
+        fail($sformatf("core access %0d clocks after a core reset: response %0d", d, resp));
+      end
+      if (!write && resp == OKAY && data != 32'd16384) begin
+        fail($sformatf("TIMEOUT read %0d clocks after a core reset: %0d, expected 16384", d, data));
+      end
+      if (!write && resp == SLVERR && data != 0) begin
+        fail($sformatf("SLVERR read %0d clocks after a core reset returned %h", d, data));
+      end
+      if (resp == OKAY && first_okay < 0) begin
+        first_okay = d;
+      end
+      if (resp == SLVERR && first_okay >= 0) begin
+        fail($sformatf("core access %0d clocks after a core reset: SLVERR after an earlier start got OKAY", d));
+      end
+      wait_core_ready();
+      read_expect(A_IND_ADDR, 32'((1 << 12) | (word + ((resp == OKAY) ? 1 : 0))), 32'hFFFFFFFF,
+                  "IND_ADDR after an access at the end of a core reset");
+      if (write) begin
+        cfg_expect(1, 12'h001, (resp == OKAY) ? pattern : 32'h0, "THRESH written at the end of a core reset");
+      end
+    end
+    $display("core reset: the first core access to get OKAY started %0d clocks after the release", first_okay);
+  endtask
+
+  // An access started in each clock from the release x of an AXI reset on. The slave takes
+  // nothing before the first axi_clk edge at or after x+4, and then serves it as usual.
+  task automatic sweep_axi_ready();
+    int resp;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    longint release_edge;
+    wait_core_ready();
+    cfg_write(0, 12'h000, 32'h10);
+    for (int d = 0; d < 8; d++) begin
+      pattern = 32'h01000000 | 32'(3 * d + 1);
+      axi_reset_at = cyc + 3;
+      release_edge = axi_reset_at + 16;
+      wait_cycle(release_edge - 1 + d);
+      if (d % 2 == 1) begin
+        axi_read(A_ID, data, resp);
+        if (resp != OKAY || data != 32'h50535201) begin
+          fail($sformatf("ID read %0d clocks after an AXI reset: response %0d data %h", d, resp, data));
+        end
+      end else begin
+        axi_write(A_BIN_MAP + 12'h4, pattern, resp);
+        if (resp != OKAY) begin
+          fail($sformatf("BIN_MAP1 write %0d clocks after an AXI reset: response %0d", d, resp));
+        end
+      end
+      if (req_accept_edge < release_edge + 4) begin
+        fail($sformatf("access %0d clocks after an AXI reset taken at release + %0d, while the slave is in reset",
+                       d, req_accept_edge - release_edge));
+      end
+      if (d % 2 == 1) begin
+        write_ok(A_BIN_MAP + 12'h4, pattern);
+      end
+      read_expect(A_BIN_MAP + 12'h4, pattern, 32'hFFFFFFFF, "BIN_MAP1 written at the end of an AXI reset");
+      cfg_expect(0, 12'h000, 32'h10, "CTRL read at once after an AXI reset");
+    end
+    write_ok(A_BIN_MAP + 12'h4, 32'h0);
+  endtask
+
+  // Each reset asserted in each cycle of an indirect write. A core reset undoes a write that
+  // landed, an AXI reset may abandon it, and the next core access must get its own answer.
+  task automatic sweep_writes();
+    int resp;
+    int duration;
+    longint start;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] pattern;
+    string names [3] = '{"core", "AXI", "both"};
+    wait_core_ready();
+    cfg_write(0, 12'h000, 32'h10);
+    ind_addr(1, 12'h001);
+    start = cyc;
+    write_ok(A_IND_DATA, 32'h0);
+    duration = int'(cyc - start);
+    $display("indirect write takes %0d clocks", duration);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int j = 0; j < duration + 4; j++) begin
+        previous = 32'h00300040 ^ 32'(j << 16) ^ 32'(kind);
+        pattern = 32'h05000600 ^ 32'(j << 16) ^ 32'(kind);
+        wait_core_ready();
+        cfg_write(0, 12'h000, 32'h10);
+        cfg_write(1, 12'h001, previous);
+        ind_addr(1, 12'h001);
+        fork
+          axi_write(A_IND_DATA, pattern, resp);
+          begin
+            repeat (j) @(negedge clk);
+            hold_reset(kind, 16);
+          end
+        join
+        wait_released();
+        if (!(resp == OKAY || (kind != 1 && resp == SLVERR) || (kind != 0 && resp == ABORTED))) begin
+          fail($sformatf("%s reset at cycle %0d of a write: response %0d", names[kind], j, resp));
+        end
+        if (kind == 1) begin
+          // the first core access after the reset waits for the abandoned one to run out
+          cfg_read(1, 12'h001, data);
+          if (!(data == pattern || (resp != OKAY && data == previous))) begin
+            fail($sformatf("AXI reset at cycle %0d of a write: THRESH %h, expected %h%s", j, data, pattern,
+                           (resp != OKAY) ? $sformatf(" or %h", previous) : ""));
+          end
+          cfg_expect(0, 12'h000, 32'h10, "CTRL read after an AXI reset cut a write");
+        end else begin
+          wait_core_ready();
+          cfg_expect(1, 12'h001, 32'h0, $sformatf("THRESH after a %s reset at cycle %0d of a write", names[kind], j));
+        end
+      end
+    end
+  endtask
+
+  // Each reset asserted in each cycle of a PCT_CMD write: the scan is taken or not, but the
+  // unit never stays busy and takes the next scan.
+  task automatic sweep_commands();
+    int resp;
+    bit finished;
+    string names [3] = '{"core", "AXI", "both"};
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int j = 0; j < 8; j++) begin
+        wait_core_ready();
+        fork
+          axi_write(A_PCT_CMD, 32'h102, resp);
+          begin
+            repeat (j) @(negedge clk);
+            hold_reset(kind, 16);
+          end
+        join
+        wait_released();
+        if (!(resp == OKAY || (kind != 1 && resp == SLVERR) || (kind != 0 && resp == ABORTED))) begin
+          fail($sformatf("%s reset at cycle %0d of PCT_CMD: response %0d", names[kind], j, resp));
+        end
+        wait_core_ready();
+        wait_scan(2, finished);
+        write_ok(A_IRQ_STATUS, 32'h3F);
+        write_ok(A_PCT_CMD, 32'h102);
+        wait_scan(2, finished);
+        read_expect(A_IRQ_STATUS, 32'h4, 32'h4,
+                    $sformatf("IRQ_STATUS of a scan after a %s reset at cycle %0d of PCT_CMD", names[kind], j));
+      end
+    end
+  endtask
+
+  // A sync in each cycle around an AXI reset: one that comes while the AXI domain is in reset
+  // sets no interrupt bit, one well after it does, and the core counts every one.
+  task automatic sweep_events_axi();
+    logic [31:0] count_before;
+    logic [31:0] data;
+    logic [31:0] time_now;
+    logic [31:0] time_before;
+    longint release_edge;
+    longint sync_edge;
+    longint sync_before;
+    read_ok(A_SYNC_COUNT, count_before);
+    time_before = '0;
+    sync_before = 0;
+    for (int offset = -22; offset <= 10; offset++) begin
+      write_ok(A_IRQ_STATUS, 32'h3F);
+      axi_reset_at = cyc + 10;
+      release_edge = axi_reset_at + 16;
+      sync_edge = release_edge + offset;
+      sync_at = sync_edge;
+      wait_cycle(((sync_edge > release_edge) ? sync_edge : release_edge) + 12);
+      read_ok(A_IRQ_STATUS, data);
+      if (offset <= 0 && data[5]) begin
+        fail($sformatf("a sync %0d clocks from the release of an AXI reset set IRQ_STATUS", offset));
+      end
+      if (offset >= 8 && !data[5]) begin
+        fail($sformatf("a sync %0d clocks after the release of an AXI reset left IRQ_STATUS clear", offset));
+      end
+      read_expect(A_SYNC_COUNT, count_before + 32'(offset + 23), 32'hFFFFFFFF, "SYNC_COUNT of syncs around AXI resets");
+      read_ok(A_SYNC_LO, time_now);
+      if (offset > -22 && longint'(time_now - time_before) != sync_edge - sync_before) begin
+        fail($sformatf("syncs %0d clocks apart around AXI resets captured times %0d apart", sync_edge - sync_before,
+                       time_now - time_before));
+      end
+      time_before = time_now;
+      sync_before = sync_edge;
+    end
+  endtask
+
+  // A sync in each cycle around the end of a core reset. The first rise that counts is the one
+  // sampled at the last reset edge, x+4, where T is 0.
+  task automatic sweep_events_core();
+    bit counted;
+    longint release_edge;
+    for (int offset = -3; offset <= 8; offset++) begin
+      wait_core_ready();
+      write_ok(A_IRQ_STATUS, 32'h3F);
+      core_reset_at = cyc + 3;
+      release_edge = core_reset_at + 16;
+      sync_at = release_edge + offset;
+      wait_cycle(release_edge + offset + 12);
+      wait_core_ready();
+      counted = (offset >= 4);
+      read_expect(A_SYNC_COUNT, 32'(counted), 32'hFFFFFFFF,
+                  $sformatf("SYNC_COUNT of a sync %0d clocks after the release of a core reset", offset));
+      read_expect(A_SYNC_LO, counted ? 32'(offset - 4) : 32'h0, 32'hFFFFFFFF,
+                  $sformatf("SYNC_TIME_LO of a sync %0d clocks after the release of a core reset", offset));
+      read_expect(A_SYNC_HI, 32'h0, 32'hFFFFFFFF, "SYNC_TIME_HI after a core reset");
+      read_expect(A_IRQ_STATUS, 32'(counted) << 5, 32'h20,
+                  $sformatf("IRQ_STATUS of a sync %0d clocks after the release of a core reset", offset));
+    end
+  endtask
+
+  task automatic prologue_reset_sweep();
+    logic [31:0] data;
+    int resp;
+
+    // power-up: both resets from time 0, the core released after 16 clocks and the AXI
+    // domain five clocks later, and an access in the first clock after that
+    core_reset_left = 16;
+    axi_reset_left = 21;
+    while (axi_rise_edge < 0) begin
+      @(negedge clk);
+    end
+    axi_read(A_ID, data, resp);
+    if (resp != OKAY || data != 32'h50535201) begin
+      fail($sformatf("ID read in the first clock after power-up: response %0d data %h", resp, data));
+    end
+    if (req_accept_edge < axi_rise_edge + 4) begin
+      fail($sformatf("read taken at release + %0d, while the slave is in reset", req_accept_edge - axi_rise_edge));
+    end
+    wait_core_ready();
+    cfg_write(0, 12'h000, 32'h10);
+
+    sweep_core_ready();
+    sweep_axi_ready();
+    sweep_writes();
+    sweep_commands();
+    sweep_events_axi();
+    sweep_events_core();
+  endtask
+
   task automatic run_prologue();
     case (test_name)
       "regs": prologue_regs();
       "reset": prologue_reset();
+      "reset_sweep": prologue_reset_sweep();
       default: ;
     endcase
   endtask
