@@ -1,7 +1,7 @@
 # Bump feed points of the top for sign-off's IR check, as TOML lines for signoff/psr_top.toml
 # usage: openroad -exit scripts/power_sources.tcl   (PSR_TOP_ODB names the routed top)
-# Each rail gets a bump on every other M9 strap of its own, every 50 um along it, so its bumps
-# stand on a 50 um pitch over the die. M9 is thin, so a bump feeds the strap over its pad's
+# Each rail gets a bump every 50 um along every M9 strap of its own that lies on the 50 um
+# column pitch, so its bumps stand on a 50 um pitch over the die. M9 is thin, so a bump feeds the strap over its pad's
 # 16 um: five points 4 um apart stand for each bump (one point a bump read 4.3% and 4.9% of
 # drop on the first routed top). The straps stop short of the keep-out, so no point falls in
 # it; a point there is refused all the same.
@@ -26,9 +26,14 @@ foreach rail {VDD VSS} {
   }
   set points {}
   set index 0
-  foreach strap [lsort -real -index 0 $straps] {
+  set straps [lsort -real -index 0 $straps]
+  set step [expr {round($pitch / ([lindex $straps 1 0] - [lindex $straps 0 0]))}]
+  if {$step < 1} {
+    error "$rail M9 straps stand further apart than the bump pitch"
+  }
+  foreach strap $straps {
     lassign $strap x low high
-    if {$index % 2 == 0} {
+    if {$index % $step == 0} {
       for {set y [expr {$pitch / 2.0}]} {$y < $die} {set y [expr {$y + $pitch}]} {
         if {$y < $low + 9.0 || $y > $high - 9.0} continue
         foreach offset $pad_offsets {

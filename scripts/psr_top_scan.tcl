@@ -117,3 +117,90 @@ proc connect_output_port {name net} {
   $port connect $net
   remove_dead_ties $port_net
 }
+
+# Chains again after the tree, by clock leaf
+# Shift neighbours on different leaves see the skew between them on a path with
+# no logic, and the hold repair pads each such pair: most of the 12,184 hold
+# buffers of run t7 sat on scan inputs. Here each leaf's flops stay together in
+# one chain, so only the step from one leaf to the next crosses leaves. Leaves are
+# cut into chains by the height of their centroids, walked in serpentine rows of
+# the given height, and each leaf's flops follow the row's direction.
+proc restitch_top_chains_by_leaf {first_chain chains band} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set box [$inst getBBox]
+    dict lappend leaves [$net getName] [list [$box xMin] [$box yMin] [$inst getName]]
+    incr total
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $leaf]
+  }
+  set centres [lsort -real -index 1 $centres]
+
+  set band_dbu [ord::microns_to_dbu $band]
+  set taken 0
+  set index 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$first_chain + $chain}]
+    set goal [expr {($chain + 1) * $total / $chains}]
+    set group {}
+    while {$index < [llength $centres] && ($taken < $goal || $chain == $chains - 1)} {
+      set centre [lindex $centres $index]
+      lappend group $centre
+      incr taken [llength [dict get $leaves [lindex $centre 2]]]
+      incr index
+    }
+
+    # serpentine over the leaves' centroids, an even number of rows
+    set bottom [lindex $group 0 1]
+    set height [expr {max(1.0, [lindex $group end 1] - $bottom + 1)}]
+    set rows [expr {2 * max(1, round($height / (2.0 * $band_dbu)))}]
+    set keys {}
+    foreach centre $group {
+      lassign $centre x y leaf
+      set row [expr {min($rows - 1, int(($y - $bottom) * $rows / $height))}]
+      lappend keys [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
+    }
+    set members {}
+    foreach key [lsort -command compare_scan_keys $keys] {
+      lassign $key row position leaf
+      set direction [expr {$row % 2 ? -1 : 1}]
+      set ordered [lsort -integer -index 0 [lmap member [dict get $leaves $leaf] {
+        list [expr {$direction * [lindex $member 0]}] [lindex $member 2]
+      }]]
+      lappend members {*}[lmap member $ordered {lindex $member 1}]
+    }
+
+    # A chain must not end on a synchronizer's first stage.
+    if {[string match *sync.meta* [lindex $members end]]} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set previous [port_buffer_output scan_in\[$port\]]
+    set crossings 0
+    set last_leaf ""
+    foreach name $members {
+      set flop [$block findInst $name]
+      set shift_input [$flop findITerm SI]
+      $shift_input disconnect
+      $shift_input connect $previous
+      set previous [flop_output_net $block $flop]
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$leaf ne $last_leaf} { incr crossings }
+      set last_leaf $leaf
+    }
+    connect_output_port scan_out\[$port\] $previous
+    utl::info FLW 834 "chain $port: [llength $members] flops on [llength $group] clock leaves, $crossings leaf changes"
+  }
+}

@@ -15,8 +15,6 @@ export SDC_FILE = $(PSR_ROOT)/constraints/psr_top_func.sdc
 export PSR_CONSTRAINTS = $(PSR_ROOT)/constraints
 # scan_en stays free in the flow, so that it gets a buffer tree and the shift paths get hold repair
 export PSR_SCAN_EN_FREE = 1
-# hold on axi_clk paths is left to sign-off, see the functional SDC
-export PSR_FLOW_CORNERS = 1
 
 # SRAMs have a typical view only, used at both corners
 PSR_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
@@ -67,6 +65,23 @@ export PRE_CTS_TCL = $(PSR_TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PSR_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PSR_TOP_SDC = $(SDC_FILE)
+# Clock gates stand among their registers. Clones of the gates whose registers
+# spread over more than 50 um, one for each 40 um, took the stock tree 37 ps later
+# at both ends on run t7's placement (83 clones, registers 556 to 659 ps at SS
+# against 518 to 622 ps), so the spread that would call for a clone is set beyond
+# the die.
+export PSR_GATE_SPREAD = 1000
+export PSR_GATE_CLUSTER = 40
+# Roots whose registers come more than 8 ps before the target get pad buffers.
+# The target is the partitions' port registers or, if later, the given quantile
+# of the top's register arrivals, since the latest roots cannot be made earlier.
+export PSR_PLAN_TOLERANCE = 8
+export PSR_PLAN_QUANTILE = 0.6
+# Hold repair in one-corner sessions after the tree and on the global routes
+# (flow/psr_top/hold.tcl): HOLD_SLACK_MARGIN at FF, this at SS, and a cap on the
+# buffers of each session in percent of the instances.
+export PSR_HOLD_MARGIN_SLOW = 5
+export PSR_HOLD_BUFFER_PERCENT = 10
 export PSR_CHANNEL_SLOW_LIB
 export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M6

@@ -1,4 +1,6 @@
-# psr_top after the stock tree: H-tree, SRAM clocks, branch balance and timing repair
+# psr_top after the stock tree: register clock plan, H-tree, SRAM clocks, branch
+# balance, scan chains by clock leaf and setup repair
+
 source [file join $::env(PSR_ROOT) scripts psr_top_htree.tcl]
 
 # legalize the tree
@@ -142,6 +144,16 @@ proc insert_delay {name cell after_loads} {
   set_dont_touch [get_cells $name]
 }
 
+# register clock plan
+# Every gate and ungated leaf is hung on the tree net that brings its registers
+# to the partitions' port registers: the taps' mean arrival plus the partition's
+# insertion to them. The loop below then trims the whole register tree.
+source [file join $::env(PSR_ROOT) flow psr_top clock_plan.tcl]
+estimate_parasitics -placement
+set plan_target [expr {[mean_arrival $partition_pins slow] + $partition_insertion}]
+utl::info FLW 884 [format "register clock plan target %.1f ps at SS" $plan_target]
+plan_balance $::env(PSR_PLAN_TOLERANCE) 2 $plan_target
+
 set tolerance 6.0
 for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
@@ -263,6 +275,11 @@ foreach name $::psr_sram_clocks {
 }
 estimate_parasitics -placement
 
+# scan chains again, by clock leaf
+source [file join $::env(PSR_ROOT) scripts psr_top_scan.tcl]
+restitch_top_chains_by_leaf 16 4 5.0
+estimate_parasitics -placement
+
 # timing repair with the built tree
 # Port budgets count from the registers' mean arrival, so the constraints are read
 # again now that the tree exists.
@@ -278,13 +295,9 @@ source [file join $::env(PSR_ROOT) flow common dft.tcl]
 buffer_scan_outputs scan_out BUFx2_ASAP7_75t_L
 repair_timing_helper -setup
 
-# Hold repair is capped at 15% more instances. Most of them pad scan inputs
-# between clock-gate groups, with small buffers, which keeps their area near the
-# 10% limit of R9. A cap reached leaves the stage running, so that the run reaches
-# a routed layout and the remaining misses show at sign-off.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
-  utl::warn FLW 868 "hold repair stopped: $message"
-}
+# Hold is repaired in sessions of one corner each after this stage
+# (flow/psr_top/hold.tcl), since with both corners loaded axi_clk's latency
+# up to its gate takes one corner's delays at both.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

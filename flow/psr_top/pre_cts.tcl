@@ -26,3 +26,8 @@ set_wire_rc -clock -layer M6
 # it balances that subtree like any other gated branch. The constraints are read
 # again after the tree.
 delete_generated_clock [get_clocks axi_clk]
+
+# clock gates among their registers, clones where the registers are spread
+source [file join $::env(PSR_ROOT) flow psr_top clock_plan.tcl]
+plan_gates $::env(PSR_GATE_SPREAD) $::env(PSR_GATE_CLUSTER)
+detailed_placement

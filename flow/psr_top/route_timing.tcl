@@ -1,7 +1,7 @@
 # Repair on the global routes
 # The stock repair at this stage is off (SKIP_INCREMENTAL_REPAIR), since it would repeat the
-# post-tree hold repair without its cap. Setup is repaired here in full and hold with a cap of
-# its own, both on global-route parasitics, and the moved cells' nets are routed again.
+# post-tree hold repair without its cap. Setup is repaired here on global-route parasitics, and
+# the moved cells' nets are routed again; hold follows in one-corner sessions (flow/psr_top/hold.tcl).
 # Slew and capacitance are repaired first: without it the first routed top had 63 pins over
 # the 320 ps slew limit at SS.
 proc report_route_slack {label} {
@@ -18,9 +18,6 @@ report_route_slack "global route"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
-  utl::warn FLW 874 "hold repair on global routes stopped: $message"
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 

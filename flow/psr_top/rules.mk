@@ -30,8 +30,9 @@ TOP_FLOORPLAN_IN = flow/psr_top/die.tcl flow/psr_top/geometry.tcl flow/psr_top/f
 TOP_PLACE_IN = flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl scripts/psr_top_scan.tcl \
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB)
 TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_htree.tcl \
+  flow/psr_top/clock_plan.tcl flow/psr_top/hold.tcl scripts/psr_top_scan.tcl flow/psr_top/config.mk \
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
-TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl
+TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl
 TOP_ROUTE_IN = flow/psr_top/config.mk
 TOP_FINAL_IN = flow/psr_top/final.tcl flow/psr_top/set_rc.tcl
 
@@ -54,12 +55,21 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 	$(PSR_TOP_ORFS) do-place
 	touch $@
 
+# Hold is repaired after the tree and on the global routes in sessions of one
+# corner each, the fast one first (flow/psr_top/hold.tcl).
+PSR_TOP_HOLD = for corner in fast slow; do \
+	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_hold_$$corner \
+	    CORNERS=$$corner PSR_HOLD_STAGE=$(1) || exit 1; \
+	done
+
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
 	$(PSR_TOP_ORFS) do-cts
+	$(call PSR_TOP_HOLD,cts)
 	touch $@
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
 	$(PSR_TOP_ORFS) do-5_1_grt
+	$(call PSR_TOP_HOLD,grt)
 	touch $@
 
 $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
