@@ -647,13 +647,16 @@ Power
 
 Each partition has M1 and M2 rails (0.018 um on a 0.54 um pitch) and M5
 straps over the rows and over the SRAMs' M4 supply stripes (0.12 um wide, a
-VDD and VSS pair every 5.4 um), and its supply pins are those M5 straps. In
-the top of run t7, from which the views are made, the same rails and M5
-straps run in the bands and channels and over the top's SRAMs, under an M8
-and M9 mesh of 1.6 um straps, a pair every 25 um. Via stacks join the M8
-straps to the top's M5 straps and to the partitions' M5 pins wherever they
-cross. M2 and M8 both run east to west, so the rails reach the mesh only
-through the M5 straps. Nothing is drawn in the keep-out.
+VDD and VSS pair every 5.4 um), and its supply pins are those M5 straps. The
+top has the same rails and M5 straps in its bands and channels and over its
+SRAMs, M6 straps (0.288 um) and M7 straps (0.544 um) on a 10.8 um pitch, and
+an M8 and M9 mesh of 1.92 um straps with a VDD and VSS pair every 12.5 um.
+Over each partition, M6 straps of 0.544 um on a 2.7 um pitch cross every pin,
+with a VDD strap over the pins' middle, and M7 straps on a 5.4 um pitch take
+the current up to M8. Each pair of neighbouring layers is joined by its own via
+arrays. M2 and M8 both run east to west, so the rails reach the mesh only
+through the M5 straps. Nothing is drawn in the keep-out. The reasons and the
+trials behind this grid are in ``runs/top_grid.rst``.
 
 The chip feeds the block from bumps on M9, a bump every 50 um on each rail's
 M9 straps. The top's sign-off configuration represents each 16 um pad by five

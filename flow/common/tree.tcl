@@ -180,3 +180,77 @@ proc move_mixed_sinks_to_leaves { } {
   }
   return $moved
 }
+
+# Registers far from the leaf buffer that drives them
+# The partition's tree hung u_normalize/g_divider[0].remainder[17] on a leaf 26 um
+# away, in the channel between the SRAMs, and its clock pin reached 83.1 ps of slew
+# at TT against 60 ps in run c6, while the leaf's other registers sat beside the
+# buffer. Each register further than max_distance from its leaf buffer gets a
+# buffer of its own beside it, so the long wire ends on a buffer input, which has
+# no slew limit of its own, and the register sees a short one.
+proc buffer_far_clock_pins { max_distance master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [ord::microns_to_dbu $max_distance]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver [$net getFirstDriverInst]
+    if { $driver == "NULL" || ![string match clkbuf_* [$driver getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if { $distance <= $limit } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master clock_near_$count]
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set output [odb::dbNet_create $block clock_near_${count}_net]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $clock_pin connect $output
+    $buffer setLocation [expr {$x - [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 9039 [format "%s/CLK %.1f um from %s: buffer %s beside it" [$inst getName] \
+      [ord::dbu_to_microns $distance] [$driver getName] [$buffer getName]]
+    incr count
+  }
+  return $count
+}
+
+proc far_clock_pins { max_distance } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_distance]
+  set found 0
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver [$net getFirstDriverInst]
+    if { $driver == "NULL" || ![string match clkbuf_* [$driver getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    lassign [$inst getLocation] x y
+    if { abs($x - $dx) + abs($y - $dy) > $limit } {
+      incr found
+    }
+  }
+  return $found
+}

@@ -111,6 +111,10 @@ export CAP_MARGIN = 10
 # margins are small: hold keeps the 4 to 6 ps by which flat timing reads a block's hold worse,
 # setup a few ps. The flow's margins above would pad 1,900 endpoints on the routed database.
 export PSR_ECO_SETUP_MARGIN = 3
+# A register more than 20 um from its leaf buffer gets a buffer of its own (flow/common/tree.tcl):
+# 18 registers of run c6, among them the one at 26 um with 83.1 ps of clock-pin slew at TT.
+export PSR_CLOCK_PIN_REACH = 20
+export PSR_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_L
 export PSR_ECO_HOLD_MARGIN = 6
 
 export PRE_FINAL_REPORT_TCL = $(PSR_FLOW)/psr_channel/final.tcl

@@ -1,6 +1,7 @@
 # Channel partition: ECO on the routed database (5_route.odb, rewritten in place)
 # The last misses of the routed partition are repaired on extracted parasitics: port buffers
-# on scan outputs that lack one, registers off the tree's upper nets, slew and capacitance with the flow's margins, then setup and
+# on scan outputs that lack one, registers off the tree's upper nets, a buffer beside each register far from
+# its leaf, slew and capacitance with the flow's margins, then setup and
 # hold. Only new and resized cells move; the signal nets are then routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -16,13 +17,14 @@ set masters [eco_masters]
 
 # A clean route is left as it is.
 if { [eco_clean $::env(PSR_ECO_HOLD_MARGIN)] && [llength [bare_scan_outputs scan_out]] == 0
-     && [llength [tree_mixed_sinks]] == 0 } {
+     && [llength [tree_mixed_sinks]] == 0 && [far_clock_pins $::env(PSR_CLOCK_PIN_REACH)] == 0 } {
   utl::info FLW 9036 "Nothing to repair: 5_route.odb is kept as routed."
   exit
 }
 
 remove_fillers
 move_mixed_sinks_to_leaves
+buffer_far_clock_pins $::env(PSR_CLOCK_PIN_REACH) $::env(PSR_CLOCK_PIN_BUFFER)
 buffer_scan_outputs scan_out $::env(PSR_SCAN_OUT_BUFFER)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(PSR_ECO_SETUP_MARGIN)
