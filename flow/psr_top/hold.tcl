@@ -1,9 +1,9 @@
-# psr_top hold repair with one corner loaded (CORNERS names it)
+# psr_top timing repair with one corner loaded (CORNERS names it)
 # With both corners in one session, OpenSTA gives the generated axi_clk one
 # corner's latency up to its gate at both, so hold on axi_clk paths read up to
 # 200 ps wrong there, and run t7 left them out of the flow (234 hold misses at
 # SS and 919 at FF in sign-off). Here each corner is timed alone, as sign-off
-# times it: the fast session repairs hold, the slow one hold and setup.
+# times it: the fast session repairs hold, the slow one setup and then hold.
 # PSR_HOLD_STAGE is cts (4_cts.odb, placement parasitics) or grt (5_1_grt.odb,
 # global routes again, then an incremental route of what moved).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,6 +33,8 @@ proc report_corner {label} {
 report_corner "before"
 
 if {$stage eq "grt"} {
+  source [file join $::env(PSR_ROOT) flow psr_top crossing_nets.tcl]
+  hold_crossing_nets 1
   global_route -start_incremental
 }
 if {$corner eq "slow"} {
@@ -46,6 +48,7 @@ detailed_placement
 check_placement -verbose
 if {$stage eq "grt"} {
   global_route -end_incremental
+  hold_crossing_nets 0
 }
 estimate_parasitics $parasitics
 report_corner "after"

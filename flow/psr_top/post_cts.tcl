@@ -293,11 +293,12 @@ foreach corner {slow fast} {
 # The top's own chains end on bare flops after stitching, as the partition's did.
 source [file join $::env(PSR_ROOT) flow common dft.tcl]
 buffer_scan_outputs scan_out BUFx2_ASAP7_75t_L
-repair_timing_helper -setup
 
-# Hold is repaired in sessions of one corner each after this stage
-# (flow/psr_top/hold.tcl), since with both corners loaded axi_clk's latency
-# up to its gate takes one corner's delays at both.
+# Setup and hold are repaired in sessions of one corner each after this stage
+# (flow/psr_top/hold.tcl), since with both corners loaded axi_clk's latency up
+# to its gate takes one corner's delays at both. A repair in this session also
+# stopped on EST-0104 (inconsistent parasitics state) after the plan's and the
+# chains' netlist edits.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

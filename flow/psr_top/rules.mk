@@ -32,7 +32,7 @@ TOP_PLACE_IN = flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl scripts/psr_t
 TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_htree.tcl \
   flow/psr_top/clock_plan.tcl flow/psr_top/hold.tcl scripts/psr_top_scan.tcl flow/psr_top/config.mk \
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
-TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl
+TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl flow/psr_top/crossing_nets.tcl
 TOP_ROUTE_IN = flow/psr_top/config.mk
 TOP_FINAL_IN = flow/psr_top/final.tcl flow/psr_top/set_rc.tcl
 
@@ -55,10 +55,11 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 	$(PSR_TOP_ORFS) do-place
 	touch $@
 
-# Hold is repaired after the tree and on the global routes in sessions of one
-# corner each, the fast one first (flow/psr_top/hold.tcl).
-PSR_TOP_HOLD = for corner in fast slow; do \
-	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_hold_$$corner \
+# Timing is repaired after the tree and on the global routes in sessions of one
+# corner each (flow/psr_top/hold.tcl): setup and hold at SS, hold at FF, then SS
+# again for what the fast session's buffers took from setup.
+PSR_TOP_HOLD = step=0; for corner in slow fast slow; do step=$$((step + 1)); \
+	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$corner \
 	    CORNERS=$$corner PSR_HOLD_STAGE=$(1) || exit 1; \
 	done
 
