@@ -72,6 +72,26 @@ something is linked in the last column.
      - 0
      - 31,251
      - `channel_closure`_
+   * - c6
+     - channel
+     - tree of 20-pin leaves, routed, ECO, whole sign-off run: OPEN (one clock pin at 83.1 ps TT slew)
+     - +9.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 31,423
+     - `channel_tree`_
+   * - c7
+     - channel
+     - c6's route, ECO with buffers at far clock pins, whole sign-off run: SIGNOFF PASS
+     - +9.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 31,441
+     - `channel_tree`_
    * - t1
      - top
      - detailed placement failed
@@ -132,6 +152,19 @@ something is linked in the last column.
      - 384 (M6.W.2); router 0
      - 61,957
      - `top_second_pass`_
+   * - t8
+     - top
+     - global route; not routed in detail (sample pins of u_ch0 and u_ch1)
+     - -213.0 (global route, both corners)
+     - -1,267
+     - +10.8 (SS alone); FF not settled
+     - 0
+     - not run
+     - -
+     - `top_t8`_
+
+Trials that decided the grid and the register clock plan of run t8 ran on run
+t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_.
 
 Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate
 that CI runs on the placed partition is recorded in `ci_gate`_.
@@ -140,6 +173,10 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_first_route: channel_first_route.rst
 .. _channel_closure: channel_closure.rst
 .. _top_second_pass: top_second_pass.rst
+.. _channel_tree: channel_tree.rst
+.. _top_t8: top_t8.rst
+.. _top_grid: top_grid.rst
+.. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst
 .. _top_first_pass: top_first_pass.rst
 .. _mutants: mutants.rst

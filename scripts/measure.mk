@@ -97,3 +97,15 @@ $(MEASURE_FLAT_RUNS): measure-flat-%: $(MEASURE_NETLISTS)
 measure-ir: | $(MEASURE_WORK)
 	set -o pipefail; python3 scripts/ir_budget.py $(MEASURE_TOP_SIGNOFF)/report.json \
 	  $(MEASURE_CHANNEL_SIGNOFF)/report.json $(MEASURE_LOG)
+
+# port budgets of the partition against flat timing, one session for each mode and corner, then one table
+MEASURE_BUDGET_RUNS = $(foreach mode,func shift capture,$(foreach corner,ss ff,measure-budgets-$(mode)-$(corner)))
+
+.PHONY: measure-budgets $(MEASURE_BUDGET_RUNS)
+
+measure-budgets: $(MEASURE_BUDGET_RUNS)
+	set -o pipefail; MEASURE_REPORTS=$(MEASURE_WORK) tclsh scripts/budget_margins.tcl collect $(MEASURE_LOG)
+
+$(MEASURE_BUDGET_RUNS): measure-budgets-%: $(MEASURE_NETLISTS)
+	set -o pipefail; MEASURE_MODE=$(word 1,$(subst -, ,$*)) MEASURE_CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(MEASURE_STA) scripts/budget_margins.tcl $(MEASURE_LOG)

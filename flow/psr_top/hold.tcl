@@ -17,9 +17,14 @@ read_sdc $::env(PSR_TOP_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 
+# The routes are made again as the flow's global route stage makes them. Run t8's
+# sessions called global_route alone, without pin access and with the default
+# congestion iterations, and read -769 ps of setup at SS where the stage had read
+# -201 ps on the same database.
 if {$stage eq "grt"} {
   source $::env(PSR_ROOT)/flow/psr_top/route_layers.tcl
-  global_route
+  pin_access
+  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
   set parasitics -global_routing
 } else {
   set parasitics -placement
@@ -33,8 +38,6 @@ proc report_corner {label} {
 report_corner "before"
 
 if {$stage eq "grt"} {
-  source [file join $::env(PSR_ROOT) flow psr_top crossing_nets.tcl]
-  hold_crossing_nets 1
   global_route -start_incremental
 }
 if {$corner eq "slow"} {
@@ -48,7 +51,6 @@ detailed_placement
 check_placement -verbose
 if {$stage eq "grt"} {
   global_route -end_incremental
-  hold_crossing_nets 0
 }
 estimate_parasitics $parasitics
 report_corner "after"

@@ -15,15 +15,10 @@ proc report_route_slack {label} {
 estimate_parasitics -global_routing
 report_route_slack "global route"
 
-source [file join $::env(PSR_ROOT) flow psr_top crossing_nets.tcl]
-set crossing [partition_crossing_nets 5.0]
-utl::info FLW 879 "[llength $crossing] nets cross a partition and are held during the repair"
-hold_crossing_nets 1
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
-hold_crossing_nets 0
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing

@@ -32,7 +32,7 @@ TOP_PLACE_IN = flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl scripts/psr_t
 TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_htree.tcl \
   flow/psr_top/clock_plan.tcl flow/psr_top/hold.tcl scripts/psr_top_scan.tcl flow/psr_top/config.mk \
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
-TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl flow/psr_top/crossing_nets.tcl
+TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl
 TOP_ROUTE_IN = flow/psr_top/config.mk
 TOP_FINAL_IN = flow/psr_top/final.tcl flow/psr_top/set_rc.tcl
 

@@ -1,0 +1,103 @@
+Top run t8: new grid, clock plan and one-corner repair, judged at global route
+==============================================================================
+
+Run t8 rebuilt the top from synthesis with the pipelined percentile unit, the
+grid of ``runs/top_grid.rst``, the clock plan of ``runs/top_clock_plan.rst``,
+the scan chains restitched by clock leaf, no flow-only timing exceptions, and
+timing repair in sessions of one corner each. It used the views of partition
+run c6 (the port registers' insertion of c7 differs by 0.1 ps). It was stopped
+at global route and not routed in detail, for the reasons below.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 47,058 cells, the count that run t7's synthesis reported too,
+with the percentile unit's registered words (``u_hist.u_percentile.word_held``)
+in it. The design area report after placement read 73,556 um\ :sup:`2`, 63%.
+
+Tree stage
+----------
+
+The clock plan, from the stage's log at SS on placement parasitics::
+
+    [INFO FLW-0881] 326 roots, means 478.6 to 555.3 ps, 10954 registers 478.3 to 556.1 ps, target 525.5 ps
+    [INFO FLW-0882] round 1: 20 pads added, 88 removed, means 501.7 to 555.3 ps, registers 501.6 to 556.1 ps
+    [INFO FLW-0863] taps 285.4 ps, partition insertion 242.2 ps, 502 boundary flops 527.6 ps, gap -0.0 ps
+    [INFO FLW-0834] chain 16: 2738 flops on 276 clock leaves, 276 leaf changes
+
+The first repair inside the tree stage stopped on ``EST-0104``
+(inconsistent parasitics state) after the plan's and the chains' netlist
+edits, so the stage now leaves all repair to the one-corner sessions that
+follow it (``flow/psr_top/hold.tcl``):
+
+.. list-table:: Repair after the tree (placement parasitics)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Session
+     - Before
+     - After
+     - Hold buffers
+   * - 1, SS
+     - setup -171.6 ps, hold -50.8 ps
+     - setup +0.5 ps, hold +5.1 ps
+     - 276
+   * - 2, FF
+     - hold -70.8 ps (1,969 endpoints)
+     - hold +8.2 ps
+     - 1,847
+   * - 3, SS
+     - setup -108.8 ps
+     - setup 0.0 ps, hold +7.4 ps
+     - 0
+
+With both corners in one session, the same database read -148.4 ps of hold
+at SS and -153.1 ps at FF, against -50.8 ps and -70.8 ps with one corner
+loaded: most of that difference was the generated ``axi_clk``. The hold
+buffers after the tree were 2,123, against the 12,184 of run t7's finished
+layout; the chains by clock leaf and the plan's narrower register spread
+account for it, but the two runs are not compared at the same stage.
+
+Global route
+------------
+
+No overflow (M2 21.1%, M3 26.7%, M6 5.0%, M7 3.0% used). The flow's stage,
+with both corners::
+
+    [INFO FLW-0871] global route, slow: setup WNS -174.8 ps TNS -11679.2 ps, hold WNS -93.9 ps TNS -5605.9 ps
+    [INFO FLW-0871] after repair on global routes, slow: setup WNS -213.0 ps TNS -1266.7 ps, hold WNS -93.9 ps TNS -5890.5 ps
+
+The worst endpoints at SS were all partition pins::
+
+    WORST u_ch0/smp_data[89] -189.4
+    WORST u_ch0/smp_data[91] -178.6
+    WORST u_ch3/cfg_addr[5] -105.4
+    WORST u_ch1/cfg_addr[5] -103.2
+
+Cause: the partition's sample pins are on its north edge, so channel 0's
+samples run from the die's south edge (``smp0_data[89]`` at (95, 0) um) to
+(123, 119) um. Repair on global routes buffered these nets, and a buffer can
+stand only in the channels, so the nets ran round the partition on M2 to M4
+(``wire12570`` at (219, 18) um, ``wire12569`` at (173, 119) um, each stage
+about 120 ps). Held as dont-touch, repair_design still buffered them (478
+buffers in 198 nets), so that attempt was taken out again. The ``cfg_addr``
+bus runs from one BUFx3 to all four partitions.
+
+The one-corner sessions on global routes ran ``global_route`` alone and read
+-769 ps at SS and -875 ps of setup at FF on the same database where the stage
+had read -201 ps: their routes differed from the stage's. ``hold.tcl`` now
+runs pin access and the stage's global route arguments first; that is not
+run yet.
+
+Decision
+--------
+
+Detailed routing was not started: setup missed by 100 to 200 ps on the
+partitions' sample and configuration pins, and the sessions' global routes
+were not the stage's. The next steps are the lower partitions' sample pins
+(mirrored partitions, or the samples driven at the die edge by a strong buffer
+with no repair on the net) and one driver for each partition's configuration
+bus, then this run again from placement.
+
+Not judged here, since they need the routed layout: DRC and IR of the new
+grid, the routed clock skew and flat timing.

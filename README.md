@@ -8,50 +8,53 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen (see the specification's floorplan section for the outline it gives). Not signed off. Both levels are routed to GDS and have had a whole `signoff` run; the figures below come from runs c5 (partition, after its ECO) and t7 (top) on the flow of commits 2362df4 (top placement, tree and routes) and 80a0f09 (partition ECO and the top's final hook), and from `make measure` on those layouts. The function figures are from commit dd4842e.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its last routed layout and whole sign-off run are still run t7's (SIGNOFF FAIL), and the rebuild with this session's fixes (run t8) was stopped at global route because the lower partitions' sample inputs missed setup by up to 213 ps. Figures below name their run; the flow of runs c7 and t8 is that of commit fbe0d94 and the commit that adds this README, the function figures are from commit c2256fb.
 
 Closed:
-- The RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, with 99.7% line and 99.6% branch coverage on the top and 100%/100% on the partition; mutants 30 of 30 and 20 of 20 at both levels. Coverage and mutants are judged in CI.
+- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
-- The partition, routed at 117 um and repaired by a scripted ECO on the routed database, passes every sign-off check but one clock pin's TT slew (60.77 ps against 60 ps). A sign-off run of the same partition after its first ECO gave SIGNOFF PASS; that ECO had hung one register 100 ps early, which our own skew report caught, and the corrected ECO moved one clock pin over the slew limit by 0.77 ps.
-- The top is routed to GDS with 0 router violations, the partitions' GDS merged. Its tap spread (2.9 ps), insertion delay (556 ps at SS), register skew (98.5 ps), hold-buffer area (9.8%), SLVT share (5.2%) and channel widths (10.01 um) meet their targets by our own scripts.
-- Scan: four chains in each partition and four of the top's own, 20 at the top's pins; the scan shift simulation passes on the partition's final netlist.
-- The four-state simulation (Icarus) leaves no control output unknown after reset, from an unknown start, on the RTL and with the four partitions as their final netlist.
+- The partition (run c7): SIGNOFF PASS with setup +9.3 ps at SS, hold +3.1 ps at FF, worst clock-pin slew 28.3 ps at TT, 0 DRC markers, IR 0.27% (VDD) and 0.28% (VSS), utilization 54.8%. Its own figures: register skew 73.9 ps, insertion 305.9 ps, hold buffers 8.5% of the cell area, SLVT 22.0%.
+- The top's scan shift simulation now flushes all 20 chains (Verilator, 140 s) on run t7's netlist with the partitions' c7 netlist.
+- The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as netlists (run t7 with c5).
+- Hand-off views build with `make views`; the integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top DRC: 384 markers of one rule (M6 wider than 640 nm), at crossings of the grid's M5 and M8 straps, most likely the M5-to-M8 via stacks' landing pads.
-- Top IR drop: 4.31% (VDD) and 4.94% (VSS) against 2% in the whole run, with one feed point per bump; with five feed points across each bump's 16 um pad (now in the configuration) a later `signoff run --only ir` read 3.38% and 3.88%, still worst over the east partitions.
-- Top timing at sign-off: hold misses on 234 endpoints at SS and 919 at FF (worst -116 ps at SS, -97 ps at FF), mostly on scan inputs, and the 20 worst paths in flat timing start at `axi_clk` registers (below); SS setup -129 ps on the far partition's scan inputs in functional mode; 63 pins over the slew limit at SS, and one scan output without a port buffer. The constraint and flow fixes for the scan ports, the slew repair and the port buffer are committed but the top has not been rebuilt with them.
-- Two reset crossings and two constant AXI response bits now have their entries in the configuration, written after the top's run.
-- Flat timing over both levels misses hold in the functional mode at SS and FF, and in the shift and capture modes at FF (see runs/top_second_pass.rst); register skew over both levels is 126.6 ps against 100 ps, since the partitions' registers (up to 584 ps) run later than the top's (458 to 556 ps).
-- The top's scan shift simulation (Icarus, about 190,000 cells with the partitions) did not finish within its 40-minute limit, so the top's chains are traced but not flushed.
-- The worst top hold paths all start at `axi_clk` registers, whose tree runs about 100 ps ahead of the `clk` registers; the flow's two-corner sessions leave `axi_clk` hold to sign-off, so nothing repaired them.
-- The top's own logic is about 47,000 cells before the tree and repair, about three times the estimate of 16,000; it stays inside the specification's synthesis bound (1.5 x 32,000).
+- Top timing at sign-off (run t7): SS setup -128.7 ps on far-partition scan inputs, hold -115.6 ps (SS) and -97.0 ps (FF). Run t8 removed the flow-only exceptions and repaired in one-corner sessions: after the tree, SS setup 0.0 ps and hold +7.4 ps (SS) and +8.2 ps (FF) on placement parasitics with 2,123 hold buffers; at global route the lower partitions' sample pins missed setup by up to 213 ps, since repair buffered those nets and the buffers could only stand in the channels ([runs/top_t8.rst](runs/top_t8.rst)).
+- Top IR (run t7): 4.31% and 4.94% against 2%. The new grid read 1.24% and 1.16% in trials on run t7's database ([runs/top_grid.rst](runs/top_grid.rst)); sign-off has not run on it.
+- Top DRC (run t7): 384 markers of M6.W.2 at the M5-to-M8 via stacks, confirmed as the stacks' 1.6 um M6 landings. The new grid has no stacks; not yet judged by sign-off.
+- Top slew (run t7): 63 pins over the SS limit, one scan output without a port buffer (both fixed in the flow since, not yet signed off).
+- Clock skew over both levels (run t7 with c5): 126.6 ps. The top's register plan took the top's own spread from 77.8 ps to 54.5 ps on placement parasitics in run t8 ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)); the partition alone is at 73.9 ps (c7).
+- Flat timing over both levels (run t7 with c5) and the partition's port budgets against flat timing: a development table on t7 shows the samples' budget broken by up to 145 ps at u_ch0 and the link outputs' hold budget by up to 23 ps; the script (`make measure-budgets`) is in, the final table waits for a routed top.
+- IR sum (run t7 with c5): 4.58% and 5.22% against 3%.
 
 ## Targets and results
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run, source |
 |---|---|---|---|
 | Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
-| Lanes | 3 to 6, nearest 26,000 cells as placed | 4 (25,789 cells) | run c3 |
-| Top cells | about 16,000 | 47,058 synthesized, 61,957 routed | runs t7 (open) |
-| Partition utilization | 54% routed (52 to 56%) | 54.6% | run c5, sign-off and `check_floorplan.tcl` |
-| Channels between partitions | at most 12 um | 10.01 um | run t7, `channel_widths.tcl` |
-| Setup and hold, partition, extracted | met at SS and FF | +7.6 ps setup, +5.8 ps hold | run c5, sign-off |
-| Setup and hold, top, extracted | met at SS and FF | SS setup -129 ps, hold -116 ps (SS), -97 ps (FF) | run t7, sign-off (open) |
-| Flat timing over both levels | met at SS and FF | func: SS setup -229 ps, hold -116 ps (SS), -97 ps (FF) | run t7, `flat_timing.tcl` (open) |
-| Port budgets (samples 400 ps, sync 550 ps, AXI 1.0 ns) | as written | met at both levels | runs c5, t7, sign-off |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337 ps; top registers 556 ps, axi_clk 435 ps; flat 584 ps | runs c5, t7, `clock_report.tcl` |
-| Skew | 100 ps over all registers of both levels | partition 98.8 ps and top 98.5 ps alone; 126.6 ps over both levels | runs c5, t7, `clock_report.tcl` (open) |
-| Tap spread | 25 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | run t7, `tap_spread.tcl` |
-| Top boundary flops against partition port flops | 30 ps | 7.4 ps late, 8.8 ps early (SS) | run t7, `arrival_gap.tcl` |
-| Hold buffers | at most 10% of cell area | partition 8.4%; top 9.8% | runs c5, t7, `hold_area.tcl` |
-| SLVT cells | at most 25% | partition 22.0%; top 5.2% | runs c5, t7, `vt_share.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | partition 0.28%; top 4.31% (VDD), 4.94% (VSS); sum 4.58% and 5.22% | runs c5, t7, sign-off and `ir_budget.py` (open) |
-| DRC and LVS | clean | partition clean; top LVS clean, 384 markers of M6.W.2 at M5/M8 strap crossings | runs c5, t7, sign-off (open) |
-| Coverage | 90% lines and branches | 99.7% / 99.6% (top), 100% / 100% (partition) | sign-off, CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | sign-off, CI |
+| Lanes | 3 to 6 | 4 | specification |
+| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized | t8, synthesis report |
+| Partition utilization | 52 to 56% routed | 54.8% | c7, `check_floorplan.tcl` |
+| Partition outline | 13,689 um2 | 13,689 um2 | c7, sign-off goals |
+| Channels between partitions | at most 12 um | 10.01 um | t7, `channel_widths.tcl` |
+| Setup and hold, partition | met at SS and FF | +9.3 ps, +3.1 ps | c7, sign-off (PASS) |
+| Setup and hold, top | met at SS and FF | SS setup -128.7 ps, hold -115.6 ps (SS), -97.0 ps (FF) | t7, sign-off (open) |
+| Flat timing over both levels | met at SS and FF | func SS setup -228.9 ps, hold -115.6 ps (SS), -97.0 ps (FF) | t7 with c5, `flat_timing.tcl` (open) |
+| Clock-pin slew, partition | 60 ps at TT | 28.3 ps | c7, sign-off |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 305.9 ps; top 556 ps, axi_clk 435 ps; flat 584 ps | c7; t7 |
+| Register skew | 100 ps over both levels | partition 73.9 ps; top 98.5 ps; both levels 126.6 ps | c7; t7 with c5 (open) |
+| Tap spread | 25 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | t7, `tap_spread.tcl` |
+| Top boundary flops against partition port flops | 30 ps | 8.8 ps | t7, `arrival_gap.tcl` |
+| Hold buffers | at most 10% of cell area | partition 8.5%; top 9.8% | c7; t7, `hold_area.tcl` |
+| SLVT cells | at most 25% | partition 22.0%; top 5.2% | c7; t7, `vt_share.tcl` |
+| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.27% / 0.28%; top 4.31% / 4.94%; sum 4.58% / 5.22% | c7; t7 (open) |
+| DRC and LVS | clean | partition clean; top LVS clean, 384 markers of M6.W.2 | c7; t7 (open) |
+| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c7; t7 netlist with c7 |
+| Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run on c2256fb |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb |
+
+![IR drop of run t7's top, VSS, 0 to 35 mV from blue to red](doc/img/psr_top_ir_t7_vss.png)
 
 ## Running it
 
