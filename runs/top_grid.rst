@@ -110,6 +110,11 @@ sign-off's 3.38% and 3.88% on the same database.
        via array at a 0.08 um cut pitch
      - 1.24%
      - 1.16%
+   * - G12
+     - G11 without the partitions' own M7 straps (``flow/psr_top/pdn.tcl``
+       after run t8)
+     - 1.47%
+     - 1.41%
 
 The straps over the partitions decide the partitions' share: the dense M6
 puts a strap over the middle of every pin (G3 against G1), and wider, denser
@@ -118,7 +123,10 @@ M8 and M9 then halve what is left (G5). The top's own bands need little
 and 11% of their tracks. Over the partitions M6 and M7 lose about 40% and
 20% of their tracks, where the top routes little. M8 and M9 carry no signals.
 G11 leaves 0.76 points of the top's 2% share, and with the partition's own
-0.28% the sum stays under 3%.
+0.28% the sum stays under 3%. Run t8 then showed that M7, the only vertical
+layer over a partition, is needed by the sample nets that cross u_ch0 and
+u_ch1, so the partitions' own M7 straps were taken out again (G12, still
+0.5 points inside the share).
 
 The feed points in ``signoff/psr_top.toml`` were generated again by
 ``scripts/power_sources.tcl`` from the placed top with the new grid, a bump

@@ -89,15 +89,35 @@ had read -201 ps: their routes differed from the stage's. ``hold.tcl`` now
 runs pin access and the stage's global route arguments first; that is not
 run yet.
 
+Two trials on t8's tree-stage database (SS alone, pin access and the stage's
+global route arguments, no repair) then tested that explanation:
+
+* With no repair at all, ``smp0_data[89]`` still ran round the partition
+  (guides on M2 106 um, M3 131 um, M4 96 um) and missed by 210.5 ps; the port
+  itself drove 55.6 fF at 328 ps of slew. The worst sample pins missed by up
+  to 382 ps.
+* With the partitions' own M7 straps taken out of the grid (grid trial G12),
+  ``smp1_data[32]`` crossed ``u_ch1`` on 120 um of M7, and still missed by
+  224.7 ps, while ``smp0_data[89]`` kept its way round (202.2 ps).
+
+So buffering was not the whole cause. The sample nets are driven by the
+port's own driving cell (a BUFx2 in the constraints) over 120 um or more to an
+input buffer beside the partition, where the partition's constraints leave the
+top 400 ps at the pin plus 100 ps of wire. A strong buffer fixed at each
+sample port, driving a route on M7 straight over the partition, is the next
+fix. The same trial also showed the first top-level paths: the merge FIFOs'
+data inputs from ``u_ch1`` (``u_merge.g_link[1].u_fifo.store[3][19]``,
+-167 ps) and one ``cfg_addr`` bit at each partition (-234 ps at ``u_ch1``).
+
 Decision
 --------
 
-Detailed routing was not started: setup missed by 100 to 200 ps on the
+Detailed routing was not started: setup missed by 100 to 380 ps on the
 partitions' sample and configuration pins, and the sessions' global routes
-were not the stage's. The next steps are the lower partitions' sample pins
-(mirrored partitions, or the samples driven at the die edge by a strong buffer
-with no repair on the net) and one driver for each partition's configuration
-bus, then this run again from placement.
+were not the stage's. The next steps are a strong buffer fixed at each sample
+port with its net routed over the partition on M7, one driver for each
+partition's configuration bus, and the merge FIFOs' inputs from ``u_ch1``,
+then this run again from placement with the grid of G12.
 
 Not judged here, since they need the routed layout: DRC and IR of the new
 grid, the routed clock skew and flat timing.

@@ -44,11 +44,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # partition meets the grid along its centre line, and 0.12 um of M5 is a poor
 # path to it (run t7: worst drop at u_ch1's pins, 30 mV). Dense M6 straps over
 # the partition cross each pin every 2.7 um, and the VDD strap stands over the
-# pins' middle; M7 straps take the current up to the M8 mesh.
+# pins' middle; the core grid's M7 straps take the current up to the M8 mesh.
+# M7 straps of the partition's own every 5.4 um lowered the drop only from 1.47%
+# to 1.24% in the trials and took M7, the one vertical layer over a partition,
+# from the sample nets that must cross u_ch0 and u_ch1.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells psr_channel \
   -orient {R0} -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M6 -width 0.544 -spacing 0.1 -pitch 2.7 -offset 0.0
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.3 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partition -layers {M5 M6} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
