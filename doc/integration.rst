@@ -13,8 +13,11 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-The views described here come from the final databases of runs c5 (partition,
-after its ECO) and t7 (top). The block is not signed off. What is still open
+The views described here were built from the final databases of runs c5
+(partition, after its ECO) and t7 (top). The partition has since been signed
+off as run c7, and ``make views`` now stops at the top's GDS, whose partition
+cells are still c5's, until the top is finished again with c7's layout. The
+block is not signed off. What is still open
 is listed at the end.
 
 Pins
@@ -342,8 +345,8 @@ pins. The top's own registers hang on a separate branch from the root.
      - 2.86 ps, 2.45 ps
      - run t7, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
-     - 238.7 ps
-     - run c5, final ECO
+     - 242.3 ps
+     - run c7, final ECO
    * - Top boundary flops against the partition port flops (limit 30 ps)
      - 7.4 ps late, 8.8 ps early
      - run t7, ``arrival_gap.tcl``
@@ -652,8 +655,9 @@ top has the same rails and M5 straps in its bands and channels and over its
 SRAMs, M6 straps (0.288 um) and M7 straps (0.544 um) on a 10.8 um pitch, and
 an M8 and M9 mesh of 1.92 um straps with a VDD and VSS pair every 12.5 um.
 Over each partition, M6 straps of 0.544 um on a 2.7 um pitch cross every pin,
-with a VDD strap over the pins' middle, and M7 straps on a 5.4 um pitch take
-the current up to M8. Each pair of neighbouring layers is joined by its own via
+with a VDD strap over the pins' middle, and the top's M7 straps take the
+current up to M8. M7 is left otherwise free over the partitions for the top's
+nets that cross them. Each pair of neighbouring layers is joined by its own via
 arrays. M2 and M8 both run east to west, so the rails reach the mesh only
 through the M5 straps. Nothing is drawn in the keep-out. The reasons and the
 trials behind this grid are in ``runs/top_grid.rst``.
@@ -676,7 +680,7 @@ since their drops add.
      - Measured
    * - ``psr_channel``
      - 1%
-     - 0.28% (run c5, sign-off)
+     - 0.27% (VDD) and 0.28% (VSS) (run c7, sign-off)
    * - ``psr_top``
      - 2%
      - VDD 4.31%, VSS 4.94% with one feed point a bump (run t7, sign-off);
@@ -832,8 +836,6 @@ README gives the status. For the chip they mean:
 * Top DRC: 384 markers of M6.W.2 at crossings of the grid's M5 and M8
   straps.
 * Static IR drop at the top is over its 2% share (see Power).
-* One clock pin inside the partition is 0.77 ps over the TT slew limit.
-* The top's scan shift simulation did not finish.
 * The constraint and flow fixes written after run t7 (the scan ports'
   functional budget, slew repair on global routes, a port buffer on the top's
   chain ends) are committed but the top has not been rebuilt with them. The

@@ -16,11 +16,11 @@ Closed:
 - The partition (run c7): SIGNOFF PASS with setup +9.3 ps at SS, hold +3.1 ps at FF, worst clock-pin slew 28.3 ps at TT, 0 DRC markers, IR 0.27% (VDD) and 0.28% (VSS), utilization 54.8%. Its own figures: register skew 73.9 ps, insertion 305.9 ps, hold buffers 8.5% of the cell area, SLVT 22.0%.
 - The top's scan shift simulation now flushes all 20 chains (Verilator, 140 s) on run t7's netlist with the partitions' c7 netlist.
 - The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as netlists (run t7 with c5).
-- Hand-off views build with `make views`; the integration notes are [doc/integration.rst](doc/integration.rst).
+- Hand-off views: `make views` built them from runs c5 and t7; since the partition moved to c7 it stops, as it should, at the top's GDS, which still holds c5's partition. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top timing at sign-off (run t7): SS setup -128.7 ps on far-partition scan inputs, hold -115.6 ps (SS) and -97.0 ps (FF). Run t8 removed the flow-only exceptions and repaired in one-corner sessions: after the tree, SS setup 0.0 ps and hold +7.4 ps (SS) and +8.2 ps (FF) on placement parasitics with 2,123 hold buffers; at global route the lower partitions' sample pins missed setup by up to 213 ps, since repair buffered those nets and the buffers could only stand in the channels ([runs/top_t8.rst](runs/top_t8.rst)).
-- Top IR (run t7): 4.31% and 4.94% against 2%. The new grid read 1.24% and 1.16% in trials on run t7's database ([runs/top_grid.rst](runs/top_grid.rst)); sign-off has not run on it.
+- Top timing at sign-off (run t7): SS setup -128.7 ps on far-partition scan inputs, hold -115.6 ps (SS) and -97.0 ps (FF). Run t8 removed the flow-only exceptions and repaired in one-corner sessions: after the tree, SS setup 0.0 ps and hold +7.4 ps (SS) and +8.2 ps (FF) on placement parasitics with 2,123 hold buffers; at global route the lower partitions' sample pins missed setup by up to 213 ps after repair and 382 ps without it: they are driven by the port's BUFx2 over 120 um or more, and repair could place its buffers only in the channels ([runs/top_t8.rst](runs/top_t8.rst)).
+- Top IR (run t7): 4.31% and 4.94% against 2%. The new grid read 1.47% and 1.41% in trials on run t7's database ([runs/top_grid.rst](runs/top_grid.rst), trial G12); sign-off has not run on it.
 - Top DRC (run t7): 384 markers of M6.W.2 at the M5-to-M8 via stacks, confirmed as the stacks' 1.6 um M6 landings. The new grid has no stacks; not yet judged by sign-off.
 - Top slew (run t7): 63 pins over the SS limit, one scan output without a port buffer (both fixed in the flow since, not yet signed off).
 - Clock skew over both levels (run t7 with c5): 126.6 ps. The top's register plan took the top's own spread from 77.8 ps to 54.5 ps on placement parasitics in run t8 ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)); the partition alone is at 73.9 ps (c7).
