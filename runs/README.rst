@@ -162,6 +162,16 @@ something is linked in the last column.
      - not run
      - -
      - `top_t8`_
+   * - t9
+     - top
+     - global route, one-corner sessions unfinished; sample buffers at the pins, grid G12
+     - -35.9 (after repair on global routes, both corners)
+     - -251
+     - +5.1 (SS), +10.0 (FF) after the tree
+     - 0
+     - not run
+     - -
+     - `top_t8`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_.

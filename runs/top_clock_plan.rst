@@ -105,3 +105,19 @@ From the stage's log (SS, placement parasitics)::
     [INFO FLW-0863] taps 285.4 ps, partition insertion 242.2 ps, 502 boundary flops 527.6 ps, gap -0.0 ps
 
 The register spread fell from 77.8 ps to 54.5 ps before routing.
+
+Run t9's tree stage
+-------------------
+
+Run t9 placed the top again with the sample buffers at their pins and the
+grid of trial G12. Its tree left one gated group at 602.6 ps, 50 ps after the
+next latest, and pads can only make roots later::
+
+    [INFO FLW-0881] 325 roots, means 468.9 to 602.6 ps, 10954 registers 465.5 to 603.3 ps, target 520.7 ps
+    [INFO FLW-0882] round 1: 13 pads added, 81 removed, means 502.8 to 602.6 ps, registers 502.2 to 603.3 ps
+
+So the plan narrows the spread only as far as the latest root allows (101 ps
+here, against 54.5 ps in run t8). A late root needs an earlier feed, which
+the trials P1 to P8 could not estimate well enough; moving such a gate
+nearer the tree's upper nets, or a clone for its far registers, is still to
+try.

@@ -121,3 +121,23 @@ then this run again from placement with the grid of G12.
 
 Not judged here, since they need the routed layout: DRC and IR of the new
 grid, the routed clock skew and flat timing.
+
+Run t9: sample buffers at their pins
+------------------------------------
+
+Run t9 is t8 with the grid of trial G12 and each sample port's input buffer
+placed at its pin as a held BUFx12f (``flow/psr_top/place_repair.tcl``), from
+the floorplan on. After the tree the one-corner repair met setup and hold
+again on placement parasitics (SS setup +0.1 ps, hold +5.1 ps at SS and
++10.0 ps at FF, then SS setup -109.6 ps from the fast session's buffers taken
+back to +0.1 ps). On global routes, with both corners loaded::
+
+    [INFO FLW-0871] global route, slow: setup WNS -249.9 ps TNS -19781.7 ps, hold WNS -99.0 ps TNS -4031.0 ps
+    [INFO FLW-0871] after repair on global routes, slow: setup WNS -35.9 ps TNS -251.4 ps, hold WNS -101.6 ps TNS -4065.6 ps
+
+Against run t8's -213.0 ps and -1,266.7 ps after the same repair, the sample
+inputs no longer lead. Global routing took 9 min 26 s against 5 min 15 s, and
+the router lifted the non-default rule of some clock nets to relieve
+congestion (``GRT-0273``). The one-corner sessions on these global routes
+were still running when this record was written; their figures, the routed
+layout and its sign-off run are for the next session.
