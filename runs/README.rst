@@ -164,7 +164,7 @@ something is linked in the last column.
      - `top_t8`_
    * - t9
      - top
-     - global route, one-corner sessions unfinished; sample buffers at the pins, grid G12
+     - global route; first one-corner session stopped on congestion (GRT-0116); sample buffers at the pins, grid G12
      - -35.9 (after repair on global routes, both corners)
      - -251
      - +5.1 (SS), +10.0 (FF) after the tree

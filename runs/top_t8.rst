@@ -85,9 +85,9 @@ bus runs from one BUFx3 to all four partitions.
 
 The one-corner sessions on global routes ran ``global_route`` alone and read
 -769 ps at SS and -875 ps of setup at FF on the same database where the stage
-had read -201 ps: their routes differed from the stage's. ``hold.tcl`` now
-runs pin access and the stage's global route arguments first; that is not
-run yet.
+had read -201 ps: their routes differed from the stage's. ``hold.tcl`` then
+ran pin access and the stage's global route arguments first; in run t9 that
+stopped on congestion (below).
 
 Two trials on t8's tree-stage database (SS alone, pin access and the stage's
 global route arguments, no repair) then tested that explanation:
@@ -138,6 +138,12 @@ back to +0.1 ps). On global routes, with both corners loaded::
 Against run t8's -213.0 ps and -1,266.7 ps after the same repair, the sample
 inputs no longer lead. Global routing took 9 min 26 s against 5 min 15 s, and
 the router lifted the non-default rule of some clock nets to relieve
-congestion (``GRT-0273``). The one-corner sessions on these global routes
-were still running when this record was written; their figures, the routed
-layout and its sign-off run are for the next session.
+congestion (``GRT-0273``). The first one-corner session on these global
+routes stopped with ``[ERROR GRT-0116] Global routing finished with
+congestion``: it routes the repaired database again from scratch (pin access
+and 30 congestion iterations, 25 minutes), and the repair's added buffers
+left it overflowing where the stage's route of the tree-stage database had
+not. So hold on global routes is still unrepaired in t9 (with both corners
+loaded: -101.6 ps at SS, -131.3 ps at FF, mixed with axi_clk's latency). The
+sessions should time the stage's own routes instead of routing again; that,
+the routed layout and its sign-off run are for the next session.

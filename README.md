@@ -19,7 +19,7 @@ Closed:
 - Hand-off views: `make views` built them from runs c5 and t7; since the partition moved to c7 it stops, as it should, at the top's GDS, which still holds c5's partition. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top timing at sign-off (run t7): SS setup -128.7 ps on far-partition scan inputs, hold -115.6 ps (SS) and -97.0 ps (FF). Run t8 removed the flow-only exceptions and repaired in one-corner sessions: after the tree, SS setup 0.0 ps and hold +7.4 ps (SS) and +8.2 ps (FF) on placement parasitics with 2,123 hold buffers; at global route the lower partitions' sample pins missed setup by up to 213 ps after repair and 382 ps without it: they were driven by the port's BUFx2 over 120 um or more, and repair could place its buffers only in the channels. Run t9 puts a held BUFx12f at each sample pin: after repair on global routes SS setup is -35.9 ps (TNS -251 ps); its one-corner sessions on the global routes, the detailed route and the sign-off run are still to come ([runs/top_t8.rst](runs/top_t8.rst)).
+- Top timing at sign-off (run t7): SS setup -128.7 ps on far-partition scan inputs, hold -115.6 ps (SS) and -97.0 ps (FF). Run t8 removed the flow-only exceptions and repaired in one-corner sessions: after the tree, SS setup 0.0 ps and hold +7.4 ps (SS) and +8.2 ps (FF) on placement parasitics with 2,123 hold buffers; at global route the lower partitions' sample pins missed setup by up to 213 ps after repair and 382 ps without it: they were driven by the port's BUFx2 over 120 um or more, and repair could place its buffers only in the channels. Run t9 puts a held BUFx12f at each sample pin: after repair on global routes SS setup is -35.9 ps (TNS -251 ps); its first one-corner session on the global routes stopped on congestion (GRT-0116) when it routed the repaired database again, so hold on global routes is unrepaired, and the detailed route and sign-off run are still to come ([runs/top_t8.rst](runs/top_t8.rst)).
 - Top IR (run t7): 4.31% and 4.94% against 2%. The new grid read 1.47% and 1.41% in trials on run t7's database ([runs/top_grid.rst](runs/top_grid.rst), trial G12); sign-off has not run on it.
 - Top DRC (run t7): 384 markers of M6.W.2 at the M5-to-M8 via stacks, confirmed as the stacks' 1.6 um M6 landings. The new grid has no stacks; not yet judged by sign-off.
 - Top slew (run t7): 63 pins over the SS limit, one scan output without a port buffer (both fixed in the flow since, not yet signed off).
