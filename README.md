@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its last routed layout and whole sign-off run are still run t7's (SIGNOFF FAIL), and the rebuild with this session's fixes (run t8) was stopped at global route because the lower partitions' sample inputs missed setup by up to 213 ps. Figures below name their run; the flow of runs c7 and t8 is that of commit fbe0d94 and the commit that adds this README, the function figures are from commit c2256fb.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its last routed layout and whole sign-off run are still run t7's (SIGNOFF FAIL), and the rebuild with this session's fixes (run t8) was stopped at global route because the lower partitions' sample inputs missed setup by up to 213 ps. Figures below name their run: run c7 was built by the flow of commit fbe0d94, run t8 by f9dc4aa, run t9 by a454d99, run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
