@@ -81,6 +81,10 @@ export PSR_PLAN_QUANTILE = 0.6
 # (flow/psr_top/hold.tcl): HOLD_SLACK_MARGIN at FF, this at SS, and a cap on the
 # buffers of each session in percent of the instances.
 export PSR_HOLD_MARGIN_SLOW = 5
+# Hold margin of the session on global routes that repairs both corners at once in
+# the hold view; on run t9's global routes it left +9.4 ps at SS and +7.1 ps at FF
+# in the sign-off view.
+export PSR_HOLD_MARGIN_VIEW = 8
 export PSR_HOLD_BUFFER_PERCENT = 10
 export PSR_CHANNEL_SLOW_LIB
 export HOLD_SLACK_MARGIN = 10

@@ -1,30 +1,56 @@
-# psr_top timing repair with one corner loaded (CORNERS names it)
+# psr_top timing repair with one corner loaded (CORNERS names it), or hold repair
+# with both corners in the hold view (CORNERS names both)
 # With both corners in one session, OpenSTA gives the generated axi_clk one
 # corner's latency up to its gate at both, so hold on axi_clk paths read up to
 # 200 ps wrong there, and run t7 left them out of the flow (234 hold misses at
 # SS and 919 at FF in sign-off). Here each corner is timed alone, as sign-off
 # times it: the fast session repairs hold, the slow one setup and then hold.
+# On global routes the fast session alone cost setup: in run t9 its 494 hold
+# buffers, placed without the slow corner's setup in view, took SS setup from
+# -32.2 ps to -142.6 ps (the trend accumulators and histogram offsets), and the
+# slow session after it stopped in the global router (GRT-0228, an edge usage of
+# 65534). There the first session repairs hold at both corners at once in the
+# hold view of the functional constraints (PSR_HOLD_VIEW: clk alone, propagated
+# through the AXI clock gate with each corner's own delays), with setup at SS in
+# view. Between registers each hold check there is the one that sign-off makes
+# with axi_clk. The AXI ports' budgets refer to clk's mean arrival in that view
+# (on t9's global routes a register clocked 86 ps before the AXI slave's, so five
+# s_axi_araddr inputs read -32.5 ps of hold at SS there and none missed in the
+# sign-off view), and setup on axi_clk
+# paths is timed at 1 ns; the sessions of one corner follow it in the sign-off
+# view and settle both.
 # PSR_HOLD_STAGE is cts (4_cts.odb, placement parasitics) or grt (5_1_grt.odb,
-# global routes again, then an incremental route of what moved).
+# the stage's global routes, then an incremental route of what moved).
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(PSR_HOLD_STAGE)
 set database [expr {$stage eq "cts" ? "4_cts" : "5_1_grt"}]
-load_design $database.odb $database.sdc
-set corner $::env(CORNERS)
+set corners $::env(CORNERS)
+set hold_view [expr {[llength $corners] > 1}]
+if {$hold_view} {
+  # The stage's SDC holds axi_clk, and OpenSTA cannot delete a generated clock
+  # once port delays refer to it, so the session starts from no constraints.
+  set ::env(PSR_HOLD_VIEW) 1
+  close [open $::env(RESULTS_DIR)/hold_view_empty.sdc w]
+  load_design $database.odb hold_view_empty.sdc
+} else {
+  load_design $database.odb $database.sdc
+}
+set corner [join $corners " and "]
 
 set ::clock_tree_built 1
 read_sdc $::env(PSR_TOP_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 
-# The routes are made again as the flow's global route stage makes them. Run t8's
-# sessions called global_route alone, without pin access and with the default
-# congestion iterations, and read -769 ps of setup at SS where the stage had read
-# -201 ps on the same database.
+# On global routes the session times the stage's own routes, which the database
+# keeps as guides: estimate_parasitics reads them, and the incremental route
+# below re-routes only what repair moved. Run t8's sessions called global_route
+# again and read -769 ps of setup at SS where the stage had read -201 ps; run t9's
+# sessions routed the repaired database again with pin access and the stage's
+# arguments and stopped on congestion (GRT-0116). On t9's database this reading
+# gave -34.7 ps at SS, where the stage had read -35.9 ps with both corners.
 if {$stage eq "grt"} {
   source $::env(PSR_ROOT)/flow/psr_top/route_layers.tcl
-  pin_access
-  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
   set parasitics -global_routing
 } else {
   set parasitics -placement
@@ -32,8 +58,12 @@ if {$stage eq "grt"} {
 estimate_parasitics $parasitics
 
 proc report_corner {label} {
-  utl::info FLW 877 [format "%s, %s alone: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-    $label $::corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  foreach one $::corners {
+    utl::info FLW 877 [format "%s, %s%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $label $one [expr {$::hold_view ? " in the hold view" : " alone"}] \
+      [worst_slack -corner $one -max] [total_negative_slack -corner $one -max] \
+      [worst_slack -corner $one -min] [total_negative_slack -corner $one -min]]
+  }
 }
 report_corner "before"
 
@@ -43,7 +73,11 @@ if {$stage eq "grt"} {
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-set margin [expr {$corner eq "slow" ? $::env(PSR_HOLD_MARGIN_SLOW) : $::env(HOLD_SLACK_MARGIN)}]
+if {$hold_view} {
+  set margin $::env(PSR_HOLD_MARGIN_VIEW)
+} else {
+  set margin [expr {$corner eq "slow" ? $::env(PSR_HOLD_MARGIN_SLOW) : $::env(HOLD_SLACK_MARGIN)}]
+}
 if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(PSR_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 878 "hold repair at $corner stopped: $message"
 }
@@ -51,6 +85,17 @@ detailed_placement
 check_placement -verbose
 if {$stage eq "grt"} {
   global_route -end_incremental
+  # Every routed signal net must leave with guides, or detailed routing has
+  # nothing to follow.
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[llength [$net getGuides]] == 0} { incr unguided }
+  }
+  if {$unguided > 0} {
+    utl::error FLW 879 "$unguided signal nets have no global route guides after repair"
+  }
 }
 estimate_parasitics $parasitics
 report_corner "after"

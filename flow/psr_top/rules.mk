@@ -56,21 +56,25 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 	touch $@
 
 # Timing is repaired after the tree and on the global routes in sessions of one
-# corner each (flow/psr_top/hold.tcl): setup and hold at SS, hold at FF, then SS
-# again for what the fast session's buffers took from setup.
-PSR_TOP_HOLD = step=0; for corner in slow fast slow; do step=$$((step + 1)); \
-	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$corner \
-	    CORNERS=$$corner PSR_HOLD_STAGE=$(1) || exit 1; \
+# corner each (flow/psr_top/hold.tcl). After the tree: setup and hold at SS, hold
+# at FF, then SS again for what the fast session's buffers took from setup. On the
+# global routes: hold at both corners at once in the hold view ("view"), then
+# setup and hold at SS, hold at FF, and SS again (run t9: -66.7 ps after the fast
+# session's 108 buffers, -30.8 ps after the last).
+PSR_TOP_HOLD = step=0; for session in $(2); do step=$$((step + 1)); \
+	  corners=$$([ $$session = view ] && echo "slow fast" || echo $$session); \
+	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$session \
+	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) || exit 1; \
 	done
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
 	$(PSR_TOP_ORFS) do-cts
-	$(call PSR_TOP_HOLD,cts)
+	$(call PSR_TOP_HOLD,cts,slow fast slow)
 	touch $@
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
 	$(PSR_TOP_ORFS) do-5_1_grt
-	$(call PSR_TOP_HOLD,grt)
+	$(call PSR_TOP_HOLD,grt,view slow fast slow)
 	touch $@
 
 $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
