@@ -108,3 +108,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PSR_TOP_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PSR_TOP_DIR)/route_timing.tcl
 export SKIP_REPORT_METRICS = 1
+# ECO on the routed top (flow/psr_top/eco.tcl): the margins of the repair on
+# global routes (flow/psr_top/route_timing.tcl)
+export PSR_ECO_SLEW_MARGIN = 20
+export PSR_ECO_CAP_MARGIN = 10

@@ -34,6 +34,7 @@ TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
 TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl
 TOP_ROUTE_IN = flow/psr_top/config.mk
+TOP_ECO_IN = flow/psr_top/eco.tcl flow/common/eco.tcl flow/psr_top/route_layers.tcl flow/psr_top/config.mk
 TOP_FINAL_IN = flow/psr_top/final.tcl flow/psr_top/set_rc.tcl
 
 $(STAMPS)/top_%.inputs: FORCE
@@ -79,20 +80,33 @@ $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
 
 $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
 	$(PSR_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PSR_TOP_RESULTS)/5_route.odb $(PSR_TOP_RESULTS)/5_route_pre_eco.odb
+	touch $@
+
+# ECO on the routed top (flow/psr_top/eco.tcl): setup at SS alone, then hold at both
+# corners in the hold view and the detailed route of what changed. It starts from
+# the detailed route's own database each time and rewrites 5_route.odb.
+$(STAMPS)/top_eco.done: $(STAMPS)/top_eco.inputs $(STAMPS)/top_route.done
+	cp $(PSR_TOP_RESULTS)/5_route_pre_eco.odb $(PSR_TOP_RESULTS)/5_route.odb
+	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
+	  CORNERS=slow PSR_ECO_SESSION=setup
+	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  CORNERS="slow fast" PSR_ECO_SESSION=hold
 	touch $@
 
 # The partition's GDS is merged into the top's.
-$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(STAMPS)/top_route.done $(STAMPS)/channel_final.done
+$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(STAMPS)/top_eco.done $(STAMPS)/channel_final.done
 	$(PSR_TOP_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check top-timing top-image top-clean
 top-synth: $(STAMPS)/top_synth.done
 top-floorplan: $(STAMPS)/top_floorplan.done
 top-place: $(STAMPS)/top_place.done
 top-cts: $(STAMPS)/top_cts.done
 top-grt: $(STAMPS)/top_grt.done
 top-route: $(STAMPS)/top_route.done
+top-eco: $(STAMPS)/top_eco.done
 top-final: $(STAMPS)/top_final.done
 
 top-check: top-place
