@@ -164,13 +164,13 @@ something is linked in the last column.
      - `top_t8`_
    * - t9
      - top
-     - global route; first one-corner session stopped on congestion (GRT-0116); sample buffers at the pins, grid G12
-     - -35.9 (after repair on global routes, both corners)
-     - -251
-     - +5.1 (SS), +10.0 (FF) after the tree
+     - routed, GDS, whole sign-off run (no ECO); sample buffers at the pins, grid G12, repair on the stage's global routes
+     - -50.1
+     - -422
+     - -10.7
      - 0
-     - not run
-     - -
+     - 0 judged (router 0)
+     - 53,046
      - `top_t8`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run

@@ -147,3 +147,318 @@ not. So hold on global routes is still unrepaired in t9 (with both corners
 loaded: -101.6 ps at SS, -131.3 ps at FF, mixed with axi_clk's latency). The
 sessions should time the stage's own routes instead of routing again; that,
 the routed layout and its sign-off run are for the next session.
+
+Run t9 continued: repair on the stage's global routes
+-----------------------------------------------------
+
+The database keeps the stage's global routes as guides, and
+``estimate_parasitics -global_routing`` in a new session reads them: with SS
+alone it gave -34.7 ps of setup where the stage had read -35.9 ps with both
+corners. The sessions on global routes now start from those guides and route
+only what their repair moved (``global_route -start_incremental`` and
+``-end_incremental``; the session then stops if any signal net is left
+without guides). In the first trial the order SS, FF, SS went wrong twice::
+
+    [INFO FLW-0877] before, slow alone: setup WNS -34.7 ps TNS -229.5 ps, hold WNS -9.2 ps TNS -146.7 ps
+    [INFO FLW-0877] after, slow alone: setup WNS -32.2 ps TNS -119.0 ps, hold WNS 5.1 ps TNS 0.0 ps
+    [INFO FLW-0877] before, fast alone: setup WNS 213.5 ps TNS 0.0 ps, hold WNS -39.5 ps TNS -14265.0 ps
+    [INFO RSZ-0032] Inserted 494 hold buffers.
+    [INFO FLW-0877] before, slow alone: setup WNS -142.6 ps TNS -8779.7 ps, hold WNS 7.2 ps TNS 0.0 ps
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (292, 516) usage=65534 limit=3300
+
+The fast session, which cannot see the slow corner's setup, put hold buffers
+on the trend accumulators' and histogram offsets' paths (SS setup -32.2 to
+-142.6 ps), and the slow session after it stopped in the global router with
+an edge usage that had wrapped below zero. It stopped the same way with the
+clock nets' non-default rules taken off, so the rules were not its cause.
+
+Both corners can be loaded together without axi_clk's mixed latency in the
+functional constraints' hold view (``PSR_HOLD_VIEW``: clk alone, propagated
+through the AXI clock gate with each corner's own delays). Between registers
+every hold check there is the one that sign-off makes with axi_clk; setup on
+axi_clk paths is timed at 1 ns in place of 2 ns, and the AXI ports' budgets
+refer to the register nearest clk's mean arrival, one clocked 86 ps before the
+AXI slave's registers (five ``s_axi_araddr`` inputs read -32.5 ps of hold at
+SS there and none missed in the sign-off view). A trial of one hold-view
+session on the stage's database gave, read afterwards in the sign-off view
+with one corner loaded: hold +9.4 ps at SS and +7.1 ps at FF, SS setup
+-58.1 ps (407 hold buffers). The sessions on global routes are now: hold view,
+SS, FF, SS. In run t9::
+
+    [INFO FLW-0877] after, fast in the hold view: setup WNS -272.2 ps TNS -18336.6 ps, hold WNS 0.6 ps TNS 0.0 ps
+    [INFO FLW-0877] after, slow alone: setup WNS -32.2 ps TNS -119.0 ps, hold WNS 9.4 ps TNS 0.0 ps
+    [INFO FLW-0877] after, fast alone: setup WNS 213.5 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+    [INFO FLW-0877] after, slow alone: setup WNS -30.8 ps TNS -115.3 ps, hold WNS 9.4 ps TNS 0.0 ps
+
+(the hold view's setup figures include the axi_clk paths at 1 ns). Read
+afterwards at FF alone, one endpoint missed hold by 1.8 ps
+(``u_hist.g_metric[1].offset_value[0]``). The fourth session was run on a copy
+of the database and taken over into the build folder; the first three ran in
+it. The worst SS setup endpoints after the sessions were the histogram
+offsets (``u_hist.g_metric[1].offset_value[23]``) and the trend accumulators,
+with ``u_ch1/smp_data[58]`` at -32.2 ps before the last session.
+
+Detailed route
+--------------
+
+From these global routes, with setup at -30.8 ps (TNS -115 ps) and no
+overflow: 15,989 violations after the first iteration and none after the
+seventh, 71 min 29 s at 8 threads, 30.7 GB at the peak; 579,157 vias, signal
+wire 133,029 um on M2, 251,135 on M3, 72,672 on M4, 71,596 on M5, 30,533 on M6
+and 17,075 on M7.
+
+ECO on the routed top
+---------------------
+
+``flow/psr_top/eco.tcl`` on the extracted routed database::
+
+    [INFO FLW-9031] before the setup session, slow: setup WNS -52.7 ps TNS -485.4 ps, hold WNS 7.2 ps TNS 0.0 ps
+    [INFO RSZ-0034] Found 36 slew violations.
+    [INFO RSZ-0038] Inserted 17 buffers in 33 nets.
+    [INFO RSZ-0051] Resized 29 instances: 7 up, 0 up match, 0 down, 22 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO FLW-9031] before the hold session, fast: setup WNS -262.8 ps TNS -17545.6 ps, hold WNS -10.7 ps TNS -17.5 ps
+    [INFO RSZ-0032] Inserted 49 hold buffers.
+    [INFO FLW-9042] 176 nets changed by the ECO are routed again
+
+So setup on the routed top came out 22 ps worse than on global routes, not
+better. The detailed route of only those 176 nets, with every other wire kept,
+went to 2,068,045 violations in its first iteration (28 minutes) and stopped::
+
+    Error: checkConnectivity break, net smp3_data[73]
+    Segmentation fault
+
+The partition's ECO had met the same in its first trials and removes every
+signal wire. The top's ECO now does so too, in a route session of its own
+(about as long as the first detailed route), and the final stage follows the
+detailed route unless ``PSR_TOP_ECO=1`` is given, since the ECO has not yet
+completed on a top. The sign-off run below is of t9 without the ECO.
+
+Sign-off of run t9
+------------------
+
+The whole sign-off run (sign-off 1.6d, at commit a086b53, 44 minutes at 8
+cores) on t9's final layout with the partition of run c7::
+
+    SIGNOFF FAIL psr_top (not signed off): 25 passed; failed: ir, drc; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``ir`` and ``drc`` failed only because their pending rows no longer had
+anything failing under them (``nothing fails under the pending row
+psr_top:ir: remove the row``), and the rows are removed. The figures:
+
+.. list-table:: Run t9 against run t7 at sign-off
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - t7
+     - t9
+   * - SS setup (func)
+     - -128.7 ps
+     - -50.1 ps, 22 endpoints, 422 ps in all; worst ``smp1_data[58]`` to ``u_ch1``, then ``smp1_data[65]``, ``[46]``, ``[91]`` and ``smp0_data[29]`` (-30.9 ps)
+   * - Hold
+     - -115.6 ps (SS), -97.0 ps (FF)
+     - -10.7 ps at FF, 4 endpoints (``u_clock_reset.core_stage_n`` to ``u_merge.g_link[0].u_fifo.store[3][14]`` SI); -1.6 ps at TT; -10.3 ps at SS in shift and capture (``s_axi_araddr[6]``)
+   * - Slew at SS
+     - 63 pins, worst 632 ps
+     - 1 pin, ``_48684_/A2`` 336 ps (limit 320)
+   * - Static IR drop
+     - 4.31% (VDD), 4.94% (VSS)
+     - 1.48% (VDD), 1.43% (VSS), limit 2%
+   * - DRC
+     - 384 markers of M6.W.2
+     - none in the judged rules (245 of 1,225 windows drawn)
+   * - LVS, equivalence, gate simulation, routing, macros
+     - pass
+     - pass
+   * - Cells (sign-off's count of the synthesized netlist), wire, power
+     - 47,058; 515,684 um; 126.9 mW
+     - 47,048; 576,042 um; 128.7 mW
+
+The grid of trial G12 thus met its IR share and left no DRC marker; the IR
+figures agree with the trial's estimates (1.47% and 1.41%) within 0.02 points.
+
+Measurements on t9 with c7
+--------------------------
+
+``make measure measure-budgets`` on t9's final layout with sign-off's
+parasitics (logs in ``build/measure``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measure
+     - Figure
+     - Limit
+   * - Tap spread, SS late / FF late
+     - 7.04 ps / 4.86 ps
+     - 25 ps, pass
+   * - Insertion, clk (flat, SS)
+     - 566.38 ps
+     - 600 ps, pass
+   * - Insertion, axi_clk (SS)
+     - 483.93 ps
+     - 700 ps, pass
+   * - Register skew over both levels (SS)
+     - 97.46 ps (t7 with c5: 126.6 ps)
+     - 100 ps, pass
+   * - Top registers alone (SS)
+     - 468.92 to 566.38 ps, 10,663 registers
+     -
+   * - Boundary flops against port flops, SS late / FF late
+     - 11.94 ps / 16.00 ps
+     - 30 ps, pass
+   * - Hold buffers, top
+     - 2,868 cells, 3.38% of cell area (t7: 9.8%)
+     - 10%, pass
+   * - SLVT share, top
+     - 4.49%
+     - 25%, pass
+   * - Channels between partitions
+     - 10.01 um
+     - 12 um, pass
+   * - IR drop, top plus partition
+     - 1.75% (VDD), 1.71% (VSS)
+     - 3%, pass
+   * - Flat timing, func
+     - SS setup -122.88 ps (101 endpoints, worst ``u_ch1/u_ingress/data_q[65]``); FF hold -10.72 ps (33 endpoints)
+     - fail
+   * - Flat timing, shift
+     - SS pass; FF hold -5.92 ps (29 endpoints, ``u_merge.link_entry[3][53]``)
+     - fail
+   * - Flat timing, capture
+     - SS pass; FF hold -10.72 ps (30 endpoints)
+     - fail
+
+The register skew over both levels is now inside its limit at SS (the script
+measures SS only). The top's own register spread on the routed layout is
+97.5 ps, against 54.5 ps on t8's placement parasitics: the late end is
+``u_hist.g_channel[2].u_channel.u_queue.store[12][3]`` (566.4 ps), the early
+one ``u_hist.hold[63]`` (468.9 ps).
+
+The partition's port budgets against flat timing (``make measure-budgets``,
+the margin is the budget less the share that the top uses; worst of the four
+instances, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 12 12 12 12 12
+
+   * - Group
+     - Side
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+     - capture SS
+     - capture FF
+   * - link_inputs
+     - max
+     - 4.8
+     - 113.7
+     - 5476.2
+     - 5588.8
+     - 5404.8
+     - 5513.7
+   * - link_inputs
+     - min
+     - 113.1
+     - 89.6
+     - 110.0
+     - 83.6
+     - 113.1
+     - 89.6
+   * - link_outputs
+     - max
+     - 228.7
+     - 359.4
+     - 5625.6
+     - 5753.3
+     - 5628.7
+     - 5759.4
+   * - link_outputs
+     - min
+     - 6.7
+     - 7.7
+     - 9.8
+     - 13.7
+     - 6.7
+     - 7.7
+   * - sample_inputs
+     - max
+     - -179.5
+     - -111.8
+     - -174.1
+     - -107.7
+     - -179.5
+     - -111.8
+   * - sample_inputs
+     - min
+     - 42.6
+     - 47.7
+     - 42.2
+     - 45.6
+     - 42.6
+     - 47.7
+   * - scan_enable_input
+     - max
+     - -1532.1
+     - -890.5
+     - 273.3
+     - 913.6
+     - 267.9
+     - 909.5
+   * - scan_enable_input
+     - min
+     - 471.3
+     - 326.1
+     - 470.9
+     - 324.0
+     - 471.3
+     - 326.1
+   * - scan_in
+     - max
+     - -8.6
+     - 87.4
+     - 596.8
+     - 691.5
+     - 591.4
+     - 687.4
+   * - scan_in
+     - min
+     - 118.0
+     - 111.1
+     - 117.5
+     - 109.0
+     - 118.0
+     - 111.1
+   * - scan_out
+     - max
+     - -48.5
+     - 86.0
+     - 546.1
+     - 681.9
+     - 551.5
+     - 686.0
+   * - scan_out
+     - min
+     - 207.3
+     - 157.1
+     - 207.7
+     - 159.2
+     - 207.3
+     - 157.1
+
+The samples' budget is broken by up to 179.5 ps: the top uses more of the
+cycle on the sample nets than the partition's constraints leave it, and the
+partition's own sign-off, which times against its budget, cannot see it. This
+is the cause of flat timing's -122.9 ps at ``u_ch1``'s ingress registers. The
+budget (and the place of the partition's first sample register) has to be
+set again against the top's real sample wire, and the partition closed again;
+that was not started. ``scan_enable_input`` is held constant in every mode at both
+levels; the script lifts the case analysis at the top's ``scan_en`` port and
+times the top's own tree to the partition pins against the partition's budget
+for the pin. Why that gives -1,532 ps in func and a pass in the test modes was
+not read this session; the row stands as the script printed it. ``scan_in`` and ``scan_out`` in func
+carry the functional mode's fifth of the period for the scan ports.

@@ -1,15 +1,46 @@
 # psr_top: ECO on the routed database (5_route.odb, rewritten in place)
 # The last setup, slew and hold misses of the routed top are repaired on extracted
-# parasitics, in two sessions, since with both corners loaded OpenSTA gives the
-# generated axi_clk one corner's latency at both (see hold.tcl):
+# parasitics, in sessions of their own, since with both corners loaded OpenSTA
+# gives the generated axi_clk one corner's latency at both (see hold.tcl):
 #   setup  SS alone, sign-off view: slew and capacitance, then setup.
-#   hold   both corners in the hold view: hold at SS and FF with SS setup in view;
-#          then the nets that either session changed are routed again.
-# Each session routes its changes globally (incremental), so that the database
-# always has guides for every net; the detailed route at the end of the hold
-# session keeps every wire of the nets that neither session touched.
+#   hold   both corners in the hold view: hold at SS and FF with SS setup in view.
+#   route  every signal net routed again in detail on the guides.
+# The repair sessions route their changes globally (incremental), so that the
+# database keeps guides for every net.
+# The route session removes every signal wire. On run t9 a detailed route of only
+# the 176 nets that the repair had changed, with the other wires kept, went to
+# 2,068,045 violations in its first iteration and stopped with a segmentation
+# fault (checkConnectivity break on smp3_data[73]); the partition's ECO had met
+# the same (305,000 violations at 30% of its first iteration).
 source $::env(SCRIPTS_DIR)/load.tcl
 set session $::env(PSR_ECO_SESSION)
+if {$session eq "route"} {
+  load_design 5_route.odb 5_route.sdc
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  utl::info FLW 9042 "$removed signal wires removed for the detailed route"
+  remove_fillers
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$arguments
+  if {![design_is_routed]} {
+    utl::error FLW 9043 "unrouted nets after the ECO"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 if {$session eq "hold"} {
   set ::env(PSR_HOLD_VIEW) 1
   close [open $::env(RESULTS_DIR)/hold_view_empty.sdc w]
@@ -26,7 +57,7 @@ source $::env(PSR_ROOT)/flow/psr_top/route_layers.tcl
 eco_extract $::env(RESULTS_DIR)/5_4_eco_$session.spef
 eco_report "before the $session session"
 
-# The routed nets, recorded by the first session for the route at the end of the last
+# The routed nets, recorded by the first session and compared in the hold session
 set routed_file $::env(RESULTS_DIR)/5_4_eco_routed_nets.tcl
 if {$session eq "setup"} {
   set stream [open $routed_file w]
@@ -51,12 +82,10 @@ eco_legalize $masters
 global_route -end_incremental
 
 if {$session eq "hold"} {
-  # Nets whose pins changed or moved in either session lose their wires and are
-  # routed again on their new guides; the rest keep theirs.
+  # Nets whose pins changed or moved in either session, for the log
   set changed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} { continue }
-    set name [$net getName]
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -65,30 +94,13 @@ if {$session eq "hold"} {
     foreach bterm [$net getBTerms] {
       lappend pins "port:[$bterm getName]"
     }
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [lsort $pins]} { continue }
-    incr changed
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    set name [$net getName]
+    if {![dict exists $routed $name] || [dict get $routed $name] ne [lsort $pins]} { incr changed }
   }
-  utl::info FLW 9042 "$changed nets changed by the ECO are routed again"
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  if {[info exists ::env(OR_SEED)]} {
-    lappend arguments -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$arguments
-  if {![design_is_routed]} {
-    utl::error FLW 9043 "unrouted nets after the ECO"
-  }
+  utl::info FLW 9044 "$changed nets changed by the ECO"
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-if {$session eq "hold"} {
-  eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
-  eco_report "after the ECO"
-}

@@ -83,19 +83,26 @@ $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
 	cp $(PSR_TOP_RESULTS)/5_route.odb $(PSR_TOP_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# ECO on the routed top (flow/psr_top/eco.tcl): setup at SS alone, then hold at both
-# corners in the hold view and the detailed route of what changed. It starts from
-# the detailed route's own database each time and rewrites 5_route.odb.
+# ECO on the routed top (flow/psr_top/eco.tcl): setup at SS alone, hold at both
+# corners in the hold view, then every signal net routed again in detail. It starts
+# from the detailed route's own database each time and rewrites 5_route.odb. It has
+# not yet completed on a top, so the final stage follows the detailed route unless
+# PSR_TOP_ECO=1 is given.
 $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.inputs $(STAMPS)/top_route.done
 	cp $(PSR_TOP_RESULTS)/5_route_pre_eco.odb $(PSR_TOP_RESULTS)/5_route.odb
 	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
 	  CORNERS=slow PSR_ECO_SESSION=setup
 	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
 	  CORNERS="slow fast" PSR_ECO_SESSION=hold
+	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  PSR_ECO_SESSION=route
 	touch $@
 
+PSR_TOP_ECO ?= 0
+TOP_FINAL_FROM = $(if $(filter 1,$(PSR_TOP_ECO)),$(STAMPS)/top_eco.done,$(STAMPS)/top_route.done)
+
 # The partition's GDS is merged into the top's.
-$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(STAMPS)/top_eco.done $(STAMPS)/channel_final.done
+$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(TOP_FINAL_FROM) $(STAMPS)/channel_final.done
 	$(PSR_TOP_ORFS) do-finish do-gds
 	touch $@
 

@@ -8,24 +8,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its last routed layout and whole sign-off run are still run t7's (SIGNOFF FAIL), and the rebuild with this session's fixes (run t8) was stopped at global route because the lower partitions' sample inputs missed setup by up to 213 ps. Figures below name their run: run c7 was built by the flow of commit fbe0d94, run t8 by f9dc4aa, run t9 by a454d99, run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its whole sign-off run on run t9, routed without the ECO stage, gives SIGNOFF FAIL with setup, hold and one slew pin open; its IR drop, DRC, LVS, equivalence, gate simulation and the rest pass. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t9 by a454d99 to the global route stage, then by bad61b8 (repair on global routes, detailed route, final), and its sign-off run and the project's measurements ran on it at commit a086b53 with sign-off 1.6d; run t8 by f9dc4aa; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
 - The partition (run c7): SIGNOFF PASS with setup +9.3 ps at SS, hold +3.1 ps at FF, worst clock-pin slew 28.3 ps at TT, 0 DRC markers, IR 0.27% (VDD) and 0.28% (VSS), utilization 54.8%. Its own figures: register skew 73.9 ps, insertion 305.9 ps, hold buffers 8.5% of the cell area, SLVT 22.0%.
-- The top's scan shift simulation now flushes all 20 chains (Verilator, 140 s) on run t7's netlist with the partitions' c7 netlist.
+- Top power grid (run t9, grid G12 of [runs/top_grid.rst](runs/top_grid.rst)): sign-off's static IR drop 1.48% (VDD) and 1.43% (VSS) against 2%, from run t7's 4.31% and 4.94%; no DRC marker in the rules sign-off judges (run t7: 384 markers of M6.W.2 at the old grid's via stacks); LVS clean with the partition of run c7.
+- Top clock (run t9 with c7, `make measure`): tap spread 7.0 ps (SS) and 4.9 ps (FF); register skew over both levels 97.5 ps at SS (run t7: 126.6 ps); insertion 566.4 ps for `clk` and 483.9 ps for `axi_clk`; boundary flops against the partitions' port flops 11.9 ps (SS) and 16.0 ps (FF); hold buffers 3.4% of the top's cell area (run t7: 9.8%); SLVT 4.5%.
+- The top's scan shift simulation flushes all 20 chains (Verilator, 140 s) on run t7's netlist with the partitions' c7 netlist.
 - The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as netlists (run t7 with c5).
-- Hand-off views: `make views` built them from runs c5 and t7; since the partition moved to c7 it stops, as it should, at the top's GDS, which still holds c5's partition. The integration notes are [doc/integration.rst](doc/integration.rst).
+- Hand-off views: `make views` built them from runs c5 and t7. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top timing at sign-off (run t7): SS setup -128.7 ps on far-partition scan inputs, hold -115.6 ps (SS) and -97.0 ps (FF). Run t8 removed the flow-only exceptions and repaired in one-corner sessions: after the tree, SS setup 0.0 ps and hold +7.4 ps (SS) and +8.2 ps (FF) on placement parasitics with 2,123 hold buffers; at global route the lower partitions' sample pins missed setup by up to 213 ps after repair and 382 ps without it: they were driven by the port's BUFx2 over 120 um or more, and repair could place its buffers only in the channels. Run t9 puts a held BUFx12f at each sample pin: after repair on global routes SS setup is -35.9 ps (TNS -251 ps); its first one-corner session on the global routes stopped on congestion (GRT-0116) when it routed the repaired database again, so hold on global routes is unrepaired, and the detailed route and sign-off run are still to come ([runs/top_t8.rst](runs/top_t8.rst)).
-- Top IR (run t7): 4.31% and 4.94% against 2%. The new grid read 1.47% and 1.41% in trials on run t7's database ([runs/top_grid.rst](runs/top_grid.rst), trial G12); sign-off has not run on it.
-- Top DRC (run t7): 384 markers of M6.W.2 at the M5-to-M8 via stacks, confirmed as the stacks' 1.6 um M6 landings. The new grid has no stacks; not yet judged by sign-off.
-- Top slew (run t7): 63 pins over the SS limit, one scan output without a port buffer (both fixed in the flow since, not yet signed off).
-- Clock skew over both levels (run t7 with c5): 126.6 ps. The top's register plan took the top's own spread from 77.8 ps to 54.5 ps on placement parasitics in run t8 ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)); the partition alone is at 73.9 ps (c7).
-- Flat timing over both levels (run t7 with c5) and the partition's port budgets against flat timing: a development table on t7 shows the samples' budget broken by up to 145 ps at u_ch0 and the link outputs' hold budget by up to 23 ps; the script (`make measure-budgets`) is in, the final table waits for a routed top.
-- IR sum (run t7 with c5): 4.58% and 5.22% against 3%.
+- Top timing at sign-off (run t9, no ECO): SS setup -50.1 ps on 22 endpoints (422 ps in all), the worst the sample inputs of `u_ch1` and `u_ch0`; hold -10.7 ps at FF on 4 endpoints and -10.3 ps at SS in the test modes (AXI address inputs). The repair on global routes now works on the stage's own routes and starts with both corners in a hold view (SS -30.8 ps, hold met but one endpoint at FF -1.8 ps before the detailed route, [runs/top_t8.rst](runs/top_t8.rst)). The ECO stage on the routed top (`make top-eco`) repaired 36 slew pins, setup and 56 hold endpoints on extraction, but its detailed route of only the changed nets went to two million violations and crashed; it now routes every signal net again and has not yet completed, so `make top-final` follows the detailed route unless `PSR_TOP_ECO=1` is given.
+- Top slew (run t9, no ECO): one pin over the SS limit (336 ps against 320 ps).
+- Flat timing over both levels (run t9 with c7, `make measure-flat`): func SS setup -122.9 ps at `u_ch1`'s sample input registers (101 endpoints), FF hold -10.7 ps (33 endpoints); the partition's sample budget is broken by flat timing, which the partition's own sign-off does not see.
+- Clock skew over both levels: 97.5 ps at SS passes; FF is not measured by the script.
+- Hand-off views: not rebuilt since the partition moved to c7; `make views` needs the top's final layout with c7's GDS merged, which run t9 has.
 
 ## Targets and results
 
