@@ -338,35 +338,36 @@ pins. The top's own registers hang on a separate branch from the root.
    * - Item
      - Figure
      - Source
-   * - Partition ``clk`` pins (taps), on estimated wires
-     - 302.2 ps
-     - run t7, tree stage
+   * - Partition ``clk`` pins (taps), late, on sign-off's parasitics
+     - 260.4 to 267.5 ps
+     - run t9, ``tap_spread.tcl``
    * - Spread of the four taps, SS and FF (limit 25 ps)
-     - 2.86 ps, 2.45 ps
-     - run t7, ``tap_spread.tcl``
+     - 7.04 ps, 4.86 ps
+     - run t9, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
      - 242.3 ps
      - run c7, final ECO
-   * - Top boundary flops against the partition port flops (limit 30 ps)
-     - 7.4 ps late, 8.8 ps early
-     - run t7, ``arrival_gap.tcl``
+   * - Top boundary flops against the partition port flops, late and early
+       (limit 30 ps)
+     - SS 11.9 ps and 13.2 ps; FF 16.0 ps and 15.3 ps
+     - run t9 with c7, ``arrival_gap.tcl``
    * - Top registers, insertion and skew
-     - 556.3 ps, 98.5 ps
-     - run t7, ``clock_report.tcl``
+     - 566.4 ps, 97.5 ps
+     - run t9, ``clock_report.tcl``
    * - ``axi_clk`` registers, insertion (limit 700 ps)
-     - 434.5 ps
-     - run t7, ``clock_report.tcl``
+     - 483.9 ps
+     - run t9, ``clock_report.tcl``
    * - All registers of both levels, insertion and skew (limits 600 ps,
        100 ps)
-     - 584 ps, 126.6 ps
-     - run t7 with c5, flat (open)
+     - 566.4 ps, 97.5 ps
+     - run t9 with c7, flat
 
-The port registers of every partition therefore see ``clk`` about 540 ps
-after the top's pin at SS (302.2 ps to the tap on estimated wires and
-238.7 ps inside), and the port budgets below count from such mean arrivals.
-At FF only the tap spread was measured. The Liberty views carry each level's
-insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-``clk``.
+The port registers of every partition therefore see ``clk`` about 507 ps
+after the top's pin at SS (mean of the late arrivals, ``arrival_gap.tcl``)
+and 319 ps at FF, and the port budgets below count from such mean arrivals.
+The register skew and insertion were measured at SS only. The Liberty views
+carry each level's insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``.
 
 AXI4-Lite and ``axi_phase``
 ---------------------------
@@ -683,9 +684,9 @@ since their drops add.
      - 0.27% (VDD) and 0.28% (VSS) (run c7, sign-off)
    * - ``psr_top``
      - 2%
-     - VDD 4.31%, VSS 4.94% with one feed point a bump (run t7, sign-off);
-       VDD 3.38%, VSS 3.88% with five points a pad (a later
-       ``signoff run --only ir`` on t7), worst over ``u_ch1`` and ``u_ch3``
+     - VDD 1.48%, VSS 1.43% (run t9, sign-off, grid G12 with five feed
+       points a pad); run t7's grid read 4.31% and 4.94%. With the
+       partition's share, 1.75% and 1.71% against 3% (``ir_budget.py``)
 
 Keep-out
 ========
@@ -825,20 +826,17 @@ What stays open
 The open items stand in ``signoff/pending`` with their figures, and the
 README gives the status. For the chip they mean:
 
-* Top timing at sign-off (run t7): hold misses on 234 endpoints at SS and
-  919 at FF, worst -115.6 ps and -97.0 ps, mostly on scan inputs, with the
-  worst paths starting at ``axi_clk`` registers, and 63 pins over the slew
-  limit at SS.
-* Flat timing over both levels (run t7 with c5) misses setup at SS
-  (-228.9 ps) and hold at SS and FF in the functional mode, hold at FF in
-  shift and hold at SS and FF in capture. The register skew over both
-  levels is 126.6 ps against 100 ps.
-* Top DRC: 384 markers of M6.W.2 at crossings of the grid's M5 and M8
-  straps.
-* Static IR drop at the top is over its 2% share (see Power).
-* The constraint and flow fixes written after run t7 (the scan ports'
-  functional budget, slew repair on global routes, a port buffer on the top's
-  chain ends) are committed but the top has not been rebuilt with them. The
-  top's SDC in the hand-off is written from the current constraints, so its
-  functional scan budget is a fifth of the period, while run t7 was signed
-  off against half of it.
+* Top timing at sign-off (run t9): SS setup -50.1 ps on 22 endpoints, the
+  worst the sample inputs of ``u_ch1`` and ``u_ch0``; hold -10.7 ps at FF on
+  four endpoints and -10.3 ps at SS in the test modes on AXI address inputs;
+  one pin over the SS slew limit (336 ps against 320 ps).
+* Flat timing over both levels (run t9 with c7) misses setup at SS
+  (-122.9 ps at ``u_ch1``'s sample input registers) and hold at FF in every
+  mode (-10.7 ps in func and capture, -5.9 ps in shift). The partition's
+  sample budget is broken by up to 179.5 ps against flat timing: the sample
+  wire at the top takes more of the cycle than the partition's constraints
+  leave it. The table of port budgets against flat timing is in the run
+  record of runs t8 and t9.
+* The ECO stage on the routed top is in the flow but off by default: its one
+  run (t9e) met functional hold and lost setup and slew in its second
+  detailed route.

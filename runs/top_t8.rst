@@ -234,6 +234,33 @@ signal wire. The top's ECO now does so too, in a route session of its own
 detailed route unless ``PSR_TOP_ECO=1`` is given, since the ECO has not yet
 completed on a top. The sign-off run below is of t9 without the ECO.
 
+The route session then ran on the repaired database (a copy, taken over into
+the build folder afterwards): 54,036 signal wires removed, 16,636 violations
+after the first iteration and none after the seventh, 74 min at 8 threads,
+29.8 GB at the peak. The result is run t9e (t9 with the ECO).
+
+Its sign-off run was stopped after these checks had reported, since it had
+already shown t9e to be worse than t9::
+
+    OPEN  electrical   16 of 19 items passed
+            fail slew/func/SS: 12 pins over; worst u_merge.sum_ready[3]$_SDFF_PN0_/D 0.4835 ns (at most 0.32), wire13534/Y 0.4677 ns (at most 0.32)
+    OPEN  slack        51 of 54 items passed
+            fail setup/func/SS: -0.11301 ns (at least 0), u_access.target_channel[1]$_DFFE_PP_/QN to u_access.response_data[27]$_DFFE_PP_/D; 47 of 23794 endpoints miss, by 0.9448 ns in all
+            fail hold/shift/SS: -0.007191 ns (at least 0), s_axi_araddr[6] to u_axi_slave.read_addr[6]$_DFFE_PP_/D; 2 of 23792 endpoints miss, by 0.01097 ns in all
+    PASS  lvs          7 of 7 items passed
+
+The ECO met hold in the functional mode at every corner (t9: -10.7 ps at FF)
+but left two AXI address inputs at -7.2 ps in the test modes, which the hold
+view cannot see (their budgets refer to clk's mean there). Setup went from
+-50.1 ps to -113.0 ps and slew from 1 pin to 12: the second detailed route,
+on the guides as the repair sessions left them, laid the wires differently
+from the first, and the worst path is now inside the top
+(``u_access``). The paths were not read further this session. So the flow
+keeps the ECO stage out of the chain (``PSR_TOP_ECO=1`` runs it), the build
+folder went back to t9's route, and t9 is the run of record. The scan shift
+simulation passed on t9e's netlist too (20 chains, 5,562 shift cycles,
+125 s).
+
 Sign-off of run t9
 ------------------
 

@@ -85,9 +85,10 @@ $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
 
 # ECO on the routed top (flow/psr_top/eco.tcl): setup at SS alone, hold at both
 # corners in the hold view, then every signal net routed again in detail. It starts
-# from the detailed route's own database each time and rewrites 5_route.odb. It has
-# not yet completed on a top, so the final stage follows the detailed route unless
-# PSR_TOP_ECO=1 is given.
+# from the detailed route's own database each time and rewrites 5_route.odb. On run
+# t9 it met functional hold, but its second detailed route took SS setup from
+# -50.1 ps to -113.0 ps and slew from 1 pin over the limit to 12 (runs/top_t8.rst),
+# so the final stage follows the detailed route unless PSR_TOP_ECO=1 is given.
 $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.inputs $(STAMPS)/top_route.done
 	cp $(PSR_TOP_RESULTS)/5_route_pre_eco.odb $(PSR_TOP_RESULTS)/5_route.odb
 	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \

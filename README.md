@@ -16,12 +16,12 @@ Closed:
 - The partition (run c7): SIGNOFF PASS with setup +9.3 ps at SS, hold +3.1 ps at FF, worst clock-pin slew 28.3 ps at TT, 0 DRC markers, IR 0.27% (VDD) and 0.28% (VSS), utilization 54.8%. Its own figures: register skew 73.9 ps, insertion 305.9 ps, hold buffers 8.5% of the cell area, SLVT 22.0%.
 - Top power grid (run t9, grid G12 of [runs/top_grid.rst](runs/top_grid.rst)): sign-off's static IR drop 1.48% (VDD) and 1.43% (VSS) against 2%, from run t7's 4.31% and 4.94%; no DRC marker in the rules sign-off judges (run t7: 384 markers of M6.W.2 at the old grid's via stacks); LVS clean with the partition of run c7.
 - Top clock (run t9 with c7, `make measure`): tap spread 7.0 ps (SS) and 4.9 ps (FF); register skew over both levels 97.5 ps at SS (run t7: 126.6 ps); insertion 566.4 ps for `clk` and 483.9 ps for `axi_clk`; boundary flops against the partitions' port flops 11.9 ps (SS) and 16.0 ps (FF); hold buffers 3.4% of the top's cell area (run t7: 9.8%); SLVT 4.5%.
-- The top's scan shift simulation flushes all 20 chains (Verilator, 140 s) on run t7's netlist with the partitions' c7 netlist.
+- The top's scan shift simulation flushes all 20 chains on run t9's final netlist with the partitions' c7 netlist (Verilator, 5,562 shift cycles).
 - The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as netlists (run t7 with c5).
 - Hand-off views: `make views` built them from runs c5 and t7. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top timing at sign-off (run t9, no ECO): SS setup -50.1 ps on 22 endpoints (422 ps in all), the worst the sample inputs of `u_ch1` and `u_ch0`; hold -10.7 ps at FF on 4 endpoints and -10.3 ps at SS in the test modes (AXI address inputs). The repair on global routes now works on the stage's own routes and starts with both corners in a hold view (SS -30.8 ps, hold met but one endpoint at FF -1.8 ps before the detailed route, [runs/top_t8.rst](runs/top_t8.rst)). The ECO stage on the routed top (`make top-eco`) repaired 36 slew pins, setup and 56 hold endpoints on extraction, but its detailed route of only the changed nets went to two million violations and crashed; it now routes every signal net again and has not yet completed, so `make top-final` follows the detailed route unless `PSR_TOP_ECO=1` is given.
+- Top timing at sign-off (run t9, no ECO): SS setup -50.1 ps on 22 endpoints (422 ps in all), the worst the sample inputs of `u_ch1` and `u_ch0`; hold -10.7 ps at FF on 4 endpoints and -10.3 ps at SS in the test modes (AXI address inputs). The repair on global routes now works on the stage's own routes and starts with both corners in a hold view (SS -30.8 ps, hold met but one endpoint at FF -1.8 ps before the detailed route, [runs/top_t8.rst](runs/top_t8.rst)). The ECO stage on the routed top (`make top-eco`) repaired 36 slew pins, setup and 56 hold endpoints on extraction; its detailed route of only the changed nets went to two million violations and crashed, so it routes every signal net again. That run (t9e) met functional hold at every corner but came out worse in setup (-113.0 ps, 47 endpoints) and slew (12 pins, worst 484 ps), so `make top-final` follows the detailed route unless `PSR_TOP_ECO=1` is given, and t9 is the run of record.
 - Top slew (run t9, no ECO): one pin over the SS limit (336 ps against 320 ps).
 - Flat timing over both levels (run t9 with c7, `make measure-flat`): func SS setup -122.9 ps at `u_ch1`'s sample input registers (101 endpoints), FF hold -10.7 ps (33 endpoints); the partition's sample budget is broken by flat timing, which the partition's own sign-off does not see.
 - Clock skew over both levels: 97.5 ps at SS passes; FF is not measured by the script.
@@ -34,27 +34,27 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 | Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
 | Lanes | 3 to 6 | 4 | specification |
-| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized | t8, synthesis report |
+| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048) | t9, synthesis report |
 | Partition utilization | 52 to 56% routed | 54.8% | c7, `check_floorplan.tcl` |
 | Partition outline | 13,689 um2 | 13,689 um2 | c7, sign-off goals |
-| Channels between partitions | at most 12 um | 10.01 um | t7, `channel_widths.tcl` |
+| Channels between partitions | at most 12 um | 10.01 um | t9, `channel_widths.tcl` |
 | Setup and hold, partition | met at SS and FF | +9.3 ps, +3.1 ps | c7, sign-off (PASS) |
-| Setup and hold, top | met at SS and FF | SS setup -128.7 ps, hold -115.6 ps (SS), -97.0 ps (FF) | t7, sign-off (open) |
-| Flat timing over both levels | met at SS and FF | func SS setup -228.9 ps, hold -115.6 ps (SS), -97.0 ps (FF) | t7 with c5, `flat_timing.tcl` (open) |
+| Setup and hold, top | met at SS and FF | SS setup -50.1 ps (22 endpoints); hold -10.7 ps (FF, 4 endpoints), -10.3 ps (SS, test modes) | t9, sign-off (open) |
+| Flat timing over both levels | met at SS and FF | func SS setup -122.9 ps, FF hold -10.7 ps; shift FF hold -5.9 ps; capture FF hold -10.7 ps; SS hold met in every mode | t9 with c7, `flat_timing.tcl` (open) |
 | Clock-pin slew, partition | 60 ps at TT | 28.3 ps | c7, sign-off |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 305.9 ps; top 556 ps, axi_clk 435 ps; flat 584 ps | c7; t7 |
-| Register skew | 100 ps over both levels | partition 73.9 ps; top 98.5 ps; both levels 126.6 ps | c7; t7 with c5 (open) |
-| Tap spread | 25 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | t7, `tap_spread.tcl` |
-| Top boundary flops against partition port flops | 30 ps | 8.8 ps | t7, `arrival_gap.tcl` |
-| Hold buffers | at most 10% of cell area | partition 8.5%; top 9.8% | c7; t7, `hold_area.tcl` |
-| SLVT cells | at most 25% | partition 22.0%; top 5.2% | c7; t7, `vt_share.tcl` |
-| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.27% / 0.28%; top 4.31% / 4.94%; sum 4.58% / 5.22% | c7; t7 (open) |
-| DRC and LVS | clean | partition clean; top LVS clean, 384 markers of M6.W.2 | c7; t7 (open) |
-| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c7; t7 netlist with c7 |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 305.9 ps; flat 566.4 ps; axi_clk 483.9 ps (SS) | c7; t9 with c7, `clock_report.tcl` |
+| Register skew | 100 ps over both levels | partition 73.9 ps; both levels 97.5 ps at SS (FF not measured) | c7; t9 with c7, `clock_report.tcl` |
+| Tap spread | 25 ps at SS and FF | 7.0 ps (SS), 4.9 ps (FF) | t9, `tap_spread.tcl` |
+| Top boundary flops against partition port flops | 30 ps | 11.9 ps (SS), 16.0 ps (FF) | t9 with c7, `arrival_gap.tcl` |
+| Hold buffers | at most 10% of cell area | partition 8.5%; top 3.4% | c7; t9, `hold_area.tcl` |
+| SLVT cells | at most 25% | partition 22.0%; top 4.5% | c7; t9, `vt_share.tcl` |
+| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.27% / 0.28%; top 1.48% / 1.43%; sum 1.75% / 1.71% | c7; t9, sign-off and `ir_budget.py` |
+| DRC and LVS | clean | partition clean; top clean (DRC on the 245 windows that sign-off drew) | c7; t9, sign-off |
+| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c7; t9 netlist with c7 |
 | Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run on c2256fb |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb |
 
-![IR drop of run t7's top, VSS, 0 to 35 mV from blue to red](doc/img/psr_top_ir_t7_vss.png)
+![IR drop of run t7's top with the grid before trial G12, VSS, 0 to 35 mV from blue to red](doc/img/psr_top_ir_t7_vss.png)
 
 ## Running it
 
@@ -70,7 +70,7 @@ The whole build and sign-off runs outside CI:
 
     make -k signoff
 
-It builds both levels from the committed files to GDS (the partition, its ECO stage and its views first, then the top, whose tree stage and global routes are followed by repair sessions of one corner each), runs `signoff run --record` at each level, then the project's own measurements (`make measure`), the scan shift simulations at both levels (Icarus for the partition, Verilator for the top with the four partitions' netlists), the four-state simulation with the partition's final netlist, the floorplan check on the routed partition, and the hand-off views (`make views`, into `build/handoff/`, described in [doc/integration.rst](doc/integration.rst)). Each stage reruns only when the content of its inputs changes (`scripts/stamp.sh` keeps a hash of them under `build/stamps/`), so a fresh checkout beside an old build folder reruns nothing that it did not change. On this machine the partition takes about an hour and a half to its views and the top about two and a half hours, most of it in the top's clock tree stage and detailed routing. Stages can be run alone: `make channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, and the checks `make bench`, `fourstate`, `scan-shift`, `measure`, `top-check`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
+It builds both levels from the committed files to GDS (the partition, its ECO stage and its views first, then the top, whose tree stage is followed by repair sessions of one corner each, and its global routes by a hold repair with both corners in the hold view and then sessions of one corner each; the top's ECO stage runs only with `PSR_TOP_ECO=1`), runs `signoff run --record` at each level, then the project's own measurements (`make measure`), the scan shift simulations at both levels (Icarus for the partition, Verilator for the top with the four partitions' netlists), the four-state simulation with the partition's final netlist, the floorplan check on the routed partition, and the hand-off views (`make views`, into `build/handoff/`, described in [doc/integration.rst](doc/integration.rst)). Each stage reruns only when the content of its inputs changes (`scripts/stamp.sh` keeps a hash of them under `build/stamps/`), so a fresh checkout beside an old build folder reruns nothing that it did not change. On this machine the partition takes about an hour and a half to its views and the top about two and a half hours, most of it in the top's clock tree stage and detailed routing. Stages can be run alone: `make channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, and the checks `make bench`, `fourstate`, `scan-shift`, `measure`, `top-check`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
 
 ## Layout of the repository
 
