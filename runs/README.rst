@@ -174,7 +174,10 @@ something is linked in the last column.
      - `top_t8`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
-t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_.
+t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
+(t9 with the ECO stage) and trial t10 (t9 with the lower partitions mirrored,
+stopped at global route on 464 overflows on M6 and M7) are recorded in
+`top_t8`_.
 
 Function runs (bench, coverage, mutants) are recorded in `mutants`_. The gate
 that CI runs on the placed partition is recorded in `ci_gate`_.

@@ -304,6 +304,10 @@ psr_top:ir: remove the row``), and the rows are removed. The figures:
 
 The grid of trial G12 thus met its IR share and left no DRC marker; the IR
 figures agree with the trial's estimates (1.47% and 1.41%) within 0.02 points.
+A second whole run on the same layout, at commit 24f9b84 with the two rows
+removed, gave the same figures and::
+
+    SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Measurements on t9 with c7
 --------------------------
@@ -483,7 +487,51 @@ partition's own sign-off, which times against its budget, cannot see it. This
 is the cause of flat timing's -122.9 ps at ``u_ch1``'s ingress registers. The
 budget (and the place of the partition's first sample register) has to be
 set again against the top's real sample wire, and the partition closed again;
-that was not started. ``scan_enable_input`` is held constant in every mode at both
+that was not started.
+
+What the sample path spends, read on ``smp1_data[65]`` (flat, SS) and on the
+partition alone (run c7's final database with sign-off's parasitics, func):
+
+* At the top: the port's modelled BUFx2 drives 23.6 fF (86.9 ps, 144 ps of
+  slew), the held BUFx12f at the pin 41.6 ps, and the wire over ``u_ch1`` to
+  its sample pin, which is on the partition's north edge while channel 1's
+  ports are on the die's south edge, 157.1 ps on the first cell inside.
+* Inside the partition: eleven BUFx2 between the pin and
+  ``u_ingress/data_q[65]`` (ten hold buffers and the input buffer), 150 ps at
+  FF and about 365 ps at SS. The budget's reference register
+  (``u_record/record[163]``) is clocked at 140.2 ps at FF and the ingress
+  register at 183.1 ps (behind three delay buffers), so hold against the
+  -45 ps budget needs about 100 ps from the pin at FF; the padding gives
+  +49.0 ps of hold slack there. Alone the partition meets setup on this pin
+  by +60.1 ps at SS and hold by +49.0 ps at FF.
+
+So about 200 ps of the miss is the wire across the partition and the padding
+that BUFx2 hold buffers cost at SS against what they give at FF. Mirroring
+``u_ch0`` and ``u_ch1`` (MX) would put their sample pins beside the south
+ports; the partition's sample hold need (reference register against the
+ingress registers' clock) would then want setting again.
+
+Trial t10 (scratch, not in the flow): t9's flow with ``u_ch0`` and ``u_ch1``
+placed MX at the same origins, from the floorplan (a copy of
+``flow/psr_top/floorplan.tcl`` with that one change). The mirrored partitions
+took the same outlines, and the west-edge M4 pins stay on the top's tracks
+(the partition is 117 um high and its pins sit 0.012 um off the 0.048 um
+pitch, so ``cfg_ack`` at 84.060 um lands at 32.940 um, on a track). The tree
+stage and its sessions met setup and hold on placement parasitics as in t9
+(SS +0.6 ps, hold +7.3 ps at SS and +10.0 ps at FF), but the global route
+stage stopped::
+
+    M6             1312139         78608            5.99%             4 /  1 / 340
+    M7             1821930         56230            3.09%             0 /  2 / 109
+    Total          8454004       1016803           12.03%             5 /  4 / 464
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+t9's stage, on the same layers, had no overflow. Where the overflow stands
+(by the mirrored partitions' clock pins and the H-tree's M6/M7 runs, or by
+the partition macro grid's M6 straps) was not read; it is the first thing to
+look at before this change goes into the flow.
+
+``scan_enable_input`` is held constant in every mode at both
 levels; the script lifts the case analysis at the top's ``scan_en`` port and
 times the top's own tree to the partition pins against the partition's budget
 for the pin. Why that gives -1,532 ps in func and a pass in the test modes was
