@@ -13,11 +13,9 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-The views described here were built from the final databases of runs c5
-(partition, after its ECO) and t7 (top). The partition has since been signed
-off as run c7, and ``make views`` now stops at the top's GDS, whose partition
-cells are still c5's, until the top is finished again with c7's layout. The
-block is not signed off. What is still open
+The views described here were built by ``make views`` from the final
+databases of runs c7 (partition, signed off) and t9 (top, not signed off),
+49 files listed in the manifest. The block is not signed off. What is still open
 is listed at the end.
 
 Pins

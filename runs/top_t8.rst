@@ -304,7 +304,7 @@ psr_top:ir: remove the row``), and the rows are removed. The figures:
 
 The grid of trial G12 thus met its IR share and left no DRC marker; the IR
 figures agree with the trial's estimates (1.47% and 1.41%) within 0.02 points.
-A second whole run on the same layout, at commit 24f9b84 with the two rows
+A second whole run on the same layout, at commit a9b0f18 with the two rows
 removed, gave the same figures and::
 
     SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record

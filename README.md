@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its whole sign-off run on run t9, routed without the ECO stage, gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical` (the second whole run on the same layout, at commit 24f9b84, with the IR and DRC rows out of signoff/pending; the first, at a086b53, had the same figures and failed on those two rows alone). Its IR drop, DRC, LVS, equivalence, gate simulation and the rest pass. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t9 by a454d99 to the global route stage, then by bad61b8 (repair on global routes, detailed route, final), and its sign-off run and the project's measurements ran on it at commit a086b53 with sign-off 1.6d; run t8 by f9dc4aa; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not: its whole sign-off run on run t9, routed without the ECO stage, gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical` (the second whole run on the same layout, at commit a9b0f18, with the IR and DRC rows out of signoff/pending; the first, at a086b53, had the same figures and failed on those two rows alone). Its IR drop, DRC, LVS, equivalence, gate simulation and the rest pass. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t9 by a454d99 to the global route stage, then by bad61b8 (repair on global routes, detailed route, final), and its sign-off run and the project's measurements ran on it at commit a086b53 with sign-off 1.6d; run t8 by f9dc4aa; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
@@ -18,14 +18,13 @@ Closed:
 - Top clock (run t9 with c7, `make measure`): tap spread 7.0 ps (SS) and 4.9 ps (FF); register skew over both levels 97.5 ps at SS (run t7: 126.6 ps); insertion 566.4 ps for `clk` and 483.9 ps for `axi_clk`; boundary flops against the partitions' port flops 11.9 ps (SS) and 16.0 ps (FF); hold buffers 3.4% of the top's cell area (run t7: 9.8%); SLVT 4.5%.
 - The top's scan shift simulation flushes all 20 chains on run t9's final netlist with the partitions' c7 netlist (Verilator, 5,562 shift cycles).
 - The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as run c7's final netlist (1,236 cycles).
-- Hand-off views: `make views` built them from runs c5 and t7. The integration notes are [doc/integration.rst](doc/integration.rst).
+- Hand-off views: `make views` built all 49 files (assembled GDS with c7's partition, LEF, Liberty at SS/TT/FF, netlists, SPEF, SDC of each mode, the partition's budgets and the manifest) from runs c7 and t9 at commit 6e0d1ba with the README edits of the next commit uncommitted. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top timing at sign-off (run t9, no ECO): SS setup -50.1 ps on 22 endpoints (422 ps in all), the worst the sample inputs of `u_ch1` and `u_ch0`; hold -10.7 ps at FF on 4 endpoints and -10.3 ps at SS in the test modes (AXI address inputs). The repair on global routes now works on the stage's own routes and starts with both corners in a hold view (SS -30.8 ps, hold met but one endpoint at FF -1.8 ps before the detailed route, [runs/top_t8.rst](runs/top_t8.rst)). The ECO stage on the routed top (`make top-eco`) repaired 36 slew pins, setup and 56 hold endpoints on extraction; its detailed route of only the changed nets went to two million violations and crashed, so it routes every signal net again. That run (t9e) met functional hold at every corner but came out worse in setup (-113.0 ps, 47 endpoints) and slew (12 pins, worst 484 ps), so `make top-final` follows the detailed route unless `PSR_TOP_ECO=1` is given, and t9 is the run of record.
 - Top slew (run t9, no ECO): one pin over the SS limit (336 ps against 320 ps).
 - Flat timing over both levels (run t9 with c7, `make measure-flat`): func SS setup -122.9 ps at `u_ch1`'s sample input registers (101 endpoints), FF hold -10.7 ps (33 endpoints); the partition's sample budget is broken by up to 179.5 ps, which the partition's own sign-off does not see. About 200 ps of it is the wire from the south-edge ports across `u_ch0` and `u_ch1` to their north-edge sample pins (157 ps) and the partition's sample hold padding (eleven BUFx2, 150 ps at FF and about 365 ps at SS); mirroring the two lower partitions and setting the sample hold budget again are the next steps, not yet tried.
 - Clock skew over both levels: 97.5 ps at SS passes; FF is not measured by the script.
-- Hand-off views: not rebuilt since the partition moved to c7; `make views` needs the top's final layout with c7's GDS merged, which run t9 has.
 
 ## Targets and results
 
