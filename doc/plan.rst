@@ -980,19 +980,36 @@ units' SRAM-side registers and hold buffers sit.
      - west
      - y = 172 to 180
      - M4
-   * - ``smp0_*``, ``smp1_*``
+   * - ``smp0_*``
      - south
-     - x = 100 to 125, 222 to 247
+     - x = 86.7 to 99.0
+     - M7
+   * - ``smp1_*``
+     - south
+     - x = 219.0 to 225.1
      - M7
    * - ``smp2_*``, ``smp3_*``
      - north
-     - x = 100 to 125, 222 to 247
-     - M5
+     - x = 100.6 to 124.9, 227.6 to 251.9
+     - M7
 
 Channels 2 and 3 take their samples straight down the north band to the
-partitions' north pins. Channels 0 and 1 come in over their own partition on
-M7 and drop to the pins in the middle horizontal channel, where the input
-buffers stand. Channel 3's pins stay west of the keep-out at x = 250.5.
+partitions' north pins. Channels 0 and 1 cannot do the same from the south
+edge, because the partition's sample pins are on its north edge and a pin
+over a partition has no row for its input buffer. Their pins therefore sit
+where rows are: channel 0's in the west band just west of ``u_ch0``, and
+channel 1's in the 10 um channel between ``u_ch0`` and ``u_ch1``, one on each
+M7 track. Each input buffer (a BUFx12f) stands at its pin and drives the net
+up the band or the channel and east along the middle channel to the
+partition pin. The westmost pin takes the eastmost partition pin, so that the
+turns do not cross. Channel 3's pins stay west of the keep-out at x = 250.5.
+
+Earlier runs placed channels 0 and 1 over their partitions. The nets from
+those pins to their buffers in the channels ran up to 65 um north and back,
+and the sample inputs missed setup by 50.1 ps at SS in the sign-off of run
+t9. Placing ``u_ch0`` and ``u_ch1`` mirrored would bring their sample pins
+to the south edge, but the requirements ask for the same orientation for all
+four partitions, so that was not pursued.
 
 Outline after the trial placement
 ---------------------------------

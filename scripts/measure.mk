@@ -56,14 +56,16 @@ measure-taps: measure-taps-ss measure-taps-ff
 measure-taps-%: | $(MEASURE_WORK)
 	set -o pipefail; MEASURE_CORNER=$* $(MEASURE_OPENROAD) scripts/tap_spread.tcl $(MEASURE_LOG)
 
-# insertion delay and skew at SS: each level alone, then both flat
+# insertion delay and skew: each level alone at SS, then both flat at SS and FF
 measure-clocks: measure-clocks-psr_channel measure-clocks-psr_top measure-clocks-flat
 
 measure-clocks-psr_channel measure-clocks-psr_top: measure-clocks-%: | $(MEASURE_WORK)
 	set -o pipefail; MEASURE_CORNER=ss MEASURE_LEVEL=$* $(MEASURE_OPENROAD) scripts/clock_report.tcl $(MEASURE_LOG)
 
-measure-clocks-flat: $(MEASURE_NETLISTS)
-	set -o pipefail; MEASURE_CORNER=ss MEASURE_LEVEL=flat $(MEASURE_STA) scripts/clock_report.tcl $(MEASURE_LOG)
+measure-clocks-flat: measure-clocks-flat-ss measure-clocks-flat-ff
+
+measure-clocks-flat-%: $(MEASURE_NETLISTS)
+	set -o pipefail; MEASURE_CORNER=$* MEASURE_LEVEL=flat $(MEASURE_STA) scripts/clock_report.tcl $(MEASURE_LOG)
 
 # boundary flops against port flops, flat
 measure-arrival-gap: measure-arrival-gap-ss measure-arrival-gap-ff

@@ -82,9 +82,10 @@ export PSR_PLAN_QUANTILE = 0.6
 # buffers of each session in percent of the instances.
 export PSR_HOLD_MARGIN_SLOW = 5
 # Hold margin of the session on global routes that repairs both corners at once in
-# the hold view; on run t9's global routes it left +9.4 ps at SS and +7.1 ps at FF
-# in the sign-off view.
-export PSR_HOLD_MARGIN_VIEW = 8
+# the hold view. With 8 ps, run t9's global routes read no worse than +7.1 ps at FF
+# in the sign-off view, and the routed run -10.7 ps on the scan path out of
+# u_clock_reset.core_stage_n, whose capture leaf drives a long wire (50 ps).
+export PSR_HOLD_MARGIN_VIEW = 16
 export PSR_HOLD_BUFFER_PERCENT = 10
 export PSR_CHANNEL_SLOW_LIB
 export HOLD_SLACK_MARGIN = 10

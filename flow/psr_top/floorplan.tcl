@@ -95,12 +95,20 @@ place_west_pins $m4_tracks $below 4.0 [expr {$clock_y - $clock_gap}]
 place_west_pins $m4_tracks $above [expr {$clock_y + $clock_gap}] $west_top
 
 # sample pins
-# Each top pin sits on the M7 track nearest its partition pin: channels 0 and 1
-# from the south edge over their partitions, channels 2 and 3 from the north edge.
+# Channels 2 and 3 take their samples on the north edge, each top pin on the M7 track
+# nearest its partition pin. The partition's sample pins are on its north edge, so
+# channels 0 and 1 cannot reach theirs straight from the south edge: a port over the
+# partition has no row for its buffer, and in run t9 the nets from those ports to
+# their buffers in the channels ran up to 65 um north and back (SS setup -50.1 ps at
+# sign-off). Their pins therefore stand where rows are, channel 0's in the west band
+# just west of u_ch0 and channel 1's in the channel between u_ch0 and u_ch1, so that
+# each port's buffer sits at its pin and the net runs up the band or channel to the
+# middle channel. The westmost pin takes the eastmost partition pin, so that the
+# turns into the middle channel do not cross.
 set m7_tracks [track_list M7 x]
 set m7_pitch [track_pitch M7 x]
-foreach {channel edge_y} [list 0 0.12 1 0.12 2 [expr {$die - 0.12}] 3 [expr {$die - 0.12}]] {
-  set inst [$block findInst u_ch$channel]
+proc partition_sample_pins {inst channel} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set targets {}
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -109,15 +117,40 @@ foreach {channel edge_y} [list 0 0.12 1 0.12 2 [expr {$die - 0.12}] 3 [expr {$di
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     lappend targets [list $x [string map [list smp_ smp${channel}_] $pin]]
   }
+  return [lsort -real -index 0 $targets]
+}
+
+foreach {number edge_y} [list 2 [expr {$die - 0.12}] 3 [expr {$die - 0.12}]] {
   set previous -1.0
-  foreach target [lsort -real -index 0 $targets] {
+  foreach target [partition_sample_pins [$block findInst u_ch$number] $number] {
     lassign $target x name
     set x [nearest_track $m7_tracks [expr {max($x, $previous + 2 * $m7_pitch)}]]
     place_pin -pin_name $name -layer M7 -location [list $x $edge_y] -pin_size {0.032 0.24}
     set previous $x
   }
-  if {$channel == 3 && $previous >= $keepout_lo} {
+  if {$number == 3 && $previous >= $keepout_lo} {
     utl::error FLW 814 "channel 3 sample pins reach x = $previous, into the keep-out"
+  }
+}
+
+# Channel 1's pins take every M7 track, since the channel is 10 um wide.
+set channel_west [expr {$west_x + $side}]
+set channel_mid [expr {$channel_west + $channel / 2.0}]
+foreach {number step} [list 0 [expr {2 * $m7_pitch}] 1 $m7_pitch] {
+  set targets [partition_sample_pins [$block findInst u_ch$number] $number]
+  if {$number == 0} {
+    set x [nearest_track $m7_tracks [expr {$west_x - 1.0}]]
+    set lowest 2.0
+  } else {
+    set x [nearest_track $m7_tracks [expr {$channel_mid + [llength $targets] * $step / 2.0}]]
+    set lowest [expr {$channel_west + 1.0}]
+  }
+  foreach target $targets {
+    if {$x < $lowest} {
+      utl::error FLW 815 "channel $number sample pins reach x = $x, outside their span"
+    }
+    place_pin -pin_name [lindex $target 1] -layer M7 -location [list $x 0.12] -pin_size {0.032 0.24}
+    set x [expr {$x - $step}]
   }
 }
 

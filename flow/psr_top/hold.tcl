@@ -19,6 +19,11 @@
 # sign-off view), and setup on axi_clk
 # paths is timed at 1 ns; the sessions of one corner follow it in the sign-off
 # view and settle both.
+# The functional sessions cannot see the test modes, where the AXI flops run on clk
+# through the open gate: run t9 met hold there in the functional views and missed
+# by 10.3 ps at SS on s_axi_araddr in shift and capture. A last session at both
+# corners (PSR_HOLD_MODE=test) repairs hold in flow/psr_top/hold_test.sdc, where
+# both test modes are timed at once.
 # PSR_HOLD_STAGE is cts (4_cts.odb, placement parasitics) or grt (5_1_grt.odb,
 # the stage's global routes, then an incremental route of what moved).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,8 +42,13 @@ if {$hold_view} {
 }
 set corner [join $corners " and "]
 
+set test_view [expr {[info exists ::env(PSR_HOLD_MODE)] && $::env(PSR_HOLD_MODE) eq "test"}]
 set ::clock_tree_built 1
-read_sdc $::env(PSR_TOP_SDC)
+if {$test_view} {
+  read_sdc $::env(PSR_ROOT)/flow/psr_top/hold_test.sdc
+} else {
+  read_sdc $::env(PSR_TOP_SDC)
+}
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 
@@ -60,7 +70,7 @@ estimate_parasitics $parasitics
 proc report_corner {label} {
   foreach one $::corners {
     utl::info FLW 877 [format "%s, %s%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-      $label $one [expr {$::hold_view ? " in the hold view" : " alone"}] \
+      $label $one [expr {$::test_view ? " in the test view" : $::hold_view ? " in the hold view" : " alone"}] \
       [worst_slack -corner $one -max] [total_negative_slack -corner $one -max] \
       [worst_slack -corner $one -min] [total_negative_slack -corner $one -min]]
   }

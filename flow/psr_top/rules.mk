@@ -32,9 +32,11 @@ TOP_PLACE_IN = flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl scripts/psr_t
 TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_htree.tcl \
   flow/psr_top/clock_plan.tcl flow/psr_top/hold.tcl scripts/psr_top_scan.tcl flow/psr_top/config.mk \
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
-TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl
+TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl \
+  flow/psr_top/hold_test.sdc
 TOP_ROUTE_IN = flow/psr_top/config.mk
 TOP_ECO_IN = flow/psr_top/eco.tcl flow/common/eco.tcl flow/psr_top/route_layers.tcl flow/psr_top/config.mk
+TOP_SWAP_IN = flow/psr_top/eco_swap.tcl flow/common/eco.tcl
 TOP_FINAL_IN = flow/psr_top/final.tcl flow/psr_top/set_rc.tcl
 
 $(STAMPS)/top_%.inputs: FORCE
@@ -60,12 +62,13 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 # corner each (flow/psr_top/hold.tcl). After the tree: setup and hold at SS, hold
 # at FF, then SS again for what the fast session's buffers took from setup. On the
 # global routes: hold at both corners at once in the hold view ("view"), then
-# setup and hold at SS, hold at FF, and SS again (run t9: -66.7 ps after the fast
-# session's 108 buffers, -30.8 ps after the last).
+# setup and hold at SS, hold at FF, hold at both corners in the test modes ("test"),
+# and SS again (run t9: -66.7 ps after the fast session's 108 buffers, -30.8 ps
+# after the last).
 PSR_TOP_HOLD = step=0; for session in $(2); do step=$$((step + 1)); \
-	  corners=$$([ $$session = view ] && echo "slow fast" || echo $$session); \
+	  corners=$$(case $$session in (view|test) echo "slow fast";; *) echo $$session;; esac); \
 	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$session \
-	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) || exit 1; \
+	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) PSR_HOLD_MODE=$$session || exit 1; \
 	done
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
@@ -75,7 +78,7 @@ $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
 	$(PSR_TOP_ORFS) do-5_1_grt
-	$(call PSR_TOP_HOLD,grt,view slow fast slow)
+	$(call PSR_TOP_HOLD,grt,view slow fast test slow)
 	touch $@
 
 $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
@@ -97,17 +100,25 @@ $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.inputs $(STAMPS)/top_route.done
 	  CORNERS="slow fast" PSR_ECO_SESSION=hold
 	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  PSR_ECO_SESSION=route
+	cp $(PSR_TOP_RESULTS)/5_route.odb $(PSR_TOP_RESULTS)/5_route_eco.odb
 	touch $@
 
 PSR_TOP_ECO ?= 0
-TOP_FINAL_FROM = $(if $(filter 1,$(PSR_TOP_ECO)),$(STAMPS)/top_eco.done,$(STAMPS)/top_route.done)
+TOP_SWAP_FROM = $(if $(filter 1,$(PSR_TOP_ECO)),eco,route)
+
+# Threshold-voltage swaps on the routed top (flow/psr_top/eco_swap.tcl), from the
+# detailed route's database or the ECO's, with no placement or routing change
+$(STAMPS)/top_swap.done: $(STAMPS)/top_swap.inputs $(STAMPS)/top_$(TOP_SWAP_FROM).done
+	cp $(PSR_TOP_RESULTS)/5_route_$(if $(filter eco,$(TOP_SWAP_FROM)),eco,pre_eco).odb $(PSR_TOP_RESULTS)/5_route.odb
+	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS=slow
+	touch $@
 
 # The partition's GDS is merged into the top's.
-$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(TOP_FINAL_FROM) $(STAMPS)/channel_final.done
+$(STAMPS)/top_final.done: $(STAMPS)/top_final.inputs $(STAMPS)/top_swap.done $(STAMPS)/channel_final.done
 	$(PSR_TOP_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check top-timing top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-swap top-final top-check top-timing top-image top-clean
 top-synth: $(STAMPS)/top_synth.done
 top-floorplan: $(STAMPS)/top_floorplan.done
 top-place: $(STAMPS)/top_place.done
@@ -115,6 +126,7 @@ top-cts: $(STAMPS)/top_cts.done
 top-grt: $(STAMPS)/top_grt.done
 top-route: $(STAMPS)/top_route.done
 top-eco: $(STAMPS)/top_eco.done
+top-swap: $(STAMPS)/top_swap.done
 top-final: $(STAMPS)/top_final.done
 
 top-check: top-place
