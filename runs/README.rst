@@ -172,6 +172,16 @@ something is linked in the last column.
      - 0 judged (router 0)
      - 53,046
      - `top_t8`_
+   * - t11
+     - top
+     - routed, GDS, whole sign-off run: FAIL (netlist wrong from the scan restitch, wires' patches lost in the swap stage); sample pins of channels 0 and 1 where rows are
+     - +13.4
+     - 0
+     - -0.6 (-21.0 at SS in the test modes)
+     - 0
+     - 36,421 and more (swap stage)
+     - 53,535
+     - `top_t11`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -188,6 +198,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _top_second_pass: top_second_pass.rst
 .. _channel_tree: channel_tree.rst
 .. _top_t8: top_t8.rst
+.. _top_t11: top_t11.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst

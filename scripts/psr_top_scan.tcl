@@ -96,6 +96,11 @@ proc port_buffer_output {name} {
 }
 
 # The scan output's port buffer, if placement added one, now takes the chain.
+# A buffer whose output also drives logic is not a port buffer: on run t11 the
+# repair had put the port and functional loads of the old last flop behind one
+# repeater, and moving that repeater's input to the new chain gave five u_merge
+# registers the wrong data (sign-off's equivalence and gate simulation failed).
+# The port then leaves that net and takes the chain alone.
 proc connect_output_port {name net} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
@@ -103,7 +108,8 @@ proc connect_output_port {name net} {
   if {$port_net ne "NULL"} {
     foreach iterm [$port_net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && [llength [$port_net getITerms]] == 1} {
         set input [$inst findITerm A]
         set tied [$input getNet]
         $input disconnect

@@ -88,7 +88,9 @@ export PSR_HOLD_MARGIN_SLOW = 5
 export PSR_HOLD_MARGIN_VIEW = 16
 export PSR_HOLD_BUFFER_PERCENT = 10
 export PSR_CHANNEL_SLOW_LIB
-export HOLD_SLACK_MARGIN = 10
+# Run t11's FF session left +10.4 ps on global routes and sign-off read -0.6 ps at
+# FF on s_axi_araddr[5] after the detailed route, so the FF margin is 14 ps.
+export HOLD_SLACK_MARGIN = 14
 export MIN_CLK_ROUTING_LAYER = M6
 
 # layout

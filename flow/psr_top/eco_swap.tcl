@@ -3,8 +3,22 @@
 # needs no placement or routing change. This stage takes the last small setup and
 # slew misses after the detailed route, where a repair that moves cells would need
 # every signal net routed again (run t9e lost 63 ps of SS setup that way).
+# Extraction takes the routed wires' patches out of the database (run t11 then had
+# 25,229 Min_Area markers on M2 in sign-off), so the swaps are chosen in a session
+# that extracts and writes only their list (PSR_SWAP_SESSION=plan), and made in
+# one that reads the routed database afresh (apply).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set plan $::env(RESULTS_DIR)/5_5_swaps.tcl
+if {$::env(PSR_SWAP_SESSION) eq "apply"} {
+  source $plan
+  foreach {name master} $swaps {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  utl::info FLW 9054 "[expr {[llength $swaps] / 2}] cells swapped to SLVT"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 source $::env(PSR_ROOT)/flow/common/eco.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PSR_TOP_SDC)
@@ -14,6 +28,7 @@ eco_extract $::env(RESULTS_DIR)/5_4_swap.spef
 eco_report "before the swaps"
 
 # Hold buffers keep their delay.
+set swaps {}
 proc fast_twin {inst} {
   if {[string match hold* [$inst getName]]} { return "NULL" }
   set master [[$inst getMaster] getName]
@@ -55,6 +70,7 @@ for {set step 0} {$step < 200} {incr step} {
   }
   set master [[$best getMaster] getName]
   $best swapMaster [fast_twin $best]
+  lappend swaps [$best getName] [[$best getMaster] getName]
   utl::info FLW 9050 [format "%.1f ps to %s: %s %s to SLVT" $slack \
     [get_full_name [get_property $path endpoint]] [$best getName] $master]
 }
@@ -77,6 +93,7 @@ foreach pin [get_pins -hierarchical *] {
     if {$fast_master eq "NULL"} { continue }
     set master [[$inst getMaster] getName]
     $inst swapMaster $fast_master
+    lappend swaps [$inst getName] [$fast_master getName]
     utl::info FLW 9051 [format "%s %.1f ps: driver %s %s to SLVT" [get_full_name $pin] $slew \
       [$inst getName] $master]
     incr swapped
@@ -85,4 +102,6 @@ foreach pin [get_pins -hierarchical *] {
 utl::info FLW 9052 "$swapped drivers swapped for slew"
 
 eco_report "after the swaps"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set stream [open $plan w]
+puts $stream [list set swaps $swaps]
+close $stream

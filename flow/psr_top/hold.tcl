@@ -21,9 +21,12 @@
 # view and settle both.
 # The functional sessions cannot see the test modes, where the AXI flops run on clk
 # through the open gate: run t9 met hold there in the functional views and missed
-# by 10.3 ps at SS on s_axi_araddr in shift and capture. A last session at both
-# corners (PSR_HOLD_MODE=test) repairs hold in flow/psr_top/hold_test.sdc, where
-# both test modes are timed at once.
+# by 10.3 ps at SS on s_axi_araddr in shift and capture. Two sessions of one corner
+# each (PSR_HOLD_MODE=test) repair hold in flow/psr_top/hold_test.sdc, where both
+# test modes are timed at once. In run t11 one session held both corners, and the
+# AXI ports' budgets, which refer to the mean register arrival, then took one
+# corner's arrival at both: it left +23.9 ps at SS where sign-off read -21.0 ps
+# on s_axi_araddr[5] in shift and capture.
 # PSR_HOLD_STAGE is cts (4_cts.odb, placement parasitics) or grt (5_1_grt.odb,
 # the stage's global routes, then an incremental route of what moved).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -31,7 +34,11 @@ set stage $::env(PSR_HOLD_STAGE)
 set database [expr {$stage eq "cts" ? "4_cts" : "5_1_grt"}]
 set corners $::env(CORNERS)
 set hold_view [expr {[llength $corners] > 1}]
-if {$hold_view} {
+set test_view [expr {[info exists ::env(PSR_HOLD_MODE)] && $::env(PSR_HOLD_MODE) eq "test"}]
+if {$test_view} {
+  close [open $::env(RESULTS_DIR)/hold_view_empty.sdc w]
+  load_design $database.odb hold_view_empty.sdc
+} elseif {$hold_view} {
   # The stage's SDC holds axi_clk, and OpenSTA cannot delete a generated clock
   # once port delays refer to it, so the session starts from no constraints.
   set ::env(PSR_HOLD_VIEW) 1
@@ -42,7 +49,6 @@ if {$hold_view} {
 }
 set corner [join $corners " and "]
 
-set test_view [expr {[info exists ::env(PSR_HOLD_MODE)] && $::env(PSR_HOLD_MODE) eq "test"}]
 set ::clock_tree_built 1
 if {$test_view} {
   read_sdc $::env(PSR_ROOT)/flow/psr_top/hold_test.sdc

@@ -62,13 +62,14 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 # corner each (flow/psr_top/hold.tcl). After the tree: setup and hold at SS, hold
 # at FF, then SS again for what the fast session's buffers took from setup. On the
 # global routes: hold at both corners at once in the hold view ("view"), then
-# setup and hold at SS, hold at FF, hold at both corners in the test modes ("test"),
-# and SS again (run t9: -66.7 ps after the fast session's 108 buffers, -30.8 ps
-# after the last).
+# setup and hold at SS, hold at FF, hold in the test modes at FF and at SS
+# ("test_fast", "test_slow"), and SS again (run t9: -66.7 ps after the fast
+# session's 108 buffers, -30.8 ps after the last).
 PSR_TOP_HOLD = step=0; for session in $(2); do step=$$((step + 1)); \
-	  corners=$$(case $$session in (view|test) echo "slow fast";; *) echo $$session;; esac); \
+	  corners=$$(case $$session in (view) echo "slow fast";; (test_*) echo $${session\#test_};; (*) echo $$session;; esac); \
+	  mode=$$(case $$session in (test_*) echo test;; (*) echo $$session;; esac); \
 	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$session \
-	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) PSR_HOLD_MODE=$$session || exit 1; \
+	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) PSR_HOLD_MODE=$$mode || exit 1; \
 	done
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
@@ -78,7 +79,7 @@ $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
 	$(PSR_TOP_ORFS) do-5_1_grt
-	$(call PSR_TOP_HOLD,grt,view slow fast test slow)
+	$(call PSR_TOP_HOLD,grt,view slow fast test_fast test_slow slow)
 	touch $@
 
 $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
@@ -110,7 +111,10 @@ TOP_SWAP_FROM = $(if $(filter 1,$(PSR_TOP_ECO)),eco,route)
 # detailed route's database or the ECO's, with no placement or routing change
 $(STAMPS)/top_swap.done: $(STAMPS)/top_swap.inputs $(STAMPS)/top_$(TOP_SWAP_FROM).done
 	cp $(PSR_TOP_RESULTS)/5_route_$(if $(filter eco,$(TOP_SWAP_FROM)),eco,pre_eco).odb $(PSR_TOP_RESULTS)/5_route.odb
-	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS=slow
+	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_plan CORNERS=slow \
+	  PSR_SWAP_SESSION=plan
+	$(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply CORNERS=slow \
+	  PSR_SWAP_SESSION=apply
 	touch $@
 
 # The partition's GDS is merged into the top's.
