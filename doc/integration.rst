@@ -22,13 +22,17 @@ Pins
 ====
 
 Every top pin but the sample pins is on M4 on the west edge, with ``clk`` near
-the middle of it. Channels 0 and 1 take their samples on the south edge and
-channels 2 and 3 on the north edge, all on M7, each group directly above or
-below its partition's own sample pins. Channel 3's pins end at
-x = 251.856 um, west of the keep-out. The tables below are written by
-``scripts/integration_pins.tcl`` from the final databases of runs c5 and t7
-(``PINS_ODB`` names the database), and the supply pins are described under
-Power.
+the middle of it. Channels 2 and 3 take their samples on the north edge, each
+pin right above its partition's own sample pin, and channel 3's pins end at
+x = 251.856 um, west of the keep-out. Channels 0 and 1 take theirs on the south
+edge where rows are, since their partitions' sample pins face the middle
+channel: channel 0's pins lie in the west band just west of ``u_ch0``
+(x = 86.672 to 98.960 um) and channel 1's in the channel between ``u_ch0`` and
+``u_ch1`` (x = 218.960 to 225.104 um). All sample pins are on M7. The tables
+below are written by ``scripts/integration_pins.tcl`` (``PINS_ODB`` names the
+database) from the final databases of run c7 for the partition and of run t11
+for the top. Run t11 is not a run of record, but its pin plan is the flow's
+current one. The supply pins are described under Power.
 
 .. list-table:: psr_top pins (344 x 344 um, origin at the lower left corner)
    :header-rows: 1
@@ -169,26 +173,26 @@ Power.
      - M4
      - y = 249.324
      - 1
-   * - ``smp0_valid``
-     - south
-     - M7
-     - x = 100.624
-     - 1
    * - ``smp0_data[95:0]``
      - south
      - M7
-     - x = 100.880 to 124.880
+     - x = 86.672 to 98.832
      - 96
-   * - ``smp1_valid``
+   * - ``smp0_valid``
      - south
      - M7
-     - x = 227.600
+     - x = 98.960
      - 1
    * - ``smp1_data[95:0]``
      - south
      - M7
-     - x = 227.856 to 251.856
+     - x = 218.960 to 225.040
      - 96
+   * - ``smp1_valid``
+     - south
+     - M7
+     - x = 225.104
+     - 1
    * - ``smp2_valid``
      - north
      - M7

@@ -18,7 +18,7 @@ Closed:
 - Top clock (run t9 with c7, `make measure`): tap spread 7.0 ps (SS) and 4.9 ps (FF); register skew over both levels 97.5 ps at SS (run t7: 126.6 ps); insertion 566.4 ps for `clk` and 483.9 ps for `axi_clk`; boundary flops against the partitions' port flops 11.9 ps (SS) and 16.0 ps (FF); hold buffers 3.4% of the top's cell area (run t7: 9.8%); SLVT 4.5%. On run t11's layout (not of record) the same scripts read tap spread 2.0 and 1.5 ps, skew over both levels 76.5 ps at SS and 59.7 ps at FF (now measured at FF too), arrival gap 3.1 to 9.8 ps and hold buffers 4.1%.
 - The top's scan shift simulation flushes all 20 chains on run t9's final netlist with the partitions' c7 netlist (Verilator, 5,562 shift cycles), and on run t11's (5,556 shift cycles, 167 s).
 - The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as run c7's final netlist (1,236 cycles).
-- Hand-off views: `make views` built all 49 files (assembled GDS with c7's partition, LEF, Liberty at SS/TT/FF, netlists, SPEF, SDC of each mode, the partition's budgets and the manifest) from runs c7 and t9 at commit 6e0d1ba with the README edits of the next commit uncommitted. The integration notes are [doc/integration.rst](doc/integration.rst); their pin tables still show the sample pins of runs c5 and t7, before they moved.
+- Hand-off views: `make views` built all 49 files (assembled GDS with c7's partition, LEF, Liberty at SS/TT/FF, netlists, SPEF, SDC of each mode, the partition's budgets and the manifest) from runs c7 and t9 at commit 6e0d1ba with the README edits of the next commit uncommitted. The integration notes are [doc/integration.rst](doc/integration.rst); their pin tables were written again by `scripts/integration_pins.tcl` from the final databases of runs c7 and t11, whose pin plan is the flow's current one, while the views themselves are still those of t9.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top run with the fixes of run t11's failures (the scan restitch, the swap stage's two sessions, test-mode hold sessions of one corner each, FF hold margin 14 ps): not yet run through. Until then the top's sign-off items below are read on t9 and t11.
