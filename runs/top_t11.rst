@@ -248,8 +248,20 @@ port's net for a port buffer and moved its input to the new last flop
 flop's output. ``connect_output_port`` in ``scripts/psr_top_scan.tcl`` now
 reuses a buffer only when the port is its single load, and otherwise moves the
 port alone. Run t9's placement had no such repeater, and its equivalence
-passed. The fix is not yet run: the top needs the tree stage and all that
-follows again.
+passed.
+
+That first fix was not enough. Run t12, started with it, failed the same
+check on its ``4_1_cts.odb``, although the fan-in of ``u_merge.earlier[1]`` was
+now the same as before the restitch (``wire9821`` still took ``_00533_``). The
+net that the port left kept the name ``scan_out[16]``, and in the written
+netlist a net of the port's name is the port's own wire, so the merge logic and
+the chain's new last flop were joined again. The same check on a copy of
+t12's database with that net renamed passed::
+
+    PASS  equiv        6 of 6 items passed, 37 s
+
+``connect_output_port`` now renames the net that the port leaves
+(``scan_out_16_logic``), and run t12 was started again from the floorplan.
 
 The routing and DRC markers come from the swap stage: it extracted parasitics on the
 routed database and then wrote it, and extraction takes the routed wires'
@@ -357,8 +369,8 @@ with its hold padding, was not read on t11.
 Next
 ----
 
-Run the top again from the floorplan with the fixes (scan restitch, swap
-stage in two sessions, test-mode hold sessions of one corner each, FF margin
-14 ps), then sign it off. For flat timing, close the partition again with
+Run the top again from the floorplan with the fixes (scan restitch and the
+rename of the net that the port leaves, swap stage in two sessions, test-mode
+hold sessions of one corner each, FF margin 14 ps), then sign it off. For flat timing, close the partition again with
 its ingress registers clocked with the budget's reference register or with a
 sample hold budget that counts the top's input buffers.

@@ -100,7 +100,8 @@ proc port_buffer_output {name} {
 # repair had put the port and functional loads of the old last flop behind one
 # repeater, and moving that repeater's input to the new chain gave five u_merge
 # registers the wrong data (sign-off's equivalence and gate simulation failed).
-# The port then leaves that net and takes the chain alone.
+# The port then leaves that net and takes the chain alone, and the net is renamed,
+# since one that keeps the port's name is the port's wire in the written netlist.
 proc connect_output_port {name net} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
@@ -121,6 +122,9 @@ proc connect_output_port {name net} {
   }
   $port disconnect
   $port connect $net
+  if {$port_net ne "NULL" && [llength [$port_net getITerms]] > 0} {
+    $port_net rename [string map {[ _ ] {}} $name]_logic
+  }
   remove_dead_ties $port_net
 }
 
