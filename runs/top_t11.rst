@@ -261,7 +261,10 @@ t12's database with that net renamed passed::
     PASS  equiv        6 of 6 items passed, 37 s
 
 ``connect_output_port`` now renames the net that the port leaves
-(``scan_out_16_logic``), and run t12 was started again from the floorplan.
+(``scan_out_16_logic``), and run t12 was started again from the floorplan at
+commit e58e06a. Its new ``4_1_cts.odb``, renamed the same way, passed::
+
+    PASS  equiv        6 of 6 items passed, 36 s
 
 The routing and DRC markers come from the swap stage: it extracted parasitics on the
 routed database and then wrote it, and extraction takes the routed wires'

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not. Its run of record is still t9, whose whole sign-off run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical` (second run on the same layout, at commit a9b0f18). Run t11, built by the flow of commit c5c540c with the sample pins of channels 0 and 1 moved to where rows are, met setup at every corner in sign-off and brought flat SS setup from -122.9 ps to -26.3 ps, but its sign-off run failed: its netlist was wrong in five merge-unit registers (the scan restitch after the tree moved a repeater shared by a scan port and functional loads) and its routed database lost the wires' patches in the new swap stage, so it is not a run of record ([runs/top_t11.rst](runs/top_t11.rst)). Both causes are fixed in the flow at the commit of this README, and the top has not been run through with the fixes yet. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t9 by a454d99 to the global route stage, then by bad61b8, and its sign-off run and the project's measurements ran on it at commit a086b53 with sign-off 1.6d; run t11 by c5c540c, signed off and measured at that commit with sign-off 1.6d; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not. Its run of record is still t9, whose whole sign-off run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical` (second run on the same layout, at commit a9b0f18). Run t11, built by the flow of commit c5c540c with the sample pins of channels 0 and 1 moved to where rows are, met setup at every corner in sign-off and brought flat SS setup from -122.9 ps to -26.3 ps, but its sign-off run failed: its netlist was wrong in five merge-unit registers (the scan restitch after the tree moved a repeater shared by a scan port and functional loads) and its routed database lost the wires' patches in the new swap stage, so it is not a run of record ([runs/top_t11.rst](runs/top_t11.rst)). Both causes are fixed in the flow at the commit of this README (the restitch fix took two steps, [runs/top_t11.rst](runs/top_t11.rst)), and the top has not been run through with the fixes yet. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t9 by a454d99 to the global route stage, then by bad61b8, and its sign-off run and the project's measurements ran on it at commit a086b53 with sign-off 1.6d; run t11 by c5c540c, signed off and measured at that commit with sign-off 1.6d; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
@@ -21,7 +21,7 @@ Closed:
 - Hand-off views: `make views` built all 49 files (assembled GDS with c7's partition, LEF, Liberty at SS/TT/FF, netlists, SPEF, SDC of each mode, the partition's budgets and the manifest) from runs c7 and t9 at commit 6e0d1ba with the README edits of the next commit uncommitted. The integration notes are [doc/integration.rst](doc/integration.rst); their pin tables were written again by `scripts/integration_pins.tcl` from the final databases of runs c7 and t11, whose pin plan is the flow's current one, while the views themselves are still those of t9.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top run with the fixes of run t11's failures (the scan restitch, the swap stage's two sessions, test-mode hold sessions of one corner each, FF hold margin 14 ps): not yet run through. Until then the top's sign-off items below are read on t9 and t11.
+- Top run with the fixes of run t11's failures (the scan restitch and the rename of the net that a scan port leaves, the swap stage's two sessions, test-mode hold sessions of one corner each, FF hold margin 14 ps): not yet run through. Run t12 was started with them at commit e58e06a; its tree-stage database passes `signoff run --only equiv` (on a copy with nets renamed as the final hook does), and it had not finished. Until then the top's sign-off items below are read on t9 and t11.
 - Top timing at sign-off: run t9 missed SS setup by 50.1 ps (sample inputs) and hold by 10.7 ps (FF) and 10.3 ps (SS, test modes). Run t11 met setup everywhere and missed hold on `s_axi_araddr[5]` by 0.6 ps at FF (func) and 21.0 ps at SS (shift and capture; the test-mode hold session held both corners at once, now one corner each).
 - Top slew: one pin over the SS limit in t9 (336 ps) and in t11 (`wire12422/A`, 323.3 ps, a net from `u_ch1`'s `sum_valid` 127 um along the south edge from a BUFx3, after the swap stage gave that BUFx3 its SLVT twin).
 - Top equivalence, gate simulation, power and IR (the workload fails on the final netlist), RTL equivalence: pass on t9, fail on t11 from the scan restitch (fixed, not rerun).
