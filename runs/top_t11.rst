@@ -369,6 +369,24 @@ t9's. The top's sample paths no longer appear among sign-off's reported setup
 paths at the partition pins; the path from the pin to the ingress register,
 with its hold padding, was not read on t11.
 
+Run t12 to global route
+-----------------------
+
+Run t12 (commit e58e06a, from the floorplan) reached the end of the global
+route stage with no overflow. Its sessions, the test modes now one corner
+each::
+
+    [INFO FLW-0871] global route, slow: setup WNS -229.2 ps TNS -10491.8 ps, hold WNS -71.4 ps TNS -2776.9 ps
+    [INFO FLW-0877] after, fast in the hold view: setup WNS -278.9 ps TNS -18793.2 ps, hold WNS -0.4 ps TNS -0.4 ps
+    [INFO FLW-0877] after, slow alone: setup WNS 0.6 ps TNS 0.0 ps, hold WNS 19.1 ps TNS 0.0 ps
+    [INFO FLW-0877] after, fast alone: setup WNS 234.8 ps TNS 0.0 ps, hold WNS 14.2 ps TNS 0.0 ps
+    [INFO FLW-0877] after, fast in the test view: setup WNS 467.3 ps TNS 0.0 ps, hold WNS 15.1 ps TNS 0.0 ps
+    [INFO FLW-0877] after, slow in the test view: setup WNS 434.2 ps TNS 0.0 ps, hold WNS 22.0 ps TNS 0.0 ps
+    [INFO FLW-0877] after, slow alone: setup WNS 0.6 ps TNS 0.0 ps, hold WNS 19.1 ps TNS 0.0 ps
+
+The detailed route, the swaps, the final stage and sign-off of t12 were not
+run in this session.
+
 Next
 ----
 

@@ -21,7 +21,7 @@ Closed:
 - Hand-off views: `make views` built all 49 files (assembled GDS with c7's partition, LEF, Liberty at SS/TT/FF, netlists, SPEF, SDC of each mode, the partition's budgets and the manifest) from runs c7 and t9 at commit 6e0d1ba with the README edits of the next commit uncommitted. The integration notes are [doc/integration.rst](doc/integration.rst); their pin tables were written again by `scripts/integration_pins.tcl` from the final databases of runs c7 and t11, whose pin plan is the flow's current one, while the views themselves are still those of t9.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top run with the fixes of run t11's failures (the scan restitch and the rename of the net that a scan port leaves, the swap stage's two sessions, test-mode hold sessions of one corner each, FF hold margin 14 ps): not yet run through. Run t12 was started with them at commit e58e06a; its tree-stage database passes `signoff run --only equiv` (on a copy with nets renamed as the final hook does), and it had not finished. Until then the top's sign-off items below are read on t9 and t11.
+- Top run with the fixes of run t11's failures (the scan restitch and the rename of the net that a scan port leaves, the swap stage's two sessions, test-mode hold sessions of one corner each, FF hold margin 14 ps): not yet run through. Run t12 was started with them at commit e58e06a; its tree-stage database passes `signoff run --only equiv` (on a copy with nets renamed as the final hook does), and it reached the end of the global route stage with no overflow, SS setup +0.6 ps and hold +19.1 ps (SS) and +14.2 ps (FF) in the sign-off view, +22.0 and +15.1 ps in the test modes; it is not yet routed in detail. Until then the top's sign-off items below are read on t9 and t11.
 - Top timing at sign-off: run t9 missed SS setup by 50.1 ps (sample inputs) and hold by 10.7 ps (FF) and 10.3 ps (SS, test modes). Run t11 met setup everywhere and missed hold on `s_axi_araddr[5]` by 0.6 ps at FF (func) and 21.0 ps at SS (shift and capture; the test-mode hold session held both corners at once, now one corner each).
 - Top slew: one pin over the SS limit in t9 (336 ps) and in t11 (`wire12422/A`, 323.3 ps, a net from `u_ch1`'s `sum_valid` 127 um along the south edge from a BUFx3, after the swap stage gave that BUFx3 its SLVT twin).
 - Top equivalence, gate simulation, power and IR (the workload fails on the final netlist), RTL equivalence: pass on t9, fail on t11 from the scan restitch (fixed, not rerun).
