@@ -182,6 +182,16 @@ something is linked in the last column.
      - 36,421 and more (swap stage)
      - 53,535
      - `top_t11`_
+   * - t12
+     - top
+     - global route; t11 with the restitch, swap-stage and test-session fixes; not routed in detail
+     - +0.6 (SS alone, global routes)
+     - 0
+     - +14.2 (FF alone)
+     - 0
+     - not run
+     - -
+     - `top_t11`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
