@@ -546,6 +546,26 @@ pin's 400 ps and about 100 ps of top wire.
      - -0.06, 0.6
      - -0.06, 6.0
 
+Every data input of the partition also has a slew budget: at most 60 ps at
+every corner. The partition's timing view (``psr_channel_<corner>.lib``)
+states it as each input's ``max_transition``, so the top's repair and
+sign-off's electrical check hold the top to it. The view's arcs are scalar
+and hold for one input slew only: its setup arcs are written at 60 ps and its
+hold arcs at a sharp edge. On run t11's layout, with no such limit, the top
+drove 480 partition pins with more than 60 ps at SS (up to 796 ps on
+``u_ch3/cfg_addr[4]``), and a sample input's setup arc grows by 20 ps from a
+sharp edge to 60 ps and by 54 ps to 250 ps (``smp_data[41]``, SS).
+
+The view also carries the partition's on-chip variation. ``write_timing_model``
+leaves timing derates out of its arcs (a model written with the partition's
+5% derates equals one written with none), so a second session
+(``scripts/psr_channel_model.tcl``) times each boundary path of the partition
+with and without the derates and adds the difference to its arc: up to
+29.8 ps on setup arcs, 30.0 ps on hold arcs and 24.7 ps on clock-to-output
+arcs at SS (16.4, 16.5 and 13.2 ps at FF). The clock-to-output arcs are one
+table for max and min, taken from the latest path, so hold at the top on the
+partition's outputs is judged by flat timing.
+
 Note that the sign-off configuration lists ``scan_en`` with the link inputs
 (0.6 and 6.0 ns), while the partition's SDC gives the outside only a fifth of
 the period, because the partition keeps the rest for its tree of scan flops

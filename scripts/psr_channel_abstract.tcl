@@ -1,4 +1,4 @@
-# Abstract of the channel partition for the top: LEF, and Liberty for the one corner loaded
+# Abstract of the channel partition for the top: LEF, and the raw Liberty models for the one corner loaded
 set ::env(PSR_ABSTRACT_VIEW) 1
 source $::env(PSR_ROOT)/scripts/psr_channel_load.tcl
 set corner $::env(CORNERS)
@@ -10,7 +10,18 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $folder/psr_channel_$corner.lib
+# The model's check arcs are scalar, so each holds for one input slew only. Two raw models are
+# written: setup arcs at the slew limit that the top must meet at every data input, hold arcs at
+# a sharp edge, each the worse end of what the top may deliver. The second session
+# (psr_channel_model.tcl) merges them, adds on-chip variation, which write_timing_model leaves
+# out, and writes the limit into the view as each input's max_transition.
+source $::env(PSR_ROOT)/scripts/psr_channel_model_common.tcl
+file mkdir $folder/raw
+set slew_inputs [channel_model_slew_inputs]
+set_input_transition $channel_model_input_slew_limit $slew_inputs
+write_timing_model -scene $corner $folder/raw/psr_channel_${corner}_setup.lib
+set_input_transition 0 $slew_inputs
+write_timing_model -scene $corner $folder/raw/psr_channel_${corner}_hold.lib
 if { [info exists ::env(PSR_ABSTRACT_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $folder/psr_channel.lef
 }

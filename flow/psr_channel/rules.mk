@@ -33,7 +33,8 @@ CHANNEL_GRT_IN = flow/psr_channel/config.mk
 CHANNEL_ROUTE_IN = flow/psr_channel/config.mk
 CHANNEL_ECO_IN = flow/psr_channel/eco.tcl flow/common/eco.tcl flow/common/dft.tcl flow/common/tree.tcl
 CHANNEL_FINAL_IN = flow/psr_channel/final.tcl flow/psr_channel/vt_share.tcl
-CHANNEL_ABSTRACT_IN = scripts/psr_channel_abstract.tcl scripts/psr_channel_load.tcl
+CHANNEL_ABSTRACT_IN = scripts/psr_channel_abstract.tcl scripts/psr_channel_load.tcl scripts/psr_channel_model.tcl \
+  scripts/psr_channel_model_common.tcl constraints/psr_channel_common.tcl
 
 $(STAMPS)/channel_%.inputs: FORCE
 	@scripts/stamp.sh $@ $(CHANNEL_$(shell echo $* | tr a-z A-Z)_IN)
@@ -82,6 +83,8 @@ $(STAMPS)/channel_abstract.done: $(STAMPS)/channel_abstract.inputs $(STAMPS)/cha
 	for corner in ss ff tt; do \
 	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
 	    PSR_STAGE=6_final PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT) $$( [ $$corner = ss ] && echo PSR_ABSTRACT_LEF=1 ) || exit 1; \
+	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_model.tcl RUN_LOG_NAME_STEM=model_$$corner CORNERS=$$corner \
+	    PSR_STAGE=6_final PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT) || exit 1; \
 	done
 	touch $@
 
@@ -114,6 +117,8 @@ channel-abstract-gp:
 	for corner in ss ff tt; do \
 	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_abstract.tcl RUN_LOG_NAME_STEM=abstract_gp_$$corner CORNERS=$$corner \
 	    PSR_STAGE=3_3_place_gp PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT_GP) $$( [ $$corner = ss ] && echo PSR_ABSTRACT_LEF=1 ) || exit 1; \
+	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/psr_channel_model.tcl RUN_LOG_NAME_STEM=model_gp_$$corner CORNERS=$$corner \
+	    PSR_STAGE=3_3_place_gp PSR_ABSTRACT_DIR=$(CHANNEL_ABSTRACT_GP) || exit 1; \
 	done
 
 channel-image: channel-place

@@ -1,0 +1,197 @@
+# Timing view of the channel partition, second session, one corner: merges the two raw models of
+# psr_channel_abstract.tcl and adds on-chip variation to their arcs.
+#
+# write_timing_model takes no timing derate into its arcs (a model written with the partition's
+# 5% derates and one written with none are the same), while the flat design pays the derate on the
+# partition's own part of every boundary path. This session times each boundary path of the
+# partition from an input at the clock edge (or to an output) twice, with the constraints' derates
+# and with none, and adds the difference to the arcs:
+#   setup arc of an input:  + (slack without derate - slack with derate), worst path from that edge
+#   hold arc of an input:   + (hold slack without derate - hold slack with derate)
+#   clock-to-output delay:  + (arrival with derate - arrival without), worst path to that edge
+# The model has one clock-to-output arc for max and min, taken from the latest path, so the top's
+# hold checks at the partition's outputs see the late arrival; flat timing at FF covers them.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PSR_ROOT)/scripts/psr_channel_model_common.tcl
+read_db $::env(RESULTS_DIR)/$::env(PSR_STAGE).odb
+set corner $::env(CORNERS)
+set folder $::env(PSR_ABSTRACT_DIR)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef $::env(RESULTS_DIR)/$::env(PSR_STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Clock and function as the abstract session sees them: clk from its pin with no source latency,
+# propagated once the tree exists, the functional mode's scan enable.
+create_clock -name clk -period 1000 [get_ports clk]
+if { [regexp {^[456]_} $::env(PSR_STAGE)] } {
+  set_propagated_clock [get_clocks clk]
+}
+set_case_analysis 0 [get_ports scan_en]
+set inputs [channel_model_slew_inputs]
+set outputs [channel_model_outputs]
+set_input_transition $channel_model_input_slew_limit $inputs
+set_input_delay 0 -clock clk $inputs
+set_output_delay 0 -clock clk $outputs
+set_load 10 $outputs
+
+# The derates are the constraints' own lines, so that they cannot drift apart.
+set derate_lines {}
+set stream [open $::env(PSR_ROOT)/constraints/psr_channel_common.tcl]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s} $line]} { lappend derate_lines $line }
+}
+close $stream
+if {[llength $derate_lines] < 4} {
+  utl::error FLW 9040 "found [llength $derate_lines] set_timing_derate lines in the partition's constraints, expected 4 or more"
+}
+
+# {port,edge,check value}: setup and hold slack from an input edge, arrival at an output edge, in ps
+proc channel_model_measure {inputs outputs} {
+  set found {}
+  foreach port $inputs {
+    set name [get_name $port]
+    foreach edge {rise fall} {
+      foreach check {setup hold} delay {max min} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+          dict set found $name,$edge,$check [sta::time_sta_ui [[lindex $ends 0] slack]]
+        }
+      }
+    }
+  }
+  foreach port $outputs {
+    set name [get_name $port]
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends]} {
+        dict set found $name,$edge,arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      }
+    }
+  }
+  return $found
+}
+
+foreach line $derate_lines { eval $line }
+set derated [channel_model_measure $inputs $outputs]
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+foreach lib_cell [get_lib_cells -quiet */fakeram_256x128] {
+  set_timing_derate -early 1.0 -cell_delay $lib_cell
+  set_timing_derate -late 1.0 -cell_delay $lib_cell
+}
+set plain [channel_model_measure $inputs $outputs]
+if {[lsort [dict keys $derated]] ne [lsort [dict keys $plain]]} {
+  utl::error FLW 9041 "the derated and plain sessions timed different boundary paths"
+}
+
+# the added margin for each arc, in ps
+set margin {}
+dict for {key value} $derated {
+  lassign [split $key ,] name edge check
+  set base [dict get $plain $key]
+  switch $check {
+    setup - hold { set add [expr {$base - $value}] }
+    arrival { set add [expr {$value - $base}] }
+  }
+  if {$add < 0} {
+    utl::error FLW 9042 [format "derate reduces the %s margin of %s (%s) by %.2f ps" $check $name $edge $add]
+  }
+  dict set margin $key $add
+}
+
+# Merge: setup arcs and every other line from the setup model, hold arcs from the hold model.
+proc channel_model_read {path} {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  return $lines
+}
+set setup_lines [channel_model_read $folder/raw/psr_channel_${corner}_setup.lib]
+set hold_lines [channel_model_read $folder/raw/psr_channel_${corner}_hold.lib]
+if {[llength $setup_lines] != [llength $hold_lines]} {
+  utl::error FLW 9043 "the raw models differ in length ([llength $setup_lines] and [llength $hold_lines] lines)"
+}
+set input_names [lmap port $inputs { get_name $port }]
+set out {}
+set pin ""
+set type ""
+set table ""
+set used {}
+set limits 0
+foreach setup_line $setup_lines hold_line $hold_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $setup_line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*bus\(} $setup_line]} {
+    set pin ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $setup_line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\)\s*\{} $setup_line -> table]} {
+  }
+  if {![regexp {^\s*values\(} $setup_line]} {
+    if {$setup_line ne $hold_line} {
+      utl::error FLW 9044 "the raw models differ outside their values: '$setup_line' and '$hold_line'"
+    }
+    lappend out $setup_line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $setup_line -> indent] && $pin in $input_names} {
+      lappend out "${indent}max_transition : $channel_model_input_slew_limit;"
+      incr limits
+    }
+    continue
+  }
+  if {![regexp {^(\s*)values\("([^"]*)"\);\s*$} $setup_line -> indent numbers]} {
+    utl::error FLW 9045 "unparsed values line for pin $pin: '$setup_line'"
+  }
+  switch -glob -- $type,$table {
+    setup_*,rise_constraint { set key $pin,rise,setup }
+    setup_*,fall_constraint { set key $pin,fall,setup }
+    hold_*,rise_constraint { set key $pin,rise,hold }
+    hold_*,fall_constraint { set key $pin,fall,hold }
+    rising_edge,cell_rise { set key $pin,rise,arrival }
+    rising_edge,cell_fall { set key $pin,fall,arrival }
+    rising_edge,*_transition -
+    min_clock_tree_path,* -
+    max_clock_tree_path,* { set key "" }
+    default { utl::error FLW 9046 "arc $type/$table of pin $pin is not handled" }
+  }
+  if {$key eq ""} {
+    lappend out $setup_line
+    continue
+  }
+  if {![dict exists $margin $key]} {
+    utl::error FLW 9047 "pin $pin has a $type arc ($table) but no timed path from or to that edge"
+  }
+  if {[string match hold_* $type]} {
+    regexp {^(\s*)values\("([^"]*)"\);\s*$} $hold_line -> indent numbers
+  }
+  set add [dict get $margin $key]
+  set values [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $add}] }]
+  lappend out "${indent}values(\"[join $values ,]\");"
+  dict incr used $key
+}
+if {$limits != [llength $input_names]} {
+  utl::error FLW 9048 "wrote max_transition on $limits pins of [llength $input_names] data inputs"
+}
+set stream [open $folder/psr_channel_$corner.lib w]
+puts -nonewline $stream [join $out "\n"]
+close $stream
+
+# summary: the largest margin added to each kind of arc
+foreach check {setup hold arrival} {
+  set worst 0.0
+  set worst_key ""
+  set count 0
+  dict for {key add} $margin {
+    if {[lindex [split $key ,] 2] ne $check} { continue }
+    incr count
+    if {$add > $worst} { set worst $add; set worst_key $key }
+  }
+  utl::info FLW 9049 [format "%s at %s: %d arcs, derate adds up to %.2f ps (%s)" $check $corner $count $worst $worst_key]
+}
+utl::info FLW 9050 "[dict size $used] arcs given on-chip variation, max_transition $channel_model_input_slew_limit ps on $limits inputs, in psr_channel_$corner.lib"

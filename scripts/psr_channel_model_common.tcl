@@ -1,0 +1,27 @@
+# Settings shared by the two sessions that write the partition's timing view
+# (psr_channel_abstract.tcl and psr_channel_model.tcl).
+
+# Slew budget at the partition's data inputs, in ps, at every corner. The top drives each data
+# input with at most this slew; the view states it as the pin's max_transition, so that the top's
+# repair and sign-off hold the top to it. Setup arcs are written at this slew and hold arcs at a
+# sharp edge.
+set channel_model_input_slew_limit 60.0
+
+# Data inputs: every input port but the clock and the supplies.
+proc channel_model_slew_inputs {} {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_name $port]
+    if {$name in {clk VDD VSS}} { continue }
+    lappend inputs $port
+  }
+  return $inputs
+}
+
+proc channel_model_outputs {} {
+  set outputs {}
+  foreach port [get_ports -filter "direction == output"] {
+    lappend outputs $port
+  }
+  return $outputs
+}
