@@ -793,8 +793,13 @@ the checkout had changes).
        top's flow and sign-off read.
    * - ``psr_channel_{ss,tt,ff}.lib``, ``psr_top_{ss,tt,ff}.lib``
      - Timing models of the functional mode, each written in a session that
-       loads only its corner, from the functional SDC without driving
-       cells. The top's models read the partition's.
+       loads only its corner. The partition's are the views that the top
+       was built and signed off with: OCV added to every arc, setup arcs at
+       the 60 ps input slew budget, hold arcs at a sharp edge, and the
+       budget as each data input's ``max_transition`` (see Partition pins).
+       The top's are written from its functional SDC without driving cells
+       and read the partition's; they leave out the top's own OCV, so a
+       chip that times the top by its model must add it.
    * - ``psr_channel.v``, ``psr_top.v``
      - Final netlists without supply pins. The top's instantiates
        ``psr_channel`` four times.
@@ -827,8 +832,10 @@ estimates:
   estimate. The kit has no SRAM layout, so the SRAM cells in
   ``psr_top.gds`` are empty and the chip must supply them.
 * The top's sign-off timing and the top's models time each partition by its
-  Liberty abstract. Flat timing over both netlists is the check that covers
-  the boundary, and it is still open.
+  Liberty view. The view carries the partition's OCV and holds for inputs
+  up to the 60 ps slew budget; its clock-to-output arcs are one table for
+  max and min. Flat timing over both netlists is the check that covers the
+  boundary.
 * The extraction has one corner, so the SS, TT and FF SPEF files of a level
   hold the same values. The partition's SPEF writes the escaped names of a
   few tree buffers (``clkbuf_0_u_ring/...``) with the divider ``|``, which

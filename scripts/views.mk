@@ -19,6 +19,7 @@ VIEWS_TOP_ODB = $(VIEWS_TOP_RESULTS)/6_final.odb
 VIEWS_TOP_GDS = $(VIEWS_TOP_RESULTS)/6_final.gds
 VIEWS_SIGNOFF_SPEF = $(foreach level,$(VIEWS_LEVELS),$(foreach corner,SS TT FF,$(VIEWS_SIGNOFF)/$(level)/parasitics/$(corner).spef))
 VIEWS_INPUTS = $(VIEWS_CHANNEL_ODB) $(VIEWS_CHANNEL_GDS) $(VIEWS_CHANNEL_FLOW_SPEF) $(VIEWS_CHANNEL_ABSTRACT)/psr_channel.lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHANNEL_ABSTRACT)/psr_channel_$(corner).lib) \
   $(VIEWS_TOP_ODB) $(VIEWS_TOP_GDS) $(VIEWS_SIGNOFF_SPEF)
 
 # The SPEF handed off is the one that sign-off extracted and read, and the top's sessions read it
@@ -85,10 +86,12 @@ $(VIEWS_DIR)/psr_channel_%.sdc: views-start
 $(VIEWS_DIR)/psr_top_%.sdc: $(VIEWS_DIR)/psr_channel_ss.lib views-start
 	set -o pipefail; VIEWS_LEVEL=psr_top VIEWS_MODE=$* VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) scripts/views_sdc.tcl $(VIEWS_LOG)
 
-# Liberty models from the functional SDC, one corner a session
-$(VIEWS_DIR)/psr_channel_%.lib: $(VIEWS_DIR)/psr_channel_func.sdc views-start
-	set -o pipefail; VIEWS_LEVEL=psr_channel VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_OUTPUT=$@ \
-	  $(VIEWS_OPENROAD) scripts/views_liberty.tcl $(VIEWS_LOG)
+# The partition's Liberty is the view that the top was built and signed off with, one corner a
+# session (scripts/psr_channel_abstract.tcl and psr_channel_model.tcl): write_timing_model alone
+# leaves out the partition's OCV and writes its check arcs for a sharp input edge. The top's model
+# is written from the functional SDC, one corner a session, and leaves out the top's own OCV.
+$(VIEWS_DIR)/psr_channel_%.lib: $(VIEWS_CHANNEL_ABSTRACT)/psr_channel_%.lib views-start
+	cp $< $@
 
 $(VIEWS_DIR)/psr_top_%.lib: $(VIEWS_DIR)/psr_top_func.sdc $(VIEWS_DIR)/psr_channel_%.lib views-start
 	set -o pipefail; VIEWS_LEVEL=psr_top VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_OUTPUT=$@ \
