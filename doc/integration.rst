@@ -341,33 +341,33 @@ pins. The top's own registers hang on a separate branch from the root.
      - Figure
      - Source
    * - Partition ``clk`` pins (taps), late, on sign-off's parasitics
-     - 260.4 to 267.5 ps
-     - run t9, ``tap_spread.tcl``
+     - 256.0 to 259.8 ps
+     - run t13, ``tap_spread.tcl``
    * - Spread of the four taps, SS and FF (limit 25 ps)
-     - 7.04 ps, 4.86 ps
-     - run t9, ``tap_spread.tcl``
+     - 3.78 ps, 2.65 ps
+     - run t13, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
      - 242.3 ps
      - run c7, final ECO
    * - Top boundary flops against the partition port flops, late and early
        (limit 30 ps)
-     - SS 11.9 ps and 13.2 ps; FF 16.0 ps and 15.3 ps
-     - run t9 with c7, ``arrival_gap.tcl``
+     - SS 9.9 ps and 10.9 ps; FF 15.2 ps and 14.1 ps
+     - run t13 with c7, ``arrival_gap.tcl``
    * - Top registers, insertion and skew
-     - 566.4 ps, 97.5 ps
-     - run t9, ``clock_report.tcl``
+     - 544.1 ps, 70.8 ps
+     - run t13, ``clock_report.tcl``
    * - ``axi_clk`` registers, insertion (limit 700 ps)
-     - 483.9 ps
-     - run t9, ``clock_report.tcl``
+     - 484.7 ps
+     - run t13, ``clock_report.tcl``
    * - All registers of both levels, insertion and skew (limits 600 ps,
        100 ps)
-     - 566.4 ps, 97.5 ps
-     - run t9 with c7, flat
+     - 545.6 ps, 78.4 ps (FF: 365.2 ps, 79.4 ps)
+     - run t13 with c7, flat
 
-The port registers of every partition therefore see ``clk`` about 507 ps
-after the top's pin at SS (mean of the late arrivals, ``arrival_gap.tcl``)
-and 319 ps at FF, and the port budgets below count from such mean arrivals.
-The register skew and insertion were measured at SS only. The Liberty views
+The port registers of every partition therefore see ``clk`` about 500 ps
+after the top's pin at SS (501 ps, mean of the late arrivals on run t13,
+``arrival_gap.tcl``) and 315 ps at FF, and the port budgets below count from
+such mean arrivals. The Liberty views
 carry each level's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
 
@@ -706,7 +706,7 @@ since their drops add.
      - 0.27% (VDD) and 0.28% (VSS) (run c7, sign-off)
    * - ``psr_top``
      - 2%
-     - VDD 1.48%, VSS 1.43% (run t9, sign-off, grid G12 with five feed
+     - VDD 1.48%, VSS 1.43% (runs t9 and t13, sign-off, grid G12 with five feed
        points a pad); run t7's grid read 4.31% and 4.94%. With the
        partition's share, 1.75% and 1.71% against 3% (``ir_budget.py``)
 
@@ -855,17 +855,19 @@ What stays open
 The open items stand in ``signoff/pending`` with their figures, and the
 README gives the status. For the chip they mean:
 
-* Top timing at sign-off (run t9): SS setup -50.1 ps on 22 endpoints, the
-  worst the sample inputs of ``u_ch1`` and ``u_ch0``; hold -10.7 ps at FF on
-  four endpoints and -10.3 ps at SS in the test modes on AXI address inputs;
-  one pin over the SS slew limit (336 ps against 320 ps).
-* Flat timing over both levels (run t9 with c7) misses setup at SS
-  (-122.9 ps at ``u_ch1``'s sample input registers) and hold at FF in every
-  mode (-10.7 ps in func and capture, -5.9 ps in shift). The partition's
-  sample budget is broken by up to 179.5 ps against flat timing: the sample
-  wire at the top takes more of the cycle than the partition's constraints
-  leave it. The table of port budgets against flat timing is in the run
-  record of runs t8 and t9.
+* Top timing at sign-off (run t13): SS setup -4.4 ps on five endpoints (four
+  ``u_merge.slot_entry[3]`` bits and ``u_ch1/cfg_addr[10]``); hold -1.1 ps at
+  FF on two ``u_trend`` accumulator bits and -7.1 ps at SS in the test modes
+  on ``s_axi_araddr[5]``; four partition pins over the 60 ps input slew
+  budget (188.3 ps at worst, sample pins of ``u_ch0`` and ``u_ch1``).
+* Flat timing over both levels (run t13 with c7) misses setup at SS by
+  4.4 ps (the same ``u_merge`` bits) and hold at FF by 15.2 ps in every mode,
+  on the partitions' ``cfg_rdata`` outputs into ``u_access``: the partition
+  view's clock-to-output arcs follow the latest path for min and max. The
+  partition's sample budget is broken by 80.3 ps against flat timing (the
+  top uses about 580 ps where the partition's constraints leave it 500), and
+  the link budgets by up to 19.9 ps (inputs, max) and 12.3 ps (outputs,
+  min); the table is in the run record of runs t12 and t13.
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.

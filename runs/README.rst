@@ -184,14 +184,24 @@ something is linked in the last column.
      - `top_t11`_
    * - t12
      - top
-     - global route; t11 with the restitch, swap-stage and test-session fixes; not routed in detail
-     - +0.6 (SS alone, global routes)
+     - routed, GDS; t11 with the restitch, swap-stage and test-session fixes; not signed off (its partition view was found optimistic); preview of OpenROAD's extraction
+     - +6.8 (preview)
      - 0
-     - +14.2 (FF alone)
+     - +1.4 (preview)
      - 0
-     - not run
+     - not run (router 0)
      - -
-     - `top_t11`_
+     - `top_t13`_
+   * - t13
+     - top
+     - routed, GDS, whole sign-off run: OPEN (slack, electrical); t12 with the partition view carrying OCV and a 60 ps input slew budget
+     - -4.4
+     - -9.6
+     - -1.1 (-7.1 at SS in the test modes)
+     - 0
+     - 0
+     - 54,389
+     - `top_t13`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -209,6 +219,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_tree: channel_tree.rst
 .. _top_t8: top_t8.rst
 .. _top_t11: top_t11.rst
+.. _top_t13: top_t13.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst

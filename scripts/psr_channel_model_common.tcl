@@ -1,4 +1,4 @@
-# Settings shared by the two sessions that write the partition's timing view
+# Settings common to the two sessions that write the partition's timing view
 # (psr_channel_abstract.tcl and psr_channel_model.tcl).
 
 # Slew budget at the partition's data inputs, in ps, at every corner. The top drives each data
