@@ -563,8 +563,12 @@ leaves timing derates out of its arcs (a model written with the partition's
 with and without the derates and adds the difference to its arc: up to
 29.8 ps on setup arcs, 30.0 ps on hold arcs and 24.7 ps on clock-to-output
 arcs at SS (16.4, 16.5 and 13.2 ps at FF). The clock-to-output arcs are one
-table for max and min, taken from the latest path, so hold at the top on the
-partition's outputs is judged by flat timing.
+table for max and min. The slow and typical views take them from the latest
+path with the late derate, for setup; the fast view from the earliest path
+with the early derate (up to 23.3 ps earlier than the latest path without
+derate), for hold. Hold at the slow corner and setup at the fast corner on
+the partition's outputs are judged by flat timing. Run t13 was built and
+signed off with a fast view whose arcs still followed the latest path.
 
 Note that the sign-off configuration lists ``scan_en`` with the link inputs
 (0.6 and 6.0 ns), while the partition's SDC gives the outside only a fifth of
@@ -834,8 +838,8 @@ estimates:
 * The top's sign-off timing and the top's models time each partition by its
   Liberty view. The view carries the partition's OCV and holds for inputs
   up to the 60 ps slew budget; its clock-to-output arcs are one table for
-  max and min. Flat timing over both netlists is the check that covers the
-  boundary.
+  max and min, the latest path at SS and TT and the earliest at FF. Flat
+  timing over both netlists is the check that covers the boundary.
 * The extraction has one corner, so the SS, TT and FF SPEF files of a level
   hold the same values. The partition's SPEF writes the escaped names of a
   few tree buffers (``clkbuf_0_u_ring/...``) with the divider ``|``, which

@@ -367,13 +367,37 @@ would have rebuilt the partition from synthesis; since the edit concerns only
 the views, the partition's stages were adopted by hand, as in earlier
 sessions.
 
+After t13: the fast view's clock-to-output arcs
+-----------------------------------------------
+
+``scripts/psr_channel_model.tcl`` now takes the clock-to-output arcs of each
+corner's view from the path that binds there
+(``channel_model_output_path``): the latest path with the late derate at SS
+and TT, as before (the SS view is byte for byte t13's), and the earliest
+path with the early derate at FF::
+
+    [INFO FLW-9049] arrival (earliest path) at ff: 340 arcs, changed by up to -23.27 ps (sum_data[13],rise,arrival)
+
+Read with that fast view on t13's final database (preview, OpenROAD's
+extraction, ``func`` at FF), the top's own timing shows the hold miss that
+flat timing found::
+
+    u_access.cfg_rdata_pin[121]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  356.51  340.81  -15.70 (VIOLATED)
+
+against -15.21 ps in flat timing on the same endpoint, so the next run's
+hold repair on the top sees it. No top was built on this view yet. The new
+stop in the session (``FLW-9051``, an earliest path later than the latest)
+was not seen to fail.
+
 Next
 ----
 
-* Fast view: clock-to-output arcs from the earliest path with early OCV.
+* Build the top on the new fast view.
 * Sample nets of ``u_ch0`` and ``u_ch1``: a repeater held at each partition
   pin, so that the 60 ps budget does not rest on the global route's
   estimate of a 140 um net.
 * Test-mode hold sessions: refer the AXI ports to the register that
   sign-off's three-corner SDC chooses.
-* Then the top again from placement; the partition's layout is unchanged.
+* Write the partition's sample budget again from the top's real share, and
+  close the partition against it.
+* Then the top again from placement.

@@ -8,9 +8,15 @@
 # and with none, and adds the difference to the arcs:
 #   setup arc of an input:  + (slack without derate - slack with derate), worst path from that edge
 #   hold arc of an input:   + (hold slack without derate - hold slack with derate)
-#   clock-to-output delay:  + (arrival with derate - arrival without), worst path to that edge
-# The model has one clock-to-output arc for max and min, taken from the latest path, so the top's
-# hold checks at the partition's outputs see the late arrival; flat timing at FF covers them.
+#   clock-to-output delay:  + (arrival with derate - arrival without), latest path to that edge, or
+#                           + (earliest arrival with derate - latest without) where the corner's
+#                           view takes the earliest path
+# The model has one clock-to-output table for max and min, written from the latest path. The view of
+# each corner takes it from the path that binds there (channel_model_output_path): at the slow and
+# typical corners the latest path with the late derate, for setup; at the fast corner the earliest
+# path with the early derate, for hold (on run t13, whose fast view had the latest path with the
+# late derate, the top's hold repair saw the partition's outputs 15 ps late and flat timing missed
+# hold by 15.2 ps). The other check at each corner is left to flat timing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PSR_ROOT)/scripts/psr_channel_model_common.tcl
@@ -72,6 +78,10 @@ proc channel_model_measure {inputs outputs} {
       if {[llength $ends]} {
         dict set found $name,$edge,arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
       }
+      set ends [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends]} {
+        dict set found $name,$edge,early [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      }
     }
   }
   return $found
@@ -93,13 +103,26 @@ if {[lsort [dict keys $derated]] ne [lsort [dict keys $plain]]} {
 }
 
 # the added margin for each arc, in ps
+set output_path [dict get $channel_model_output_path $corner]
 set margin {}
 dict for {key value} $derated {
   lassign [split $key ,] name edge check
   set base [dict get $plain $key]
   switch $check {
     setup - hold { set add [expr {$base - $value}] }
-    arrival { set add [expr {$value - $base}] }
+    early { continue }
+    arrival {
+      if {$output_path eq "earliest"} {
+        # the earliest path with the early derate, against the model's latest path without derate
+        set add [expr {[dict get $derated $name,$edge,early] - $base}]
+        if {$add > 0} {
+          utl::error FLW 9051 [format "the earliest path to %s (%s) is later than the latest by %.2f ps" $name $edge $add]
+        }
+        dict set margin $key $add
+        continue
+      }
+      set add [expr {$value - $base}]
+    }
   }
   if {$add < 0} {
     utl::error FLW 9042 [format "derate reduces the %s margin of %s (%s) by %.2f ps" $check $name $edge $add]
@@ -182,7 +205,7 @@ set stream [open $folder/psr_channel_$corner.lib w]
 puts -nonewline $stream [join $out "\n"]
 close $stream
 
-# summary: the largest margin added to each kind of arc
+# summary: the largest change made to each kind of arc
 foreach check {setup hold arrival} {
   set worst 0.0
   set worst_key ""
@@ -190,8 +213,9 @@ foreach check {setup hold arrival} {
   dict for {key add} $margin {
     if {[lindex [split $key ,] 2] ne $check} { continue }
     incr count
-    if {$add > $worst} { set worst $add; set worst_key $key }
+    if {abs($add) > abs($worst)} { set worst $add; set worst_key $key }
   }
-  utl::info FLW 9049 [format "%s at %s: %d arcs, derate adds up to %.2f ps (%s)" $check $corner $count $worst $worst_key]
+  set what [expr {$check eq "arrival" ? "$check ($output_path path)" : $check}]
+  utl::info FLW 9049 [format "%s at %s: %d arcs, changed by up to %+.2f ps (%s)" $what $corner $count $worst $worst_key]
 }
 utl::info FLW 9050 "[dict size $used] arcs given on-chip variation, max_transition $channel_model_input_slew_limit ps on $limits inputs, in psr_channel_$corner.lib"

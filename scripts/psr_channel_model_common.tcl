@@ -7,6 +7,10 @@
 # sharp edge.
 set channel_model_input_slew_limit 60.0
 
+# Path that each corner's clock-to-output arcs follow: the view has one table for max and min, so it
+# follows the check that binds at that corner, setup at the slow and typical corners, hold at the fast.
+set channel_model_output_path {ss latest tt latest ff earliest}
+
 # Data inputs: every input port but the clock and the supplies.
 proc channel_model_slew_inputs {} {
   set inputs {}
