@@ -14,7 +14,7 @@ Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
 - The partition (run c7): SIGNOFF PASS with setup +9.3 ps at SS, hold +3.1 ps at FF, worst clock-pin slew 28.3 ps at TT, 0 DRC markers, IR 0.27% (VDD) and 0.28% (VSS), utilization 54.8%. Its own figures: register skew 73.9 ps, insertion 305.9 ps, hold buffers 8.5% of the cell area, SLVT 22.0%.
-- The partition's timing view for the top (`scripts/psr_channel_abstract.tcl`, `scripts/psr_channel_model.tcl`): OCV added to each arc from a timed difference (up to 29.8 ps at SS), setup arcs at the 60 ps input slew budget, hold arcs at a sharp edge, the budget as each data input's `max_transition`; the hand-off views copy it.
+- The partition's timing view for the top (`scripts/psr_channel_abstract.tcl`, `scripts/psr_channel_model.tcl`): OCV added to each arc from a timed difference (up to 29.8 ps at SS), setup arcs at the 60 ps input slew budget, hold arcs at a sharp edge, the budget as each data input's `max_transition`, clock-to-output arcs from the latest path at SS and TT and, since commit 9057c98, from the earliest at FF; the hand-off views copy it. Read with that fast view, t13's own top timing shows the flat FF hold miss (-15.7 ps against flat timing's -15.2 ps on `u_access.cfg_rdata_pin[121]`), so the next top run's hold repair sees it.
 - Top run t13 (sign-off, 27 checks passed): equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing (0 violations from the router), DRC, LVS with c7's partition, clocks, constraints and exceptions, macros and grid.
 - Top clock (run t13 with c7, `make measure`): tap spread 3.8 ps (SS) and 2.7 ps (FF); register skew over both levels 78.4 ps at SS and 79.4 ps at FF; insertion 545.6 ps for `clk` and 484.7 ps for `axi_clk` (SS); the top's own register skew 70.8 ps; boundary flops against the partitions' port flops 10.9 ps (SS) and 15.2 ps (FF); hold buffers 4.0% of the top's cell area; SLVT 4.6%; channels 10.01 um.
 - The top's scan shift simulation flushes all 20 chains on run t13's final netlist with the partitions' c7 netlist (Verilator, 5,570 shift cycles, 175 s).
@@ -26,7 +26,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top timing at sign-off (run t13): SS setup -4.4 ps on 5 endpoints (four `u_merge.slot_entry[3]` bits and `u_ch1/cfg_addr[10]`); FF hold -1.1 ps on 2 endpoints (`u_trend.accumulator[154]`, `[163]`, every mode), where the global route stage's FF session had left +14.1 ps; SS hold -7.1 ps in shift and capture on `s_axi_araddr[5]` (4 endpoints): sign-off's port budget refers to a register chosen with three corners loaded (clock 436.8 ps early at SS), the flow's test sessions read +27.3 ps with one corner each. The sample inputs, which t9 missed by 50.1 ps, meet setup against the stricter view.
 - Top slew (run t13): four partition pins over the 60 ps input slew budget (`u_ch0/smp_data[67]` 188.3 ps at SS, `u_ch1/smp_data[32]` 152.6 ps, `u_ch0/smp_data[60]`, `[65]`), each driven by its port's BUFx12f at the south edge over about 140 um with no repeater; the repair on global routes judged them within the budget on its estimate.
 - Flat timing over both levels (run t13 with c7): func SS setup -4.4 ps (the four `u_merge.slot_entry[3]` bits that sign-off names; t11 -26.3 ps, t9 -122.9 ps, both on the sample inputs); FF hold -15.2 ps on 35 endpoints in every mode, from the partitions' `cfg_rdata` outputs into `u_access`: the view's clock-to-output arcs are one table for max and min, from the latest path, and OCV now makes that table later still, so the top's hold repair saw the outputs about 15 ps late at FF (t11: -0.6 ps). SS hold is met in every mode. The budget table against flat timing is in [runs/top_t13.rst](runs/top_t13.rst).
-- Not yet run, for the next top run: the fast view's clock-to-output arcs from the earliest path with early OCV (the fast corner is where hold binds), repeaters held at the partition pins of the south-edge sample nets, and test-mode hold sessions that refer the AXI ports to the register that sign-off chooses.
+- Not yet run, for the next top run: the top built on the fast view whose clock-to-output arcs follow the earliest path (in the flow since commit 9057c98; run t13's fast view followed the latest), repeaters held at the partition pins of the south-edge sample nets, test-mode hold sessions that refer the AXI ports to the register that sign-off chooses, and the partition's sample budget written again from the top's real share (broken by 80.3 ps against flat timing) with the partition closed against it.
 - Whole `make signoff` from an empty build folder: not run end to end; the partition (c7) and the top (t13) were built stage by stage through the same targets, and the partition's stages were adopted by hand after an edit of its rules that only its views read ([runs/top_t13.rst](runs/top_t13.rst)).
 
 ## Targets and results
