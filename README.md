@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not. Its run of record is now t13 (flow of commit bd34c40, partition layout c7 with the partition's new timing view, signed off at commit 4699a3d with sign-off 1.6d): its whole `signoff` run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical`, with equivalence, RTL equivalence, gate simulation, power, IR, routing, DRC and LVS passing. Run t13 is the first top built against a partition view that carries the partition's own OCV and an input slew budget ([runs/top_t13.rst](runs/top_t13.rst)): `write_timing_model` leaves derates out of its arcs and writes them for a sharp input edge, so every earlier top (t9, t11, t12) was timed against a view that was up to 79 ps optimistic at the partition pins, where flat timing disagreed with sign-off. Run t12 (commit e58e06a, c7's old view) was routed and finished but not signed off for that reason. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t13 by bd34c40, signed off and measured at 4699a3d; run t9 by a454d99 and bad61b8, signed off at a086b53; run t11 by c5c540c; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.** The partition `psr_channel` is signed off: its whole `signoff` run on run c7 gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv), commit fbe0d94's flow). The top `psr_top` is not. Its run of record is now t13 (flow of commit bd34c40, partition layout c7 with the partition's new timing view, signed off at commit 4699a3d with sign-off 1.6d): its whole `signoff` run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical`, with equivalence, RTL equivalence, gate simulation, power, IR, routing, DRC and LVS passing. Run t13 is the first top built against a partition view that carries the partition's own OCV and an input slew budget ([runs/top_t13.rst](runs/top_t13.rst)): `write_timing_model` leaves derates out of its arcs and writes them for a sharp input edge, so every earlier top (t9, t11, t12) was timed against a view that was optimistic at the partition pins (on t11 sign-off and flat timing differed by 79 ps on one sample pin). Run t12 (commit e58e06a, c7's old view) was routed and finished but not signed off for that reason. Figures below name their run: run c7 was built by the flow of commit fbe0d94; run t13 by bd34c40, signed off and measured at 4699a3d; run t9 by a454d99 and bad61b8, signed off at a086b53; run t11 by c5c540c; run t7 by 2362df4 and 80a0f09 as before; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
