@@ -37,7 +37,10 @@ set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata*
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
   s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}]
 set_input_delay {*}$axi_clock -max 1000 $axi_inputs
-set_input_delay {*}$axi_clock -min 0 $axi_inputs
+# The implementation flow's test-mode hold sessions set axi_input_hold_margin (see
+# flow/psr_top/hold_test.sdc); sign-off leaves it at 0.
+if {![info exists axi_input_hold_margin]} { set axi_input_hold_margin 0 }
+set_input_delay {*}$axi_clock -min [expr {-$axi_input_hold_margin}] $axi_inputs
 set_output_delay {*}$axi_clock -max 1000 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 

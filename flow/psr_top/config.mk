@@ -89,8 +89,13 @@ export PSR_HOLD_MARGIN_VIEW = 16
 export PSR_HOLD_BUFFER_PERCENT = 10
 export PSR_CHANNEL_SLOW_LIB
 # Run t11's FF session left +10.4 ps on global routes and sign-off read -0.6 ps at
-# FF on s_axi_araddr[5] after the detailed route, so the FF margin is 14 ps.
-export HOLD_SLACK_MARGIN = 14
+# FF on s_axi_araddr[5] after the detailed route; run t13's left +14.1 ps on
+# u_trend.accumulator[154] and sign-off read -1.1 ps there. The FF margin is 20 ps.
+export HOLD_SLACK_MARGIN = 20
+# Partition sample pins whose driver stands farther than this (um) get a repeater
+# of their own beside the pin at placement (flow/psr_top/place_repair.tcl).
+export PSR_SAMPLE_REPEATER_REACH = 30
+export PSR_SAMPLE_REPEATER = BUFx4f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M6
 
 # layout

@@ -41,13 +41,24 @@ proc fast_twin {inst} {
 # The resizer's own swap (repair_timing -sequence vt_swap) stopped with a
 # segmentation fault on run t11's routed database, so the swaps are made here: on
 # the worst path, the slowest cell that has an SLVT twin, until every path meets
-# the margin or no cell is left to swap.
+# the margin or no cell is left to swap. An endpoint whose worst path has no cell
+# left is set aside and the next one is taken: on run t13 the loop stopped at the
+# first such path (u_ch0/smp_data[79], -17.0 ps on the stage's extraction) and left
+# four u_merge.slot_entry[3] bits at -4.4 ps in sign-off, whose paths had RVT cells.
 set block [ord::get_db_block]
 set margin 5.0
-for {set step 0} {$step < 200} {incr step} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set exhausted {}
+for {set step 0} {$step < 400} {incr step} {
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                       -sort_by_slack -slack_max $margin] {
+    if {[get_full_name [get_property $candidate endpoint]] ni $exhausted} {
+      set path $candidate
+      break
+    }
+  }
+  if {$path eq ""} { break }
   set slack [get_property $path slack]
-  if {$slack >= $margin} { break }
   set best "NULL"
   set best_delay 0
   set previous ""
@@ -64,9 +75,10 @@ for {set step 0} {$step < 200} {incr step} {
     set previous $arrival
   }
   if {$best eq "NULL"} {
-    utl::warn FLW 9053 [format "no cell left to swap on the path to %s (%.1f ps)" \
-      [get_full_name [get_property $path endpoint]] $slack]
-    break
+    set endpoint [get_full_name [get_property $path endpoint]]
+    utl::warn FLW 9053 [format "no cell left to swap on the path to %s (%.1f ps)" $endpoint $slack]
+    lappend exhausted $endpoint
+    continue
   }
   set master [[$best getMaster] getName]
   $best swapMaster [fast_twin $best]
@@ -74,6 +86,7 @@ for {set step 0} {$step < 200} {incr step} {
   utl::info FLW 9050 [format "%.1f ps to %s: %s %s to SLVT" $slack \
     [get_full_name [get_property $path endpoint]] [$best getName] $master]
 }
+utl::info FLW 9055 "[llength $exhausted] endpoints left with no cell to swap"
 
 # slew
 # Each standard cell input within 5% of sign-off's 320 ps limit at SS gets its net's
