@@ -18,6 +18,7 @@ set budget_definition {
   "output, min: used = reference + hold uncertainty - latest hold required time there"
   "margin = budget - used at max, used - budget at min, so a negative margin is a broken budget"
   "ports that the SDC holds by case analysis are timed with it lifted at the top ports that drive them, which are launched at the top's mean clock arrival with no outside delay"
+  "in the functional mode they are not timed and their rows read 'held': the scan enable is a constant there at both levels and changes only between the test modes, at the test clock, so a budget in the functional clock's period does not apply to it"
 }
 
 # Port groups and budgets as the partition's SDC of a mode writes them. The SDC is evaluated in a child
@@ -365,8 +366,23 @@ proc budget_session {} {
   # scan_en
   # Both levels hold it constant in every mode and the top gives its pin no input delay, so it is timed last,
   # with the case analysis lifted at the top ports that drive it. They are launched at the top's own mean
-  # clock arrival with no outside delay, so the figure is the top's tree alone.
-  if {[llength $held_pins]} {
+  # clock arrival with no outside delay, so the figure is the top's tree alone. It changes only between the
+  # test modes, at the test clock, so in the functional mode its rows are written as held and not timed (on
+  # run t13 the top's scan enable tree took about 1,680 ps against 20% of the functional period).
+  if {[llength $held_pins] && $mode eq "func"} {
+    foreach pin $held_pins {
+      set instance [get_full_name [get_cells -of_objects $pin]]
+      lassign [port_group $budgets [get_name $pin]] group sdc_group
+      foreach side {max min} {
+        set key [list $instance $group $side]
+        if {![dict exists $rows $key]} {
+          dict set rows $key [dict create budget [dict get $budgets groups $sdc_group $side] margin held \
+            pin [get_name $pin] used held timed 0 untimed {}]
+        }
+        dict set rows $key timed [expr {[dict get $rows $key timed] + 1}]
+      }
+    }
+  } elseif {[llength $held_pins]} {
     set top_ports {}
     foreach pin $held_pins {
       set prefix "[get_full_name [get_cells -of_objects $pin]]/"
@@ -409,10 +425,19 @@ proc budget_session {} {
       if {[llength $untimed]} {
         puts "$instance $group $side not timed: $untimed"
       }
-      puts [format "%-6s %-18s %s %s %s budget %8.1f used %8.1f margin %8.1f  %s" $instance $group $mode \
-        [string tolower $corner] $side $budget $used $margin $pin]
+      if {$margin eq "held"} {
+        puts [format "%-6s %-18s %s %s %s budget %8.1f held, not timed in this mode" $instance $group $mode \
+          [string tolower $corner] $side $budget]
+        set margin_text held
+        set used_text held
+      } else {
+        puts [format "%-6s %-18s %s %s %s budget %8.1f used %8.1f margin %8.1f  %s" $instance $group $mode \
+          [string tolower $corner] $side $budget $used $margin $pin]
+        set margin_text [format %.1f $margin]
+        set used_text [format %.1f $used]
+      }
       puts $stream [join [list $instance $group $mode [string tolower $corner] $side \
-        [format %.1f $budget] [format %.1f $margin] $pin [format %.1f $used] \
+        [format %.1f $budget] $margin_text $pin $used_text \
         [format %.1f [dict get $references $instance]] $timed [llength $untimed]] ,]
     }
   }
@@ -421,8 +446,11 @@ proc budget_session {} {
   puts "wrote $table"
 }
 
+# Groups whose rows may read 'held' in the functional mode: the scan enable alone
+set held_groups {scan_enable_input}
+
 proc budget_collect {} {
-  global budget_columns budget_modes budget_corners
+  global budget_columns budget_modes budget_corners held_groups
   set folder [measure_setting MEASURE_REPORTS]
   set header [join $budget_columns ,]
   set rows {}
@@ -451,6 +479,13 @@ proc budget_collect {} {
           && [string is integer -strict $row(untimed_pins)]}]
         foreach column {budget_ps flat_margin_ps used_ps reference_ps} {
           set valid [expr {$valid && [string is double -strict $row($column)]}]
+        }
+        # held rows: the functional mode's scan enable, not timed (see the session)
+        if {!$valid && $mode eq "func" && $row(flat_margin_ps) eq "held" && $row(used_ps) eq "held"
+            && [string is double -strict $row(budget_ps)] && [string is double -strict $row(reference_ps)]
+            && [lsearch -exact $held_groups $row(group)] >= 0} {
+          set valid [expr {$row(mode) eq $mode && $row(corner) eq $corner && $row(side) in {max min}
+            && [string is integer -strict $row(timed_pins)] && $row(timed_pins) > 0}]
         }
         if {!$valid} {
           error "$path: cannot read the line '$line'"
@@ -493,6 +528,17 @@ proc budget_collect {} {
   foreach values $rows {
     array set row $values
     set key [list $row(group) $row(side) $row(mode) $row(corner)]
+    if {$row(flat_margin_ps) eq "held"} {
+      if {![dict exists $worst $key]} {
+        dict set worst $key [list held "$row(instance) $row(worst_pin)"]
+      } elseif {[lindex [dict get $worst $key] 0] ne "held"} {
+        error "$row(group) $row(side) in $row(mode) at $row(corner) is held at one instance and timed at another"
+      }
+      continue
+    }
+    if {[dict exists $worst $key] && [lindex [dict get $worst $key] 0] eq "held"} {
+      error "$row(group) $row(side) in $row(mode) at $row(corner) is held at one instance and timed at another"
+    }
     if {![dict exists $worst $key] || $row(flat_margin_ps) < [lindex [dict get $worst $key] 0]} {
       dict set worst $key [list $row(flat_margin_ps) "$row(instance) $row(worst_pin)"]
     }
@@ -515,18 +561,26 @@ proc budget_collect {} {
     foreach side {max min} {
       set line [format "%-18s %-4s" $group $side]
       foreach session $sessions {
-        append line [format " %10.1f" [lindex [dict get $worst [list $group $side {*}$session]] 0]]
+        set margin [lindex [dict get $worst [list $group $side {*}$session]] 0]
+        if {$margin eq "held"} {
+          append line [format " %10s" held]
+        } else {
+          append line [format " %10.1f" $margin]
+        }
       }
       lappend lines $line
     }
   }
   set broken 0
+  set held 0
   foreach values $rows {
-    if {[dict get $values flat_margin_ps] < 0} {
+    if {[dict get $values flat_margin_ps] eq "held"} {
+      incr held
+    } elseif {[dict get $values flat_margin_ps] < 0} {
       incr broken
     }
   }
-  lappend lines "[llength $rows] rows from [llength $sessions] sessions, $broken with a negative margin"
+  lappend lines "[llength $rows] rows from [llength $sessions] sessions, $broken with a negative margin, $held held (scan enable in the functional mode, not timed)"
   set summary [file join $folder budget_margins.txt]
   set stream [open $summary w]
   puts $stream [join $lines \n]
@@ -538,6 +592,7 @@ proc budget_collect {} {
       set least ""
       foreach session $sessions {
         lassign [dict get $worst [list $group $side {*}$session]] margin where
+        if {$margin eq "held"} { continue }
         if {$least eq "" || $margin < $least} {
           set least $margin
           set place "[join $session " "] $where"
