@@ -87,7 +87,8 @@ if {$stage eq "grt"} {
   global_route -start_incremental
 }
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # no buffer removal on global routes (see route_timing.tcl: GRT-0228 in run t14)
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}[expr {$stage eq "grt" ? "-skip_buffer_removal" : ""}]
 }
 if {$hold_view} {
   set margin $::env(PSR_HOLD_MARGIN_VIEW)

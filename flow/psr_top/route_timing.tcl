@@ -18,7 +18,9 @@ report_route_slack "global route"
 
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Buffer removal is off on global routes: in run t14 it took u_ch3/scan_in[3] from -45 to -366 ps
+# and back several times, and the incremental router then stopped on an edge usage of 65534 (GRT-0228).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
