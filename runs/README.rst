@@ -202,6 +202,26 @@ something is linked in the last column.
      - 0
      - 54,389
      - `top_t13`_
+   * - c8
+     - channel
+     - budgets from t13's flat timing, from synthesis, ECO in two rounds, whole sign-off run: SIGNOFF PASS
+     - +72.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 31,269
+     - `channel_c8`_
+   * - t14
+     - top
+     - t13's floorplan, c7 with the corrected fast view, held sample repeaters, whole sign-off run: OPEN (slack, electrical)
+     - -38.6
+     - -170.3
+     - +3.4
+     - 0
+     - 0
+     - 59,491
+     - `top_t14`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -220,6 +240,8 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _top_t8: top_t8.rst
 .. _top_t11: top_t11.rst
 .. _top_t13: top_t13.rst
+.. _top_t14: top_t14.rst
+.. _channel_c8: channel_c8.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst
