@@ -36,32 +36,44 @@ set link_inputs [get_ports {rst_n sum_ready mark_in[*] chan_id[*] cfg_req cfg_we
 set scan_enable_input [get_ports scan_en]
 set link_outputs [get_ports {sum_valid sum_data[*] mark_out[*] cfg_ack cfg_rdata[*] scan_out[*]}]
 
-# Port budgets count from the mean clock arrival at the registers. Every link port has a flop on each side,
-# and this partition keeps 40% of the period for its own flop and buffers, leaving the rest to the top.
+# Port budgets count from the mean clock arrival at the registers. Every link port has a flop on each side.
+# The budgets were first set from the plan (the partition keeps 40% of the period on each side of a pin, its
+# hold budgets cover the top's arrival bound and OCV with the top's own flop and wire taken as zero) and are
+# now set from the flat timing of the top's run t13 with partition run c7 (the margin table of 'make
+# measure-budgets', worst of the four placements, in the run record of t13), each with room to spare:
+#   link inputs, max: the top used 507.5 to 562.1 ps, and 619.9 ps on one pin (u_ch1/cfg_addr[10]) and
+#     611.5 ps on one scan input; the budget is 64% of the period (640 ps at the functional clock).
+#   link inputs, min: the earliest arrival was 18.2 ps after the mean (FF, shift) and 40.6 ps (SS); the
+#     budget is -10 ps. At -60 ps the partition padded each link input with about ten BUFx2, about 300 ps
+#     of its 400 ps at SS.
+#   link outputs: the top used at most 335.8 ps of its 600 at max, and at min needed the outputs held up
+#     to 72.3 ps (u_ch1/sum_data[13]) where the budget gives 60 ps; the top's own hold repair did not see
+#     those paths on t13 (its fast view followed the latest path), so the budget stays until a top built
+#     on the corrected view is measured.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set link_budget [expr {0.6 * $clk_period}]
+set link_input_budget [expr {0.64 * $clk_period}]
+set link_output_budget [expr {0.6 * $clk_period}]
+set link_input_hold_budget -10
+set link_output_hold_budget -60
 
-# The top's boundary flops may be clocked up to 30 ps from the port flops' mean, and the unshared tree adds
-# up to 30 ps of OCV. Both are held inside the partition, so the outside path is taken as -60 ps at hold.
-set link_hold_budget -60
-
-set_input_delay {*}$outside -max $link_budget $link_inputs
-set_input_delay {*}$outside -min $link_hold_budget $link_inputs
-set_output_delay {*}$outside -max $link_budget $link_outputs
-set_output_delay {*}$outside -min $link_hold_budget $link_outputs
+set_input_delay {*}$outside -max $link_input_budget $link_inputs
+set_input_delay {*}$outside -min $link_input_hold_budget $link_inputs
+set_output_delay {*}$outside -max $link_output_budget $link_outputs
+set_output_delay {*}$outside -min $link_output_hold_budget $link_outputs
 
 # The scan enable only changes while the clock is slow or stopped, so the top keeps 20% of the period for it
-# and the rest is left to its tree of about 4,700 scan flops and clock gates. In functional sign-off it is a constant.
+# and the rest is left to its tree of about 4,700 scan flops and clock gates. In functional sign-off it is a
+# constant. Its earliest arrival on t13 was 291 ps after the mean or later (FF).
 set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $scan_enable_input
-set_input_delay {*}$outside -min $link_hold_budget $scan_enable_input
+set_input_delay {*}$outside -min $link_input_hold_budget $scan_enable_input
 
-# Samples have no flop in the top. The top's pin budget is 400 ps, and its wire from the south edge over the
-# partition to the sample pins adds at most 100 ps. At hold the top's budget is 0, less the 30 ps arrival
-# bound and 15 ps of OCV on the top's part of the tree (5% of 300 ps). The ingress flops then need about
-# 55 ps of delay from the pin at the fast corner, which the flow's hold repair pads inside the partition.
-set sample_budget 500
-set sample_hold_budget -45
+# Samples have no flop in the top. The top's pin budget is 400 ps, and its wire from the edge over the
+# partition to the sample pins took up to 180.3 ps on t13 (u_ch1/smp_data[89], 580.3 ps in all; 548.1 to
+# 560.1 ps at u_ch2 and u_ch3), so the budget is 620 ps. At hold the earliest arrival was 7.5 ps after the
+# mean (u_ch3, SS); the budget is -10 ps.
+set sample_budget 620
+set sample_hold_budget -10
 
 set_input_delay {*}$outside -max $sample_budget $sample_inputs
 set_input_delay {*}$outside -min $sample_hold_budget $sample_inputs
