@@ -510,13 +510,14 @@ the scan outputs, so they get a fifth of the period. ``scan_en`` and
 Partition pins
 --------------
 
-The partition keeps about 40% of the period on each side of a pin for its own
-flop and buffers. Its budgets are one set for all four placements, taken
-from the worst one, and ``build/handoff/psr_channel_budgets_<mode>.csv`` gives
-them pin by pin. The min budgets cover the 30 ps bound between the top's
-boundary flops and the port flops and about 30 ps of OCV on the unshared part
-of the tree. A sample pin has no flop in the top, so its budget is the top
-pin's 400 ps and about 100 ps of top wire.
+The partition's budgets are one set for all four placements, taken from the
+worst one, and ``build/handoff/psr_channel_budgets_<mode>.csv`` gives them pin
+by pin. They follow the shares that the top used in flat timing of run t13
+with partition run c7, with room to spare (see the specification's Timing
+budgets): the top may take 640 ps of a link input and 620 ps of a sample
+input at max, and must deliver them no earlier than 10 ps before the mean
+arrival at min; the partition keeps 400 ps for its outputs at max and holds
+them until 60 ps after the mean at min.
 
 .. list-table:: Partition budgets (ns, from the mean ``clk`` arrival at the
    partition's registers)
@@ -529,17 +530,17 @@ pin's 400 ps and about 100 ps of top wire.
      - ``shift``, ``capture`` (min, max)
    * - ``smp_valid``, ``smp_data``
      - in
-     - -0.045, 0.5
-     - -0.045, 0.5
+     - -0.01, 0.62
+     - -0.01, 0.62
    * - ``rst_n``, ``sum_ready``, ``mark_in``, ``chan_id``, ``cfg_req``,
        ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``scan_in``
      - in
-     - -0.06, 0.6
-     - -0.06, 6.0
+     - -0.01, 0.64
+     - -0.01, 6.4
    * - ``scan_en``
      - in
-     - -0.06, 0.2
-     - -0.06, 2.0
+     - -0.01, 0.2
+     - -0.01, 2.0
    * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``, ``cfg_rdata``,
        ``scan_out``
      - out

@@ -1137,14 +1137,25 @@ pin. A partition's budgets are one set for all four placements, taken from
 the worst one, and flat timing at SS and FF confirms them. Budgets count from
 the mean clock arrival at the registers, which is the sign-off convention.
 
-The partition keeps about 40% of the period on each side of a pin for its own
-flop and buffers, and the top gets 600 ps for clock-to-output, wire and
-repeaters (up to about 200 um from a partition's west edge to the relay),
-tap spread and OCV on the unshared tree. The min budgets of -60 ps are the
-30 ps bound between the top's boundary flops and the port flops plus about
-30 ps of OCV on the unshared part of the tree (5% of each side's few hundred
-ps), so most hold repair is done inside the partition. The 8 ps hold
-uncertainty is applied on top in every SDC.
+The budgets were first set from this plan: the partition kept about 40% of
+the period on each side of a pin for its own flop and buffers, the top got
+600 ps for clock-to-output, wire and repeaters (up to about 200 um from a
+partition's west edge to the relay), tap spread and OCV on the unshared tree,
+and the min budgets of -60 ps were the 30 ps bound between the top's boundary
+flops and the port flops plus about 30 ps of OCV on the unshared part of the
+tree, with the top's own flop and wire taken as zero. Flat timing of the top's
+run t13 with partition run c7 (the margin table in that run's record) broke
+three of them: the top used up to 619.9 ps of the link inputs' 600 ps (one
+pin, ``u_ch1/cfg_addr[10]``; 507.5 to 562.1 ps elsewhere), 580.3 ps of the
+samples' 500 ps, and left the link outputs' min budget short by 12.3 ps. Its
+earliest arrivals at the inputs came 18.2 ps (link inputs) and 7.5 ps
+(samples) after the mean, not 60 ps before it, so the partition was padding
+each link input with about ten BUFx2, some 300 ps of its 400 ps at SS. The
+budgets now follow the measured shares with room to spare: link inputs 640 ps
+and -10 ps, samples 620 ps and -10 ps. The link outputs keep 600 ps and
+-60 ps until a top built on the partition's corrected fast view is measured,
+since t13's hold repair did not see those paths. The 8 ps hold uncertainty is
+applied on top in every SDC.
 
 .. list-table:: Partition budgets, ``func`` (ps from the mean arrival)
    :header-rows: 1
@@ -1156,28 +1167,33 @@ uncertainty is applied on top in every SDC.
      - Out max
      - Out min
    * - ``smp_valid``, ``smp_data``
-     - 550
-     - -30
+     - 620
+     - -10
      -
      -
    * - ``rst_n``, ``sum_ready``, ``mark_in``, ``cfg_req``, ``cfg_we``,
-       ``cfg_addr``, ``cfg_wdata``, ``chan_id``
-     - 600
-     - -60
+       ``cfg_addr``, ``cfg_wdata``, ``chan_id``, ``scan_in``
+     - 640
+     - -10
+     -
+     -
+   * - ``scan_en``
+     - 200
+     - -10
      -
      -
    * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``,
-       ``cfg_rdata``
+       ``cfg_rdata``, ``scan_out``
      -
      -
      - 600
      - -60
 
-The sample budget is the specification's 400 ps at the top pin, about 120 ps
-of top buffer and wire, and the 30 ps by which the top's mean arrival may lead
-the partition's. In ``shift`` and ``capture`` the scan pins get 6.0 ns in and
-out and -60 ps min at the partition, and 4.0 ns and 0 at the top. The other
-pins keep their ``func`` values in those modes.
+The sample budget is the specification's 400 ps at the top pin and up to
+180.3 ps of top buffer, wire and repeater (t13). In ``shift`` and ``capture``
+the scan pins get 6.4 ns in and 6.0 ns out and -10 and -60 ps min at the
+partition, and 4.0 ns and 0 at the top. The other pins keep their ``func``
+values in those modes.
 
 At the top, ``smp*`` has 0 to 400 ps and ``timebase_sync`` 0 to 550 ps of
 input delay on ``clk``, and ``s_axi_*`` and ``irq`` have 0 to 1.0 ns in and

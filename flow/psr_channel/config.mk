@@ -115,7 +115,11 @@ export PSR_ECO_SETUP_MARGIN = 3
 # 18 registers of run c6, among them the one at 26 um with 83.1 ps of clock-pin slew at TT.
 export PSR_CLOCK_PIN_REACH = 20
 export PSR_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_L
-export PSR_ECO_HOLD_MARGIN = 6
+# Run c8 (link input hold budget -10 ps) read +5.3 ps of FF hold before its ECO and -2.1 ps
+# after the ECO's route, on a scan path whose capture register the ECO had given a clock
+# buffer of its own (u_normalize/g_divider[0].remainder[3]); with 73 ps of SS setup to spare
+# the ECO's hold margin is 12 ps.
+export PSR_ECO_HOLD_MARGIN = 12
 
 export PRE_FINAL_REPORT_TCL = $(PSR_FLOW)/psr_channel/final.tcl
 export PSR_SLVT_SHARE = 22

@@ -31,7 +31,7 @@ CHANNEL_CTS_IN = flow/psr_channel/config.mk flow/psr_channel/pre_cts.tcl flow/ps
   flow/common/tree.tcl flow/common/dft.tcl
 CHANNEL_GRT_IN = flow/psr_channel/config.mk
 CHANNEL_ROUTE_IN = flow/psr_channel/config.mk
-CHANNEL_ECO_IN = flow/psr_channel/eco.tcl flow/common/eco.tcl flow/common/dft.tcl flow/common/tree.tcl
+CHANNEL_ECO_IN = flow/psr_channel/config.mk flow/psr_channel/eco.tcl flow/common/eco.tcl flow/common/dft.tcl flow/common/tree.tcl
 CHANNEL_FINAL_IN = flow/psr_channel/final.tcl flow/psr_channel/vt_share.tcl
 CHANNEL_ABSTRACT_IN = scripts/psr_channel_abstract.tcl scripts/psr_channel_load.tcl scripts/psr_channel_model.tcl \
   scripts/psr_channel_model_common.tcl constraints/psr_channel_common.tcl
