@@ -69,9 +69,14 @@ $(STAMPS)/channel_route.done: $(STAMPS)/channel_route.inputs $(STAMPS)/channel_g
 
 # ECO on the routed partition: the last slew, setup and hold misses, repaired and routed
 # incrementally; it rewrites 5_route.odb, and keeps the untouched route in 5_route_pre_eco.odb.
+# A second round runs on the first one's extraction (and leaves a clean route as it is): the
+# first round's new clock buffers have no parasitics while it repairs: in run c8 it left +10.9 ps
+# of FF hold by its own reading, and routed and extracted the partition read -2.9 ps on a scan
+# path whose capture register hangs on one of them (u_normalize/g_divider[0].remainder[3]).
 $(STAMPS)/channel_eco.done: $(STAMPS)/channel_eco.inputs $(STAMPS)/channel_route.done
 	cp $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_route_pre_eco.odb
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="ss ff"
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 CORNERS="ss ff"
 	touch $@
 
 $(STAMPS)/channel_final.done: $(STAMPS)/channel_final.inputs $(STAMPS)/channel_eco.done
