@@ -28,42 +28,41 @@ sdc = ["constraints/psr_channel_shift.sdc"]
 name = "capture"
 sdc = ["constraints/psr_channel_capture.sdc"]
 
-# Port budgets of the partition: one set for all four placements. Every link port has a flop on
-# each side and the partition keeps 40% of the period for its own flop and buffers. The min
-# budgets cover the 30 ps bound between the top's boundary flops and the port flops and 30 ps of
-# OCV on the unshared tree. Samples come from a top pin with no flop: 400 ps there plus 100 ps of
-# top wire, and at hold the top's 0 less 30 ps of arrival bound and 15 ps of the top tree's OCV.
+# Port budgets of the partition: one set for all four placements, as the partition's constraints
+# write them (constraints/psr_channel_common.tcl gives the reasons). They follow the shares that the
+# top used in flat timing of run t13 with c7, with room to spare: link inputs 64% of the period and
+# -10 ps, samples 620 ps and -10 ps, outputs 60% and -60 ps.
 [[timing.port]]
 name = ["smp_valid", "smp_data*"]
 modes = ["func"]
-input_ns = [-0.045, 0.5]
+input_ns = [-0.01, 0.62]
 
 [[timing.port]]
 name = ["smp_valid", "smp_data*"]
 modes = ["shift", "capture"]
-input_ns = [-0.045, 0.5]
+input_ns = [-0.01, 0.62]
 
 [[timing.port]]
 name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes = ["func"]
-input_ns = [-0.06, 0.6]
+input_ns = [-0.01, 0.64]
 
 [[timing.port]]
 name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes = ["shift", "capture"]
-input_ns = [-0.06, 6.0]
+input_ns = [-0.01, 6.4]
 
 # The scan enable changes only while the clock is slow or stopped, so the top keeps a fifth
 # of the period for it, as the partition's constraints write.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [-0.06, 0.2]
+input_ns = [-0.01, 0.2]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift", "capture"]
-input_ns = [-0.06, 2.0]
+input_ns = [-0.01, 2.0]
 
 [[timing.port]]
 name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*", "scan_out*"]
