@@ -1,5 +1,5 @@
 Top run t14: the fast view, held sample repeaters, test-mode hold margin, swaps past exhausted endpoints
-======================================================================================================
+========================================================================================================
 
 Run t14 builds the top again from placement on run t13's floorplan, with
 partition c7's layout and the fixes for each of t13's open items. This
@@ -310,3 +310,21 @@ reference is c7's register mean): link inputs max +48.4 ps and min +28.4 ps,
 samples max +17.1 ps and min +30.8 ps, ``scan_in`` max +56.6 ps and min
 +63.6 ps (worst of all sessions). The link outputs and ``scan_out`` keep
 their budgets, so ``scan_out`` stays at -89.6 ps against c8 too.
+
+Next
+----
+
+* Build the top on run c8's views (the partition's new budgets).
+* Long nets: the global route's estimate falls three times or more short of
+  the extracted slew on 140 um nets, so the 60 ps and 320 ps limits cannot
+  rest on it. To judge at global route: ``repair_design -max_wire_length`` on
+  the global routes, or held repeaters spaced along each sample path (not one
+  beside the pin only), and the reading of the estimate against the
+  extraction on the same nets.
+* The top's register skew at SS (130.7 ps from ``u_access.cfg_ack_pin[2]``):
+  trace that register's clock path.
+* ``scan_out`` at max in ``func`` against the partition's output budget
+  (-89.6 ps).
+* The FF hold margin of 20 ps took the top's hold buffers from 4.0% to 9.1%
+  of its cell area; a margin only where the detailed route took hold away
+  would cost less.
