@@ -212,6 +212,12 @@ within the budget on its estimate, and their detailed routes are slower.
 Every other sample net of ``u_ch0`` and ``u_ch1`` got a repeater near the
 pin in that repair.
 
+Correction (read after run t14, ``runs/top_t14.rst``): on this run's global
+route database the stage's own estimate already gives these four pins 164.8
+to 259.2 ps at SS, so the stage left them over the budget; it was not the
+estimate that judged them within it. The stage repairs slew before its hold
+and setup sessions and not after them.
+
 Sign-off of t13
 ---------------
 

@@ -24,9 +24,9 @@ Changes, each at the cause found on t13
        (commit 9057c98); the partition's views were written again by
        ``make channel-abstract`` before placement
    * - Four partition pins over the 60 ps slew budget (up to 188.3 ps)
-     - The repair on global routes judged four 140 um sample nets within the
-       budget on its estimate; at placement each had had a buffer near the
-       pin, which a later repair took out
+     - Four 140 um sample nets had no repeater near the pin; at placement
+       each had had one, which a later repair took out (and the global route
+       stage left them over the limit, see below)
      - ``flow/psr_top/place_repair.tcl``: every partition sample pin more
        than 30 um from its sample port (traced back through buffers) gets a
        held BUFx4f beside it (``PSR_SAMPLE_REPEATER``); all 388 do, since
@@ -172,12 +172,19 @@ them:
   pin.
 * The two slew pins. ``_63363_`` (INVx1 at (77.0, 130.4) um) is driven by
   ``place10316`` (BUFx3, swapped to SLVT by the swap stage) at (219.1, 131.0)
-  um, over about 142 um with no repeater; the repair on global routes judged
-  the net within 70% of the 320 ps limit. On t13 the four partition pins were
-  the same case (judged under 42 ps, 129 to 188 ps routed). Global-route
-  estimates of these long nets fall short of the extracted slew by three
-  times or more; the cause (layer assignment, the platform's layer RC against
-  the extraction rules) was not read in this run.
+  um, over about 142 um with no repeater, on M2 and M3 guides. Read after
+  the run on the global route stage's final database (``5_1_grt.odb``, the
+  flow's layer RC, ``estimate_parasitics -global_routing``, SS), the
+  estimate is already over: 272.3 ps at ``_63363_/A`` (207.2 ps at
+  ``wire17929/A``), against the 224 ps that the repair's 30% margin allows.
+  The stage repairs slew before its hold and setup sessions, which move,
+  resize and buffer cells, and nothing repairs slew after them; the
+  extraction then reads 1.5 times the estimate (409.6 ps) on ``_63363_/A``
+  and 1.6 times on ``wire17929/A``. The same reading on t13's global route
+  database gives its four partition pins 164.8 to 259.2 ps against their
+  60 ps limit (188.3 ps extracted at ``u_ch0/smp_data[67]``), so t13's
+  record, which says that the repair judged them within the budget, is
+  wrong on that point: the stage left them over it.
 
 Measurements
 ------------
@@ -315,12 +322,13 @@ Next
 ----
 
 * Build the top on run c8's views (the partition's new budgets).
-* Long nets: the global route's estimate falls three times or more short of
-  the extracted slew on 140 um nets, so the 60 ps and 320 ps limits cannot
-  rest on it. To judge at global route: ``repair_design -max_wire_length`` on
-  the global routes, or held repeaters spaced along each sample path (not one
-  beside the pin only), and the reading of the estimate against the
-  extraction on the same nets.
+* Slew: repair slew and capacitance again at the end of the global route
+  stage, after its hold and setup sessions, with a margin that covers the
+  1.5 to 1.6 times between estimate and extraction seen on long nets; judge
+  at global route.
+* Sample paths: split the wire from the port buffer to the held repeater
+  (``repair_design -max_wire_length`` on the global routes, or held
+  repeaters spaced along the path); judge at global route.
 * The top's register skew at SS (130.7 ps from ``u_access.cfg_ack_pin[2]``):
   trace that register's clock path.
 * ``scan_out`` at max in ``func`` against the partition's output budget

@@ -29,7 +29,7 @@ Closed:
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top setup at sign-off (run t14): -38.6 ps at SS on 15 partition sample pins (`smp1_data[29]` to `u_ch1/smp_data[29]`, 170.3 ps in all). Each sample port's BUFx12f drives about 140 um of wire into the repeater now held at the partition pin, and nothing splits that wire; on t13 the pin's own 60 ps limit made the repair split it. Next: held repeaters spaced along the path.
-- Top slew (run t14): two cell pins over 320 ps (`_63363_/A` 409.6 ps at SS, driven over about 142 um by a BUFx3; `wire17929/A` 332.7 ps). The repair on global routes judged both within its margin; its estimate of such long nets falls short of the extraction by three times or more, as for t13's four partition pins. The cause in the estimate was not read.
+- Top slew (run t14): two cell pins over 320 ps (`_63363_/A` 409.6 ps at SS, driven over about 142 um by a BUFx3; `wire17929/A` 332.7 ps). On the global route stage's final database the estimate already reads 272.3 ps and 207.2 ps there: the stage repairs slew before its hold and setup sessions and not after them, and the extraction reads 1.5 to 1.6 times the estimate on these long nets (t13's four partition pins, read the same way, were 164.8 to 259.2 ps there). Next: a slew repair at the end of that stage.
 - Flat timing over both levels (run t14 with c7): func SS setup -19.4 ps on 2 endpoints (the sample path); SS and FF hold met in every mode.
 - Register skew (own clock report, 100 ps at SS): 130.7 ps over both levels and in the top alone on t14 (from `u_access.cfg_ack_pin[2]` at 423.5 ps; 80.1 ps at FF; t13 78.4 ps); 101.6 ps in partition run c8 alone.
 - Port budgets against flat timing (run t14 with c7): the link inputs' and link outputs' misses of t13 are met; samples -102.9 ps against c7's 500 ps budget (+17.1 ps, computed, against c8's 620 ps); `scan_out` at max in `func` -89.6 ps (t13 -0.1 ps), not read further.
