@@ -318,6 +318,44 @@ samples max +17.1 ps and min +30.8 ps, ``scan_in`` max +56.6 ps and min
 +63.6 ps (worst of all sessions). The link outputs and ``scan_out`` keep
 their budgets, so ``scan_out`` stays at -89.6 ps against c8 too.
 
+A trial on the global route database
+------------------------------------
+
+After the run, on t14's ``5_1_grt.odb`` (a session of the slow corner, the
+stage's global routes as guides, ``estimate_parasitics -global_routing``), with
+the partition views that the build folder then held, those of run c8, and
+one repair added: ``repair_design -slew_margin 30 -cap_margin 10
+-max_wire_length 60`` under an incremental global route. Not a flow change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (SS, estimate)
+     - before
+     - after
+   * - setup WNS / TNS (ps)
+     - 0.0 / 0.0
+     - -180.1 / -14,759.7
+   * - ``_63363_/A`` slew
+     - 272.3
+     - 63.8
+   * - ``wire17929/A`` slew
+     - 207.2
+     - 15.6
+   * - ``u_ch1/smp_data[29]`` setup slack
+     - +140.9
+     - +107.4
+
+The repair found 13 slew misses against its margin and 1,841 wires over
+60 um, and inserted 2,517 buffers in 1,850 nets (``RSZ-0065``: a limit under
+173 um adds wire delay). A global wire limit that short costs far more setup
+than it saves, so the slew repair at the end of the stage should keep the
+stock wire length. With c8's views the sample path has +140.9 ps at global
+route, where c7's gave the routed -38.6 ps: c8's view needs about 150 ps less
+inside the partition at SS (the padding that the old -60 ps hold budget
+required). The sample paths may need no further change on c8; that is for
+the next top run to show.
+
 Next
 ----
 
@@ -326,9 +364,10 @@ Next
   stage, after its hold and setup sessions, with a margin that covers the
   1.5 to 1.6 times between estimate and extraction seen on long nets; judge
   at global route.
-* Sample paths: split the wire from the port buffer to the held repeater
-  (``repair_design -max_wire_length`` on the global routes, or held
-  repeaters spaced along the path); judge at global route.
+* Sample paths: judge them at global route on c8's views first (+140.9 ps
+  in the trial above); if they still need it, split the wire from the port
+  buffer to the held repeater with held repeaters along the path, not with a
+  global wire length limit.
 * The top's register skew at SS (130.7 ps from ``u_access.cfg_ack_pin[2]``):
   trace that register's clock path.
 * ``scan_out`` at max in ``func`` against the partition's output budget

@@ -28,7 +28,7 @@ Closed:
 - Hand-off views: `make views` built the 46 files of the manifest from runs c7 and t13 at commit 4699a3d (not rebuilt on c8 and t14). The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top setup at sign-off (run t14): -38.6 ps at SS on 15 partition sample pins (`smp1_data[29]` to `u_ch1/smp_data[29]`, 170.3 ps in all). Each sample port's BUFx12f drives about 140 um of wire into the repeater now held at the partition pin, and nothing splits that wire; on t13 the pin's own 60 ps limit made the repair split it. Next: held repeaters spaced along the path.
+- Top setup at sign-off (run t14): -38.6 ps at SS on 15 partition sample pins (`smp1_data[29]` to `u_ch1/smp_data[29]`, 170.3 ps in all). Each sample port's BUFx12f drives about 140 um of wire into the repeater now held at the partition pin, and nothing splits that wire; on t13 the pin's own 60 ps limit made the repair split it. A trial on t14's global route database with c8's partition views reads +140.9 ps on the same path, since c8's view needs about 150 ps less inside the partition ([runs/top_t14.rst](runs/top_t14.rst)); a global wire length limit of 60 um there cost -180.1 ps of setup and is not the way.
 - Top slew (run t14): two cell pins over 320 ps (`_63363_/A` 409.6 ps at SS, driven over about 142 um by a BUFx3; `wire17929/A` 332.7 ps). On the global route stage's final database the estimate already reads 272.3 ps and 207.2 ps there: the stage repairs slew before its hold and setup sessions and not after them, and the extraction reads 1.5 to 1.6 times the estimate on these long nets (t13's four partition pins, read the same way, were 164.8 to 259.2 ps there). Next: a slew repair at the end of that stage.
 - Flat timing over both levels (run t14 with c7): func SS setup -19.4 ps on 2 endpoints (the sample path); SS and FF hold met in every mode.
 - Register skew (own clock report, 100 ps at SS): 130.7 ps over both levels and in the top alone on t14 (from `u_access.cfg_ack_pin[2]` at 423.5 ps; 80.1 ps at FF; t13 78.4 ps); 101.6 ps in partition run c8 alone.
