@@ -120,3 +120,6 @@ export SKIP_REPORT_METRICS = 1
 # global routes (flow/psr_top/route_timing.tcl)
 export PSR_ECO_SLEW_MARGIN = 20
 export PSR_ECO_CAP_MARGIN = 10
+# Slew margin of the repair in the last session on global routes (flow/psr_top/hold.tcl):
+# run t14's routed slews were 1.5 to 1.6 times this stage's estimate on the nets that missed.
+export PSR_GRT_LAST_SLEW_MARGIN = 40

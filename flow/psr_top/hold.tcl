@@ -86,6 +86,17 @@ report_corner "before"
 if {$stage eq "grt"} {
   global_route -start_incremental
 }
+if {$stage eq "grt" && [info exists ::env(PSR_HOLD_LAST)]} {
+  # The last session repairs slew and capacitance again before its setup and
+  # hold repair. The stage's own repair (route_timing.tcl) runs before the
+  # sessions, whose buffers and resizing it does not see: in run t14 two pins
+  # left this stage at 272.3 and 207.2 ps on this estimate and were extracted
+  # at 409.6 and 332.7 ps after detailed routing (1.5 to 1.6 times), over the
+  # 320 ps limit. A margin of 40% asks for at most 192 ps here, which that
+  # ratio takes to about 307 ps.
+  repair_design -slew_margin $::env(PSR_GRT_LAST_SLEW_MARGIN) -cap_margin $::env(PSR_ECO_CAP_MARGIN)
+  report_corner "after slew repair"
+}
 if {$corner eq "slow"} {
   # no buffer removal on global routes (see route_timing.tcl: GRT-0228 in run t14)
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}[expr {$stage eq "grt" ? "-skip_buffer_removal" : ""}]

@@ -64,12 +64,14 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 # global routes: hold at both corners at once in the hold view ("view"), then
 # setup and hold at SS, hold at FF, hold in the test modes at FF and at SS
 # ("test_fast", "test_slow"), and SS again (run t9: -66.7 ps after the fast
-# session's 108 buffers, -30.8 ps after the last).
+# session's 108 buffers, -30.8 ps after the last). The last session on the global
+# routes repairs slew and capacitance first (PSR_HOLD_LAST).
 PSR_TOP_HOLD = step=0; for session in $(2); do step=$$((step + 1)); \
 	  corners=$$(case $$session in (view) echo "slow fast";; (test_*) echo $${session\#test_};; (*) echo $$session;; esac); \
 	  mode=$$(case $$session in (test_*) echo test;; (*) echo $$session;; esac); \
 	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$session \
-	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) PSR_HOLD_MODE=$$mode || exit 1; \
+	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) PSR_HOLD_MODE=$$mode \
+	    $$(test $$step = $(words $(2)) && echo PSR_HOLD_LAST=1) || exit 1; \
 	done
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
