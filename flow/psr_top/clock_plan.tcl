@@ -168,6 +168,61 @@ proc plan_roots {port_net} {
   return $roots
 }
 
+# Registers that the stock builder hangs on a branch net, beside the buffers it
+# drives, are no root's registers and would keep the branch's early arrival. In
+# run t14 u_access.cfg_ack_pin[2] hung on clknet_4_2__leaf_clk_regs at 423.5 ps
+# at SS, 48 ps ahead of every other register of the top and the earliest end of
+# its 130.7 ps skew. Each such register moves to the nearest buffer that the
+# branch drives, one level down, and so on until it reaches a leaf.
+proc plan_rehang {port_net} {
+  set moved 0
+  set queue [list $port_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers {}
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[plan_htree $inst]} continue
+      if {[string match SDFH* $master]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend children $inst }
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      }
+    }
+    # A net that drives buffers is a branch.
+    if {[llength $registers] && [llength $children] && $net ne $port_net} {
+      foreach register $registers {
+        lassign [[$register getInst] getLocation] x y
+        set best ""
+        foreach child $children {
+          lassign [$child getLocation] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $child
+            set best_distance $distance
+          }
+        }
+        set target [[$best findITerm Y] getNet]
+        utl::info FLW 885 [format "register %s moved from branch %s to %s, %.1f um from its driver" \
+          [[$register getInst] getName] [$net getName] [$target getName] [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+        $register disconnect
+        $register connect $target
+        incr moved
+      }
+    }
+    foreach child $children { lappend queue [[$child findITerm Y] getNet] }
+  }
+  return $moved
+}
+
 proc plan_mean {iterms} {
   set total 0.0
   set count 0
@@ -239,6 +294,7 @@ proc plan_balance {tolerance rounds target} {
   foreach object [concat [$block getNets] [$block getInsts]] {
     if {[$object isDoNotTouch] && ![string match htree_* [$object getName]]} { $object setDoNotTouch 0 }
   }
+  utl::info FLW 886 "[plan_rehang $port_net] registers moved from branch nets to a leaf"
   set registers [dict create]
   foreach root [plan_roots $port_net] {
     set output [lindex [lmap pin [[$root getInst] getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
