@@ -123,3 +123,5 @@ export PSR_ECO_CAP_MARGIN = 10
 # Slew margin of the repair in the last session on global routes (flow/psr_top/hold.tcl):
 # run t14's routed slews were 1.5 to 1.6 times this stage's estimate on the nets that missed.
 export PSR_GRT_LAST_SLEW_MARGIN = 40
+# and of its passes on the routes of what it changed, where the estimate follows sign-off
+export PSR_GRT_ROUTED_SLEW_MARGIN = 10

@@ -113,6 +113,32 @@ detailed_placement
 check_placement -verbose
 if {$stage eq "grt"} {
   global_route -end_incremental
+
+  # Slew again on the routes of the repairs' own nets
+  # A buffer that the repairs add is judged on a straight wire until the incremental
+  # route has placed its nets, which may then go round a partition on M2 and M3. In
+  # run t15 wire21029 came to drive 188 um that way (M3 72 um, M2 116 um): this
+  # stage's database read 348.6 ps at SS at wire11309/A, and sign-off 363 ps.
+  # On routed nets the estimate follows sign-off closely, so these passes use a
+  # small margin, and setup is repaired again after them. With the first repair's
+  # 40% they found 25 to 28 nets in every pass and took SS setup to -107.2 ps.
+  if {[info exists ::env(PSR_HOLD_LAST)]} {
+    set margin $::env(PSR_GRT_ROUTED_SLEW_MARGIN)
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      estimate_parasitics $parasitics
+      set ratio [sta::max_slew_check_slack_limit]
+      utl::info FLW 887 [format "slew pass %d: worst slack %.1f%% of the limit" $pass [expr {100.0 * $ratio}]]
+      if {$ratio >= $margin / 100.0} break
+      global_route -start_incremental
+      repair_design -slew_margin $margin -cap_margin $::env(PSR_ECO_CAP_MARGIN)
+      if {$corner eq "slow"} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+      }
+      detailed_placement
+      global_route -end_incremental
+    }
+  }
+
   # Every routed signal net must leave with guides, or detailed routing has
   # nothing to follow.
   set unguided 0
@@ -125,6 +151,7 @@ if {$stage eq "grt"} {
     utl::error FLW 879 "$unguided signal nets have no global route guides after repair"
   }
 }
+
 estimate_parasitics $parasitics
 report_corner "after"
 
