@@ -222,6 +222,16 @@ something is linked in the last column.
      - 0
      - 59,491
      - `top_t14`_
+   * - t15
+     - top
+     - from synthesis on c8's views, slew repair in the last global route session, registers off branch nets, whole sign-off run: setup and hold met, open electrical (1 pin)
+     - +5.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 60,324
+     - `top_t15`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -241,6 +251,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _top_t11: top_t11.rst
 .. _top_t13: top_t13.rst
 .. _top_t14: top_t14.rst
+.. _top_t15: top_t15.rst
 .. _channel_c8: channel_c8.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst

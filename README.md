@@ -2,7 +2,7 @@
 
 Dugong-PSR is the cycle-by-cycle power statistics reducer of a four-channel power oscilloscope. Each channel takes a voltage/current probe pair at four samples per clock, finds the switching edges of the converter under test, and reduces every switching cycle to a raw record (energy, sums of squares, peaks, duty count) and a summary (mean power, Vrms, Irms, duty). The top merges the four summary streams in timestamp order, keeps per-channel histograms with percentiles and a min/max trend ring, and gives a host access over AXI4-Lite. It is built in ASAP7 at 1.0 GHz as a top level `psr_top` with four placements of one hardened partition `psr_channel`, 14 SRAMs in all.
 
-![Routed top level, run t14: channel 0's sample pins on the south edge west of the lower left partition, channel 1's in the channel between the lower partitions](doc/img/psr_top_routed.png)
+![Routed top level, run t15 with partition c8: channel 0's sample pins on the south edge west of the lower left partition, channel 1's in the channel between the lower partitions](doc/img/psr_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
@@ -10,31 +10,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.**
 
-- The partition `psr_channel` is signed off. Its run of record is now **c8** (flow of commit 4e1f9db, sign-off configuration of af99a22; [runs/channel_c8.rst](runs/channel_c8.rst)): its whole `signoff` run gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv)). Run c8 is the partition closed against port budgets written again from the flat timing of the top's run t13 (link inputs 640 ps and -10 ps, samples 620 ps and -10 ps, in place of 600/-60 and 500/-45), with a second ECO round on the first one's extraction. Its own clock report misses: register skew 101.6 ps against 100 ps (c7: 73.9 ps). Run c7 (flow of commit fbe0d94, the old budgets) also passed sign-off, and the top's run t14 was built on it.
-- The top `psr_top` is not signed off. Its run of record is now **t14** (flow of commits 9286dbd and 2f76272, partition layout c7 with the corrected fast view, signed off at 2f76272 with sign-off 1.6d; [runs/top_t14.rst](runs/top_t14.rst)): its whole `signoff` run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical`, with equivalence, RTL equivalence, gate simulation, power, IR, routing, DRC and LVS passing. Hold is met in every mode at SS and FF, the partition pins meet their 60 ps slew budget, and the `u_merge` setup paths are met, which were t13's open items; two new misses came with the fixes (below). No top is built on c8 yet.
+- The partition `psr_channel` is signed off. Its run of record is **c8** (flow of commit 4e1f9db, sign-off configuration of af99a22; [runs/channel_c8.rst](runs/channel_c8.rst)): its whole `signoff` run gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv)). Run c8 is the partition closed against port budgets written again from the flat timing of the top's run t13 (link inputs 640 ps and -10 ps, samples 620 ps and -10 ps, in place of 600/-60 and 500/-45), with a second ECO round on the first one's extraction. Its own clock report misses: register skew 101.6 ps against 100 ps (c7: 73.9 ps).
+- The top `psr_top` is not signed off. Its run of record is now **t15** (flow of commit 39a6ec0, partition c8, signed off at 39a6ec0 with sign-off 1.6d; [runs/top_t15.rst](runs/top_t15.rst)): its whole `signoff` run meets setup (+5.3 ps at SS) and hold (+8.7 ps at FF) in every mode and leaves one check open, a single cell pin over the slew limit. The run said `SIGNOFF FAIL psr_top: 27 passed; failed: slack; open: electrical`, where slack failed only because its pending row had nothing left to cover; with the row removed, `signoff run --only slack` on the same layout passes. Flat timing over both levels is met at SS and FF in every mode.
 
-Figures below name their run: run c8 was built by the flow of commit 4e1f9db and signed off at af99a22; run c7 by fbe0d94; run t14 by 9286dbd and 2f76272, signed off and measured at 2f76272; run t13 by bd34c40, signed off at 4699a3d; run t9 by a454d99 and bad61b8; run t7 by 2362df4 and 80a0f09; the function figures are from commit c2256fb.
+Figures below name their run: run t15 was built by the flow of commit 39a6ec0, signed off and measured at 39a6ec0 (the records after it); run c8 was built by the flow of commit 4e1f9db and signed off at af99a22; run c7 by fbe0d94; run t14 by 9286dbd and 2f76272; run t9 by a454d99 and bad61b8; run t7 by 2362df4 and 80a0f09; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
 - The partition (run c8): SIGNOFF PASS with setup +72.0 ps at SS, hold +9.4 ps at FF, 0 DRC markers, IR 0.27% (VDD) and 0.29% (VSS), utilization 54.8%; hold buffers 8.4% of the cell area, SLVT 22.0%, insertion 337.8 ps, scan shift of its 4 chains passes.
 - The partition's timing view for the top (`scripts/psr_channel_abstract.tcl`, `scripts/psr_channel_model.tcl`): OCV added to each arc from a timed difference, setup arcs at the 60 ps input slew budget, hold arcs at a sharp edge, the budget as each data input's `max_transition`, clock-to-output arcs from the latest path at SS and TT and from the earliest at FF (commit 9057c98). On t14, built on it, the top's FF hold repair saw the partitions' outputs, and flat FF hold is met (t13: -15.2 ps).
-- Top run t14 (sign-off): equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing (0 violations from the router), DRC, LVS with c7's partition, clocks, constraints and exceptions, macros and grid, IR; setup and hold met everywhere except the 15 sample endpoints below.
-- Top clock (run t14 with c7, `make measure`): tap spread 3.7 ps (SS) and 2.6 ps (FF); insertion 554.2 ps for `clk` and 484.9 ps for `axi_clk` (SS); boundary flops against the partitions' port flops 9.7 ps (SS) and 13.3 ps (FF); hold buffers 9.1% of the top's cell area; SLVT 4.5%; channels 10.01 um.
-- The top's scan shift simulation flushes all 20 chains on run t14's final netlist with the partitions' c7 netlist (Verilator, 5,548 shift cycles, 212 s).
-- Top power grid: sign-off's static IR drop on t14 1.48% (VDD) and 1.43% (VSS) against 2%, 1.75% and 1.71% with c7's partition against 3% (`ir_budget.py`; with c8's 0.27% and 0.29%, 1.75% and 1.72% by sum, not run); no DRC marker in the rules sign-off judges (grid G12 of [runs/top_grid.rst](runs/top_grid.rst)).
-- The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as run c7's final netlist (1,236 cycles; not run on c8).
-- Hand-off views: `make views` built the 46 files of the manifest from runs c7 and t13 at commit 4699a3d (not rebuilt on c8 and t14). The integration notes are [doc/integration.rst](doc/integration.rst).
+- Top run t15 (sign-off): setup and hold in every mode at SS and FF, equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing (0 violations from the router), DRC, LVS with c8's partition, clocks, constraints and exceptions, macros and grid, IR.
+- Flat timing over both levels (run t15 with c8, `flat_timing.tcl`): met in `func`, `shift` and `capture` at SS and FF (worst: `func` SS setup +5.3 ps, FF hold +8.7 ps).
+- Top clock (run t15 with c8, `make measure`): the top's own register skew 56.6 ps at SS (t14: 130.7 ps, from one register that the stock tree hung on a branch net); tap spread 4.6 ps (SS) and 3.0 ps (FF); insertion 528.0 ps in the top and 576.4 ps over both levels for `clk`, 481.1 ps for `axi_clk` (SS); boundary flops against the partitions' port flops 10.0 ps (SS) and 12.6 ps (FF); hold buffers 9.4% of the top's cell area; SLVT 4.0%; channels 10.01 um.
+- The top's scan shift simulation flushes all 20 chains on run t15's final netlist with the partitions' c8 netlist (Verilator, 5,550 shift cycles, 178 s).
+- Top power grid: sign-off's static IR drop on t15 1.48% (VDD) and 1.42% (VSS) against 2%, 1.74% and 1.72% with c8's partition against 3% (`ir_budget.py`); no DRC marker in the rules sign-off judges (grid G12 of [runs/top_grid.rst](runs/top_grid.rst)).
+- The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as run c8's final netlist (1,236 cycles).
+- Hand-off views: `make -j2 views` built the manifest's files from runs c8 and t15 (see the manifest's commit in `build/handoff/MANIFEST.txt`). The integration notes are [doc/integration.rst](doc/integration.rst).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top setup at sign-off (run t14): -38.6 ps at SS on 15 partition sample pins (`smp1_data[29]` to `u_ch1/smp_data[29]`, 170.3 ps in all). Each sample port's BUFx12f drives about 140 um of wire into the repeater now held at the partition pin, and nothing splits that wire; on t13 the pin's own 60 ps limit made the repair split it. A trial on t14's global route database with c8's partition views reads +140.9 ps on the same path, since c8's view needs about 150 ps less inside the partition ([runs/top_t14.rst](runs/top_t14.rst)); a global wire length limit of 60 um there cost -180.1 ps of setup and is not the way.
-- Top slew (run t14): two cell pins over 320 ps (`_63363_/A` 409.6 ps at SS, driven over about 142 um by a BUFx3; `wire17929/A` 332.7 ps). On the global route stage's final database the estimate already reads 272.3 ps and 207.2 ps there: the stage repairs slew before its hold and setup sessions and not after them, and the extraction reads 1.5 to 1.6 times the estimate on these long nets (t13's four partition pins, read the same way, were 164.8 to 259.2 ps there). Next: a slew repair at the end of that stage.
-- Flat timing over both levels (run t14 with c7): func SS setup -19.4 ps on 2 endpoints (the sample path); SS and FF hold met in every mode.
-- Register skew (own clock report, 100 ps at SS): 130.7 ps over both levels and in the top alone on t14 (from `u_access.cfg_ack_pin[2]` at 423.5 ps; 80.1 ps at FF; t13 78.4 ps); 101.6 ps in partition run c8 alone.
-- Port budgets against flat timing (run t14 with c7): the link inputs' and link outputs' misses of t13 are met; samples -102.9 ps against c7's 500 ps budget (+17.1 ps, computed, against c8's 620 ps); `scan_out` at max in `func` -89.6 ps (t13 -0.1 ps), not read further.
-- The top on c8: not built. The next top run builds on c8's views, with the sample repeaters spaced along the path.
-- Whole `make signoff` from an empty build folder: not run end to end; both levels were built stage by stage through the same targets, and stages were adopted by hand after edits that did not concern them ([runs/top_t14.rst](runs/top_t14.rst), [runs/channel_c8.rst](runs/channel_c8.rst)).
+- Top slew (run t15): one cell pin over 320 ps, `wire11309/A` 363.0 ps at SS. Its driver, a buffer that the last slew repair on the global routes added, drives 188 um round the upper partitions on M2 and M3, where the incremental route took the net after the repair had judged it on a straight wire. The flow now estimates again on those routes and repairs slew within 10% of the limit, with setup repaired after each pass (commit cfc40db; tried on t15's global route database, setup 0.0 ps after it); the next top run starts from the global route stage with it. t14's two pins (409.6 and 332.7 ps) are gone.
+- Register skew over both levels (own clock report, 100 ps at SS): 107.0 ps on t15 with c8 (65.8 ps at FF), from the partition's own spread; c8 alone 101.6 ps (u_ring's gated branch late). The top alone is at 56.6 ps.
+- Port budgets against flat timing (run t15 with c8, `func` at SS): link inputs -53.7 ps (`u_ch1` `cfg_wdata[0]`), `scan_in` -19.5 ps, `scan_out` -17.7 ps; samples within 0.05 ps of their 620 ps. Sign-off and flat timing are met, since c8 has room inside; the budgets are to be written again from these figures and the partition closed on them, then the top built again on it.
+- Whole `make signoff` from an empty build folder: not run end to end; both levels were built stage by stage through the same targets, and stages were adopted by hand after edits that did not concern them ([runs/top_t15.rst](runs/top_t15.rst), [runs/channel_c8.rst](runs/channel_c8.rst)).
 
 ## Targets and results
 
@@ -43,24 +41,24 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 | Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
 | Lanes | 3 to 6 | 4 | specification |
-| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048); 59,491 placed | t14, synthesis report and sign-off |
+| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048); 60,324 placed | t15, synthesis report and sign-off |
 | Partition utilization | 52 to 56% routed | 54.8% | c8, `check_floorplan.tcl` |
 | Partition outline | 13,689 um2 | 13,689 um2 | c8, sign-off goals |
-| Channels between partitions | at most 12 um | 10.01 um | t14, `channel_widths.tcl` |
+| Channels between partitions | at most 12 um | 10.01 um | t15, `channel_widths.tcl` |
 | Setup and hold, partition | met at SS and FF | +72.0 ps, +9.4 ps | c8, sign-off (PASS) |
-| Setup and hold, top | met at SS and FF | SS setup -38.6 ps (15 sample endpoints); hold met at SS and FF in every mode | t14, sign-off (open) |
-| Flat timing over both levels | met at SS and FF | func SS setup -19.4 ps (2 endpoints); hold met in every mode at SS and FF | t14 with c7, `flat_timing.tcl` (open) |
+| Setup and hold, top | met at SS and FF | setup +5.3 ps (SS), hold +8.7 ps (FF), every mode | t15 with c8, sign-off |
+| Flat timing over both levels | met at SS and FF | func SS setup +5.3 ps, FF hold +8.7 ps; every mode met at SS and FF | t15 with c8, `flat_timing.tcl` |
 | Clock-pin slew, partition | 60 ps at TT | 26.2 ps (sign-off's figure) | c8, sign-off |
-| Slew at the partitions' data inputs | 60 ps (the partition's view) | met; two cell pins over 320 ps elsewhere (409.6 ps) | t14, sign-off (open) |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337.8 ps; flat 554.2 ps; axi_clk 484.9 ps (SS) | c8; t14 with c7, `clock_report.tcl` |
-| Register skew | 100 ps over both levels | partition 101.6 ps (miss); both levels 130.7 ps (SS, miss), 80.1 ps (FF); top alone 130.7 ps (SS) | c8; t14 with c7, `clock_report.tcl` (open) |
-| Tap spread | 25 ps at SS and FF | 3.7 ps (SS), 2.6 ps (FF) | t14, `tap_spread.tcl` |
-| Top boundary flops against partition port flops | 30 ps | 9.7 ps (SS), 13.3 ps (FF) | t14 with c7, `arrival_gap.tcl` |
-| Hold buffers | at most 10% of cell area | partition 8.4%; top 9.1% | c8; t14, `hold_area.tcl` |
-| SLVT cells | at most 25% | partition 22.0%; top 4.5% | c8; t14, `vt_share.tcl` |
-| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.27% / 0.29%; top 1.48% / 1.43%; sum with c7 1.75% / 1.71% | c8; t14, sign-off and `ir_budget.py` |
-| DRC and LVS | clean | partition clean; top clean (DRC on the 245 of 1,225 windows that sign-off drew) | c8; t14, sign-off |
-| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c8; t14 netlist with c7 |
+| Slew at the partitions' data inputs | 60 ps (the partition's view) | met; one cell pin over 320 ps elsewhere (`wire11309/A` 363.0 ps) | t15, sign-off (open) |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337.8 ps; top 528.0 ps; flat 576.4 ps; axi_clk 481.1 ps (SS) | c8; t15 with c8, `clock_report.tcl` |
+| Register skew | 100 ps over both levels | partition 101.6 ps (miss); both levels 107.0 ps (SS, miss), 65.8 ps (FF); top alone 56.6 ps (SS) | c8; t15 with c8, `clock_report.tcl` (open) |
+| Tap spread | 25 ps at SS and FF | 4.6 ps (SS), 3.0 ps (FF) | t15, `tap_spread.tcl` |
+| Top boundary flops against partition port flops | 30 ps | 10.0 ps (SS), 12.6 ps (FF) | t15 with c8, `arrival_gap.tcl` |
+| Hold buffers | at most 10% of cell area | partition 8.4%; top 9.4% | c8; t15, `hold_area.tcl` |
+| SLVT cells | at most 25% | partition 22.0%; top 4.0% | c8; t15, `vt_share.tcl` |
+| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.27% / 0.29%; top 1.48% / 1.42%; sum 1.74% / 1.72% | c8; t15, sign-off and `ir_budget.py` |
+| DRC and LVS | clean | partition clean; top clean (DRC on the 245 of 1,225 windows that sign-off drew) | c8; t15, sign-off |
+| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c8; t15 netlist with c8 |
 | Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run on c2256fb |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb |
 
