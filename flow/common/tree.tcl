@@ -193,6 +193,7 @@ proc buffer_far_clock_pins { max_distance master_name } {
   set master [[ord::get_db] findMaster $master_name]
   set limit [ord::microns_to_dbu $max_distance]
   set count 0
+  set index 0
   foreach inst [$block getInsts] {
     if { ![string match SDF* [[$inst getMaster] getName]] } {
       continue
@@ -212,10 +213,14 @@ proc buffer_far_clock_pins { max_distance master_name } {
     if { $distance <= $limit } {
       continue
     }
-    set buffer [odb::dbInst_create $block $master clock_near_$count]
+    # the tree stage and the ECO both call this, so names already taken are skipped
+    while { [$block findInst clock_near_$index] ne "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master clock_near_$index]
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
-    set output [odb::dbNet_create $block clock_near_${count}_net]
+    set output [odb::dbNet_create $block clock_near_${index}_net]
     $output setSigType CLOCK
     $clock_pin disconnect
     [$buffer findITerm A] connect $net

@@ -8,6 +8,12 @@ source $::env(PSR_FLOW)/common/tree.tcl
 source $::env(PSR_FLOW)/common/dft.tcl
 move_clock_buffers_to_loads $::env(PSR_CLOCK_BUFFER_REACH)
 buffer_scan_outputs scan_out $::env(PSR_SCAN_OUT_BUFFER)
+
+# Registers come off the tree's upper nets, and far ones get a buffer of their own, here and not
+# in the ECO, so that hold repair sees those clocks with parasitics. In run c8 the ECO gave 19
+# registers such a buffer, and one of them missed FF hold by 2.1 ps in sign-off.
+move_mixed_sinks_to_leaves
+buffer_far_clock_pins $::env(PSR_CLOCK_PIN_REACH) $::env(PSR_CLOCK_PIN_BUFFER)
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,3 +11,85 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 utl::info FLW 9010 "Took [llength $::psr_sram_clocks] SRAM clock pins off the tree."
+
+# Clock entries in the channel between the SRAMs
+# Only M5 crosses an SRAM, and it runs north to south, so a clock wire from the west logic into the
+# channel goes round an end of the west SRAM, which the estimates before routing do not see. In run
+# c8 u_ring's hold register had one gate west of the SRAMs for 119 registers in the channel and 137
+# outside: the branch's root stood in the channel, the gate's 22 um net was routed 59 um, and those
+# registers came 310 to 338 ps after clk at SS, against 236 ps at the earliest (101.6 ps of skew).
+# The channel's registers of each gate therefore get a copy of the gate among them, and those on clk
+# a buffer, so that one wire goes round and each side gets a short tree of its own.
+set sram_boxes [lmap name $::psr_sram_clocks {[$block findInst $name] getBBox}]
+set ::psr_channel_box [list \
+  [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box xMax}]] \
+  [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMin}]] \
+  [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box xMin}]] \
+  [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMax}]]]
+
+# Moves the registers of a clock net that stand in the channel to a new cell among them, connected
+# as the pin and net pairs say; returns how many moved.
+proc ::psr_channel_entry { net master name connections output } {
+  set block [ord::get_db_block]
+  lassign $::psr_channel_box left bottom right top
+  set inside {}
+  set outside 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+      lappend inside $iterm
+    } else {
+      incr outside
+    }
+  }
+  if { ![llength $inside] || !$outside } {
+    return 0
+  }
+  set entry [odb::dbInst_create $block $master $name]
+  foreach {pin pin_net} $connections {
+    [$entry findITerm $pin] connect $pin_net
+  }
+  set entry_net [odb::dbNet_create $block ${name}_net]
+  $entry_net setSigType CLOCK
+  [$entry findITerm $output] connect $entry_net
+  set xs {}
+  set ys {}
+  foreach iterm $inside {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+  set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+  $entry setLocation $x [expr {$y - $y % [ord::microns_to_dbu 0.27]}]
+  $entry setPlacementStatus PLACED
+  utl::info FLW 9015 "$name takes the [llength $inside] registers of [$net getName] in the channel, $outside stay."
+  return [llength $inside]
+}
+
+set index 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set connections {}
+  foreach iterm [$gate getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK" } {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  if { [::psr_channel_entry [[$gate findITerm GCLK] getNet] [$gate getMaster] clock_gate_channel_$index \
+        $connections GCLK] } {
+    incr index
+  }
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set connections [list A $clock_net VDD [$block findNet VDD] VSS [$block findNet VSS]]
+::psr_channel_entry $clock_net $buffer_master clock_buffer_channel $connections Y
