@@ -212,6 +212,16 @@ something is linked in the last column.
      - 0
      - 31,269
      - `channel_c8`_
+   * - c9
+     - channel
+     - c8 from the tree stage, clock entries in the SRAM channel, ECO in two rounds, whole sign-off run: SIGNOFF PASS
+     - +29.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 31,373
+     - `channel_c9`_
    * - t14
      - top
      - t13's floorplan, c7 with the corrected fast view, held sample repeaters, whole sign-off run: OPEN (slack, electrical)
@@ -242,6 +252,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _top_t13: top_t13.rst
 .. _top_t14: top_t14.rst
 .. _channel_c8: channel_c8.rst
+.. _channel_c9: channel_c9.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst

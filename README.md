@@ -10,15 +10,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **Not signed off.**
 
-- The partition `psr_channel` is signed off. Its run of record is now **c8** (flow of commit 4e1f9db, sign-off configuration of af99a22; [runs/channel_c8.rst](runs/channel_c8.rst)): its whole `signoff` run gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv)). Run c8 is the partition closed against port budgets written again from the flat timing of the top's run t13 (link inputs 640 ps and -10 ps, samples 620 ps and -10 ps, in place of 600/-60 and 500/-45), with a second ECO round on the first one's extraction. Its own clock report misses: register skew 101.6 ps against 100 ps (c7: 73.9 ps). Run c7 (flow of commit fbe0d94, the old budgets) also passed sign-off, and the top's run t14 was built on it.
-- The top `psr_top` is not signed off. Its run of record is now **t14** (flow of commits 9286dbd and 2f76272, partition layout c7 with the corrected fast view, signed off at 2f76272 with sign-off 1.6d; [runs/top_t14.rst](runs/top_t14.rst)): its whole `signoff` run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical`, with equivalence, RTL equivalence, gate simulation, power, IR, routing, DRC and LVS passing. Hold is met in every mode at SS and FF, the partition pins meet their 60 ps slew budget, and the `u_merge` setup paths are met, which were t13's open items; two new misses came with the fixes (below). No top is built on c8 yet.
+- The partition `psr_channel` is signed off. Its run of record is now **c9** (flow of commit 57e7382, sign-off configuration of af99a22; [runs/channel_c9.rst](runs/channel_c9.rst)): its whole `signoff` run gives SIGNOFF PASS (recorded in [runs/signoff.csv](runs/signoff.csv)), and its own clock report reads 62.1 ps of register skew. Run c9 is run c8 from the tree stage on, with a clock entry in the channel between the SRAMs for each gate and for `clk`. Run c8 (flow of commit 4e1f9db, [runs/channel_c8.rst](runs/channel_c8.rst)) closed the partition against port budgets written again from the flat timing of the top's run t13 (link inputs 640 ps and -10 ps, samples 620 ps and -10 ps, in place of 600/-60 and 500/-45), with a second ECO round on the first one's extraction, and passed sign-off, but its register skew was 101.6 ps against 100 ps. Run c7 (flow of commit fbe0d94, the old budgets) also passed sign-off, and the top's run t14 was built on it.
+- The top `psr_top` is not signed off. Its run of record is now **t14** (flow of commits 9286dbd and 2f76272, partition layout c7 with the corrected fast view, signed off at 2f76272 with sign-off 1.6d; [runs/top_t14.rst](runs/top_t14.rst)): its whole `signoff` run gives `SIGNOFF OPEN psr_top (not signed off): 27 passed; open: slack, electrical`, with equivalence, RTL equivalence, gate simulation, power, IR, routing, DRC and LVS passing. Hold is met in every mode at SS and FF, the partition pins meet their 60 ps slew budget, and the `u_merge` setup paths are met, which were t13's open items; two new misses came with the fixes (below). No top is built on c8 or c9 yet.
 
-Figures below name their run: run c8 was built by the flow of commit 4e1f9db and signed off at af99a22; run c7 by fbe0d94; run t14 by 9286dbd and 2f76272, signed off and measured at 2f76272; run t13 by bd34c40, signed off at 4699a3d; run t9 by a454d99 and bad61b8; run t7 by 2362df4 and 80a0f09; the function figures are from commit c2256fb.
+Figures below name their run: run c9 was built by the flow of commit 57e7382 and signed off there; run c8 was built by the flow of commit 4e1f9db and signed off at af99a22; run c7 by fbe0d94; run t14 by 9286dbd and 2f76272, signed off and measured at 2f76272; run t13 by bd34c40, signed off at 4699a3d; run t9 by a454d99 and bad61b8; run t7 by 2362df4 and 80a0f09; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
-- The partition (run c8): SIGNOFF PASS with setup +72.0 ps at SS, hold +9.4 ps at FF, 0 DRC markers, IR 0.27% (VDD) and 0.29% (VSS), utilization 54.8%; hold buffers 8.4% of the cell area, SLVT 22.0%, insertion 337.8 ps, scan shift of its 4 chains passes.
+- The partition (run c9): SIGNOFF PASS with setup +29.4 ps at SS, hold +11.0 ps at FF, 0 DRC markers, IR 0.32% (VDD) and 0.31% (VSS), utilization 54.9%; register skew 62.1 ps and insertion 307.2 ps at SS, hold buffers 8.5% of the cell area, SLVT 22.0%, scan shift of its 4 chains passes.
 - The partition's timing view for the top (`scripts/psr_channel_abstract.tcl`, `scripts/psr_channel_model.tcl`): OCV added to each arc from a timed difference, setup arcs at the 60 ps input slew budget, hold arcs at a sharp edge, the budget as each data input's `max_transition`, clock-to-output arcs from the latest path at SS and TT and from the earliest at FF (commit 9057c98). On t14, built on it, the top's FF hold repair saw the partitions' outputs, and flat FF hold is met (t13: -15.2 ps).
 - Top run t14 (sign-off): equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing (0 violations from the router), DRC, LVS with c7's partition, clocks, constraints and exceptions, macros and grid, IR; setup and hold met everywhere except the 15 sample endpoints below.
 - Top clock (run t14 with c7, `make measure`): tap spread 3.7 ps (SS) and 2.6 ps (FF); insertion 554.2 ps for `clk` and 484.9 ps for `axi_clk` (SS); boundary flops against the partitions' port flops 9.7 ps (SS) and 13.3 ps (FF); hold buffers 9.1% of the top's cell area; SLVT 4.5%; channels 10.01 um.
@@ -31,9 +31,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top setup at sign-off (run t14): -38.6 ps at SS on 15 partition sample pins (`smp1_data[29]` to `u_ch1/smp_data[29]`, 170.3 ps in all). Each sample port's BUFx12f drives about 140 um of wire into the repeater now held at the partition pin, and nothing splits that wire; on t13 the pin's own 60 ps limit made the repair split it. A trial on t14's global route database with c8's partition views reads +140.9 ps on the same path, since c8's view needs about 150 ps less inside the partition ([runs/top_t14.rst](runs/top_t14.rst)); a global wire length limit of 60 um there cost -180.1 ps of setup and is not the way.
 - Top slew (run t14): two cell pins over 320 ps (`_63363_/A` 409.6 ps at SS, driven over about 142 um by a BUFx3; `wire17929/A` 332.7 ps). On the global route stage's final database the estimate already reads 272.3 ps and 207.2 ps there: the stage repairs slew before its hold and setup sessions and not after them, and the extraction reads 1.5 to 1.6 times the estimate on these long nets (t13's four partition pins, read the same way, were 164.8 to 259.2 ps there). Next: a slew repair at the end of that stage.
 - Flat timing over both levels (run t14 with c7): func SS setup -19.4 ps on 2 endpoints (the sample path); SS and FF hold met in every mode.
-- Register skew (own clock report, 100 ps at SS): 130.7 ps over both levels and in the top alone on t14 (from `u_access.cfg_ack_pin[2]` at 423.5 ps; 80.1 ps at FF; t13 78.4 ps); 101.6 ps in partition run c8 alone.
+- Register skew (own clock report, 100 ps at SS): 130.7 ps over both levels and in the top alone on t14 (from `u_access.cfg_ack_pin[2]` at 423.5 ps; 80.1 ps at FF; t13 78.4 ps); in partition run c9 alone 62.1 ps (c8 101.6 ps).
 - Port budgets against flat timing (run t14 with c7): the link inputs' and link outputs' misses of t13 are met; samples -102.9 ps against c7's 500 ps budget (+17.1 ps, computed, against c8's 620 ps); `scan_out` at max in `func` -89.6 ps (t13 -0.1 ps), not read further.
-- The top on c8: not built. The next top run builds on c8's views, with the sample repeaters spaced along the path.
+- The top on c8 or c9: not built. The next top run builds on c9's views, with the sample repeaters spaced along the path. Those views differ from c8's: the port registers are clocked 31 ps later at SS, and the clock-to-output arcs of `mark_out` and `sum_valid` are up to 115 ps longer at SS ([runs/channel_c9.rst](runs/channel_c9.rst)).
 - Whole `make signoff` from an empty build folder: not run end to end; both levels were built stage by stage through the same targets, and stages were adopted by hand after edits that did not concern them ([runs/top_t14.rst](runs/top_t14.rst), [runs/channel_c8.rst](runs/channel_c8.rst)).
 
 ## Targets and results
@@ -44,23 +44,23 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 | Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
 | Lanes | 3 to 6 | 4 | specification |
 | Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048); 59,491 placed | t14, synthesis report and sign-off |
-| Partition utilization | 52 to 56% routed | 54.8% | c8, `check_floorplan.tcl` |
-| Partition outline | 13,689 um2 | 13,689 um2 | c8, sign-off goals |
+| Partition utilization | 52 to 56% routed | 54.9% | c9, sign-off |
+| Partition outline | 13,689 um2 | 13,689 um2 | c9, sign-off goals |
 | Channels between partitions | at most 12 um | 10.01 um | t14, `channel_widths.tcl` |
-| Setup and hold, partition | met at SS and FF | +72.0 ps, +9.4 ps | c8, sign-off (PASS) |
+| Setup and hold, partition | met at SS and FF | +29.4 ps, +11.0 ps | c9, sign-off (PASS) |
 | Setup and hold, top | met at SS and FF | SS setup -38.6 ps (15 sample endpoints); hold met at SS and FF in every mode | t14, sign-off (open) |
 | Flat timing over both levels | met at SS and FF | func SS setup -19.4 ps (2 endpoints); hold met in every mode at SS and FF | t14 with c7, `flat_timing.tcl` (open) |
-| Clock-pin slew, partition | 60 ps at TT | 26.2 ps (sign-off's figure) | c8, sign-off |
+| Clock-pin slew, partition | 60 ps at TT | 27.2 ps (sign-off's figure) | c9, sign-off |
 | Slew at the partitions' data inputs | 60 ps (the partition's view) | met; two cell pins over 320 ps elsewhere (409.6 ps) | t14, sign-off (open) |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 337.8 ps; flat 554.2 ps; axi_clk 484.9 ps (SS) | c8; t14 with c7, `clock_report.tcl` |
-| Register skew | 100 ps over both levels | partition 101.6 ps (miss); both levels 130.7 ps (SS, miss), 80.1 ps (FF); top alone 130.7 ps (SS) | c8; t14 with c7, `clock_report.tcl` (open) |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 307.2 ps; flat 554.2 ps; axi_clk 484.9 ps (SS) | c9; t14 with c7, `clock_report.tcl` |
+| Register skew | 100 ps over both levels | partition 62.1 ps (SS); both levels 130.7 ps (SS, miss), 80.1 ps (FF); top alone 130.7 ps (SS) | c9; t14 with c7, `clock_report.tcl` (open) |
 | Tap spread | 25 ps at SS and FF | 3.7 ps (SS), 2.6 ps (FF) | t14, `tap_spread.tcl` |
 | Top boundary flops against partition port flops | 30 ps | 9.7 ps (SS), 13.3 ps (FF) | t14 with c7, `arrival_gap.tcl` |
-| Hold buffers | at most 10% of cell area | partition 8.4%; top 9.1% | c8; t14, `hold_area.tcl` |
-| SLVT cells | at most 25% | partition 22.0%; top 4.5% | c8; t14, `vt_share.tcl` |
-| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.27% / 0.29%; top 1.48% / 1.43%; sum with c7 1.75% / 1.71% | c8; t14, sign-off and `ir_budget.py` |
-| DRC and LVS | clean | partition clean; top clean (DRC on the 245 of 1,225 windows that sign-off drew) | c8; t14, sign-off |
-| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c8; t14 netlist with c7 |
+| Hold buffers | at most 10% of cell area | partition 8.5%; top 9.1% | c9; t14, `hold_area.tcl` |
+| SLVT cells | at most 25% | partition 22.0%; top 4.5% | c9; t14, `vt_share.tcl` |
+| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.32% / 0.31%; top 1.48% / 1.43%; sum with c7 1.75% / 1.71% | c9; t14, sign-off and `ir_budget.py` |
+| DRC and LVS | clean | partition clean; top clean (DRC on the 245 of 1,225 windows that sign-off drew) | c9; t14, sign-off |
+| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c9; t14 netlist with c7 |
 | Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run on c2256fb |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb |
 
