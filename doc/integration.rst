@@ -14,8 +14,9 @@ registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
 The views described here were built by ``make views`` from the final
-databases of runs c7 (partition, signed off) and t9 (top, not signed off),
-49 files listed in the manifest. The block is not signed off. What is still open
+databases of runs c8 (partition, signed off) and t15 (top, not signed off),
+46 files listed in the manifest. The partition of record is now run c9, whose
+views have not been handed off yet. The block is not signed off. What is still open
 is listed at the end.
 
 Pins
@@ -341,32 +342,32 @@ pins. The top's own registers hang on a separate branch from the root.
      - Figure
      - Source
    * - Partition ``clk`` pins (taps), late, on sign-off's parasitics
-     - 256.0 to 259.8 ps
-     - run t13, ``tap_spread.tcl``
+     - 254.3 to 258.9 ps
+     - run t15, ``tap_spread.tcl``
    * - Spread of the four taps, SS and FF (limit 25 ps)
-     - 3.78 ps, 2.65 ps
-     - run t13, ``tap_spread.tcl``
+     - 4.57 ps, 2.99 ps
+     - run t15, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
-     - 242.3 ps
-     - run c7, final ECO
+     - 240.4 ps (c8), 271.2 ps (c9)
+     - runs c8 and c9, written beside the views
    * - Top boundary flops against the partition port flops, late and early
        (limit 30 ps)
-     - SS 9.9 ps and 10.9 ps; FF 15.2 ps and 14.1 ps
-     - run t13 with c7, ``arrival_gap.tcl``
+     - SS 8.3 ps and 10.0 ps; FF 12.6 ps and 12.2 ps
+     - run t15 with c8, ``arrival_gap.tcl``
    * - Top registers, insertion and skew
-     - 544.1 ps, 70.8 ps
-     - run t13, ``clock_report.tcl``
+     - 528.0 ps, 56.6 ps
+     - run t15, ``clock_report.tcl``
    * - ``axi_clk`` registers, insertion (limit 700 ps)
-     - 484.7 ps
-     - run t13, ``clock_report.tcl``
+     - 481.1 ps
+     - run t15, ``clock_report.tcl``
    * - All registers of both levels, insertion and skew (limits 600 ps,
        100 ps)
-     - 545.6 ps, 78.4 ps (FF: 365.2 ps, 79.4 ps)
-     - run t13 with c7, flat
+     - 576.4 ps, 107.0 ps (FF: 356.4 ps, 65.8 ps)
+     - run t15 with c8, flat
 
 The port registers of every partition therefore see ``clk`` about 500 ps
-after the top's pin at SS (501 ps, mean of the late arrivals on run t13,
-``arrival_gap.tcl``) and 315 ps at FF, and the port budgets below count from
+after the top's pin at SS (498 ps, mean of the late arrivals on run t15,
+``arrival_gap.tcl``) and 312 ps at FF, and the port budgets below count from
 such mean arrivals. The Liberty views
 carry each level's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
@@ -580,98 +581,142 @@ the budget, and the CSV files show both.
 Flat margins at the four placements
 -----------------------------------
 
-**To be filled from a later closure run.** The margins below come from the
-flat timing check over both levels (``scripts/flat_timing.tcl``), which times
-every boundary path of each placement against the partition's budgets. They
-have not been measured for each placement yet, so every margin cell reads
-"not measured". Setup margins are taken at SS and hold margins at FF.
+The margins below come from the budget table over both levels
+(``scripts/budget_margins.tcl``, ``make measure-budgets``) on the top's run
+t15 with partition run c8 and sign-off's extraction. Each is the partition's
+budget less the share that the top uses at each placement, from the mean
+clock arrival at that placement's registers, worst over the group's pins, so
+a negative margin is a budget that the top breaks. Run c9, the partition of
+record, has the same budgets and has not been measured with a top.
 
-.. list-table:: Setup margin at SS (ns), to be filled
+.. list-table:: Setup margin (ps), SS / FF
    :header-rows: 1
-   :widths: 34 12 14 10 10 10 10
+   :widths: 30 16 12 10 10 10 10
 
    * - Port group
      - Mode
-     - Budget max
+     - Budget max (ns)
      - ``u_ch0``
      - ``u_ch1``
      - ``u_ch2``
      - ``u_ch3``
    * - samples in
      - ``func``
-     - 0.5
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 0.62
+     - -0.0 / 56.1
+     - 7.8 / 54.2
+     - 40.9 / 95.1
+     - 37.7 / 93.0
    * - link inputs
      - ``func``
-     - 0.6
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 0.64
+     - 99.6 / 299.8
+     - -53.7 / 187.1
+     - 174.1 / 323.7
+     - 76.4 / 294.3
+   * - ``scan_in``
+     - ``func``
+     - 0.64
+     - 220.4 / 304.6
+     - 40.8 / 174.3
+     - 101.6 / 224.7
+     - -19.5 / 129.2
    * - link outputs
      - ``func``
      - 0.6
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 417.7 / 517.5
+     - 326.3 / 438.3
+     - 411.4 / 515.1
+     - 402.3 / 495.5
+   * - ``scan_out``
+     - ``func``
+     - 0.6
+     - 261.4 / 291.2
+     - 173.4 / 217.7
+     - 176.3 / 221.1
+     - -17.7 / 90.2
    * - ``scan_en``
      - ``shift``, ``capture``
      - 2.0
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - scan and link pins
+     - 1249.5 / 1548.7
+     - 1004.6 / 1390.0
+     - 210.8 / 967.9
+     - 472.4 / 1066.9
+   * - link inputs, ``scan_in``
+     - ``shift``, ``capture``
+     - 6.4
+     - 1180.4 / 1264.6
+     - 1000.8 / 1134.3
+     - 1061.6 / 1184.7
+     - 940.5 / 1089.2
+   * - link outputs, ``scan_out``
      - ``shift``, ``capture``
      - 6.0
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 858.6 / 889.2
+     - 770.6 / 815.7
+     - 773.4 / 819.1
+     - 579.4 / 688.2
 
-.. list-table:: Hold margin at FF (ns), to be filled
+.. list-table:: Hold margin (ps), SS / FF
    :header-rows: 1
-   :widths: 34 12 14 10 10 10 10
+   :widths: 30 16 12 10 10 10 10
 
    * - Port group
      - Mode
-     - Budget min
+     - Budget min (ns)
      - ``u_ch0``
      - ``u_ch1``
      - ``u_ch2``
      - ``u_ch3``
    * - samples in
      - all
-     - -0.045
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - -0.01
+     - 48.9 / 39.4
+     - 52.6 / 42.7
+     - 48.6 / 36.0
+     - 51.3 / 38.2
    * - link inputs
      - all
-     - -0.06
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - -0.01
+     - 79.6 / 46.3
+     - 83.7 / 57.4
+     - 43.3 / 29.4
+     - 80.9 / 60.3
+   * - ``scan_in``
+     - all
+     - -0.01
+     - 125.5 / 76.3
+     - 208.2 / 127.9
+     - 164.7 / 106.9
+     - 281.2 / 187.9
    * - link outputs
      - all
      - -0.06
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 22.2 / 28.6
+     - 18.2 / 13.6
+     - 34.5 / 34.6
+     - 20.0 / 12.1
+   * - ``scan_out``
+     - all
+     - -0.06
+     - 199.8 / 152.4
+     - 273.0 / 201.1
+     - 267.0 / 203.2
+     - 403.7 / 276.1
    * - ``scan_en``
      - ``shift``, ``capture``
-     - -0.06
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - -0.01
+     - 545.0 / 331.8
+     - 761.9 / 458.5
+     - 1356.0 / 796.9
+     - 1189.0 / 714.8
+
+Three budgets are broken in ``func`` at SS while sign-off and flat timing
+of t15 are met, because c8 keeps room inside: ``cfg_wdata[0]`` of ``u_ch1``
+(the top uses 693.7 ps of 640), ``scan_in[3]`` of ``u_ch3`` (659.5 of 640) and
+``scan_out[2]`` of ``u_ch3`` (617.7 of 600). The samples of ``u_ch0`` use their
+620 ps to within 0.05 ps. These budgets will be written again from these
+figures and the partition closed on them.
 
 Power
 =====
@@ -708,12 +753,12 @@ since their drops add.
      - Measured
    * - ``psr_channel``
      - 1%
-     - 0.27% (VDD) and 0.28% (VSS) (run c7, sign-off)
+     - 0.32% (VDD) and 0.31% (VSS) (run c9, sign-off); c8 0.27% and 0.29%
    * - ``psr_top``
      - 2%
-     - VDD 1.48%, VSS 1.43% (runs t9 and t13, sign-off, grid G12 with five feed
-       points a pad); run t7's grid read 4.31% and 4.94%. With the
-       partition's share, 1.75% and 1.71% against 3% (``ir_budget.py``)
+     - VDD 1.48%, VSS 1.42% (run t15, sign-off, grid G12 with five feed
+       points a pad); run t7's grid read 4.31% and 4.94%. With c8's share,
+       1.74% and 1.72% against 3% (``ir_budget.py``)
 
 Keep-out
 ========
@@ -860,19 +905,16 @@ What stays open
 The open items stand in ``signoff/pending`` with their figures, and the
 README gives the status. For the chip they mean:
 
-* Top timing at sign-off (run t13): SS setup -4.4 ps on five endpoints (four
-  ``u_merge.slot_entry[3]`` bits and ``u_ch1/cfg_addr[10]``); hold -1.1 ps at
-  FF on two ``u_trend`` accumulator bits and -7.1 ps at SS in the test modes
-  on ``s_axi_araddr[5]``; four partition pins over the 60 ps input slew
-  budget (188.3 ps at worst, sample pins of ``u_ch0`` and ``u_ch1``).
-* Flat timing over both levels (run t13 with c7) misses setup at SS by
-  4.4 ps (the same ``u_merge`` bits) and hold at FF by 15.2 ps in every mode,
-  on the partitions' ``cfg_rdata`` outputs into ``u_access``: the partition
-  view's clock-to-output arcs follow the latest path for min and max. The
-  partition's sample budget is broken by 80.3 ps against flat timing (the
-  top uses about 580 ps where the partition's constraints leave it 500), and
-  the link budgets by up to 19.9 ps (inputs, max) and 12.3 ps (outputs,
-  min); the table is in the run record of runs t12 and t13.
+* Top slew at sign-off (run t15 with c8): one cell pin, ``wire11309/A``, at
+  363.0 ps against 320 ps, on a net that goes round the upper partitions on
+  M2 and M3. Setup and hold are met in every mode at SS and FF, and so is
+  flat timing over both levels.
+* Register skew over both levels is 107.0 ps at SS on t15 with c8, from c8's
+  own spread; run c9 alone reads 62.1 ps and has not been measured with a
+  top.
+* Three partition budgets are broken against flat timing on t15 (above,
+  under Flat margins); they are to be written again and the partition closed
+  on them.
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.
