@@ -25,7 +25,7 @@ Closed:
 - Top clock (run t15 with c8, `make measure`): the top's own register skew 56.6 ps at SS (t14: 130.7 ps, from one register that the stock tree hung on a branch net); tap spread 4.6 ps (SS) and 3.0 ps (FF); insertion 528.0 ps in the top and 576.4 ps over both levels for `clk`, 481.1 ps for `axi_clk` (SS); boundary flops against the partitions' port flops 10.0 ps (SS) and 12.6 ps (FF); hold buffers 9.4% of the top's cell area; SLVT 4.0%; channels 10.01 um.
 - The top's scan shift simulation flushes all 20 chains on run t15's final netlist with the partitions' c8 netlist (Verilator, 5,550 shift cycles, 178 s).
 - Top power grid: sign-off's static IR drop on t15 1.48% (VDD) and 1.42% (VSS) against 2%, 1.74% and 1.72% with c8's partition against 3% (`ir_budget.py`); no DRC marker in the rules sign-off judges (grid G12 of [runs/top_grid.rst](runs/top_grid.rst)).
-- The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as run c8's final netlist (1,236 cycles; not run on c9).
+- The four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as run c8's and as run c9's final netlist (1,236 cycles each).
 - Hand-off views: `make -j2 views` built the 46 files of the manifest from runs c8 and t15 (manifest commit fbf23e2; not rebuilt on c9). The integration notes are [doc/integration.rst](doc/integration.rst), with the flat margin of every partition port group at each placement (t15 with c8).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
