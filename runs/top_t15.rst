@@ -293,6 +293,17 @@ budgets are to be written again from these figures (link inputs and
 ``scan_in`` to at least 700 ps, ``scan_out`` to at least 620 ps, samples with
 room) and the partition closed again on them.
 
+How much room c9 leaves inside, read after its sign-off on its final
+database (flow's extraction, SS, ``func``, its current budgets): the worst
+setup slack from the link inputs is +55.8 ps (``cfg_addr[3]``), from
+``scan_in`` +74.2 ps, to the link outputs +38.9 ps (``cfg_rdata[11]``) and to
+``scan_out`` +55.2 ps, from the samples +29.4 ps. So c9's layout would take
+``scan_in`` at 700 ps and ``scan_out`` at 620 ps as it stands, but a link
+input budget of 700 ps would leave ``cfg_addr[3]`` about 4 ps short: the
+partition has to be closed again on it. The other way, holding the top's
+flow to the budgets at the partition pins rather than to the views' arcs, was
+not tried.
+
 Not run or not checked
 ----------------------
 
