@@ -175,8 +175,22 @@ if {[catch {
     foreach net [$block getNets] {
       set wire [$net getWire]
       if {$wire eq "NULL"} continue
-      set box [$wire getBBox]
-      if {$box ne "NULL" && [overlaps $box $kx1 $ky1 $kx2 $ky2]} { incr wires }
+      # The wire's getBBox comes back as an optional that Tcl cannot open, so the
+      # box is taken from the path points.
+      set xs {}
+      set ys {}
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} continue
+      if {[tcl::mathfunc::min {*}$xs] < $kx2 && [tcl::mathfunc::max {*}$xs] > $kx1 \
+          && [tcl::mathfunc::min {*}$ys] < $ky2 && [tcl::mathfunc::max {*}$ys] > $ky1} { incr wires }
     }
     report [expr {$wires ? "FAIL" : "PASS"}] "keep-out signal wires" "$wires nets with wires reaching in"
   }
@@ -318,7 +332,7 @@ if {[catch {
       if {$wire eq "NULL"} continue
       set decoder [odb::dbWireDecoder]
       $decoder begin $wire
-      while {[set opcode [$decoder next]] != 11} {
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $top_layer]} { incr high_signal; break }
       }
@@ -326,6 +340,42 @@ if {[catch {
   }
   report [expr {$high_signal ? "FAIL" : "PASS"}] "routing signal layers" "$high_signal nets above $top_layer"
   report [expr {$high_supply ? "FAIL" : "PASS"}] "routing supply layers" "$high_supply shapes above $top_supply_layer"
+
+  # The next scan input on a chain (a flop's SI or a partition's scan_in) or a scan
+  # output port, on the net itself or behind buffers and inverters. On routed
+  # databases a flop's output also feeds repeaters of its functional loads, so the
+  # nearest one wins.
+  proc scan_link {net} {
+    set queue [list [list $net 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net depth
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { return done }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [regexp {^scan_in\[\d+\]$} $pin])} {
+          return [list $inst $pin]
+        }
+      }
+      if {$depth >= 8} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$depth + 1}]] }
+        }
+      }
+    }
+    return ""
+  }
 
   # scan chains
   # A chain is traced from each scan input port through buffers and inverters to the
@@ -354,35 +404,24 @@ if {[catch {
     set length 0
     set visited [dict create]
     while {$net ne "NULL"} {
-      set next "NULL"
-      foreach bout [$net getBTerms] {
-        if {[$bout getIoType] eq "OUTPUT" && [string match scan_out* [$bout getName]]} { set next done }
-      }
-      if {$next eq "done"} {
+      set link [scan_link $net]
+      if {$link eq "done"} {
         incr complete
         lappend lengths $length
         break
       }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [$inst getMaster]
-        if {[dict exists $visited [$inst getName],$pin]} continue
-        dict set visited [$inst getName],$pin 1
-        if {[$master isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> index]} {
-          set out [$inst findITerm scan_out$index]
-          if {$out ne "NULL"} { set next [$out getNet] }
-          break
-        }
-        if {$pin ne "SI" && ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-        if {$pin eq "SI"} { incr length }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set next [$out getNet] }
-        }
-        break
+      if {$link eq ""} break
+      lassign $link inst pin
+      if {[dict exists $visited [$inst getName],$pin]} break
+      dict set visited [$inst getName],$pin 1
+      if {$pin eq "SI"} {
+        incr length
+        set net [[$inst findITerm QN] getNet]
+        if {[$inst findITerm QN] eq "NULL" || $net eq "NULL"} { set net [[$inst findITerm Q] getNet] }
+      } else {
+        regexp {^scan_in(\[\d+\])$} $pin -> index
+        set net [[$inst findITerm scan_out$index] getNet]
       }
-      set net $next
     }
   }
   set lengths [lsort -integer $lengths]
