@@ -304,6 +304,26 @@ partition has to be closed again on it. The other way, holding the top's
 flow to the budgets at the partition pins rather than to the views' arcs, was
 not tried.
 
+Floorplan check on the routed databases
+---------------------------------------
+
+``scripts/check_floorplan.tcl`` (``PSR_CHECK_STAGE=final``) had not finished on
+a routed database: its routed-layer loop waited for the wire decoder's opcode
+11 where the end is 12, its chain trace followed the first buffer on a flop's
+output (on a routed database often a repeater of functional loads), and a
+wire's bounding box comes back as an object that Tcl cannot open. Fixed in
+commit 8638455. On c9's final partition it passes (4 chains of 1,157 to 1,158
+flops, utilization 54.9%, no net above M5) and fails with one scan input cut
+(3 of 4 chains). On t15's final top it finishes in 49 s: keep-out, macros,
+channels, layers and the 20 chains pass, and two pin rules fail::
+
+    FAIL pins smp3_*                  97 on north x_max 250.0 {smp3_data[88] at x 250.06} {smp3_data[89] at x 250.32} {smp3_data[90] at x 250.64}
+    FAIL pins *                       149 on west y_max 245.0 {axi_phase at y 249.32} {irq at y 247.93} {s_axi_bresp[1] at y 245.15}
+
+The targets were written for the first floorplan (a 334 um die with the
+keep-out from 250.5 um); the die is now 344 um and the keep-out starts at
+258 um, so both pin groups are clear of it. The targets were not changed.
+
 Not run or not checked
 ----------------------
 

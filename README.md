@@ -32,6 +32,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - Top slew (run t15): one cell pin over 320 ps, `wire11309/A` 363.0 ps at SS. Its driver, a buffer that the last slew repair on the global routes added, drives 188 um round the upper partitions on M2 and M3, where the incremental route took the net after the repair had judged it on a straight wire. The flow now estimates again on those routes and repairs slew within 10% of the limit, with setup repaired after each pass (commit cfc40db; tried on t15's global route database, setup 0.0 ps after it); the next top run starts from the global route stage with it. t14's two pins (409.6 and 332.7 ps) are gone.
 - Register skew over both levels (own clock report, 100 ps at SS): 107.0 ps on t15 with c8 (65.8 ps at FF), from c8's own spread (101.6 ps alone, u_ring's gated branch late). The top alone is at 56.6 ps, and partition run c9 alone at 62.1 ps; the two have not been measured together.
 - Port budgets against flat timing (run t15 with c8, `func` at SS): link inputs -53.7 ps (`u_ch1` `cfg_wdata[0]`), `scan_in` -19.5 ps, `scan_out` -17.7 ps; samples within 0.05 ps of their 620 ps. Sign-off and flat timing are met, since c8 has room inside; the budgets are to be written again from these figures and the partition closed on them, then the top built again on it. c9's views differ from c8's: the port registers are clocked 31 ps later at SS, and the clock-to-output arcs of `mark_out` and `sum_valid` are up to 115 ps longer at SS ([runs/channel_c9.rst](runs/channel_c9.rst)).
+- The top's own floorplan check on t15's final database fails two pin rules whose limits were written for the first floorplan (`smp3_*` up to x = 250.64 um against 250.0, west pins up to y = 249.32 um against 245.0; the keep-out now starts at 258 um). The check had not finished on routed databases before commit 8638455; on c9's final partition it passes.
 - Whole `make signoff` from an empty build folder: not run end to end; both levels were built stage by stage through the same targets, and stages were adopted by hand after edits that did not concern them ([runs/top_t15.rst](runs/top_t15.rst), [runs/channel_c8.rst](runs/channel_c8.rst)).
 
 ## Targets and results
