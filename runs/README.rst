@@ -242,6 +242,16 @@ something is linked in the last column.
      - 0
      - 60,324
      - `top_t15`_
+   * - t16
+     - top
+     - from synthesis on c9's views, slew passes after the last global route session; stopped at the end of the global route stage
+     - -0.0
+     - -0.0
+     - +19.4 (flow's estimate)
+     - 0
+     -
+     -
+     - `top_t15`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e

@@ -304,6 +304,37 @@ partition has to be closed again on it. The other way, holding the top's
 flow to the budgets at the partition pins rather than to the views' arcs, was
 not tried.
 
+Run t16 to the global route (partition c9)
+------------------------------------------
+
+With c9 merged, ``make top-grt`` at commit 9473560 (flow cfc40db: the slew
+passes after the last session's incremental route) built the top again from
+synthesis on c9's views, up to the end of the global route stage. c9's port
+registers come later (271.2 ps from the partition pin at SS against c8's
+240.4), so the plan's target rose and it padded more roots::
+
+    [INFO FLW-0884] register clock plan target 539.1 ps at SS
+    [INFO FLW-0882] round 0: 672 pads added, 0 removed, means 523.9 to 581.6 ps, registers 523.3 to 586.6 ps
+    [INFO FLW-0882] round 1: 31 pads added, 219 removed, means 517.3 to 566.8 ps, registers 516.8 to 567.8 ps
+    [INFO FLW-0863] taps 267.9 ps, partition insertion 271.2 ps, 502 boundary flops 539.1 ps, gap 0.0 ps
+
+(t15: target 517.2 ps, registers 500.4 to 563.2 ps.) At the end of the global
+route stage::
+
+    [INFO FLW-0871] global route, slow: setup WNS -240.5 ps TNS -8248.8 ps, hold WNS -131.7 ps TNS -3261.1 ps
+    [INFO FLW-0871] after repair on global routes, slow: setup WNS -0.5 ps TNS -0.7 ps, hold WNS -131.7 ps TNS -3516.6 ps
+    [INFO FLW-0877] after, fast alone: setup WNS 221.2 ps TNS 0.0 ps, hold WNS 19.4 ps TNS 0.0 ps
+    [INFO FLW-0877] after, fast in the test view: setup WNS 469.6 ps TNS 0.0 ps, hold WNS 20.0 ps TNS 0.0 ps
+    [INFO RSZ-0038] Inserted 515 buffers in 317 nets.
+    [INFO FLW-0887] slew pass 1: worst slack 12.9% of the limit
+    [INFO FLW-0877] after, slow alone: setup WNS -0.0 ps TNS -0.0 ps, hold WNS 19.4 ps TNS 0.0 ps
+
+No pin is within 10% of its slew limit after the stage's own routes, so no
+extra pass ran, and setup and hold are where t15 was at this point. The
+later register tree will raise the insertion over both levels (576.4 ps on
+t15 with c8, limit 600 ps). Detailed route, sign-off and measures of t16 were
+not run in this session; its databases are kept in the build folder.
+
 Floorplan check on the routed databases
 ---------------------------------------
 

@@ -29,7 +29,7 @@ Closed:
 - Hand-off views: `make -j2 views` built the 46 files of the manifest from runs c8 and t15 (manifest commit fbf23e2; not rebuilt on c9). The integration notes are [doc/integration.rst](doc/integration.rst), with the flat margin of every partition port group at each placement (t15 with c8).
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
-- Top slew (run t15): one cell pin over 320 ps, `wire11309/A` 363.0 ps at SS. Its driver, a buffer that the last slew repair on the global routes added, drives 188 um round the upper partitions on M2 and M3, where the incremental route took the net after the repair had judged it on a straight wire. The flow now estimates again on those routes and repairs slew within 10% of the limit, with setup repaired after each pass (commit cfc40db; tried on t15's global route database, setup 0.0 ps after it); the next top run starts from the global route stage with it. t14's two pins (409.6 and 332.7 ps) are gone.
+- Top slew (run t15): one cell pin over 320 ps, `wire11309/A` 363.0 ps at SS. Its driver, a buffer that the last slew repair on the global routes added, drives 188 um round the upper partitions on M2 and M3, where the incremental route took the net after the repair had judged it on a straight wire. The flow now estimates again on those routes and repairs slew within 10% of the limit, with setup repaired after each pass (commit cfc40db; tried on t15's global route database, setup 0.0 ps after it); run t16 (partition c9, not routed yet) went through the global route stage with it: no pin within 10% of its limit after the stage's own routes, setup -0.0 ps and hold +19.4 ps on the flow's estimate, no overflow. t14's two pins (409.6 and 332.7 ps) are gone.
 - Register skew over both levels (own clock report, 100 ps at SS): 107.0 ps on t15 with c8 (65.8 ps at FF), from c8's own spread (101.6 ps alone, u_ring's gated branch late). The top alone is at 56.6 ps, and partition run c9 alone at 62.1 ps; the two have not been measured together.
 - Port budgets against flat timing (run t15 with c8, `func` at SS): link inputs -53.7 ps (`u_ch1` `cfg_wdata[0]`), `scan_in` -19.5 ps, `scan_out` -17.7 ps; samples within 0.05 ps of their 620 ps. Sign-off and flat timing are met, since c8 has room inside; the budgets are to be written again from these figures and the partition closed on them, then the top built again on it. c9's views differ from c8's: the port registers are clocked 31 ps later at SS, and the clock-to-output arcs of `mark_out` and `sum_valid` are up to 115 ps longer at SS ([runs/channel_c9.rst](runs/channel_c9.rst)).
 - The top's own floorplan check on t15's final database fails two pin rules whose limits were written for the first floorplan (`smp3_*` up to x = 250.64 um against 250.0, west pins up to y = 249.32 um against 245.0; the keep-out now starts at 258 um). The check had not finished on routed databases before commit 8638455; on c9's final partition it passes.
