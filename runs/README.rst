@@ -244,14 +244,14 @@ something is linked in the last column.
      - `top_t15`_
    * - t16
      - top
-     - from synthesis on c9's views, slew passes after the last global route session; stopped at the end of the global route stage
-     - -0.0
-     - -0.0
-     - +19.4 (flow's estimate)
+     - from synthesis on c9's views, slew passes after the last global route session, whole sign-off run: setup met, hold missed at FF (SRAM input) and in the test modes at SS (AXI input), open electrical (1 pin, a net in a partition's open edge strip)
+     - +9.2
      - 0
-     -
-     -
-     - `top_t15`_
+     - -13.3 (FF), -37.5 (SS, test modes)
+     - 0
+     - 0
+     - 60,492
+     - `top_t16`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -274,6 +274,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _top_t15: top_t15.rst
 .. _channel_c8: channel_c8.rst
 .. _channel_c9: channel_c9.rst
+.. _top_t16: top_t16.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst
