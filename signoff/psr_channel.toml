@@ -30,27 +30,27 @@ sdc = ["constraints/psr_channel_capture.sdc"]
 
 # Port budgets of the partition: one set for all four placements, as the partition's constraints
 # write them (constraints/psr_channel_common.tcl gives the reasons). They follow the shares that the
-# top used in flat timing of run t13 with c7, with room to spare: link inputs 64% of the period and
-# -10 ps, samples 620 ps and -10 ps, outputs 60% and -60 ps.
+# top used in flat timing of run t15 with c8, with room to spare: link and scan inputs 72% of the
+# period and -10 ps, samples 650 ps and -10 ps, link outputs 60% and -60 ps, scan outputs 65% and -60 ps.
 [[timing.port]]
 name = ["smp_valid", "smp_data*"]
 modes = ["func"]
-input_ns = [-0.01, 0.62]
+input_ns = [-0.01, 0.65]
 
 [[timing.port]]
 name = ["smp_valid", "smp_data*"]
 modes = ["shift", "capture"]
-input_ns = [-0.01, 0.62]
+input_ns = [-0.01, 0.65]
 
 [[timing.port]]
 name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes = ["func"]
-input_ns = [-0.01, 0.64]
+input_ns = [-0.01, 0.72]
 
 [[timing.port]]
 name = ["rst_n", "sum_ready", "mark_in*", "chan_id*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes = ["shift", "capture"]
-input_ns = [-0.01, 6.4]
+input_ns = [-0.01, 7.2]
 
 # The scan enable changes only while the clock is slow or stopped, so the top keeps a fifth
 # of the period for it, as the partition's constraints write.
@@ -65,14 +65,24 @@ modes = ["shift", "capture"]
 input_ns = [-0.01, 2.0]
 
 [[timing.port]]
-name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*", "scan_out*"]
+name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*"]
 modes = ["func"]
 output_ns = [-0.06, 0.6]
 
 [[timing.port]]
-name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*", "scan_out*"]
+name = ["sum_valid", "sum_data*", "mark_out*", "cfg_ack", "cfg_rdata*"]
 modes = ["shift", "capture"]
 output_ns = [-0.06, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.06, 0.65]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [-0.06, 6.5]
 
 [[timing.port]]
 name = ["*"]
