@@ -1002,7 +1002,9 @@ channel 1's in the 10 um channel between ``u_ch0`` and ``u_ch1``, one on each
 M7 track. Each input buffer (a BUFx12f) stands at its pin and drives the net
 up the band or the channel and east along the middle channel to the
 partition pin. The westmost pin takes the eastmost partition pin, so that the
-turns do not cross. Channel 3's pins stay west of the keep-out at x = 250.5.
+turns do not cross. Channel 3's pins stay west of x = 250 um, and the west
+edge's pins below y = 245 um; the floorplan moves a group that would pass its
+line (on run t15 they reached x = 250.64 and y = 249.32 um).
 
 Earlier runs placed channels 0 and 1 over their partitions. The nets from
 those pins to their buffers in the channels ran up to 65 um north and back,
@@ -1151,11 +1153,22 @@ samples' 500 ps, and left the link outputs' min budget short by 12.3 ps. Its
 earliest arrivals at the inputs came 18.2 ps (link inputs) and 7.5 ps
 (samples) after the mean, not 60 ps before it, so the partition was padding
 each link input with about ten BUFx2, some 300 ps of its 400 ps at SS. The
-budgets now follow the measured shares with room to spare: link inputs 640 ps
-and -10 ps, samples 620 ps and -10 ps. The link outputs keep 600 ps and
--60 ps until a top built on the partition's corrected fast view is measured,
-since t13's hold repair did not see those paths. The 8 ps hold uncertainty is
-applied on top in every SDC.
+budgets were then set to link inputs 640 ps and -10 ps, samples 620 ps and
+-10 ps. Flat timing of run t15 with partition run c8 broke three of those
+while flat timing was met, since c8 had room inside: the top used 693.7 ps of
+a link input (``u_ch1/cfg_wdata[0]``, from the access unit in the middle of
+the die to the far corner of ``u_ch1``), 659.5 ps of a scan input
+(``u_ch3/scan_in[3]``) and 617.7 ps of a scan output's 600 ps
+(``u_ch3/scan_out[2]``), and the samples' 620 ps to within 0.05 ps. The
+budgets now follow t15's shares with room: link and scan inputs 720 ps, samples
+650 ps, and the scan outputs a group of their own at 650 ps. The link outputs
+keep 600 ps and -60 ps (t15 used at most 273.7 ps, and its earliest paths
+were 12.1 ps longer than the min budget asks at FF), and every min budget
+stays. The top's flow times the boundary paths through the partition's view,
+not against these budgets, so a pin where the partition has room inside can
+still be used past its budget while flat timing is met; the margin table
+after each top run is the check. The 8 ps hold uncertainty is applied on top
+in every SDC.
 
 .. list-table:: Partition budgets, ``func`` (ps from the mean arrival)
    :header-rows: 1
@@ -1167,13 +1180,13 @@ applied on top in every SDC.
      - Out max
      - Out min
    * - ``smp_valid``, ``smp_data``
-     - 620
+     - 650
      - -10
      -
      -
    * - ``rst_n``, ``sum_ready``, ``mark_in``, ``cfg_req``, ``cfg_we``,
        ``cfg_addr``, ``cfg_wdata``, ``chan_id``, ``scan_in``
-     - 640
+     - 720
      - -10
      -
      -
@@ -1183,16 +1196,22 @@ applied on top in every SDC.
      -
      -
    * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``,
-       ``cfg_rdata``, ``scan_out``
+       ``cfg_rdata``
      -
      -
      - 600
      - -60
+   * - ``scan_out``
+     -
+     -
+     - 650
+     - -60
 
 The sample budget is the specification's 400 ps at the top pin and up to
-180.3 ps of top buffer, wire and repeater (t13). In ``shift`` and ``capture``
-the scan pins get 6.4 ns in and 6.0 ns out and -10 and -60 ps min at the
-partition, and 4.0 ns and 0 at the top. The other pins keep their ``func``
+250 ps of top buffer, wire and repeater (t13 used 180.3 ps, t15 220 ps). In
+``shift`` and ``capture`` the link and scan inputs get 7.2 ns, the link
+outputs 6.0 ns and the scan outputs 6.5 ns, with -10 and -60 ps min at the
+partition, and the scan pins 4.0 ns and 0 at the top. The other pins keep their ``func``
 values in those modes.
 
 At the top, ``smp*`` has 0 to 400 ps and ``timebase_sync`` 0 to 550 ps of

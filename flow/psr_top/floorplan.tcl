@@ -86,7 +86,10 @@ proc place_west_pins {tracks names y_lo y_hi} {
 set m4_tracks [track_list M4 y]
 set clock_y [nearest_track $m4_tracks [expr {$die / 2.0}]]
 place_pin -pin_name clk -layer M4 -location [list 0.12 $clock_y] -pin_size {0.24 0.024}
-set west_top [expr {$die - 94.0}]
+# The plan keeps the west edge's pins below y = 245 um, clear of the histogram SRAMs at the
+# top of the west band (at y = 257.5 um on the 344 um die).
+set west_pin_top 245.0
+set west_top [expr {min($die - 94.0, $west_pin_top)}]
 set clock_gap 3.0
 set below [ports_matching {scan_in* scan_out* scan_en test_mode rst_n axi_rst_n timebase_sync
   s_axi_ar* s_axi_r*}]
@@ -120,16 +123,30 @@ proc partition_sample_pins {inst channel} {
   return [lsort -real -index 0 $targets]
 }
 
+# The plan keeps channel 3's top pins west of x = 250 um: the pins are laid out from
+# their partition pins, and the whole group moves west by whole tracks when its last
+# pin would pass that line (on t15 it reached 250.64 um).
+set smp3_x_max 250.0
 foreach {number edge_y} [list 2 [expr {$die - 0.12}] 3 [expr {$die - 0.12}]] {
   set previous -1.0
+  set planned {}
   foreach target [partition_sample_pins [$block findInst u_ch$number] $number] {
     lassign $target x name
     set x [nearest_track $m7_tracks [expr {max($x, $previous + 2 * $m7_pitch)}]]
+    lappend planned $name $x
+    set previous $x
+  }
+  set shift 0.0
+  if {$number == 3 && $previous > $smp3_x_max} {
+    set shift [expr {ceil(($previous - $smp3_x_max) / $m7_pitch - 1e-6) * $m7_pitch}]
+  }
+  foreach {name x} $planned {
+    set x [nearest_track $m7_tracks [expr {$x - $shift}]]
     place_pin -pin_name $name -layer M7 -location [list $x $edge_y] -pin_size {0.032 0.24}
     set previous $x
   }
-  if {$number == 3 && $previous >= $keepout_lo} {
-    utl::error FLW 814 "channel 3 sample pins reach x = $previous, into the keep-out"
+  if {$number == 3 && ($previous > $smp3_x_max + 1e-6 || $previous >= $keepout_lo)} {
+    utl::error FLW 814 "channel 3 sample pins reach x = $previous, past x = $smp3_x_max or into the keep-out"
   }
 }
 
