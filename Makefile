@@ -54,11 +54,15 @@ signoff-early-top: top-synth
 # Whole build and sign-off, outside CI: both levels from the committed files to GDS, the
 # partition's views, signoff at each level (recorded in runs/signoff.csv), then the project's own
 # measurements and simulations on the final layouts. 'make -k signoff' runs every part even when
-# one fails. Each stage reruns only when the content of its inputs changed.
+# one fails. Each stage reruns only when the content of its inputs changed. Each part is a make
+# of its own, so that the top's rules read the partition's views (flow/psr_top/sources.mk) once
+# they exist, not the stand-in that an empty build folder would give when the rules are read.
 .PHONY: signoff signoff-channel signoff-top signoff-own
-signoff: signoff-channel signoff-top
-	$(MAKE) signoff-own
-	$(MAKE) -j2 views
+KEEP_GOING = $(findstring k,$(firstword -$(MAKEFLAGS)))
+signoff:
+	status=0; for part in signoff-channel signoff-top signoff-own "-j2 views"; do \
+	  $(MAKE) $$part || { status=1; [ -n "$(KEEP_GOING)" ] || exit 1; }; \
+	done; exit $$status
 
 signoff-channel: channel-abstract
 	signoff run signoff/psr_channel.toml -j 6 --record --out $(SIGNOFF_OUT)/psr_channel

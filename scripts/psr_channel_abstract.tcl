@@ -20,6 +20,23 @@ file mkdir $folder/raw
 set slew_inputs [channel_model_slew_inputs]
 set_input_transition $channel_model_input_slew_limit $slew_inputs
 write_timing_model -scene $corner $folder/raw/psr_channel_${corner}_setup.lib
+
+# Setup slack of each boundary edge against the partition's own port budgets, in this session as
+# the setup model sees the pins (60 ps input slew, the constraints' derates and uncertainty). The
+# model session adds the room above zero to the arcs of the top's flow view, so that the top's
+# flow is held to the budgets (psr_channel_model.tcl).
+set stream [open $folder/raw/psr_channel_${corner}_budget_slack.txt w]
+foreach port [concat $slew_inputs [channel_model_outputs]] {
+  set name [get_name $port]
+  set side [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_$side $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+      puts $stream [format "%s %s %.3f" $name $edge [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+  }
+}
+close $stream
 set_input_transition 0 $slew_inputs
 write_timing_model -scene $corner $folder/raw/psr_channel_${corner}_hold.lib
 if { [info exists ::env(PSR_ABSTRACT_LEF)] } {

@@ -17,6 +17,15 @@
 # path with the early derate, for hold (on run t13, whose fast view had the latest path with the
 # late derate, the top's hold repair saw the partition's outputs 15 ps late and flat timing missed
 # hold by 15.2 ps). The other check at each corner is left to flat timing.
+#
+# At the corners in channel_model_budget_corners a second view, for the top's flow only, goes to
+# budget/: each setup arc and each clock-to-output arc also takes the room that the partition has
+# above its own port budget at that edge (the abstract session's setup slack against the budgets,
+# when positive). The top's flow times the boundary paths through the view and stops at zero
+# slack, so with the plain view it could use more than a pin's budget wherever the partition had
+# room inside (run t15: 693.7 ps of a 640 ps link input budget while flat timing was met). With
+# this view a boundary path meets timing in the flow only within its budget; sign-off and flat
+# timing keep the plain view and the netlist.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PSR_ROOT)/scripts/psr_channel_model_common.tcl
@@ -142,8 +151,32 @@ set hold_lines [channel_model_read $folder/raw/psr_channel_${corner}_hold.lib]
 if {[llength $setup_lines] != [llength $hold_lines]} {
   utl::error FLW 9043 "the raw models differ in length ([llength $setup_lines] and [llength $hold_lines] lines)"
 }
+# Room above the port budgets, for the flow view: {pin,edge,setup|arrival} -> ps, zero or more
+set budget_view [expr {$corner in $channel_model_budget_corners}]
+set budget_room {}
+if {$budget_view} {
+  set slack_file $folder/raw/psr_channel_${corner}_budget_slack.txt
+  if {![file exists $slack_file]} {
+    utl::error FLW 9052 "no budget slack file $slack_file from the abstract session"
+  }
+  set stream [open $slack_file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {![regexp {^(\S+) (rise|fall) (-?[0-9.]+)$} $line -> name edge slack]} {
+      close $stream
+      utl::error FLW 9053 "unparsed budget slack line '$line' in $slack_file"
+    }
+    set check [expr {$name in [lmap port $inputs { get_name $port }] ? "setup" : "arrival"}]
+    dict set budget_room $name,$edge,$check [expr {max(0.0, $slack)}]
+  }
+  close $stream
+  if {![dict size $budget_room]} {
+    utl::error FLW 9054 "$slack_file gives no budget slack"
+  }
+}
 set input_names [lmap port $inputs { get_name $port }]
 set out {}
+set budget_out {}
+set budget_used {}
 set pin ""
 set type ""
 set table ""
@@ -162,8 +195,10 @@ foreach setup_line $setup_lines hold_line $hold_lines {
       utl::error FLW 9044 "the raw models differ outside their values: '$setup_line' and '$hold_line'"
     }
     lappend out $setup_line
+    lappend budget_out $setup_line
     if {[regexp {^(\s*)direction\s*:\s*input\s*;} $setup_line -> indent] && $pin in $input_names} {
       lappend out "${indent}max_transition : $channel_model_input_slew_limit;"
+      lappend budget_out "${indent}max_transition : $channel_model_input_slew_limit;"
       incr limits
     }
     continue
@@ -185,6 +220,7 @@ foreach setup_line $setup_lines hold_line $hold_lines {
   }
   if {$key eq ""} {
     lappend out $setup_line
+    lappend budget_out $setup_line
     continue
   }
   if {![dict exists $margin $key]} {
@@ -197,6 +233,13 @@ foreach setup_line $setup_lines hold_line $hold_lines {
   set values [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $add}] }]
   lappend out "${indent}values(\"[join $values ,]\");"
   dict incr used $key
+  set room 0.0
+  if {$budget_view && [dict exists $budget_room $key]} {
+    set room [dict get $budget_room $key]
+    dict incr budget_used $key
+  }
+  set values [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $add + $room}] }]
+  lappend budget_out "${indent}values(\"[join $values ,]\");"
 }
 if {$limits != [llength $input_names]} {
   utl::error FLW 9048 "wrote max_transition on $limits pins of [llength $input_names] data inputs"
@@ -204,6 +247,29 @@ if {$limits != [llength $input_names]} {
 set stream [open $folder/psr_channel_$corner.lib w]
 puts -nonewline $stream [join $out "\n"]
 close $stream
+if {$budget_view} {
+  # every edge with a budget slack must have met an arc, or the view would hold nothing
+  if {[dict size $budget_used] != [dict size $budget_room]} {
+    utl::error FLW 9055 "the flow view met arcs for [dict size $budget_used] of [dict size $budget_room] budget slacks"
+  }
+  file mkdir $folder/budget
+  set stream [open $folder/budget/psr_channel_$corner.lib w]
+  puts -nonewline $stream [join $budget_out "\n"]
+  close $stream
+  # the top's branch balance reads the port-register insertion beside the view it is given
+  if {![file exists $folder/psr_channel_$corner.insertion]} {
+    utl::error FLW 9057 "no port-register insertion $folder/psr_channel_$corner.insertion for the flow view"
+  }
+  file copy -force $folder/psr_channel_$corner.insertion $folder/budget/psr_channel_$corner.insertion
+  set widest ""
+  set total 0
+  dict for {key room} $budget_room {
+    if {$room > 0} { incr total }
+    if {$widest eq "" || $room > [dict get $budget_room $widest]} { set widest $key }
+  }
+  utl::info FLW 9056 [format "flow view budget/psr_channel_%s.lib: %d of %d edges take room above the budgets, up to %.2f ps (%s)" \
+    $corner $total [dict size $budget_room] [dict get $budget_room $widest] $widest]
+}
 
 # summary: the largest change made to each kind of arc
 foreach check {setup hold arrival} {

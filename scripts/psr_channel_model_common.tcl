@@ -11,6 +11,11 @@ set channel_model_input_slew_limit 60.0
 # follows the check that binds at that corner, setup at the slow and typical corners, hold at the fast.
 set channel_model_output_path {ss latest tt latest ff earliest}
 
+# Corners at which the model session also writes the top's flow view, whose arcs take the room
+# above the port budgets (psr_channel_model.tcl). The fast view stays plain: later clock-to-output
+# arcs there would make the top's hold repair optimistic.
+set channel_model_budget_corners {ss}
+
 # Data inputs: every input port but the clock and the supplies.
 proc channel_model_slew_inputs {} {
   set inputs {}

@@ -12,7 +12,11 @@ ifeq ($(wildcard $(PSR_CHANNEL_VIEWS)/psr_channel.lef),)
 PSR_CHANNEL_VIEWS := $(PSR_ROOT)/build/psr_top/standin
 endif
 PSR_CHANNEL_LEF = $(PSR_CHANNEL_VIEWS)/psr_channel.lef
-PSR_CHANNEL_SLOW_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ss*.lib $(PSR_CHANNEL_VIEWS)/*slow*.lib) \
+PSR_CHANNEL_PLAIN_SLOW_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ss*.lib $(PSR_CHANNEL_VIEWS)/*slow*.lib) \
   $(PSR_CHANNEL_VIEWS)/psr_channel_ss.lib)
+# The flow times the partition at SS through its budget view where one exists: its arcs also take
+# the room that the partition has above its port budgets, so that the top is held to them
+# (scripts/psr_channel_model.tcl). Sign-off, flat timing and the hand-off keep the plain view.
+PSR_CHANNEL_SLOW_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/budget/psr_channel_ss.lib) $(PSR_CHANNEL_PLAIN_SLOW_LIB))
 PSR_CHANNEL_FAST_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ff*.lib $(PSR_CHANNEL_VIEWS)/*fast*.lib) \
   $(PSR_CHANNEL_VIEWS)/psr_channel_ff.lib)
