@@ -1164,11 +1164,18 @@ budgets now follow t15's shares with room: link and scan inputs 720 ps, samples
 650 ps, and the scan outputs a group of their own at 650 ps. The link outputs
 keep 600 ps and -60 ps (t15 used at most 273.7 ps, and its earliest paths
 were 12.1 ps longer than the min budget asks at FF), and every min budget
-stays. The top's flow times the boundary paths through the partition's view,
-not against these budgets, so a pin where the partition has room inside can
-still be used past its budget while flat timing is met; the margin table
-after each top run is the check. The 8 ps hold uncertainty is applied on top
-in every SDC.
+stays. The top's flow timed the boundary paths through the partition's view
+and stopped at zero slack, so wherever the partition had room inside, the top
+could use it: t15's 693.7 ps on ``u_ch1/cfg_wdata[0]`` is 640 ps plus the
+53.9 ps of room that c9's view shows on that pin's falling edge. The top's flow
+therefore reads a budget view of the partition at SS: each setup arc and each
+clock-to-output arc also takes the partition's setup slack against its own
+budgets at that edge, when positive, so that a boundary path meets timing in
+the flow only within its budget (``scripts/psr_channel_model.tcl``, written
+to ``build/psr_channel/abstract/budget/``). Sign-off, flat timing and the
+hand-off keep the plain view, and the margin table after each top run checks
+the result. The min budgets are not put into the flow's view. The 8 ps hold
+uncertainty is applied on top in every SDC.
 
 .. list-table:: Partition budgets, ``func`` (ps from the mean arrival)
    :header-rows: 1
