@@ -1166,8 +1166,9 @@ keep 600 ps and -60 ps (t15 used at most 273.7 ps, and its earliest paths
 were 12.1 ps longer than the min budget asks at FF), and every min budget
 stays. The top's flow timed the boundary paths through the partition's view
 and stopped at zero slack, so wherever the partition had room inside, the top
-could use it: t15's 693.7 ps on ``u_ch1/cfg_wdata[0]`` is 640 ps plus the
-53.9 ps of room that c9's view shows on that pin's falling edge. The top's flow
+could use it: t15 (on c8) used 693.7 ps on ``u_ch1/cfg_wdata[0]``, 53.7 ps
+over the budget, and c9 (c8 from its tree stage on) has 53.9 ps of room
+against its budget on that pin's falling edge. The top's flow
 therefore reads a budget view of the partition at SS: each setup arc and each
 clock-to-output arc also takes the partition's setup slack against its own
 budgets at that edge, when positive, so that a boundary path meets timing in
