@@ -44,6 +44,72 @@ foreach {name x y} [list u_ch0 $west_x 0 u_ch1 $east_x 0 u_ch2 $west_x $north_y 
   utl::info FLW 812 [format "%s at (%.3f, %.3f) R0" $name $x $y]
 }
 
+# Edge strips of the partitions
+# The partition's abstract obstructs M1 to M5 from its core's south edge (y = 1.057 um) and up to
+# x = 115.884 um only, so a strip about 1 um wide stays open along the south and east edges of each
+# partition. The top's router took long nets through them on M2: run t16's net20650 ran 125.5 um
+# along y = 0.73 um under u_ch0 (332.2 ps of slew at wire18013/A against 320 ps, where the global
+# route's estimate read 210.2 ps), and t15's wire11309/A (363.0 ps) was on a 188 um M2 and M3 net
+# round the upper partitions. The top obstructs on those layers each strip that the partition's own
+# obstructions leave open between them and its outline; the pins stand on the west and north edges,
+# where the obstructions reach the outline.
+proc partition_open_strips {inst layer_name} {
+  set master [$inst getMaster]
+  set union ""
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne $layer_name} continue
+    if {$union eq ""} {
+      set union [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $union x1 y1 x2 y2
+      set union [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+  }
+  if {$union eq ""} {
+    utl::error FLW 816 "the partition's abstract has no obstruction on $layer_name"
+  }
+  lassign $union x1 y1 x2 y2
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] ox oy
+  set strips {}
+  if {$x1 > 0} { lappend strips [list 0 0 $x1 $height] }
+  if {$y1 > 0} { lappend strips [list 0 0 $width $y1] }
+  if {$x2 < $width} { lappend strips [list $x2 0 $width $height] }
+  if {$y2 < $height} { lappend strips [list 0 $y2 $width $height] }
+  return [lmap strip $strips {
+    lassign $strip a b c d
+    list [expr {$ox + $a}] [expr {$oy + $b}] [expr {$ox + $c}] [expr {$oy + $d}]
+  }]
+}
+foreach name {u_ch0 u_ch1 u_ch2 u_ch3} {
+  set inst [$block findInst $name]
+  foreach layer {M1 M2 M3 M4 M5} {
+    foreach strip [partition_open_strips $inst $layer] {
+      lassign $strip x1 y1 x2 y2
+      # no partition pin may stand in a strip, or the top could not reach it
+      foreach iterm [$inst getITerms] {
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne $layer} continue
+            set px1 [expr {[lindex [$inst getLocation] 0] + [$geometry xMin]}]
+            set py1 [expr {[lindex [$inst getLocation] 1] + [$geometry yMin]}]
+            set px2 [expr {[lindex [$inst getLocation] 0] + [$geometry xMax]}]
+            set py2 [expr {[lindex [$inst getLocation] 1] + [$geometry yMax]}]
+            if {$px1 < $x2 && $px2 > $x1 && $py1 < $y2 && $py2 > $y1} {
+              utl::error FLW 817 "pin [[$iterm getMTerm] getName] of $name stands in an open edge strip on $layer"
+            }
+          }
+        }
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      utl::info FLW 818 [format "%s: %s strip obstructed, (%.3f, %.3f) to (%.3f, %.3f)" $name $layer \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    }
+  }
+}
+
 # keep-out
 # The PLL corner takes no cells, routing or grid: a hard placement blockage,
 # an obstruction on every metal and no rows.
