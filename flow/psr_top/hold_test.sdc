@@ -12,6 +12,13 @@ set axi_ports_clock clk
 # earlier at SS than the one that a session of that corner chose, and sign-off read
 # -7.1 ps of hold on s_axi_araddr[5] in shift and capture where the flow's test
 # sessions had read +27.3 ps. The flow's test sessions therefore take the AXI inputs
-# 50 ps earlier at hold. This tightens the flow only; sign-off keeps the budget.
-set axi_input_hold_margin 50
+# earlier at hold, by 50 ps up to run t16. On t16 sign-off's register
+# (u_merge.g_link[2].u_fifo.store[3][33]) was clocked at 451.7 ps at SS, 76.2 ps ahead
+# of the AXI register it times (u_axi_slave.read_addr[4] at 527.9 ps), and sign-off read
+# -37.5 ps on s_axi_araddr[4] in shift and capture where the flow's test sessions had
+# left at least +20.0 ps with the 50 ps: the two references were some 107 ps apart.
+# The margin is 100 ps, which covers a reference at the earliest top register
+# (459.8 ps at SS in a one-corner session on t16's sign-off parasitics, mean 485.6 ps).
+# This tightens the flow only; sign-off keeps the budget.
+set axi_input_hold_margin 100
 source [file join $::env(PSR_CONSTRAINTS) psr_top_interface.sdc]
