@@ -17,7 +17,7 @@ set axi_ports_clock clk
 # of the AXI register it times (u_axi_slave.read_addr[4] at 527.9 ps), and sign-off read
 # -37.5 ps on s_axi_araddr[4] in shift and capture where the flow's test sessions had
 # left at least +20.0 ps with the 50 ps: the two references were some 107 ps apart.
-# The margin is 100 ps: 37.5 ps more than t16 lacked, with 12.5 ps to spare. The top's
+# The margin is 100 ps, 12.5 ps more than the 87.5 ps that t16 would have needed. The top's
 # registers ran from 459.8 to 541.1 ps at SS in a one-corner session on t16's sign-off
 # parasitics (mean 485.6 ps), so a reference anywhere among them is within about 80 ps
 # of the AXI registers. This tightens the flow only; sign-off keeps the budget.
