@@ -16,10 +16,11 @@ set axi_ports_clock clk
 # (u_merge.g_link[2].u_fifo.store[3][33]) was clocked at 451.7 ps at SS, 76.2 ps ahead
 # of the AXI register it times (u_axi_slave.read_addr[4] at 527.9 ps), and sign-off read
 # -37.5 ps on s_axi_araddr[4] in shift and capture where the flow's test sessions had
-# left at least +20.0 ps with the 50 ps: the two references were some 107 ps apart.
-# The margin is 100 ps, 12.5 ps more than the 87.5 ps that t16 would have needed. The top's
-# registers ran from 459.8 to 541.1 ps at SS in a one-corner session on t16's sign-off
-# parasitics (mean 485.6 ps), so a reference anywhere among them is within about 80 ps
-# of the AXI registers. This tightens the flow only; sign-off keeps the budget.
+# left at least +20.0 ps with the 50 ps. A one-corner session on t16's global routes with
+# this file took u_trend.u_queue.store[0][17] as the reference (537.6 ps late arrival at
+# SS, register mean 515.6 ps), later than sign-off's, and the top's whole clock read
+# about 30 ps earlier on sign-off's parasitics (mean 485.6 ps). The margin is 100 ps,
+# 12.5 ps more than the 87.5 ps that t16 would have needed with its +20.0 ps.
+# This tightens the flow only; sign-off keeps the budget.
 set axi_input_hold_margin 100
 source [file join $::env(PSR_CONSTRAINTS) psr_top_interface.sdc]
