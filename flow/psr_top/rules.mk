@@ -64,7 +64,11 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.inputs $(STAMPS)/top_floorplan.don
 # global routes: hold at both corners at once in the hold view ("view"), then
 # setup and hold at SS, hold at FF, hold in the test modes at FF and at SS
 # ("test_fast", "test_slow"), and SS again (run t9: -66.7 ps after the fast
-# session's 108 buffers, -30.8 ps after the last). The last session on the global
+# session's 108 buffers, -30.8 ps after the last), then FF and SS once more. On run
+# t16 the FF session's 1,994 buffers took SS setup to -101.9 ps, the SS session
+# after it repaired that and nothing read FF again: sign-off found -13.3 ps of FF
+# hold at u_hist.g_channel[1]'s SRAM input wd_in[122], which a one-corner reading of
+# the stage's database shows too (-11.4 ps). The last session on the global
 # routes repairs slew and capacitance first (PSR_HOLD_LAST).
 PSR_TOP_HOLD = step=0; for session in $(2); do step=$$((step + 1)); \
 	  corners=$$(case $$session in (view) echo "slow fast";; (test_*) echo $${session\#test_};; (*) echo $$session;; esac); \
@@ -81,7 +85,7 @@ $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.inputs $(STAMPS)/top_place.done
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.inputs $(STAMPS)/top_cts.done
 	$(PSR_TOP_ORFS) do-5_1_grt
-	$(call PSR_TOP_HOLD,grt,view slow fast test_fast test_slow slow)
+	$(call PSR_TOP_HOLD,grt,view slow fast test_fast test_slow slow fast slow)
 	touch $@
 
 $(STAMPS)/top_route.done: $(STAMPS)/top_route.inputs $(STAMPS)/top_grt.done
