@@ -513,12 +513,23 @@ Partition pins
 
 The partition's budgets are one set for all four placements, taken from the
 worst one, and ``build/handoff/psr_channel_budgets_<mode>.csv`` gives them pin
-by pin. They follow the shares that the top used in flat timing of run t13
-with partition run c7, with room to spare (see the specification's Timing
-budgets): the top may take 640 ps of a link input and 620 ps of a sample
-input at max, and must deliver them no earlier than 10 ps before the mean
-arrival at min; the partition keeps 400 ps for its outputs at max and holds
-them until 60 ps after the mean at min.
+by pin. They follow the shares that the top used in flat timing of run t15
+with partition run c8, with room to spare (see the specification's Timing
+budgets), and partition run c10 is closed on them: the top may take 720 ps
+of a link or scan input and 650 ps of a sample input at max, and must deliver
+them no earlier than 10 ps before the mean arrival at min; the partition keeps
+400 ps for its link outputs and 350 ps for its scan outputs at max, and holds
+its outputs until 60 ps after the mean at min. Up to run c9 the link and scan
+inputs had 640 ps, the samples 620 ps and the scan outputs 600 ps.
+
+The top's flow is held to these budgets through a budget view of the
+partition at SS (``build/psr_channel/abstract/budget/psr_channel_ss.lib``):
+its setup and clock-to-output arcs also take the room that the partition has
+above its budgets at each edge, so the flow's boundary paths meet timing only
+within their budgets. Sign-off, flat timing and the hand-off read the plain
+view. The top's run t15 was built with the plain view only, and used the
+partition's room: 693.7 ps of ``u_ch1``'s ``cfg_wdata[0]`` where the budget
+was 640 ps and c9 has 53.9 ps of room at that edge.
 
 .. list-table:: Partition budgets (ns, from the mean ``clk`` arrival at the
    partition's registers)
@@ -531,22 +542,25 @@ them until 60 ps after the mean at min.
      - ``shift``, ``capture`` (min, max)
    * - ``smp_valid``, ``smp_data``
      - in
-     - -0.01, 0.62
-     - -0.01, 0.62
+     - -0.01, 0.65
+     - -0.01, 0.65
    * - ``rst_n``, ``sum_ready``, ``mark_in``, ``chan_id``, ``cfg_req``,
        ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``scan_in``
      - in
-     - -0.01, 0.64
-     - -0.01, 6.4
+     - -0.01, 0.72
+     - -0.01, 7.2
    * - ``scan_en``
      - in
      - -0.01, 0.2
      - -0.01, 2.0
-   * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``, ``cfg_rdata``,
-       ``scan_out``
+   * - ``sum_valid``, ``sum_data``, ``mark_out``, ``cfg_ack``, ``cfg_rdata``
      - out
      - -0.06, 0.6
      - -0.06, 6.0
+   * - ``scan_out``
+     - out
+     - -0.06, 0.65
+     - -0.06, 6.5
 
 Every data input of the partition also has a slew budget: at most 60 ps at
 every corner. The partition's timing view (``psr_channel_<corner>.lib``)
@@ -572,11 +586,9 @@ derate), for hold. Hold at the slow corner and setup at the fast corner on
 the partition's outputs are judged by flat timing. Run t13 was built and
 signed off with a fast view whose arcs still followed the latest path.
 
-Note that the sign-off configuration lists ``scan_en`` with the link inputs
-(0.6 and 6.0 ns), while the partition's SDC gives the outside only a fifth of
-the period, because the partition keeps the rest for its tree of scan flops
-and clock gates. The partition is timed with the SDC's figures, so those are
-the budget, and the CSV files show both.
+The outside gets only a fifth of the period on ``scan_en``, because the
+partition keeps the rest for its tree of scan flops and clock gates; the
+sign-off configuration and the SDC give the same figures.
 
 Flat margins at the four placements
 -----------------------------------
@@ -586,8 +598,10 @@ The margins below come from the budget table over both levels
 t15 with partition run c8 and sign-off's extraction. Each is the partition's
 budget less the share that the top uses at each placement, from the mean
 clock arrival at that placement's registers, worst over the group's pins, so
-a negative margin is a budget that the top breaks. Run c9, the partition of
-record, has the same budgets and has not been measured with a top.
+a negative margin is a budget that the top breaks. The table is against c8's
+budgets (640, 620 and 600 ps), which these figures broke; c10, the partition
+of record, is closed on the budgets above and has not been measured with a
+top.
 
 .. list-table:: Setup margin (ps), SS / FF
    :header-rows: 1
@@ -715,8 +729,8 @@ Three budgets are broken in ``func`` at SS while sign-off and flat timing
 of t15 are met, because c8 keeps room inside: ``cfg_wdata[0]`` of ``u_ch1``
 (the top uses 693.7 ps of 640), ``scan_in[3]`` of ``u_ch3`` (659.5 of 640) and
 ``scan_out[2]`` of ``u_ch3`` (617.7 of 600). The samples of ``u_ch0`` use their
-620 ps to within 0.05 ps. These budgets will be written again from these
-figures and the partition closed on them.
+620 ps to within 0.05 ps. The budgets are now written again from these
+figures (above), and partition run c10 is closed on them.
 
 Power
 =====
