@@ -94,6 +94,12 @@ if {$stage eq "grt" && [info exists ::env(PSR_HOLD_LAST)]} {
   # at 409.6 and 332.7 ps after detailed routing (1.5 to 1.6 times), over the
   # 320 ps limit. A margin of 40% asks for at most 192 ps here, which that
   # ratio takes to about 307 ps.
+  # These sessions load the database without the stages' dont-use list. In run t17 the
+  # slew passes below put an HB1xp67 at u_ch1/scan_in[0] (66.1 ps against its 60 ps) and
+  # then one more in each pass; the list keeps the repairs of this session to the
+  # buffers and sizes that the stages use. (The hold buffers of the earlier sessions
+  # are HB4xp67, which the list names too; that is left as it is.)
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(PSR_GRT_LAST_SLEW_MARGIN) -cap_margin $::env(PSR_ECO_CAP_MARGIN)
   report_corner "after slew repair"
 }
