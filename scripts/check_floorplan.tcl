@@ -344,7 +344,9 @@ if {[catch {
   # The next scan input on a chain (a flop's SI or a partition's scan_in) or a scan
   # output port, on the net itself or behind buffers and inverters. On routed
   # databases a flop's output also feeds repeaters of its functional loads, so the
-  # nearest one wins.
+  # nearest one wins. Up to 32 buffers deep: run t17's chain from scan_in[4] reaches
+  # u_ch1's scan_in[0] through 12 (eight HB1xp67 from slew passes that did not
+  # converge), and a limit of 8 read that chain as broken.
   proc scan_link {net} {
     set queue [list [list $net 0]]
     set seen [dict create]
@@ -364,7 +366,7 @@ if {[catch {
           return [list $inst $pin]
         }
       }
-      if {$depth >= 8} continue
+      if {$depth >= 32} continue
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
