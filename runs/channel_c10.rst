@@ -99,6 +99,24 @@ placement it made seven copies (``u_ring``'s 16 registers under the SRAMs,
 ``u_record``'s 48 under and 18 above them, and four gates' groups north of
 the SRAMs), and 11 registers got a buffer of their own, against 128.
 
-(Figures of c11 follow when its run ends.)
+``make channel-abstract`` from the tree stage at 6 threads, beside run t17.
+Its own clock report on the final database: register skew **73.0 ps** at SS
+(``u_align/data_pipe[664]`` to ``u_normalize/g_divider[3].remainder[17]`` at
+316.3 ps; c10 114.3 ps, c9 62.1 ps). The budget view took room on all 666
+edges, up to 207.3 ps. Sign-off (``-j 5``)::
+
+    fail hold/func/FF: -0.001573 ns (at least 0), scan_in[0] to u_link/sum_valid$_SDFF_PN0_/SI; 1 of 9544 endpoints miss, by 0.001573 ns in all
+
+the same in ``shift`` and ``capture``: ``SIGNOFF FAIL psr_channel: 26
+passed; failed: slack``. The ECO's own
+reading after its second round was -0.6 ps there; its hold repair reports
+"Unable to repair all hold checks within margin" on that endpoint, whose
+register is clocked 30 ps after the mean at FF, behind two hold buffers from
+the input. A third ECO round, run by hand, left -0.4 ps by its own reading;
+it was not signed off. The cause of the repair's refusal is not read yet.
+
+So c10 stays the partition of record (SIGNOFF PASS, register skew 114.3 ps,
+a listed miss), and the top's run t17 is built and signed off on its views;
+c11's databases are kept outside the build folder for the next run.
 
 .. _top_t15: top_t15.rst
