@@ -15,25 +15,25 @@ power and time the block.
 
 The views described here were built by ``make views`` from the final
 databases of runs c8 (partition, signed off) and t15 (top, not signed off),
-46 files listed in the manifest. The partition of record is now run c9, whose
-views have not been handed off yet. The block is not signed off. What is still open
-is listed at the end.
+46 files listed in the manifest. The runs of record are now c10 (partition)
+and t17 (top), which both pass sign-off; their views have not been handed off
+yet. What is still open is listed at the end.
 
 Pins
 ====
 
 Every top pin but the sample pins is on M4 on the west edge, with ``clk`` near
 the middle of it. Channels 2 and 3 take their samples on the north edge, each
-pin right above its partition's own sample pin, and channel 3's pins end at
-x = 251.856 um, west of the keep-out. Channels 0 and 1 take theirs on the south
+pin above its partition's own sample pin, and channel 3's pins end at
+x = 250.000 um, the plan's line west of the keep-out (the floorplan moves the
+group west by whole tracks to stay within it). Channels 0 and 1 take theirs on the south
 edge where rows are, since their partitions' sample pins face the middle
 channel: channel 0's pins lie in the west band just west of ``u_ch0``
-(x = 86.672 to 98.960 um) and channel 1's in the channel between ``u_ch0`` and
-``u_ch1`` (x = 218.960 to 225.104 um). All sample pins are on M7. The tables
+(x = 86.672 to 98.832 um) and channel 1's in the channel between ``u_ch0`` and
+``u_ch1`` (x = 218.960 to 225.040 um). All sample pins are on M7. The tables
 below are written by ``scripts/integration_pins.tcl`` (``PINS_ODB`` names the
-database) from the final databases of run c7 for the partition and of run t11
-for the top. Run t11 is not a run of record, but its pin plan is the flow's
-current one. The supply pins are described under Power.
+database) from the final databases of run c7 for the partition and of run t17
+for the top (the partition's pins have not moved since c7). The supply pins are described under Power.
 
 .. list-table:: psr_top pins (344 x 344 um, origin at the lower left corner)
    :header-rows: 1
@@ -122,57 +122,57 @@ current one. The supply pins are described under Power.
    * - ``s_axi_awaddr[11:0]``
      - west
      - M4
-     - y = 175.692 to 190.956
+     - y = 175.644 to 189.900
      - 12
    * - ``s_axi_awready``
      - west
      - M4
-     - y = 192.348
+     - y = 191.196
      - 1
    * - ``s_axi_awvalid``
      - west
      - M4
-     - y = 193.740
+     - y = 192.492
      - 1
    * - ``s_axi_wdata[31:0]``
      - west
      - M4
-     - y = 195.132 to 238.188
+     - y = 193.788 to 233.964
      - 32
    * - ``s_axi_wready``
      - west
      - M4
-     - y = 239.580
+     - y = 235.260
      - 1
    * - ``s_axi_wvalid``
      - west
      - M4
-     - y = 240.972
+     - y = 236.556
      - 1
    * - ``s_axi_bready``
      - west
      - M4
-     - y = 242.364
+     - y = 237.852
      - 1
    * - ``s_axi_bresp[1:0]``
      - west
      - M4
-     - y = 243.756 to 245.148
+     - y = 239.148 to 240.444
      - 2
    * - ``s_axi_bvalid``
      - west
      - M4
-     - y = 246.540
+     - y = 241.740
      - 1
    * - ``irq``
      - west
      - M4
-     - y = 247.932
+     - y = 243.036
      - 1
    * - ``axi_phase``
      - west
      - M4
-     - y = 249.324
+     - y = 244.332
      - 1
    * - ``smp0_data[95:0]``
      - south
@@ -207,12 +207,12 @@ current one. The supply pins are described under Power.
    * - ``smp3_valid``
      - north
      - M7
-     - x = 227.600
+     - x = 225.744
      - 1
    * - ``smp3_data[95:0]``
      - north
      - M7
-     - x = 227.856 to 251.856
+     - x = 226.000 to 250.000
      - 96
 
 The partition's pins are one plan for all four placements. Positions are in
@@ -919,16 +919,15 @@ What stays open
 The open items stand in ``signoff/pending`` with their figures, and the
 README gives the status. For the chip they mean:
 
-* Top slew at sign-off (run t15 with c8): one cell pin, ``wire11309/A``, at
-  363.0 ps against 320 ps, on a net that goes round the upper partitions on
-  M2 and M3. Setup and hold are met in every mode at SS and FF, and so is
-  flat timing over both levels.
-* Register skew over both levels is 107.0 ps at SS on t15 with c8, from c8's
-  own spread; run c9 alone reads 62.1 ps and has not been measured with a
-  top.
-* Three partition budgets are broken against flat timing on t15 (above,
-  under Flat margins); they are to be written again and the partition closed
-  on them.
+* Register skew over both levels is 118.4 ps at SS on the top's run t17 with
+  partition run c10 (89.1 ps at FF), from c10's own 114.3 ps: ``u_ring``'s
+  gated tree was centred over an SRAM. Partition run c11 splits each gate's
+  registers by side of the SRAMs (73.0 ps alone) but missed FF hold at
+  sign-off by 1.6 ps on one scan input, and no top is built on it.
+* One min-side partition budget is broken by 0.6 ps on t17 (``u_ch0``'s
+  ``sum_data[90]``, SS); flat hold is met.
+* The hand-off views in ``build/handoff/`` were last built from runs c8 and
+  t15; they are to be built again from c10 and t17.
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.

@@ -222,6 +222,26 @@ something is linked in the last column.
      - 0
      - 31,373
      - `channel_c9`_
+   * - c10
+     - channel
+     - budgets from t15's flat timing (720, 650, 650 ps), from synthesis, ECO in two rounds, whole sign-off run: SIGNOFF PASS; own register skew 114.3 ps
+     - +12.7
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 32,181
+     - `channel_c10`_
+   * - c11
+     - channel
+     - c10 from the tree stage, each gate's registers split by side of the SRAMs, whole sign-off run: FAIL (FF hold -1.6 ps on one scan input); own register skew 73.0 ps
+     - +17.3
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 31,579
+     - `channel_c10`_
    * - t14
      - top
      - t13's floorplan, c7 with the corrected fast view, held sample repeaters, whole sign-off run: OPEN (slack, electrical)
@@ -252,6 +272,16 @@ something is linked in the last column.
      - 0
      - 60,492
      - `top_t16`_
+   * - t17
+     - top
+     - from synthesis on c10's views, the partition's budget view in the flow, open edge strips obstructed, the plan's pin lines, t16's fixes; whole sign-off run: FAIL on levels only (no partition run in the build folder); levels passes alone with c10's run
+     - +7.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 61,023
+     - `top_t17`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -275,6 +305,8 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_c8: channel_c8.rst
 .. _channel_c9: channel_c9.rst
 .. _top_t16: top_t16.rst
+.. _channel_c10: channel_c10.rst
+.. _top_t17: top_t17.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst
