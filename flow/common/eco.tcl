@@ -119,3 +119,74 @@ proc eco_route { before drc_report } {
   }
   return $changed
 }
+
+# Hold misses that repair_timing leaves where its hold buffer costs more setup than the endpoint has.
+# The repair inserts one cell type, the slowest for its area (HB4xp67: about 52 ps at FF and over
+# 100 ps at SS), and inserts nothing where that would break setup. Run c11 ended its ECO at -0.6 ps
+# of FF hold on u_link/sum_valid's scan input with 71.6 ps of SS setup to spare: with setup
+# violations allowed, the repair put that buffer in and took SS setup to -64.8 ps. Such an endpoint
+# gets a small buffer (master_name) in front of it, one at a time, while its hold slack at
+# hold_corner is under the margin and every corner's setup slack stays at or above setup_margin; a
+# buffer that breaks setup is taken out again. Output ports are left to the port budgets.
+proc pad_hold_misses { hold_corner margin setup_margin master_name max_per_pin } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 9060 "No master $master_name for the hold pads."
+  }
+  set added 0
+  set left {}
+  # the endpoints' names first: the path ends lapse once the netlist changes
+  set names {}
+  foreach path [find_timing_paths -path_delay min -corner $hold_corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $iterm == "NULL" || $iterm eq "" } {
+      continue
+    }
+    for { set n 0 } { $n < $max_per_pin } { incr n } {
+      set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $hold_corner] 0] slack]
+      if { $hold >= $margin } {
+        break
+      }
+      set index 0
+      while { [$block findInst "psr_hold_pad_$index"] != "NULL" } {
+        incr index
+      }
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master "psr_hold_pad_$index"]
+      set inner [odb::dbNet_create $block "psr_hold_pad_net_$index"]
+      $iterm disconnect
+      $iterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      set location [[$iterm getInst] getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      set setup [get_property [lindex [find_timing_paths -through [get_pins psr_hold_pad_$index/Y] -path_delay max] 0] slack]
+      if { $setup < $setup_margin } {
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $inner
+        utl::info FLW 9061 [format "%s: a pad would leave %.1f ps of setup; hold stays %.1f ps" $name $setup $hold]
+        break
+      }
+      incr added
+    }
+    set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $hold_corner] 0] slack]
+    if { $hold < $margin } {
+      lappend left [format "%s %.1f" $name $hold]
+    }
+  }
+  global_connect
+  utl::info FLW 9062 "$added hold pads ($master_name) added; [llength $left] endpoints left under the $margin ps margin: [lrange $left 0 9]"
+  return $added
+}
