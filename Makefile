@@ -57,10 +57,11 @@ signoff-early-top: top-synth
 # one fails. Each stage reruns only when the content of its inputs changed. Each part is a make
 # of its own, so that the top's rules read the partition's views (flow/psr_top/sources.mk) once
 # they exist, not the stand-in that an empty build folder would give when the rules are read.
+# The partition's sign-off runs beside the top's flow, which took 2 h 21 min from synthesis on run t17.
 .PHONY: signoff signoff-channel signoff-top signoff-own
 KEEP_GOING = $(findstring k,$(firstword -$(MAKEFLAGS)))
 signoff:
-	status=0; for part in signoff-channel signoff-top signoff-own "-j2 views"; do \
+	status=0; for part in channel-abstract "-j2 signoff-channel top-final" signoff-top signoff-own "-j2 views"; do \
 	  $(MAKE) $$part || { status=1; [ -n "$(KEEP_GOING)" ] || exit 1; }; \
 	done; exit $$status
 
