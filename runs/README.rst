@@ -242,6 +242,16 @@ something is linked in the last column.
      - 0
      - 31,579
      - `channel_c10`_
+   * - c12
+     - channel
+     - c11 from the detailed route, the ECO with hold pads where the repair refuses; whole sign-off run: SIGNOFF PASS; own register skew 72.6 ps
+     - +3.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 31,594
+     - `channel_c12`_
    * - t14
      - top
      - t13's floorplan, c7 with the corrected fast view, held sample repeaters, whole sign-off run: OPEN (slack, electrical)
@@ -306,6 +316,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_c9: channel_c9.rst
 .. _top_t16: top_t16.rst
 .. _channel_c10: channel_c10.rst
+.. _channel_c12: channel_c12.rst
 .. _top_t17: top_t17.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst

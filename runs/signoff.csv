@@ -2,18 +2,18 @@ name,figure,value
 psr_channel,bench_gsps_per_channel,4
 psr_channel,bench_lanes,4
 psr_channel,bench_summaries_lost,0
-psr_channel,cell_area_um2,4425.1
+psr_channel,cell_area_um2,4387.98
 psr_channel,core_area_um2,13173.8
 psr_channel,die_area_um2,13689
 psr_channel,excepted_endpoints,0
 psr_channel,exceptions,1
-psr_channel,hold_slack_ns,0.001405
+psr_channel,hold_slack_ns,0.007322
 psr_channel,period_ns,1
-psr_channel,power_mw,19.5903
-psr_channel,setup_slack_ns,0.012683
+psr_channel,power_mw,19.6113
+psr_channel,setup_slack_ns,0.003753
 psr_channel,synth_cells,27024
-psr_channel,timed_endpoints,29121
-psr_channel,wire_length_um,153673
+psr_channel,timed_endpoints,29142
+psr_channel,wire_length_um,152436
 psr_top,bench_gsps_per_channel,4
 psr_top,bench_lanes,4
 psr_top,bench_summaries_lost,0

@@ -124,6 +124,23 @@ c10's run copied into ``build/signoff/psr_channel``, ``signoff run --only
 levels`` passed; a second whole run was started and stopped by the session's
 end.
 
+A third whole run, ``signoff run signoff/psr_top.toml -j 11 --record`` (the
+command of ``make signoff-top``, at commit fb71f8d, whose top flow and
+constraints are those of 3232379), in the same build folder with c10's
+sign-off run in ``build/signoff/psr_channel``::
+
+    SIGNOFF PASS psr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  ir           2 of 2 items passed, 2645 s
+    drop/VDD  1.4879 % (at most 2), 10.4 mV at u_ch1 (285.264, 58.462)
+    drop/VSS  1.4317 % (at most 2), 10 mV at u_ch1 (285.072, 58.448)
+    total     129.7 mW on the run test=workload, mode func, corner TT
+    levels    build/signoff/psr_channel/report.json says PASS
+
+Its slack, electrical and DRC figures equal the first run's (setup +7.4 ps,
+hold +7.0 ps). Power counts each partition with the 19.59 mW of its own run;
+``make measure-ir`` on the two reports: VDD 1.81% (top 1.49 + partition
+0.32), VSS 1.76% (1.43 + 0.33), at most 3%.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -142,7 +159,7 @@ end.
      - 0
    * - IR drop VDD / VSS
      - 1.48% / 1.43%
-     - 1.12% / 1.16% (partitions' power left out)
+     - 1.49% / 1.43% (third run; the first left the partitions' power out)
    * - cell area, wire
      - 9,472.7 um2, 557,034 um
      - 9,510.7 um2, 557,130 um
