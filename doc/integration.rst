@@ -13,11 +13,10 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-The views described here were built by ``make views`` from the final
-databases of runs c8 (partition, signed off) and t15 (top, not signed off),
-46 files listed in the manifest. The runs of record are now c10 (partition)
-and t17 (top), which both pass sign-off; their views have not been handed off
-yet. What is still open is listed at the end.
+The views described here were built by ``make views`` (manifest commit
+ae1c7d4, 46 files) from the final databases of the runs of record: c12 for
+the partition and t17 with c12's partition for the top, which both pass
+sign-off. What is still open is listed at the end.
 
 Pins
 ====
@@ -342,33 +341,33 @@ pins. The top's own registers hang on a separate branch from the root.
      - Figure
      - Source
    * - Partition ``clk`` pins (taps), late, on sign-off's parasitics
-     - 254.3 to 258.9 ps
-     - run t15, ``tap_spread.tcl``
+     - 242.0 to 245.9 ps (FF 154.7 to 158.2 ps)
+     - run t17 with c12, ``tap_spread.tcl``
    * - Spread of the four taps, SS and FF (limit 25 ps)
-     - 4.57 ps, 2.99 ps
-     - run t15, ``tap_spread.tcl``
+     - 3.94 ps, 3.48 ps
+     - run t17 with c12, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
-     - 240.4 ps (c8), 271.2 ps (c9)
-     - runs c8 and c9, written beside the views
+     - 260.2 ps
+     - run c12, written beside the views
    * - Top boundary flops against the partition port flops, late and early
        (limit 30 ps)
-     - SS 8.3 ps and 10.0 ps; FF 12.6 ps and 12.2 ps
-     - run t15 with c8, ``arrival_gap.tcl``
+     - SS 15.7 ps and 15.3 ps; FF 13.1 ps and 12.4 ps
+     - run t17 with c12, ``arrival_gap.tcl``
    * - Top registers, insertion and skew
-     - 528.0 ps, 56.6 ps
-     - run t15, ``clock_report.tcl``
+     - 540.1 ps, 55.4 ps
+     - run t17, ``clock_report.tcl``
    * - ``axi_clk`` registers, insertion (limit 700 ps)
-     - 481.1 ps
-     - run t15, ``clock_report.tcl``
+     - 515.6 ps
+     - run t17, ``clock_report.tcl``
    * - All registers of both levels, insertion and skew (limits 600 ps,
        100 ps)
-     - 576.4 ps, 107.0 ps (FF: 356.4 ps, 65.8 ps)
-     - run t15 with c8, flat
+     - 540.4 ps, 76.6 ps (FF: 348.8 ps, 61.0 ps)
+     - run t17 with c12, flat
 
-The port registers of every partition therefore see ``clk`` about 500 ps
-after the top's pin at SS (498 ps, mean of the late arrivals on run t15,
-``arrival_gap.tcl``) and 312 ps at FF, and the port budgets below count from
-such mean arrivals. The Liberty views
+The port registers of every partition therefore see ``clk`` about 505 ps
+after the top's pin at SS (505.5 ps, mean of the late arrivals on t17 with
+c12, ``arrival_gap.tcl``) and 319 ps at FF, and the port budgets below count
+from such mean arrivals. The Liberty views
 carry each level's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
 
@@ -515,7 +514,7 @@ The partition's budgets are one set for all four placements, taken from the
 worst one, and ``build/handoff/psr_channel_budgets_<mode>.csv`` gives them pin
 by pin. They follow the shares that the top used in flat timing of run t15
 with partition run c8, with room to spare (see the specification's Timing
-budgets), and partition run c10 is closed on them: the top may take 720 ps
+budgets), and partition runs c10 and c12 are closed on them: the top may take 720 ps
 of a link or scan input and 650 ps of a sample input at max, and must deliver
 them no earlier than 10 ps before the mean arrival at min; the partition keeps
 400 ps for its link outputs and 350 ps for its scan outputs at max, and holds
@@ -595,142 +594,29 @@ Flat margins at the four placements
 
 The margins below come from the budget table over both levels
 (``scripts/budget_margins.tcl``, ``make measure-budgets``) on the top's run
-t15 with partition run c8 and sign-off's extraction. Each is the partition's
-budget less the share that the top uses at each placement, from the mean
-clock arrival at that placement's registers, worst over the group's pins, so
-a negative margin is a budget that the top breaks. The table is against c8's
-budgets (640, 620 and 600 ps), which these figures broke; c10, the partition
-of record, is closed on the budgets above and has not been measured with a
-top.
+t17 with partition run c12 and the extraction of t17's sign-off; the tables
+are written by ``scripts/budget_table.py`` from that table. Each is the
+partition's budget less the share that the top uses at each placement, from
+the mean clock arrival at that placement's registers, worst over the group's
+pins, so a negative margin is a budget that the top breaks. In the test modes
+the clock period is 10 ns and the link and scan budgets scale with it; the
+sample budget is 650 ps in every mode.
 
-.. list-table:: Setup margin (ps), SS / FF
-   :header-rows: 1
-   :widths: 30 16 12 10 10 10 10
+.. include:: integration_budgets.rst
 
-   * - Port group
-     - Mode
-     - Budget max (ns)
-     - ``u_ch0``
-     - ``u_ch1``
-     - ``u_ch2``
-     - ``u_ch3``
-   * - samples in
-     - ``func``
-     - 0.62
-     - -0.0 / 56.1
-     - 7.8 / 54.2
-     - 40.9 / 95.1
-     - 37.7 / 93.0
-   * - link inputs
-     - ``func``
-     - 0.64
-     - 99.6 / 299.8
-     - -53.7 / 187.1
-     - 174.1 / 323.7
-     - 76.4 / 294.3
-   * - ``scan_in``
-     - ``func``
-     - 0.64
-     - 220.4 / 304.6
-     - 40.8 / 174.3
-     - 101.6 / 224.7
-     - -19.5 / 129.2
-   * - link outputs
-     - ``func``
-     - 0.6
-     - 417.7 / 517.5
-     - 326.3 / 438.3
-     - 411.4 / 515.1
-     - 402.3 / 495.5
-   * - ``scan_out``
-     - ``func``
-     - 0.6
-     - 261.4 / 291.2
-     - 173.4 / 217.7
-     - 176.3 / 221.1
-     - -17.7 / 90.2
-   * - ``scan_en``
-     - ``shift``, ``capture``
-     - 2.0
-     - 1249.5 / 1548.7
-     - 1004.6 / 1390.0
-     - 210.8 / 967.9
-     - 472.4 / 1066.9
-   * - link inputs, ``scan_in``
-     - ``shift``, ``capture``
-     - 6.4
-     - 1180.4 / 1264.6
-     - 1000.8 / 1134.3
-     - 1061.6 / 1184.7
-     - 940.5 / 1089.2
-   * - link outputs, ``scan_out``
-     - ``shift``, ``capture``
-     - 6.0
-     - 858.6 / 889.2
-     - 770.6 / 815.7
-     - 773.4 / 819.1
-     - 579.4 / 688.2
+Every setup-side budget holds, the closest being the samples of ``u_ch1``
+(33.6 ps at SS). On the hold side one budget breaks: ``u_ch0``'s
+``sum_data[90]`` needs the partition to hold it 66.2 ps after the mean
+arrival at SS in ``func`` and ``capture``, 6.2 ps more than the -60 ps budget
+gives (with c10 it was 60.6 ps). Flat hold is met, since the partition holds
+its outputs longer than its budget asks (sign-off: at least 71.2 ps at SS),
+but the top's flow does not hold itself to the min side of the budgets: its
+budget view changes only the setup and clock-to-output arcs at max.
 
-.. list-table:: Hold margin (ps), SS / FF
-   :header-rows: 1
-   :widths: 30 16 12 10 10 10 10
-
-   * - Port group
-     - Mode
-     - Budget min (ns)
-     - ``u_ch0``
-     - ``u_ch1``
-     - ``u_ch2``
-     - ``u_ch3``
-   * - samples in
-     - all
-     - -0.01
-     - 48.9 / 39.4
-     - 52.6 / 42.7
-     - 48.6 / 36.0
-     - 51.3 / 38.2
-   * - link inputs
-     - all
-     - -0.01
-     - 79.6 / 46.3
-     - 83.7 / 57.4
-     - 43.3 / 29.4
-     - 80.9 / 60.3
-   * - ``scan_in``
-     - all
-     - -0.01
-     - 125.5 / 76.3
-     - 208.2 / 127.9
-     - 164.7 / 106.9
-     - 281.2 / 187.9
-   * - link outputs
-     - all
-     - -0.06
-     - 22.2 / 28.6
-     - 18.2 / 13.6
-     - 34.5 / 34.6
-     - 20.0 / 12.1
-   * - ``scan_out``
-     - all
-     - -0.06
-     - 199.8 / 152.4
-     - 273.0 / 201.1
-     - 267.0 / 203.2
-     - 403.7 / 276.1
-   * - ``scan_en``
-     - ``shift``, ``capture``
-     - -0.01
-     - 545.0 / 331.8
-     - 761.9 / 458.5
-     - 1356.0 / 796.9
-     - 1189.0 / 714.8
-
-Three budgets are broken in ``func`` at SS while sign-off and flat timing
-of t15 are met, because c8 keeps room inside: ``cfg_wdata[0]`` of ``u_ch1``
-(the top uses 693.7 ps of 640), ``scan_in[3]`` of ``u_ch3`` (659.5 of 640) and
-``scan_out[2]`` of ``u_ch3`` (617.7 of 600). The samples of ``u_ch0`` use their
-620 ps to within 0.05 ps. The budgets are now written again from these
-figures (above), and partition run c10 is closed on them.
+On t15 with c8, three setup-side budgets broke in ``func`` at SS
+(``cfg_wdata[0]`` of ``u_ch1``: 693.7 ps of 640; ``scan_in[3]`` of ``u_ch3``:
+659.5 of 640; ``scan_out[2]`` of ``u_ch3``: 617.7 of 600), and the budgets
+were written again from those figures to the ones above.
 
 Power
 =====
@@ -919,15 +805,12 @@ What stays open
 The open items stand in ``signoff/pending`` with their figures, and the
 README gives the status. For the chip they mean:
 
-* Register skew over both levels is 118.4 ps at SS on the top's run t17 with
-  partition run c10 (89.1 ps at FF), from c10's own 114.3 ps: ``u_ring``'s
-  gated tree was centred over an SRAM. Partition run c11 splits each gate's
-  registers by side of the SRAMs (73.0 ps alone) but missed FF hold at
-  sign-off by 1.6 ps on one scan input, and no top is built on it.
-* One min-side partition budget is broken by 0.6 ps on t17 (``u_ch0``'s
-  ``sum_data[90]``, SS); flat hold is met.
-* The hand-off views in ``build/handoff/`` were last built from runs c8 and
-  t15; they are to be built again from c10 and t17.
+* One min-side partition budget is broken by 6.2 ps on t17 with c12
+  (``u_ch0``'s ``sum_data[90]``, SS); flat hold is met, since the partition
+  holds its outputs longer than the budget asks.
+* The top that the flow builds on c12 (run t18) has one register clock pin
+  at 63.8 ps of slew at TT against 60 ps, 98 um from its leaf buffer; the
+  layout handed off is t17's, whose clock pins meet the limit.
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.

@@ -1112,6 +1112,41 @@ of the registers that drive their inputs, since the fakeram inputs need about
    * - top boundary flops against partition port flops (mean arrival)
      - 30 ps
 
+Measured on the top's run t17 with partition run c12 (the signed-off pair),
+by the project's clock scripts on sign-off's extraction:
+
+.. list-table:: Clock figures measured
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - SS
+     - FF
+   * - ``clk`` pin to partition taps (late)
+     - 242.0 to 245.9 ps
+     - 154.7 to 158.2 ps
+   * - tap spread (late / early)
+     - 3.94 / 3.59 ps
+     - 3.48 / 3.03 ps
+   * - tap to the partition's port registers (mean, c12)
+     - 260.2 ps
+     -
+   * - the partition's registers from its ``clk`` pin (c12)
+     - 243.5 to 316.0 ps, skew 72.6 ps
+     -
+   * - the top's own registers: plan target and insertion
+     - 531.7 ps, 540.1 ps (skew 55.4 ps)
+     -
+   * - all ``clk`` registers of both levels: insertion and skew
+     - 540.4 ps, 76.6 ps
+     - 348.8 ps, 61.0 ps
+   * - ``axi_clk`` registers: insertion
+     - 515.6 ps
+     - 307.4 ps
+   * - top boundary flops against partition port flops (late / early)
+     - 15.7 / 15.3 ps
+     - 13.1 / 12.4 ps
+
 Power
 =====
 

@@ -292,6 +292,26 @@ something is linked in the last column.
      - 0
      - 61,023
      - `top_t17`_
+   * - t17/c12
+     - top
+     - t17's layout with partition c12, GDS merged again; whole sign-off run: SIGNOFF PASS
+     - +7.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 61,023
+     - `top_t17`_
+   * - t18
+     - top
+     - from placement on c12's views by make alone; whole sign-off run: FAIL on clocks only (one register clock pin 63.8 ps at TT, 98 um from its leaf)
+     - +12.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 61,071
+     - `top_t18`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -318,6 +338,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_c10: channel_c10.rst
 .. _channel_c12: channel_c12.rst
 .. _top_t17: top_t17.rst
+.. _top_t18: top_t18.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst

@@ -22,10 +22,10 @@ psr_top,core_area_um2,117580
 psr_top,die_area_um2,118336
 psr_top,excepted_endpoints,12
 psr_top,exceptions,8
-psr_top,hold_slack_ns,0.006957
+psr_top,hold_slack_ns,0.003104
 psr_top,max_delays_ns,0.5
 psr_top,period_ns,1
-psr_top,power_mw,129.665
+psr_top,power_mw,129.751
 psr_top,setup_slack_ns,0.007421
 psr_top,sustained_rate,1
 psr_top,synth_cells,47048

@@ -272,5 +272,84 @@ Weak points
 * Eight HB1xp67 buffers in series stand on ``scan_in[4]``'s way to
   ``u_ch1/scan_in[0]``; they meet timing and were not removed.
 
+With partition c12
+------------------
+
+Partition run c12 (`channel_c12`_) keeps c10's floorplan and pins (its
+abstract LEF is byte for byte c10's) and differs from the tree stage on, so
+t17's layout was taken with c12's partition in the same build folder: c12's
+databases, views and sign-off run copied in, and the top's final stage run
+again by its ORFS command (``do-finish do-gds``) outside make, to merge c12's
+GDS into the top's; a first sign-off without that step failed LVS
+("psr_channel is not drawn as in its library") and was stopped. The top's
+layout, netlist and routes are t17's; its stamps now disagree with the
+partition's views, so make would build the top again (that build is run
+`top_t18`_).
+
+Own scripts before sign-off, on t17's sign-off extraction and c12's final
+database (``make -k -j2 measure-flat measure-clocks-flat measure-budgets``,
+then ``measure-taps measure-arrival-gap``, ``make scan-shift
+SCAN_LEVEL=psr_top``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - t17 with c10
+     - t17 with c12
+   * - flat ``func`` SS setup, FF hold
+     - +7.4 ps, +3.6 ps
+     - +7.4 ps, +1.8 ps
+   * - flat, every mode at SS and FF
+     - met
+     - met (``shift`` FF hold +4.1 ps, SS +31.8 ps)
+   * - register skew over both levels, SS / FF
+     - **118.4** / 89.1 ps
+     - 76.6 / 61.0 ps
+   * - insertion over both levels, SS
+     - 579.8 ps
+     - 540.4 ps
+   * - tap spread, SS / FF
+     - 3.9 / 3.5 ps
+     - 3.94 / 3.48 ps
+   * - boundary-flop gap, SS / FF
+     - 13.3 / 9.96 ps
+     - 15.7 / 13.1 ps
+   * - budgets, max side (worst)
+     - +34.4 ps
+     - +33.6 ps (samples of ``u_ch1``)
+   * - budgets, min side (worst)
+     - -0.6 ps
+     - **-6.2 ps** (``u_ch0`` ``sum_data[90]``, SS)
+   * - scan shift, 20 chains (Verilator)
+     - pass, 143 s
+     - pass, 5,548 shift cycles, 202 s
+
+The flat FF hold of +1.8 ps is at ``u_hist.g_channel[2]``'s queue scan
+input, fed from a partition's scan output. The min-side budget is the one
+port that needs the partition to hold ``sum_data[90]`` longer than the -60 ps
+budget gives; it is listed open.
+
+Sign-off with c12: ``signoff run signoff/psr_top.toml -j 13 --record`` (the
+command of ``make signoff-top``, sign-off 1.6d) at commit ae1c7d4, with c12's
+sign-off run in ``build/signoff/psr_channel``::
+
+    SIGNOFF PASS psr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    setup/func/SS   0.007421 ns (at least 0), u_hist.g_channel[1].u_channel.data_addr[3]$_DFF_P_/QN to u_hist.g_channel[1].u_channel.ram_wdata[93]$_SDFFCE_PN0P_/D
+    hold/func/FF    0.003104 ns (at least 0), u_ch0/sum_data[90] to u_merge.link_entry[0][38]$_DFF_P_/D
+    hold/shift/SS   0.021809 ns (at least 0), s_axi_araddr[9] to u_axi_slave.read_addr[9]$_DFFE_PP_/D
+    slew/func/TT    39.017 ps (at most 60), u_merge.g_link[3].u_fifo.store[4][73]$_DFFE_PP_/CLK; 0 of 10954 pins over
+    drop/VDD        1.4894 % (at most 2), 10.4 mV at u_ch1 (285.264, 58.462)
+    drop/VSS        1.4333 % (at most 2), 10 mV at u_ch1 (285.072, 58.448)
+
+``make measure-ir`` on the two reports: VDD 1.79% (top 1.49 + partition
+0.30), VSS 1.73% (1.43 + 0.29). The worst FF hold is on the same pin that
+breaks its min-side budget (``u_ch0``'s ``sum_data[90]``); with c10 the
+worst FF hold of the same layout was +7.0 ps. ``make -j2 views`` then built the 46 hand-off files from this pair
+(manifest commit ae1c7d4).
+
 .. _channel_c10: channel_c10.rst
 .. _top_t16: top_t16.rst
+.. _channel_c12: channel_c12.rst
+.. _top_t18: top_t18.rst
