@@ -653,12 +653,12 @@ since their drops add.
      - Measured
    * - ``psr_channel``
      - 1%
-     - 0.32% (VDD) and 0.31% (VSS) (run c9, sign-off); c8 0.27% and 0.29%
+     - 0.30% (VDD) and 0.29% (VSS) (run c12, sign-off); c9 0.32% and 0.31%
    * - ``psr_top``
      - 2%
-     - VDD 1.48%, VSS 1.42% (run t15, sign-off, grid G12 with five feed
-       points a pad); run t7's grid read 4.31% and 4.94%. With c8's share,
-       1.74% and 1.72% against 3% (``ir_budget.py``)
+     - VDD 1.49%, VSS 1.43% (run t17 with c12, sign-off, grid G12 with five
+       feed points a pad); run t7's grid read 4.31% and 4.94%. With c12's
+       share, 1.79% and 1.73% against 3% (``ir_budget.py``)
 
 Keep-out
 ========
