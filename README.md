@@ -14,7 +14,7 @@ RTL frozen, with one change after freeze (the percentile unit registers each bin
 - The top `psr_top`: run of record **t17 with c12** ([runs/top_t17.rst](runs/top_t17.rst)): t17's layout (built at 7737d76 on c10's views, the global route stage's sessions completed by hand to what cb54cc8 and c93b297 give) with c12's partition, its GDS merged again by the final stage. c12's abstract LEF is byte for byte c10's and its port registers sit 3.5 ps earlier. Its whole `signoff` run at ae1c7d4 with c12's run in the build folder gives **SIGNOFF PASS** (setup +7.4 ps at SS, hold +3.1 ps at FF, +21.8 ps in the test modes at SS). With c10 the same layout gave SIGNOFF PASS (third whole run, at fb71f8d).
 - Run t18 ([runs/top_t18.rst](runs/top_t18.rst)) is the top that `make top-final` built on c12 in the same build folder with no hand step (at 35ce214): **SIGNOFF FAIL on clocks only** (one register clock pin at 63.8 ps against 60 ps at TT, 98 um from its leaf buffer); setup +12.8 ps, hold +7.2 ps, flat register skew 75.0 ps (SS) and 59.4 ps (FF).
 
-Figures below name their run: run c12 as above, measured at 35ce214; t17 with c12 measured at ae1c7d4 and later; t18 at ae1c7d4; run c10 from synthesis at da2e8ca; run t16 at 9473560 (flow cfc40db) with c9; run t15 by 39a6ec0 with c8; the function figures are from commit c2256fb.
+Figures below name their run: run c12 as above, measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d (flat timing, skew, budgets, on its sign-off extraction of the same layout) and ae1c7d4 (taps, gap, scan, IR sum); t18 signed off and measured at ae1c7d4; run c10 from synthesis at da2e8ca; run t16 at 9473560 (flow cfc40db) with c9; run t15 by 39a6ec0 with c8; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
