@@ -37,6 +37,29 @@ foreach port [concat $slew_inputs [channel_model_outputs]] {
   }
 }
 close $stream
+
+# Hold required time at each output edge against the partition's own min budgets: the earliest
+# time, from the clk pin, at which the partition promises to change the output (the mean register
+# arrival, the hold uncertainty and the budget). The model session floors the min view's
+# clock-to-output arcs at it (psr_channel_model.tcl), so that the top's hold repair is held to
+# the budget and not to the partition's own, later, outputs.
+set stream [open $folder/raw/psr_channel_${corner}_budget_hold.txt w]
+foreach port [channel_model_outputs] {
+  set name [get_name $port]
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      continue
+    }
+    set required [sta::time_sta_ui [[lindex $ends 0] data_required_time]]
+    if {abs($required) > 1e9} {
+      close $stream
+      utl::error FLW 9058 "output $name ($edge) has no hold requirement against a min budget"
+    }
+    puts $stream [format "%s %s %.3f" $name $edge $required]
+  }
+}
+close $stream
 set_input_transition 0 $slew_inputs
 write_timing_model -scene $corner $folder/raw/psr_channel_${corner}_hold.lib
 if { [info exists ::env(PSR_ABSTRACT_LEF)] } {

@@ -26,6 +26,16 @@
 # room inside (run t15: 693.7 ps of a 640 ps link input budget while flat timing was met). With
 # this view a boundary path meets timing in the flow only within its budget; sign-off and flat
 # timing keep the plain view and the netlist.
+#
+# At the corners in channel_model_min_corners a third view, min/, is read by the top's repair
+# sessions for min (hold) analysis only: its clock-to-output arcs follow the earliest path with
+# the early derate, floored at each output edge's hold requirement against the partition's own
+# min budget (the abstract session's required time). The view's one table serves max and min, so
+# the slow and budget views, which follow the latest path, give the top's hold repair at SS
+# outputs that change some 110 ps too late: on run t17 with c12 the top needed u_ch0's sum_data[90]
+# held 66.2 ps after the mean where the budget gives 60 (flat hold was met only because the
+# partition holds it 71.2 ps). With the min view the top's hold repair sees each output change
+# at the budget, or earlier where the partition's own path is earlier.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PSR_ROOT)/scripts/psr_channel_model_common.tcl
@@ -173,7 +183,33 @@ if {$budget_view} {
     utl::error FLW 9054 "$slack_file gives no budget slack"
   }
 }
+# Floor of each output edge for the min view: the hold required time against the partition's min
+# budget, from the abstract session
+set min_view [expr {$corner in $channel_model_min_corners}]
+set min_floor {}
+if {$min_view} {
+  set floor_file $folder/raw/psr_channel_${corner}_budget_hold.txt
+  if {![file exists $floor_file]} {
+    utl::error FLW 9063 "no output hold requirement file $floor_file from the abstract session"
+  }
+  set stream [open $floor_file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {![regexp {^(\S+) (rise|fall) (-?[0-9.]+)$} $line -> name edge required]} {
+      close $stream
+      utl::error FLW 9064 "unparsed hold requirement line '$line' in $floor_file"
+    }
+    dict set min_floor $name,$edge,arrival $required
+  }
+  close $stream
+  if {![dict size $min_floor]} {
+    utl::error FLW 9065 "$floor_file gives no hold requirement"
+  }
+}
 set input_names [lmap port $inputs { get_name $port }]
+set min_out {}
+set min_used {}
+set min_floored 0
+set min_entries 0
 set out {}
 set budget_out {}
 set budget_used {}
@@ -196,9 +232,11 @@ foreach setup_line $setup_lines hold_line $hold_lines {
     }
     lappend out $setup_line
     lappend budget_out $setup_line
+    lappend min_out $setup_line
     if {[regexp {^(\s*)direction\s*:\s*input\s*;} $setup_line -> indent] && $pin in $input_names} {
       lappend out "${indent}max_transition : $channel_model_input_slew_limit;"
       lappend budget_out "${indent}max_transition : $channel_model_input_slew_limit;"
+      lappend min_out "${indent}max_transition : $channel_model_input_slew_limit;"
       incr limits
     }
     continue
@@ -221,6 +259,7 @@ foreach setup_line $setup_lines hold_line $hold_lines {
   if {$key eq ""} {
     lappend out $setup_line
     lappend budget_out $setup_line
+    lappend min_out $setup_line
     continue
   }
   if {![dict exists $margin $key]} {
@@ -232,6 +271,31 @@ foreach setup_line $setup_lines hold_line $hold_lines {
   set add [dict get $margin $key]
   set values [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $add}] }]
   lappend out "${indent}values(\"[join $values ,]\");"
+  if {$min_view} {
+    if {[lindex [split $key ,] 2] eq "arrival"} {
+      # the earliest path with the early derate, floored at the edge's hold requirement
+      if {![dict exists $min_floor $key]} {
+        utl::error FLW 9066 "output $pin ([lindex [split $key ,] 1]) has a clock-to-output arc but no hold requirement"
+      }
+      lassign [split $key ,] name edge
+      set early_add [expr {[dict get $derated $name,$edge,early] - [dict get $plain $key]}]
+      set floor [dict get $min_floor $key]
+      set min_values {}
+      foreach number [split $numbers ,] {
+        set value [expr {[string trim $number] + $early_add}]
+        incr min_entries
+        if {$value > $floor} {
+          set value $floor
+          incr min_floored
+        }
+        lappend min_values [format %.5f $value]
+      }
+      lappend min_out "${indent}values(\"[join $min_values ,]\");"
+      dict incr min_used $key
+    } else {
+      lappend min_out "${indent}values(\"[join $values ,]\");"
+    }
+  }
   dict incr used $key
   set room 0.0
   if {$budget_view && [dict exists $budget_room $key]} {
@@ -269,6 +333,19 @@ if {$budget_view} {
   }
   utl::info FLW 9056 [format "flow view budget/psr_channel_%s.lib: %d of %d edges take room above the budgets, up to %.2f ps (%s)" \
     $corner $total [dict size $budget_room] [dict get $budget_room $widest] $widest]
+}
+
+if {$min_view} {
+  # every output edge with a hold requirement must have met its clock-to-output arc
+  if {[dict size $min_used] != [dict size $min_floor]} {
+    utl::error FLW 9067 "the min view met arcs for [dict size $min_used] of [dict size $min_floor] output hold requirements"
+  }
+  file mkdir $folder/min
+  set stream [open $folder/min/psr_channel_$corner.lib w]
+  puts -nonewline $stream [join $min_out "\n"]
+  close $stream
+  utl::info FLW 9068 [format "min view min/psr_channel_%s.lib: %d of %d clock-to-output entries floored at the outputs' hold requirements" \
+    $corner $min_floored $min_entries]
 }
 
 # summary: the largest change made to each kind of arc

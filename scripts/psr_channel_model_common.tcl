@@ -16,6 +16,11 @@ set channel_model_output_path {ss latest tt latest ff earliest}
 # arcs there would make the top's hold repair optimistic.
 set channel_model_budget_corners {ss}
 
+# Corners at which the model session also writes the top's min view (min/), whose clock-to-output
+# arcs are the earliest path floored at the outputs' hold requirements against the min budgets, for
+# the top's hold repair (psr_channel_model.tcl).
+set channel_model_min_corners {ss ff}
+
 # Data inputs: every input port but the clock and the supplies.
 proc channel_model_slew_inputs {} {
   set inputs {}

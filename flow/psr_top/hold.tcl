@@ -30,6 +30,36 @@
 # PSR_HOLD_STAGE is cts (4_cts.odb, placement parasitics) or grt (5_1_grt.odb,
 # the stage's global routes, then an incremental route of what moved).
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The partition's min views (scripts/psr_channel_model.tcl) serve each corner's min
+# analysis: their clock-to-output arcs give the earliest change that the partition's
+# min budgets allow, where the views the stages read give one table for max and min
+# (at SS the latest path, some 110 ps later). OpenSTA takes a -min library into a
+# corner only when it is read before the design is linked, so this session loads the
+# design itself, as load_design does, with the min views read between the libraries
+# and the database.
+proc load_with_min_views {design_file sdc_file} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  foreach corner $::env(CORNERS) {
+    set view $::env(PSR_CHANNEL_MIN_[string toupper $corner]_LIB)
+    if {![file exists $view]} {
+      utl::error FLW 895 "no partition min view for the $corner corner: $view"
+    }
+    log_cmd read_liberty -corner $corner -min $view
+  }
+  log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/$design_file
+  log_cmd read_sdc $::env(RESULTS_DIR)/$sdc_file
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    log_cmd source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    log_cmd source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+}
+
 set stage $::env(PSR_HOLD_STAGE)
 set database [expr {$stage eq "cts" ? "4_cts" : "5_1_grt"}]
 set corners $::env(CORNERS)
@@ -37,15 +67,15 @@ set hold_view [expr {[llength $corners] > 1}]
 set test_view [expr {[info exists ::env(PSR_HOLD_MODE)] && $::env(PSR_HOLD_MODE) eq "test"}]
 if {$test_view} {
   close [open $::env(RESULTS_DIR)/hold_view_empty.sdc w]
-  load_design $database.odb hold_view_empty.sdc
+  load_with_min_views $database.odb hold_view_empty.sdc
 } elseif {$hold_view} {
   # The stage's SDC holds axi_clk, and OpenSTA cannot delete a generated clock
   # once port delays refer to it, so the session starts from no constraints.
   set ::env(PSR_HOLD_VIEW) 1
   close [open $::env(RESULTS_DIR)/hold_view_empty.sdc w]
-  load_design $database.odb hold_view_empty.sdc
+  load_with_min_views $database.odb hold_view_empty.sdc
 } else {
-  load_design $database.odb $database.sdc
+  load_with_min_views $database.odb $database.sdc
 }
 set corner [join $corners " and "]
 
@@ -57,6 +87,16 @@ if {$test_view} {
 }
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
+
+# The min views' clock-to-output arcs are the budget's bound, not a delay, so the
+# constraints' early derate (0.95) is taken off them here; on the plain views that
+# sign-off reads it stays. Without this the repair would hold the top some 14 ps
+# inside the budget at SS.
+set partitions [get_cells -quiet -filter "ref_name == psr_channel" *]
+if {![llength $partitions]} {
+  utl::error FLW 896 "no psr_channel instance found for the min views' derate"
+}
+set_timing_derate -early -cell_delay 1.0 $partitions
 
 # On global routes the session times the stage's own routes, which the database
 # keeps as guides: estimate_parasitics reads them, and the incremental route

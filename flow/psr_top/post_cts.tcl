@@ -294,6 +294,65 @@ foreach corner {slow fast} {
 source [file join $::env(PSR_ROOT) flow common dft.tcl]
 buffer_scan_outputs scan_out BUFx2_ASAP7_75t_L
 
+# registers far from their leaf buffer
+# The stock builder clusters registers by count, and in the sparse rows beside the
+# SRAMs a leaf may gather registers from far apart: on run t18 it hung
+# u_trend.accumulator[181] 98.7 um from clkbuf_leaf_141_clk_regs, whose other loads
+# sat within 40 um, and sign-off read 63.8 ps of slew at its clock pin at TT against
+# 60 ps (18 registers of t18 stood beyond 40 um, 22 beyond 30 um). Each register
+# further than the reach from the cell that drives its clock gets a buffer of its
+# own beside it, so the long wire ends on a buffer input, whose slew sign-off does not
+# limit, and the register sees a short wire. The partition does the same
+# (flow/common/tree.tcl, 20 um). The top's reach is 30 um: the buffer adds some 15 ps
+# to a register's clock at SS, which the repairs after this stage see, and a shorter
+# reach would buffer 162 registers of t18 to gain nothing at the slew limit. The tree's
+# nets and cells are dont_touch, so the mark is lifted around each edit.
+proc buffer_far_registers {reach master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 892 "no master $master_name for the far clock pins" }
+  set limit [ord::microns_to_dbu $reach]
+  set count 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] dx dy
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $limit} continue
+    while {[$block findInst clock_near_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master clock_near_$index]
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set output [odb::dbNet_create $block clock_near_${index}_net]
+    $output setSigType CLOCK
+    set held {}
+    foreach object [list $net $inst] {
+      if {[$object isDoNotTouch]} { lappend held $object }
+    }
+    foreach object $held { $object setDoNotTouch 0 }
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $clock_pin connect $output
+    foreach object $held { $object setDoNotTouch 1 }
+    $buffer setLocation [expr {$x - [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells clock_near_$index]
+    utl::info FLW 893 [format "%s/CLK %.1f um from %s: buffer %s beside it" [$inst getName] \
+      [ord::dbu_to_microns $distance] [$driver getName] [$buffer getName]]
+    incr count
+  }
+  utl::info FLW 894 [format "%d registers beyond %.0f um from their clock driver got a buffer of their own" $count $reach]
+  return $count
+}
+buffer_far_registers 30.0 BUFx4f_ASAP7_75t_L
+
 # Setup and hold are repaired in sessions of one corner each after this stage
 # (flow/psr_top/hold.tcl), since with both corners loaded axi_clk's latency up
 # to its gate takes one corner's delays at both. A repair in this session also

@@ -31,9 +31,10 @@ TOP_PLACE_IN = flow/psr_top/place_repair.tcl flow/psr_top/scan.tcl scripts/psr_t
   $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB)
 TOP_CTS_IN = flow/psr_top/pre_cts.tcl flow/psr_top/post_cts.tcl scripts/psr_top_htree.tcl \
   flow/psr_top/clock_plan.tcl flow/psr_top/hold.tcl scripts/psr_top_scan.tcl flow/psr_top/config.mk \
-  $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION)
+  $(PSR_CHANNEL_SLOW_LIB) $(PSR_CHANNEL_FAST_LIB) $(PSR_CHANNEL_INSERTION) \
+  $(PSR_CHANNEL_MIN_SLOW_LIB) $(PSR_CHANNEL_MIN_FAST_LIB)
 TOP_GRT_IN = flow/psr_top/route_layers.tcl flow/psr_top/route_timing.tcl flow/psr_top/hold.tcl \
-  flow/psr_top/hold_test.sdc
+  flow/psr_top/hold_test.sdc $(PSR_CHANNEL_MIN_SLOW_LIB) $(PSR_CHANNEL_MIN_FAST_LIB)
 TOP_ROUTE_IN = flow/psr_top/config.mk
 TOP_ECO_IN = flow/psr_top/eco.tcl flow/common/eco.tcl flow/psr_top/route_layers.tcl flow/psr_top/config.mk
 TOP_SWAP_IN = flow/psr_top/eco_swap.tcl flow/common/eco.tcl
@@ -75,6 +76,7 @@ PSR_TOP_HOLD = step=0; for session in $(2); do step=$$((step + 1)); \
 	  mode=$$(case $$session in (test_*) echo test;; (*) echo $$session;; esac); \
 	  $(PSR_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/psr_top/hold.tcl RUN_LOG_NAME_STEM=$(1)_repair_$${step}_$$session \
 	    CORNERS="$$corners" PSR_HOLD_STAGE=$(1) PSR_HOLD_MODE=$$mode \
+	    PSR_CHANNEL_MIN_SLOW_LIB=$(PSR_CHANNEL_MIN_SLOW_LIB) PSR_CHANNEL_MIN_FAST_LIB=$(PSR_CHANNEL_MIN_FAST_LIB) \
 	    $$(test $$step = $(words $(2)) && echo PSR_HOLD_LAST=1) || exit 1; \
 	done
 

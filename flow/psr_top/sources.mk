@@ -20,3 +20,7 @@ PSR_CHANNEL_PLAIN_SLOW_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ss*.l
 PSR_CHANNEL_SLOW_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/budget/psr_channel_ss.lib) $(PSR_CHANNEL_PLAIN_SLOW_LIB))
 PSR_CHANNEL_FAST_LIB = $(firstword $(wildcard $(PSR_CHANNEL_VIEWS)/*_ff*.lib $(PSR_CHANNEL_VIEWS)/*fast*.lib) \
   $(PSR_CHANNEL_VIEWS)/psr_channel_ff.lib)
+# The top's repair sessions read the partition's min views for min analysis at each corner
+# (flow/psr_top/hold.tcl): clock-to-output at the earliest change that the min budgets allow.
+PSR_CHANNEL_MIN_SLOW_LIB = $(PSR_CHANNEL_VIEWS)/min/psr_channel_ss.lib
+PSR_CHANNEL_MIN_FAST_LIB = $(PSR_CHANNEL_VIEWS)/min/psr_channel_ff.lib
