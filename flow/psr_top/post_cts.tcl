@@ -299,14 +299,16 @@ buffer_scan_outputs scan_out BUFx2_ASAP7_75t_L
 # SRAMs a leaf may gather registers from far apart: on run t18 it hung
 # u_trend.accumulator[181] 98.7 um from clkbuf_leaf_141_clk_regs, whose other loads
 # sat within 40 um, and sign-off read 63.8 ps of slew at its clock pin at TT against
-# 60 ps (18 registers of t18 stood beyond 40 um, 22 beyond 30 um). Each register
-# further than the reach from the cell that drives its clock gets a buffer of its
-# own beside it, so the long wire ends on a buffer input, whose slew sign-off does not
-# limit, and the register sees a short wire. The partition does the same
-# (flow/common/tree.tcl, 20 um). The top's reach is 30 um: the buffer adds some 15 ps
-# to a register's clock at SS, which the repairs after this stage see, and a shorter
-# reach would buffer 162 registers of t18 to gain nothing at the slew limit. The tree's
-# nets and cells are dont_touch, so the mark is lifted around each edit.
+# 60 ps. Each register further than the reach from the cell that drives its clock
+# gets a buffer of its own beside it, so the long wire ends on a buffer input, whose
+# slew sign-off does not limit, and the register sees a short wire. The partition
+# does the same (flow/common/tree.tcl, 20 um). The top's reach is 50 um: on t18's
+# sign-off extraction the registers within 50 um of their driver read at most 34.9 ps
+# at TT, and the 8 beyond it 23.8 to 37.3 ps up to 63.5 um and 63.8 ps at 98.7 um
+# (162 stood beyond 20 um, 22 beyond 30 um, 18 beyond 40 um). Each buffer adds some
+# 20 ps to its register's clock at SS, which the skew over both levels pays, so the
+# reach is kept long. The tree's nets and cells are dont_touch, so the mark is lifted
+# around each edit.
 proc buffer_far_registers {reach master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -351,7 +353,7 @@ proc buffer_far_registers {reach master_name} {
   utl::info FLW 894 [format "%d registers beyond %.0f um from their clock driver got a buffer of their own" $count $reach]
   return $count
 }
-buffer_far_registers 30.0 BUFx4f_ASAP7_75t_L
+buffer_far_registers 50.0 BUFx4f_ASAP7_75t_L
 
 # Setup and hold are repaired in sessions of one corner each after this stage
 # (flow/psr_top/hold.tcl), since with both corners loaded axi_clk's latency up
