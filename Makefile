@@ -69,10 +69,10 @@ signoff-channel: channel-abstract
 	signoff run signoff/psr_channel.toml -j 6 --record --out $(SIGNOFF_OUT)/psr_channel
 
 signoff-top: top-final channel-abstract
-	signoff run signoff/psr_top.toml -j 8 --record --out $(SIGNOFF_OUT)/psr_top
+	signoff run signoff/psr_top.toml -j 14 --record --out $(SIGNOFF_OUT)/psr_top
 
 signoff-own:
-	$(MAKE) measure
+	$(MAKE) -j2 measure measure-budgets
 	$(MAKE) scan-shift SCAN_LEVEL=psr_channel
 	$(MAKE) scan-shift SCAN_LEVEL=psr_top
 	$(MAKE) fourstate FOURSTATE_CHANNEL_NETLIST=build/psr_channel/results/asap7/psr_channel/base/6_final.v
