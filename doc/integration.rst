@@ -530,6 +530,16 @@ view. The top's run t15 was built with the plain view only, and used the
 partition's room: 693.7 ps of ``u_ch1``'s ``cfg_wdata[0]`` where the budget
 was 640 ps and c9 has 53.9 ps of room at that edge.
 
+The min side is held the same way from run t19 on: the top's repair sessions
+read a min view of the partition at SS and at FF for min analysis only
+(``build/psr_channel/abstract/min/``), whose clock-to-output arcs give the
+earliest change that the min budgets allow (285.0 ps from the ``clk`` pin at
+SS and 201.2 ps at FF for every output of c12), with the top's early derate
+taken off them. A chip team that times the partition from the hand-off's
+plain views should add the same: those views give one clock-to-output table
+for max and min, from the latest path at SS and TT, and so hold the top to
+nothing on the min side at those corners.
+
 .. list-table:: Partition budgets (ns, from the mean ``clk`` arrival at the
    partition's registers)
    :header-rows: 1

@@ -1210,8 +1210,20 @@ budgets at that edge, when positive, so that a boundary path meets timing in
 the flow only within its budget (``scripts/psr_channel_model.tcl``, written
 to ``build/psr_channel/abstract/budget/``). Sign-off, flat timing and the
 hand-off keep the plain view, and the margin table after each top run checks
-the result. The min budgets are not put into the flow's view. The 8 ps hold
-uncertainty is applied on top in every SDC.
+the result. The view has one clock-to-output table for max and min, and at SS
+it follows the latest path, so it gave the top's hold repair outputs that
+change 150 to 280 ps later than the min budgets allow (c12, at a 5.8 fF load;
+169 ps at ``sum_data[90]``): on t17 with c12 the top
+needed ``u_ch0``'s ``sum_data[90]`` held 66.2 ps after the mean, 6.2 ps past
+its -60 ps budget, and flat hold was met only because the partition holds that
+output 71.2 ps. The top's repair sessions therefore also read a min view at SS
+and at FF, for min analysis only (``build/psr_channel/abstract/min/``): its
+clock-to-output arcs follow the earliest path with the early derate, floored
+at each output edge's hold requirement against the partition's own min budget
+(285.0 ps from the ``clk`` pin at SS, 201.2 ps at FF, for every output of c12),
+and the top's early derate is taken off those arcs, since they are a bound and
+not a delay (``flow/psr_top/hold.tcl``). The 8 ps hold uncertainty is applied
+on top in every SDC.
 
 .. list-table:: Partition budgets, ``func`` (ps from the mean arrival)
    :header-rows: 1

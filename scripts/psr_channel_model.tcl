@@ -32,7 +32,7 @@
 # the early derate, floored at each output edge's hold requirement against the partition's own
 # min budget (the abstract session's required time). The view's one table serves max and min, so
 # the slow and budget views, which follow the latest path, give the top's hold repair at SS
-# outputs that change some 110 ps too late: on run t17 with c12 the top needed u_ch0's sum_data[90]
+# outputs that change 150 to 280 ps too late (c12): on run t17 with c12 the top needed u_ch0's sum_data[90]
 # held 66.2 ps after the mean where the budget gives 60 (flat hold was met only because the
 # partition holds it 71.2 ps). With the min view the top's hold repair sees each output change
 # at the budget, or earlier where the partition's own path is earlier.

@@ -34,7 +34,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The partition's min views (scripts/psr_channel_model.tcl) serve each corner's min
 # analysis: their clock-to-output arcs give the earliest change that the partition's
 # min budgets allow, where the views the stages read give one table for max and min
-# (at SS the latest path, some 110 ps later). OpenSTA takes a -min library into a
+# (at SS the latest path, 150 to 280 ps later on c12). OpenSTA takes a -min library into a
 # corner only when it is read before the design is linked, so this session loads the
 # design itself, as load_design does, with the min views read between the libraries
 # and the database.
