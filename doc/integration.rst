@@ -13,10 +13,11 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-The views described here were built by ``make views`` (manifest commit
-ae1c7d4, 46 files) from the final databases of the runs of record: c12 for
-the partition and t17 with c12's partition for the top, which both pass
-sign-off. What is still open is listed at the end.
+The views described here were built by the views part of ``make signoff``
+(manifest commit d83bacc, 46 files) from the final databases of the runs of
+record, which that ``make signoff`` built from an empty build folder and
+signed off: c13 for the partition (c12 again, byte for byte) and t20 for the
+top. What is still open is listed at the end.
 
 Pins
 ====
@@ -341,32 +342,32 @@ pins. The top's own registers hang on a separate branch from the root.
      - Figure
      - Source
    * - Partition ``clk`` pins (taps), late, on sign-off's parasitics
-     - 242.0 to 245.9 ps (FF 154.7 to 158.2 ps)
-     - run t17 with c12, ``tap_spread.tcl``
+     - 242.4 to 244.4 ps (FF 155.5 to 157.3 ps)
+     - run t20 with c13, ``tap_spread.tcl``
    * - Spread of the four taps, SS and FF (limit 25 ps)
-     - 3.94 ps, 3.48 ps
-     - run t17 with c12, ``tap_spread.tcl``
+     - 1.99 ps, 1.79 ps
+     - run t20 with c13, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
      - 260.2 ps
-     - run c12, written beside the views
+     - run c13 (as c12), written beside the views
    * - Top boundary flops against the partition port flops, late and early
        (limit 30 ps)
-     - SS 15.7 ps and 15.3 ps; FF 13.1 ps and 12.4 ps
-     - run t17 with c12, ``arrival_gap.tcl``
+     - SS 10.5 ps and 10.8 ps; FF 10.1 ps and 9.7 ps
+     - run t20 with c13, ``arrival_gap.tcl``
    * - Top registers, insertion and skew
-     - 540.1 ps, 55.4 ps
-     - run t17, ``clock_report.tcl``
+     - 541.2 ps, 58.7 ps
+     - run t20, ``clock_report.tcl``
    * - ``axi_clk`` registers, insertion (limit 700 ps)
-     - 515.6 ps
-     - run t17, ``clock_report.tcl``
+     - 496.8 ps
+     - run t20, ``clock_report.tcl``
    * - All registers of both levels, insertion and skew (limits 600 ps,
        100 ps)
-     - 540.4 ps, 76.6 ps (FF: 348.8 ps, 61.0 ps)
-     - run t17 with c12, flat
+     - 541.2 ps, 77.0 ps (FF: 357.1 ps, 68.4 ps)
+     - run t20 with c13, flat
 
 The port registers of every partition therefore see ``clk`` about 505 ps
-after the top's pin at SS (505.5 ps, mean of the late arrivals on t17 with
-c12, ``arrival_gap.tcl``) and 319 ps at FF, and the port budgets below count
+after the top's pin at SS (504.5 ps, mean of the late arrivals on t20 with
+c13, ``arrival_gap.tcl``) and 318 ps at FF, and the port budgets below count
 from such mean arrivals. The Liberty views
 carry each level's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
@@ -530,7 +531,7 @@ view. The top's run t15 was built with the plain view only, and used the
 partition's room: 693.7 ps of ``u_ch1``'s ``cfg_wdata[0]`` where the budget
 was 640 ps and c9 has 53.9 ps of room at that edge.
 
-The min side is held the same way from run t19 on: the top's repair sessions
+The min side is held the same way from run t20 on: the top's repair sessions
 read a min view of the partition at SS and at FF for min analysis only
 (``build/psr_channel/abstract/min/``), whose clock-to-output arcs give the
 earliest change that the min budgets allow (285.0 ps from the ``clk`` pin at
@@ -604,7 +605,7 @@ Flat margins at the four placements
 
 The margins below come from the budget table over both levels
 (``scripts/budget_margins.tcl``, ``make measure-budgets``) on the top's run
-t17 with partition run c12 and the extraction of t17's sign-off; the tables
+t20 with partition run c13 and the extraction of t20's sign-off; the tables
 are written by ``scripts/budget_table.py`` from that table. Each is the
 partition's budget less the share that the top uses at each placement, from
 the mean clock arrival at that placement's registers, worst over the group's
@@ -614,14 +615,15 @@ sample budget is 650 ps in every mode.
 
 .. include:: integration_budgets.rst
 
-Every setup-side budget holds, the closest being the samples of ``u_ch1``
-(33.6 ps at SS). On the hold side one budget breaks: ``u_ch0``'s
-``sum_data[90]`` needs the partition to hold it 66.2 ps after the mean
-arrival at SS in ``func`` and ``capture``, 6.2 ps more than the -60 ps budget
-gives (with c10 it was 60.6 ps). Flat hold is met, since the partition holds
-its outputs longer than its budget asks (sign-off: at least 71.2 ps at SS),
-but the top's flow does not hold itself to the min side of the budgets: its
-budget view changes only the setup and clock-to-output arcs at max.
+Every budget holds on t20 with c13, at each placement, in every mode, at SS
+and FF. The closest on the setup side is the link inputs in ``func`` at SS
+(+20.9 ps), and on the hold side the link inputs in ``shift`` at FF
+(+32.8 ps). On t17 with c12 one budget broke on the hold side: ``u_ch0``'s
+``sum_data[90]`` needed the partition to hold it 66.2 ps after the mean
+arrival at SS, 6.2 ps more than the -60 ps budget gives; flat hold was met
+only because the partition holds its outputs longer than its budget asks.
+The top's flow now holds itself to the min side through the min views
+(above), and the link outputs' min side reads +49.5 ps on t20.
 
 On t15 with c8, three setup-side budgets broke in ``func`` at SS
 (``cfg_wdata[0]`` of ``u_ch1``: 693.7 ps of 640; ``scan_in[3]`` of ``u_ch3``:
@@ -815,12 +817,8 @@ What stays open
 The open items stand in ``signoff/pending`` with their figures, and the
 README gives the status. For the chip they mean:
 
-* One min-side partition budget is broken by 6.2 ps on t17 with c12
-  (``u_ch0``'s ``sum_data[90]``, SS); flat hold is met, since the partition
-  holds its outputs longer than the budget asks.
-* The top that the flow builds on c12 (run t18) has one register clock pin
-  at 63.8 ps of slew at TT against 60 ps, 98 um from its leaf buffer; the
-  layout handed off is t17's, whose clock pins meet the limit.
+* Release 1.0 is not declared: the top's release run has not been made on
+  t20 (the partition's passes).
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.

@@ -1112,8 +1112,9 @@ of the registers that drive their inputs, since the fakeram inputs need about
    * - top boundary flops against partition port flops (mean arrival)
      - 30 ps
 
-Measured on the top's run t17 with partition run c12 (the signed-off pair),
-by the project's clock scripts on sign-off's extraction:
+Measured on the top's run t20 with partition run c13 (the pair that ``make
+signoff`` built from an empty build folder and signed off), by the project's
+clock scripts on sign-off's extraction:
 
 .. list-table:: Clock figures measured
    :header-rows: 1
@@ -1123,29 +1124,29 @@ by the project's clock scripts on sign-off's extraction:
      - SS
      - FF
    * - ``clk`` pin to partition taps (late)
-     - 242.0 to 245.9 ps
-     - 154.7 to 158.2 ps
+     - 242.4 to 244.4 ps
+     - 155.5 to 157.3 ps
    * - tap spread (late / early)
-     - 3.94 / 3.59 ps
-     - 3.48 / 3.03 ps
-   * - tap to the partition's port registers (mean, c12)
+     - 1.99 / 1.78 ps
+     - 1.79 / 1.62 ps
+   * - tap to the partition's port registers (mean, c13)
      - 260.2 ps
      -
-   * - the partition's registers from its ``clk`` pin (c12)
+   * - the partition's registers from its ``clk`` pin (c13)
      - 243.5 to 316.0 ps, skew 72.6 ps
      -
    * - the top's own registers: plan target and insertion
-     - 531.7 ps, 540.1 ps (skew 55.4 ps)
+     - 528.6 ps, 482.6 to 541.2 ps (skew 58.7 ps)
      -
    * - all ``clk`` registers of both levels: insertion and skew
-     - 540.4 ps, 76.6 ps
-     - 348.8 ps, 61.0 ps
+     - 541.2 ps, 77.0 ps
+     - 357.1 ps, 68.4 ps
    * - ``axi_clk`` registers: insertion
-     - 515.6 ps
-     - 307.4 ps
+     - 496.8 ps
+     - 297.1 ps
    * - top boundary flops against partition port flops (late / early)
-     - 15.7 / 15.3 ps
-     - 13.1 / 12.4 ps
+     - 10.5 / 10.8 ps
+     - 10.1 / 9.7 ps
 
 Power
 =====

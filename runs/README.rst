@@ -312,6 +312,36 @@ something is linked in the last column.
      - 0
      - 61,071
      - `top_t18`_
+   * - t19
+     - top
+     - from synthesis on c12's views by make, far clock pins buffered and the min views read; stopped in the last global-route session (a flow script edited while it ran); logs to there equal t20's
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `make_signoff`_
+   * - c13
+     - channel
+     - make signoff from an empty build folder: c12 again, byte for byte; whole sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
+     - +3.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 31,594
+     - `make_signoff`_
+   * - t20
+     - top
+     - make signoff from an empty build folder, on c13: far clock pins buffered, min views in the hold repair; whole sign-off run: SIGNOFF PASS; own checks and budgets met
+     - +6.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 61,239
+     - `make_signoff`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -339,6 +369,7 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _channel_c12: channel_c12.rst
 .. _top_t17: top_t17.rst
 .. _top_t18: top_t18.rst
+.. _make_signoff: make_signoff.rst
 .. _top_grid: top_grid.rst
 .. _top_clock_plan: top_clock_plan.rst
 .. _top_placement: top_placement.rst
