@@ -297,7 +297,11 @@ d83bacc as dirty, since the two sign-off runs' ``--record`` had rewritten
 ``runs/signoff.csv`` in the clone). ``make -k signoff`` ended with exit 0
 after 3 h 37 min (from 02:51; the partition's 99 min before it).
 
-The layout picture in the README is t20's (``make top-routed-image`` in the
-same build folder).
+The layout pictures in the README are t20's (``make top-routed-image``) and
+c13's (``make channel-image-routed``), made in the same build folder, and the
+IR map of t20's VSS rail (``doc/img/psr_top_ir_t20_vss.png``) is written by
+``scripts/ir_map.py`` from t20's sign-off voltage file (``--ground --die 344
+--bin 1.0 --scale-mv 12`` with the four partition outlines; worst 10.03 mV,
+1.43%).
 
 .. _top_t18: top_t18.rst

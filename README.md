@@ -66,6 +66,10 @@ Open:
 | Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run on c2256fb |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb |
 
+![Routed partition, run c13 (c12 rebuilt by make signoff): the two SRAMs east, logic west](doc/img/psr_channel_routed.png)
+
+![IR drop of run t20's top, VSS, 0 to 12 mV from blue to red, each partition drawn with its own worst node (scripts/ir_map.py from t20's sign-off voltage file; worst 10.03 mV, 1.43%)](doc/img/psr_top_ir_t20_vss.png)
+
 ![IR drop of run t7's top with the grid before trial G12, VSS, 0 to 35 mV from blue to red](doc/img/psr_top_ir_t7_vss.png)
 
 ## Running it
