@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **`make signoff` has built both levels from an empty build folder with no hand step and both give SIGNOFF PASS** ([runs/make_signoff.rst](runs/make_signoff.rst): a fresh clone, `make channel-abstract` at eebafb9 and then `make -k signoff` at d83bacc in the same build folder, the partition's inputs being the same at both; sign-off 1.6d): the partition as run **c13** and the top as run **t20**. c13 equals c12 byte for byte (netlist, LEF, every timing view). The partition's release run (`signoff run --release`) passes; the top's has not been run.
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **`make signoff` has built both levels from an empty build folder with no hand step and both give SIGNOFF PASS** ([runs/make_signoff.rst](runs/make_signoff.rst): a fresh clone, `make channel-abstract` at eebafb9 and then `make -k signoff` at d83bacc in the same build folder; the partition's stages read the same content at both but for a comment in its model script, whose stage `make signoff` ran again; sign-off 1.6d): the partition as run **c13** and the top as run **t20**. c13 equals c12 byte for byte (netlist, LEF, every timing view). The partition's release run (`signoff run --release`) passes; the top's has not been run.
 
 - The partition `psr_channel`: run of record **c13** (c12 rebuilt from synthesis by make; [runs/channel_c12.rst](runs/channel_c12.rst) describes its tree and ECO). Whole `signoff` run in `make signoff`: **SIGNOFF PASS** (setup +3.8 ps at SS, hold +7.3 ps at FF); release run: **SIGNOFF PASS**, 29 passed.
 - The top `psr_top`: run of record **t20**, built by make from synthesis on c13's views with two changes since t18 (commits eebafb9 and 49e5ae6): each register more than 50 um from its clock driver gets a buffer of its own after the tree (t18 failed the clock-pin slew at 98.7 um), and the repair sessions read the partition's min views, whose clock-to-output arcs sit at the min budgets (t17 broke a min budget by 6.2 ps). Whole `signoff` run in `make signoff`: **SIGNOFF PASS** (setup +6.6 ps at SS, hold +7.5 ps at FF, clock pins at most 34.5 ps at TT).
