@@ -13,11 +13,15 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-The views described here were built by the views part of ``make signoff``
-(manifest commit d83bacc, 46 files) from the final databases of the runs of
-record, which that ``make signoff`` built from an empty build folder and
-signed off: c13 for the partition (c12 again, byte for byte) and t20 for the
-top. What is still open is listed at the end.
+This is release 1.0: the design of commit d83bacc, which one ``make
+signoff`` built from an empty build folder and signed off at both levels (c13
+for the partition, c12 again byte for byte, and t20 for the top), and whose
+release runs (``signoff run --release``) pass at both levels. The views
+described here were built by the views part of that ``make signoff``
+(manifest commit d83bacc, 46 files) and again by ``make views`` on the same
+databases at ab60c31, whose build inputs equal d83bacc's: every
+view came out byte for byte the same, and only the session logs differ. What is
+still open is listed at the end.
 
 Pins
 ====
@@ -814,11 +818,18 @@ estimates:
 What stays open
 ===============
 
-The open items stand in ``signoff/pending`` with their figures, and the
-README gives the status. For the chip they mean:
+Nothing stands in ``signoff/pending``: both levels pass sign-off and its
+release bars. The README lists the weaknesses that were seen and left. For
+the chip they mean:
 
-* Release 1.0 is not declared: the top's release run has not been made on
-  t20 (the partition's passes).
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.
+* The closest max-side budget margin at the partition's ports is +20.9 ps
+  (link inputs, ``func`` at SS, t20 with c13). It is inside the block and
+  needs nothing from the chip, but a change of the partition's views would
+  have to keep within it.
+* The top's hold buffers take 9.56% of its cell area (limit 10%), so a
+  respin with later partition outputs has little room for more.
+* The top's own repair sessions may use HB4xp67 hold buffers, which the
+  stages' dont-use list names; sign-off passes with them.

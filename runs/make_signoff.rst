@@ -304,4 +304,40 @@ IR map of t20's VSS rail (``doc/img/psr_top_ir_t20_vss.png``) is written by
 --bin 1.0 --scale-mv 12`` with the four partition outlines; worst 10.03 mV,
 1.43%).
 
+Release runs
+------------
+
+Both release runs (``signoff run --release``, which fails on any open item)
+read the databases and extraction of this build in the same clone:
+
+* The partition, after its whole sign-off at d83bacc (``signoff run
+  signoff/psr_channel.toml --release -j 6``, 11 min 42 s)::
+
+      SIGNOFF PASS psr_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* The top, with the clone brought to ab60c31 (d83bacc and then only
+  documents, pictures, ``runs/`` and the emptied ``signoff/pending``; no file
+  that a stage reads), alone on the machine (``signoff run
+  signoff/psr_top.toml --release -j 14``, 06:58 to 07:36, 37 min 20 s)::
+
+      SIGNOFF PASS psr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its figures equal the whole run's in ``make signoff`` (setup +6.566 ps,
+  hold +7.472 ps, cell area 9,564.9 um2, 557,414 um of wire, 129.72 mW),
+  and ``record`` compared them with ``runs/signoff.csv`` (19 of 19). Its
+  notes, as printed: the mutants' one survivor is 23, ``u_ch3.channel[0]``
+  stuck at 1 (a bit of ``u_ch3``'s channel number that is tied to 1
+  already), and 19 mutants were set aside by the tool's rule and redrawn;
+  the DRC deck ran on 245 of the die's 1,225 windows (another ``--seed``
+  draws others); ``rtl`` and ``equiv`` compare with ``scan_en`` and
+  ``test_mode`` at 0; paths that touch the SRAMs are estimates, since their
+  timing views are typical only; the partitions are timed by their Liberty
+  views and traced only to their pins in LVS.
+
+After the top's release run, ``make -j4 views`` in the same clone at
+ab60c31 (about 3 min) wrote the 46 hand-off files again from the same
+databases and extraction: each equals the file of ``make signoff``'s views
+byte for byte (the manifests differ only in the session logs' lines and in
+the commit, now ab60c31 with no ``-dirty``).
+
 .. _top_t18: top_t18.rst

@@ -2,19 +2,32 @@
 
 Dugong-PSR is the cycle-by-cycle power statistics reducer of a four-channel power oscilloscope. Each channel takes a voltage/current probe pair at four samples per clock, finds the switching edges of the converter under test, and reduces every switching cycle to a raw record (energy, sums of squares, peaks, duty count) and a summary (mean power, Vrms, Irms, duty). The top merges the four summary streams in timestamp order, keeps per-channel histograms with percentiles and a min/max trend ring, and gives a host access over AXI4-Lite. It is built in ASAP7 at 1.0 GHz as a top level `psr_top` with four placements of one hardened partition `psr_channel`, 14 SRAMs in all.
 
-![Routed top level, run t20 (built by make signoff from an empty build folder, signed off with partition c13): the four partitions in the south-east corner, the keep-out north-east, the top's SRAMs in the north band, the H-tree in red](doc/img/psr_top_routed.png)
+<img src="doc/img/psr_top_routed.png" width="320" alt="Routed top level, run t20 (built by make signoff from an empty build folder, signed off with partition c13): the four partitions in the south-east corner, the keep-out north-east, the top's SRAMs in the north band, the H-tree in red">
+
+*Routed top level, run t20 (built by make signoff from an empty build folder, signed off with partition c13): the four partitions in the south-east corner, the keep-out north-east, the top's SRAMs in the north band, the H-tree in red.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section). **`make signoff` has built both levels from an empty build folder with no hand step and both give SIGNOFF PASS** ([runs/make_signoff.rst](runs/make_signoff.rst): a fresh clone, `make channel-abstract` at eebafb9 and then `make -k signoff` at d83bacc in the same build folder; the partition's stages read the same content at both but for a comment in its model script, whose stage `make signoff` ran again; sign-off 1.6d): the partition as run **c13** and the top as run **t20**. c13 equals c12 byte for byte (netlist, LEF, every timing view). The partition's release run (`signoff run --release`) passes; the top's has not been run.
+**Signed off, release 1.0.** Both levels give SIGNOFF PASS in the whole sign-off run of one `make signoff` from an empty build folder and in `signoff run --release` (sign-off 1.6d). Nothing is pending in [signoff/pending](signoff/pending); what stays open is listed under Open below, each item with its figure.
 
-- The partition `psr_channel`: run of record **c13** (c12 rebuilt from synthesis by make; [runs/channel_c12.rst](runs/channel_c12.rst) describes its tree and ECO). Whole `signoff` run in `make signoff`: **SIGNOFF PASS** (setup +3.8 ps at SS, hold +7.3 ps at FF); release run: **SIGNOFF PASS**, 29 passed.
-- The top `psr_top`: run of record **t20**, built by make from synthesis on c13's views with two changes since t18 (commits eebafb9 and 49e5ae6): each register more than 50 um from its clock driver gets a buffer of its own after the tree (t18 failed the clock-pin slew at 98.7 um), and the repair sessions read the partition's min views, whose clock-to-output arcs sit at the min budgets (t17 broke a min budget by 6.2 ps). Whole `signoff` run in `make signoff`: **SIGNOFF PASS** (setup +6.6 ps at SS, hold +7.5 ps at FF, clock pins at most 34.5 ps at TT).
-- Runs t17 (the earlier top of record, with c12) and t18 are recorded in [runs/top_t17.rst](runs/top_t17.rst) and [runs/top_t18.rst](runs/top_t18.rst); run t19 (the first top on the two changes) stopped in its last global-route session when one of its scripts was edited while it ran, and its logs up to there equal t20's.
+## Release 1.0
 
-Figures below name their run: c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
+Release 1.0 is the design of commit d83bacc: a fresh clone with an empty build folder ran `make channel-abstract` at eebafb9 and then `make -k signoff` at d83bacc in the same folder (eebafb9 to d83bacc changes comments, the Makefile's sign-off job count and documents; the one partition stage whose input changed, a comment, ran again and wrote the same views byte for byte). Every commit after d83bacc up to the one that records the release changes only documents, pictures, `runs/` and `signoff/pending`, which no stage reads. The runs are recorded in [runs/make_signoff.rst](runs/make_signoff.rst).
+
+| Level | Run | Whole sign-off in `make signoff` (d83bacc) | `signoff run --release` |
+|---|---|---|---|
+| `psr_channel` | c13 | SIGNOFF PASS, 27 passed (lock not applicable: no specification folder beside the clone then) | at d83bacc: SIGNOFF PASS, 29 passed |
+| `psr_top` (four `psr_channel`) | t20 on c13 | SIGNOFF PASS, 29 passed | at ab60c31: SIGNOFF PASS, 30 passed (37 min at `-j 14`) |
+
+The hand-off views of the release are those that `make views` writes into `build/handoff/` from these databases ([doc/integration.rst](doc/integration.rst)).
+
+The partition as built is run c13 (c12 rebuilt from synthesis by make, equal byte for byte in netlist, LEF and every timing view; [runs/channel_c12.rst](runs/channel_c12.rst) describes its tree and ECO). The top as built is run t20, on c13's views, with two changes since t18 (commits eebafb9 and 49e5ae6): each register more than 50 um from its clock driver gets a buffer of its own after the tree (t18 failed the clock-pin slew at 98.7 um), and the repair sessions read the partition's min views, whose clock-to-output arcs sit at the min budgets (t17 broke a min budget by 6.2 ps). Runs t17 and t18 are recorded in [runs/top_t17.rst](runs/top_t17.rst) and [runs/top_t18.rst](runs/top_t18.rst); run t19 (the first top on the two changes) stopped in its last global-route session when one of its scripts was edited while it ran, and its logs up to there equal t20's.
+
+RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section).
+
+Figures below name their run and commit: c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); the release runs at d83bacc (partition) and ab60c31 (top); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
 
 Closed:
 - RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
@@ -22,49 +35,52 @@ Closed:
 - `make signoff` from an empty build folder (partition 99 min to its views, top 2 h 32 min from synthesis beside the partition's sign-off, the top's sign-off 29 min at `-j 14`), with no stage, session or stamp written by hand; the runs' INFO lines equal those of the runs that `make` built stage by stage before (c12, and t19 up to its stop).
 - The partition (run c13): SIGNOFF PASS with setup +3.8 ps at SS, hold +7.3 ps at FF, 0 DRC markers, IR 0.30% (VDD) and 0.29% (VSS), utilization 55.1%; register skew 72.6 ps and insertion 316.0 ps at SS, hold buffers 8.74% of the cell area, SLVT 22.0%; its release run passes (29 checks, `lock` and `record` among them).
 - The partition's timing views for the top: OCV added to each arc from a timed difference, setup arcs at the 60 ps input slew budget, hold arcs at a sharp edge, the budget as each data input's `max_transition`, clock-to-output arcs from the latest path at SS and TT and from the earliest at FF; a budget view at SS for the top's flow, whose setup and clock-to-output arcs take the partition's room above its budgets (commit a40aa43); and min views at SS and FF for the top's hold repair, whose clock-to-output arcs sit at the min budgets (commit 49e5ae6).
-- Top sign-off (t20 with c13, whole run): setup +6.6 ps at SS and hold +7.5 ps at FF, every mode at SS, TT and FF; no pin over a slew limit and no register clock pin over 60 ps at TT (worst 34.5 ps); equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing, DRC, LVS with the partition merged, clocks, constraints and exceptions, macros and grid, IR, levels, lock.
-- Flat timing over both levels (t20 with c13, `flat_timing.tcl`): met in `func`, `shift` and `capture` at SS and FF (worst: `func` SS setup +6.6 ps, FF hold +7.5 ps at `u_trend`'s SRAM input, SS hold +27.5 ps).
+- Top sign-off (t20 with c13, whole run): setup +6.6 ps at SS and hold +7.5 ps at FF, every mode at SS, TT and FF; no pin over a slew limit and no register clock pin over 60 ps at TT (worst 34.5 ps); equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing, DRC, LVS with the partition merged, clocks, constraints and exceptions, macros and grid, IR, levels, lock. The top's release run (`signoff run --release` at ab60c31, on the same databases) passes too (30 checks, `lock` and `record` among them).
+- Flat timing over both levels (t20 with c13, `flat_timing.tcl`): met in `func`, `shift` and `capture` at SS and FF (worst: `func` SS setup +6.6 ps, FF setup +244.7 ps, FF hold +7.5 ps at `u_trend`'s SRAM input, SS hold +27.5 ps).
 - Register skew over both levels (own clock report, t20 with c13): 77.0 ps at SS and 68.4 ps at FF; insertion 541.2 ps (SS) and 357.1 ps (FF) for `clk`, 496.8 ps for `axi_clk` at SS; the top's own registers 58.7 ps of skew.
 - Port budgets against flat timing (t20 with c13, every group at each of the four placements, SS and FF, every mode): all met, max and min; closest +20.9 ps (link inputs, `func` at SS) and, on the min side, +32.8 ps (link inputs, `shift` at FF); the link outputs' min side, broken by 6.2 ps on t17, now has +49.5 ps. The table by placement is in [doc/integration.rst](doc/integration.rst).
 - Top clock: tap spread 1.99 ps (SS) and 1.79 ps (FF), the boundary flops 10.5 ps (SS) and 10.1 ps (FF) from the partitions' port flops; hold buffers 9.56% of the top's cell area; SLVT 4.38%; channels 10.01 um (t20).
 - The top's floorplan check on t20's final database passes (pins inside the plan's lines, 20 scan chains traced).
 - IR drop per rail: top 1.49% (VDD) and 1.43% (VSS) against 2%, partition 0.30% and 0.29% against 1%, sum 1.79% and 1.73% against 3% (t20 and c13, sign-off and `ir_budget.py`).
 - Scan shift and four-state (in `make signoff`, t20 with c13): the partition's 4 chains flush (Icarus, 2,380 shift cycles, 193 s) and the top's 20 chains with the partitions' netlists (Verilator, 5,558 shift cycles, 164 s); the four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as c13's final netlist (1,236 cycles each); the partition's floorplan check passes.
-- Hand-off views: the views part of that `make signoff` built the 46 files of the manifest from c13 and t20 (manifest commit d83bacc, marked dirty because the sign-off runs' `--record` had rewritten `runs/signoff.csv` in that checkout). The integration notes are [doc/integration.rst](doc/integration.rst).
+- Hand-off views: the views part of that `make signoff` built the 46 files of the manifest from c13 and t20 (manifest commit d83bacc, marked dirty because the sign-off runs' `--record` had rewritten `runs/signoff.csv` in that checkout). `make views` on the same databases in the clean clone at ab60c31 (whose build inputs equal d83bacc's) wrote all 46 again, each byte for byte the same (only the session logs differ), under a manifest that names ab60c31 clean. The integration notes are [doc/integration.rst](doc/integration.rst).
 
-Open:
-- Release 1.0 is not declared: the top's `signoff run --release` has not been run on t20 (the partition's passes).
+Open (none of them is a sign-off item; each is a weakness seen and left):
 - The sessions of the top's own repair scripts load the database without the stages' dont-use list, so their hold buffers are HB4xp67, which the list names (the last session on the global routes applies it, and on t20 repaired 328 slew pins that the sessions before it had left).
+- The top's hold buffers take 9.56% of its cell area against the 10% limit (t20); the min views added about 440.
+- The closest max-side port budget margin is +20.9 ps (link inputs, `func` at SS, t20 with c13).
+- The SRAMs' timing views are typical only, so paths that touch them are estimates at SS and FF (sign-off notes it).
+- The top's ECO stage on the routed database is in the flow but off by default (its one run, t9e, lost setup and slew in its second detailed route).
 - [signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, source |
+| Target | Limit | Measured | Run (commit), source |
 |---|---|---|---|
-| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | bench `+test=workload` |
-| Summaries lost at full rate | 0 | 0 | bench `+test=workload` |
+| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | top release run (ab60c31), bench `+test=workload` |
+| Summaries lost at full rate | 0 | 0 | top release run (ab60c31), bench `+test=workload` |
 | Lanes | 3 to 6 | 4 | specification |
-| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048); 61,239 placed | t15 synthesis report; t20, sign-off |
-| Partition utilization | 52 to 56% routed | 55.1% | c13, sign-off and floorplan check |
-| Partition outline | 13,689 um2 | 13,689 um2 | c13, sign-off goals |
-| Channels between partitions | at most 12 um | 10.01 um | t20, `channel_widths.tcl` |
-| Setup and hold, partition | met at SS and FF | +3.8 ps, +7.3 ps | c13, sign-off (PASS) |
-| Setup and hold, top | met at SS and FF | setup +6.6 ps (SS), hold +7.5 ps (FF), +32.3 ps (test modes, SS) | t20 with c13, sign-off (PASS) |
-| Flat timing over both levels | met at SS and FF | func SS setup +6.6 ps, FF hold +7.5 ps; every mode met at SS and FF | t20 with c13, `flat_timing.tcl` |
-| Clock-pin slew | 60 ps at TT | partition 30.7 ps; top 34.5 ps | c13, t20: sign-off clocks |
-| Slew at the partitions' data inputs and cell pins | 60 ps and 320 ps | met | t20 with c13, sign-off electrical |
-| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 316.0 ps; flat 541.2 ps; axi_clk 496.8 ps (SS) | c13; t20 with c13, `clock_report.tcl` |
-| Register skew | 100 ps over both levels | 77.0 ps (SS), 68.4 ps (FF); partition alone 72.6 ps; top alone 58.7 ps | t20 with c13, `clock_report.tcl` |
-| Tap spread | 25 ps at SS and FF | 1.99 ps (SS), 1.79 ps (FF) | t20 with c13, `tap_spread.tcl` |
-| Top boundary flops against partition port flops | 30 ps | 10.5 ps (SS), 10.1 ps (FF) | t20 with c13, `arrival_gap.tcl` |
-| Port budgets against flat timing | every group met at each placement | all met: max side closest +20.9 ps (link inputs), min side closest +32.8 ps (link inputs); link outputs min +49.5 ps | t20 with c13, `budget_margins.tcl` |
-| Hold buffers | at most 10% of cell area | partition 8.74%; top 9.56% | c13; t20, `hold_area.tcl` |
-| SLVT cells | at most 25% | partition 22.0%; top 4.38% | c13; t20, `vt_share.tcl` |
-| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.30% / 0.29%; top 1.49% / 1.43%; sum 1.79% / 1.73% | c13; t20 with c13, sign-off and `ir_budget.py` |
-| DRC and LVS | clean | partition clean; top clean (DRC on the windows that sign-off drew) | c13; t20 with c13, sign-off |
-| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c13; t20 netlist with c13, in `make signoff` |
-| Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run on c2256fb |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb |
+| Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048); 61,239 placed | t20 (d83bacc), synthesis report and sign-off |
+| Partition utilization | 52 to 56% routed | 55.1% | c13 (d83bacc), sign-off and floorplan check |
+| Partition outline | 13,689 um2 | 13,689 um2 | c13 (d83bacc), sign-off goals |
+| Channels between partitions | at most 12 um | 10.01 um | t20 (d83bacc), `channel_widths.tcl` |
+| Setup and hold, partition | met at SS and FF | +3.8 ps, +7.3 ps | c13 (d83bacc), sign-off (PASS) |
+| Setup and hold, top | met at SS and FF | setup +6.6 ps (SS), hold +7.5 ps (FF), +32.3 ps (test modes, SS) | t20 with c13 (d83bacc), sign-off (PASS) |
+| Flat timing over both levels | met at SS and FF | `func`: setup +6.6 ps (SS) and +244.7 ps (FF), hold +27.5 ps (SS) and +7.5 ps (FF); `shift` and `capture` met at SS and FF (worst hold +27.5 ps SS, +7.5 ps FF) | t20 with c13 (d83bacc), `flat_timing.tcl` |
+| Clock-pin slew | 60 ps at TT | partition 30.7 ps; top 34.5 ps | c13, t20 (d83bacc): sign-off clocks |
+| Slew at the partitions' data inputs and cell pins | 60 ps and 320 ps | met | t20 with c13 (d83bacc), sign-off electrical |
+| Insertion delay | 600 ps clk, 700 ps axi_clk | partition 316.0 ps; flat 541.2 ps; axi_clk 496.8 ps (SS) | c13; t20 with c13 (d83bacc), `clock_report.tcl` |
+| Register skew | 100 ps over both levels | 77.0 ps (SS), 68.4 ps (FF); partition alone 72.6 ps; top alone 58.7 ps | t20 with c13 (d83bacc), `clock_report.tcl` |
+| Tap spread | 25 ps at SS and FF | 1.99 ps (SS), 1.79 ps (FF) | t20 with c13 (d83bacc), `tap_spread.tcl` |
+| Top boundary flops against partition port flops | 30 ps | 10.5 ps (SS), 10.1 ps (FF) | t20 with c13 (d83bacc), `arrival_gap.tcl` |
+| Port budgets against flat timing | every group met at each placement | all met: max side closest +20.9 ps (link inputs), min side closest +32.8 ps (link inputs); link outputs min +49.5 ps | t20 with c13 (d83bacc), `budget_margins.tcl` |
+| Hold buffers | at most 10% of cell area | partition 8.74%; top 9.56% | c13; t20 (d83bacc), `hold_area.tcl` |
+| SLVT cells | at most 25% | partition 22.0%; top 4.38% | c13; t20 (d83bacc), `vt_share.tcl` |
+| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.30% / 0.29%; top 1.49% / 1.43%; sum 1.79% / 1.73% | c13; t20 with c13 (d83bacc), sign-off and `ir_budget.py` |
+| DRC and LVS | clean | partition clean; top clean (DRC on the windows that sign-off drew: 245 of 1,225 in the release run) | c13; t20 with c13 (d83bacc, ab60c31), sign-off |
+| Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c13; t20 netlist with c13 (d83bacc), in `make signoff` |
+| Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run (c2256fb) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb; the top release run (ab60c31) passes `mutants` with one survivor |
 
 ![Routed partition, run c13 (c12 rebuilt by make signoff): the two SRAMs east, logic west](doc/img/psr_channel_routed.png)
 
