@@ -1318,10 +1318,15 @@ with its size inside the counts read before and after the scan.
        ``FIGURE summaries_lost``) and the activity for power.
    * - ``+test=edges``
      - An edge in each lane, hysteresis against chatter, a single sample
-       below ``th_lo`` in each lane in turn followed at once by a rise,
-       samples exactly at the thresholds, a detector on i, own and other sources, cycles around
-       a short ``TIMEOUT``, and mid-cycle writes of ``enable``, ``source``,
-       ``detect_i``, ``HOLDOFF`` and ``DUTY_TH``. The RTL asserts the
+       below ``th_lo`` in each lane in turn followed by a rise on every
+       channel (on i for channel 2), samples exactly at the thresholds, a
+       detector on i, own and other sources, cycles around a short
+       ``TIMEOUT``, and mid-cycle writes of ``enable``, ``source``,
+       ``detect_i``, ``HOLDOFF`` and ``DUTY_TH``. Then every channel on its
+       own detector with a 100-clock ``TIMEOUT``: markers exactly at the
+       timeout edge, which close normal records, and timeout closes followed
+       by an edge close 33 to 36 clocks later, with ``SUMMARY`` read while
+       the timeout close's summary is the last one sent. The RTL asserts the
        32-clock spacing of closes.
    * - ``+test=sync``
      - Seven ``timebase_sync`` rises in mid-traffic, two pairs of them two

@@ -53,6 +53,10 @@ CLEAR_CLOCKS = 256
 READ_WINDOW = 40
 # a summary reaches the top's input flop this many clocks after the arrival of its closing word
 LINK_LATENCY = 49
+# a snap on an idle bus reads SUMMARY0 about this many clocks after its edge
+SNAP_READ = 14
+# clocks kept free for a snap's four reads
+SNAP_CLOCKS = 120
 # percentile scan: thresholds and 256 reads, and the clocks before it can start
 SCAN_CLOCKS = 264
 SCAN_START = 60
@@ -741,6 +745,15 @@ def quiet_edge(program, channel, after, span, horizon=None):
         edge = near[-1] + 9
 
 
+def close_free_edge(program, channel, after):
+    """First edge at or after `after` at which a write to `channel` can meet no close of its own."""
+    closes = [e.edge for e in dry_run(program, after + 3000).records[channel]]
+    edge = after
+    while any(edge - 8 <= pe <= edge + program.window + 8 for pe in closes):
+        edge += 4
+    return edge
+
+
 def finish(program, stop, idle=200):
     """Samples off at stop, then every channel disabled where no close of its own can meet the write.
 
@@ -754,10 +767,7 @@ def finish(program, stop, idle=200):
             ctrl[event.channel] = event.data
     edge = stop + 40
     for c in range(4):
-        horizon = edge + 3000
-        closes = [e.edge for e in dry_run(program, horizon).records[c]]
-        while any(edge - 8 <= pe <= edge + program.window + 8 for pe in closes):
-            edge += 4
+        edge = close_free_edge(program, c, edge)
         program.cfg(edge, c, m.CTRL, ctrl[c] & ~1)
         edge += program.window + 4
     program.end(edge + idle)
@@ -877,10 +887,81 @@ def run_edges():
     edge = quiet_write(edge + 200, 0, [0], m.HOLDOFF, 700, [(0, square(1601, 800, v_hi=900, v_lo=-900))])
     edge = quiet_write(edge + 200, 3, [3], m.DUTY_TH, 0x100)
     edge = quiet_write(edge + 400, 1, [0, 1], m.CTRL, 1 | (0 << 2), [(1, square(1203, 400, **slow))])
-    stop = edge + 3000
+
+    # Every channel on its own detector with a 100-clock timeout. Each one is disabled before its
+    # TIMEOUT is lowered, because a lowered TIMEOUT ends an old cycle at once, at a time that
+    # only the write's window bounds.
+    phase_e = edge + 3000
+    for c in range(4):
+        p.wave(phase_e, c, **square(128, on=0))
+    edge = phase_e + 40
+    step = p.window + 4
+    for c in range(4):
+        ctrl = (c << 2) | (2 if c == 2 else 0)
+        edge = close_free_edge(p, c, edge)
+        p.cfg(edge, c, m.CTRL, ctrl)
+        edge += 2 * step
+        if c == 0:
+            p.cfg(edge, c, m.HOLDOFF, 32)
+            edge += step
+        p.cfg(edge, c, m.TIMEOUT, 100)
+        edge += step
+        p.cfg(edge, c, m.CTRL, ctrl | 1)
+        edge += step
+
+    # The one-sample dip in each lane on every channel. Channel 2 detects on i, which starts each
+    # cycle with one sample below th_lo and is past th_hi nine samples later.
+    phase_f = edge + 16
+    for c in range(4):
+        ramp = dict(i_lo=-600, i_step=2047) if c == 2 else {}
+        p.wave(phase_f, c, **square(129, 128, v_hi=600, v_lo=-600, phase=c, **ramp))
+
+    # A marker at exactly TIMEOUT clocks after the open must win and close a normal record.
+    phase_g = phase_f + 560
+    lanes = [1, 2, 3, 1]
+    for c in range(4):
+        p.wave(phase_g, c, **timeout_wave(c, 400, lanes[c]))
+
+    # A timeout close followed by an edge close 33 to 36 clocks later, whose record reaches the
+    # normalizer before the timeout close's summary has left.
+    phase_h = phase_g + 700
+    for c in range(4):
+        p.wave(phase_h, c, **timeout_wave(c, 4 * (100 + 33 + c), lanes[c]))
+    stop = phase_h + 2400
+
+    # Such a summary is on the link only until the edge close's summary replaces it, so SUMMARY
+    # is read in the middle of that span, and 8 clocks either side, once for each channel.
+    closes = dry_run(p, stop).records
+    pairs = sorted((e.edge, c, after.edge - e.edge) for c in range(4)
+                   for e, after in zip(closes[c], closes[c][1:])
+                   if e.edge > phase_h + 300 and e.record["timeout"] and not after.record["timeout"])
+    offsets = [-8, 0, 8]
+    taken = [0] * 4
+    last = 0
+    for close, c, gap in pairs:
+        if taken[c] == len(offsets):
+            continue
+        at = close + LINK_LATENCY - 1 + gap // 2 - SNAP_READ + offsets[taken[c]]
+        if at >= last + SNAP_CLOCKS and at < stop - 200:
+            p.add(at, "snap", channel=c)
+            taken[c] += 1
+            last = at
+    if taken != [len(offsets)] * 4:
+        raise SystemExit(f"{p.name}: only {taken} summary reads fit after timeout closes")
     finish(p, stop)
     fit_bins(p, bins)
     return p
+
+
+def timeout_wave(channel, period, lane):
+    """Square wave whose rise falls in `lane`. Channel 2 detects on i, which ramps up once a
+    period without noise, so that its crossing also stays in one lane."""
+    if channel != 2:
+        return square(period, period // 2, v_hi=800, v_lo=-800, phase=(4 - lane) % 4)
+    i_step = (2000 * 16) // period
+    crossing = next(pos for pos in range(period) if -1000 + ((pos * i_step) >> 4) >= 500)
+    return square(period, period // 2, v_hi=700, v_lo=-100, i_lo=-1000, i_step=i_step, noise_i=0,
+                  phase=(crossing - lane) % 4)
 
 
 def run_sync():

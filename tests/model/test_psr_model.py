@@ -1,5 +1,6 @@
 """Checks of the reference model against hand-worked cases."""
 
+import functools
 import os
 import sys
 
@@ -233,8 +234,13 @@ def test_trend_restart_bucket_counts_from_the_delay():
     assert m.trend_restart_bucket(m.TREND_DELAY + 64, 0, 3) == 3
 
 
+@functools.lru_cache(maxsize=None)
+def edges_program():
+    return gen_cases.run_edges()
+
+
 def test_edges_run_needs_the_detector_to_fall_in_every_lane(monkeypatch):
-    program = gen_cases.run_edges()
+    program = edges_program()
     end = program.end_edge + program.drain
     expected = m.simulate(program.events, end).records_count
     detect = m.Channel.detect
@@ -248,4 +254,37 @@ def test_edges_run_needs_the_detector_to_fall_in_every_lane(monkeypatch):
             return detect(self, pe, valid, lanes)
 
         monkeypatch.setattr(m.Channel, "detect", stuck_high)
-        assert m.simulate(program.events, end).records_count[0] != expected[0], lane
+        counts = m.simulate(program.events, end).records_count
+        for c in range(4):
+            assert counts[c] != expected[c], (c, lane)
+
+
+def test_edges_run_has_a_marker_at_the_timeout_edge_on_every_channel():
+    # A normal close exactly TIMEOUT clocks after a normal close is a marker that met the timeout.
+    program = edges_program()
+    result = m.simulate(program.events, program.end_edge)
+    for c in range(4):
+        entries = result.records[c]
+        met = [after for e, after in zip(entries, entries[1:])
+               if after.edge - e.edge == 100 and not e.record["forced"]
+               and not e.record["timeout"] and not after.record["timeout"]]
+        assert len(met) >= 4, c
+        assert any(e.lane != 0 for e in met), c
+
+
+def test_edges_run_reads_summary_between_a_timeout_close_and_a_close_just_after():
+    # The timeout close's summary is in the sum_data flops from 48 clocks after the close until
+    # the next close's summary replaces it.
+    program = edges_program()
+    result = m.simulate(program.events, program.end_edge)
+    snaps = [e for e in program.events if e.kind == "snap"]
+    for c in range(4):
+        entries = result.records[c]
+        hits = 0
+        for e, after in zip(entries, entries[1:]):
+            if not e.record["timeout"] or after.record["timeout"] or after.edge - e.edge > 39:
+                continue
+            first = e.edge + gen_cases.LINK_LATENCY - 1 + 4
+            last = after.edge + gen_cases.LINK_LATENCY - 1 - 4
+            hits += sum(1 for s in snaps if s.channel == c and first <= s.edge + gen_cases.SNAP_READ <= last)
+        assert hits >= 3, c
