@@ -340,4 +340,62 @@ databases and extraction: each equals the file of ``make signoff``'s views
 byte for byte (the manifests differ only in the session logs' lines and in
 the commit, now ab60c31 with no ``-dirty``).
 
+Other draws
+-----------
+
+The DRC deck runs on a draw of windows, and the mutants are a draw too, so
+after the release both were drawn again with ``--seed`` on the same
+databases (clone at 2c9b673, whose build inputs equal d83bacc's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Result
+     - Time
+   * - top, ``--only drc --seed 2`` and ``--seed 3`` (``-j 6`` each, side by side)
+     - PASS each, 0 markers in 245 windows each
+     - 54 min, 51 min
+   * - partition, whole run ``--seed 2`` (``-j 3``)
+     - SIGNOFF PASS, 29 passed; mutants 30 of 30 and 19 of 20 (survivor 95)
+     - 36 min
+   * - partition, ``--only drc --seed 3`` and ``--seed 4`` (``-j 3``)
+     - PASS each, 0 markers in 36 windows each
+     - 10 min, 8 min
+   * - top, ``--only mutants --seed 2`` (``-j 6``)
+     - PASS, 27 of 30 and 17 of 20 (six survivors)
+     - 10 min
+
+The draws overlap. Located by the centres of their clipped GDS, the top's
+three draws (the release run's and seeds 2 and 3) cover about 350 of the
+die's 1,225 windows, and the partition's four about 77 of its 144; none of
+them has a marker outside the stock rules. The rest of the die has not been
+through the deck.
+
+The seed-2 mutant draws left survivors, which need better tests (the RTL
+stays as it is). Partition: 95, the normalizer's timeout flag
+(``psr_normalize.sv:149``, ``divide_done`` stuck at 1 for ``out_timeout``).
+Top: 10 (``u_ch2``'s fall compare, ``psr_edge.sv:41``), 110 (``u_ch1``'s
+timeout against a same-edge marker, ``psr_accum.sv:128``), 16
+(``hist_read`` without its reset, ``psr_access.sv:166``), 25 (the AXI clock
+gate fed an inverted ``clk``, ``psr_clock_gate.sv:9``), 94 (``take``
+inverted for ``target_channel``, ``psr_access.sv:185``) and 109
+(``issue_dequeue`` stuck at 1 for ``backlog``, ``psr_hist_channel.sv:271``).
+
+``+test=edges`` now ends with every channel on its own detector and a
+100-clock ``TIMEOUT``: the one-sample dip in each lane on every channel,
+markers exactly at the timeout edge, and timeout closes followed by an edge
+close 33 to 36 clocks later with ``SUMMARY`` read while the timeout close's
+summary is the last one sent. With it, survivors 95, 10 and 110 are caught
+(seed 2: partition 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20), both
+benches pass (15 of 15), the default draws pass (the top's only survivor is
+still 23), and top coverage is 100.0% of lines and 99.81% of branches. A
+hand-applied copy of mutant 95 fails ``test=edges`` at cycle 21751.
+
+Survivors 16, 25, 94 and 109 are open: tests for them (an AXI-output phase
+check against ``axi_phase``, resets across ring word-0 reads on every
+channel, and a clear 150 clocks after a scan command) were written but not
+run through the seed-2 draw to the end, and are not in this commit.
+
 .. _top_t18: top_t18.rst

@@ -51,6 +51,7 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 - The closest max-side port budget margin is +20.9 ps (link inputs, `func` at SS, t20 with c13).
 - The SRAMs' timing views are typical only, so paths that touch them are estimates at SS and FF (sign-off notes it).
 - The top's ECO stage on the routed database is in the flow but off by default (its one run, t9e, lost setup and slew in its second detailed route).
+- Mutants of another draw (`signoff run --seed 2`) that still survive at the top: 16, 25, 94 and 109 (access unit's `hist_read` reset, AXI clock gate phase, `target_channel`, histogram `backlog`); the draw passes its bars (28 of 30, 18 of 20) but each needs a better test ([runs/make_signoff.rst](runs/make_signoff.rst), Other draws). Survivors 95, 10 and 110 of that draw are caught by the extended `+test=edges`.
 - [signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
