@@ -1348,7 +1348,16 @@ with its size inside the counts read before and after the scan.
        512 clocks, and when it was issued during the scan (8 and 150 clocks)
        it is answered before the clear, with counts the scan could see. The
        scan result is that of the histogram before the clear. ``HIST_COUNT``
-       is checked against the model after each clear.
+       is checked against the model after each clear. Last, each channel
+       alone, so that its summaries leave the merge at the bound L and the
+       model knows when each was merged, with a clear 150 clocks after a
+       scan command of it. That clear removes every summary merged before
+       the scan ends, including those queued during the scan, and
+       ``HIST_COUNT`` after it counts only later ones.
+   * - every run
+     - The AXI outputs (ready, valid, response, read data and ``irq``)
+       change only at ``clk`` rises that sample ``axi_phase`` = 1, and never
+       at a falling edge.
    * - ``+test=reset``
      - Both resets released after 16 clocks and an access in the first cycle
        after; each reset kind asserted for 16 clocks in every cycle of an
@@ -1451,6 +1460,10 @@ is the first edge that samples the reset pin high again.
        interrupt bit up to x, the bit set from x + 8 on, every sync counted
      - ``+test=reset_sweep``
    * - Each reset kind asserted in each cycle of an indirect read
+     - ``+test=reset``
+   * - Each reset kind asserted in each cycle of a ring word-0 read of each
+       channel: an AXI reset that clears ``IND_ADDR`` while the channel
+       still owes the answer leaves the next core access its own answer
      - ``+test=reset``
    * - Each reset kind asserted in each cycle of an indirect write and of a
        ``PCT_CMD`` write: a core reset undoes the write, after an AXI reset

@@ -69,6 +69,10 @@ SCAN_HOLD = 900
 ANSWER_CLOCKS = 512
 # extra clocks for the update in flight that a clear waits for
 CLEAR_WAIT = 32
+# clocks from leaving the merge to a channel's update queue, with margin
+QUEUE_DELAY = 8
+# scan wait for the queue of a channel whose summaries come alone, one every 32 clocks or more
+LONE_SCAN_START = 20
 
 TREND_VARIANTS = 32
 TREND_D_MIN = -4
@@ -990,6 +994,23 @@ def run_sync():
     return p
 
 
+def scan_clear(program, edge, delay, start=SCAN_START):
+    """Effect window of a clear of a channel, commanded `delay` clocks after a scan command of
+    the same channel at `edge`, and the latest edge at which the scan ends or the clear lands.
+    `start` bounds the wait of the scan for the channel's queue.
+
+    A clear that lands once the scan has started waits for the end of the scan and for the
+    summaries queued during it, so it takes every summary queued before the scan ends and none
+    merged after both the end and the command. One that may land first goes ahead of the scan.
+    """
+    latest = max(edge + program.window + start + SCAN_CLOCKS + 16, edge + delay + program.window + 40)
+    if delay < program.window + start:
+        return (edge + delay, latest + BACKLOG_CLOCKS), latest
+    # Removal here does not wait for the summary to be applied, only queued, so the slack that
+    # clear_fate allows for the queue is given back.
+    return (edge + SCAN_CLOCKS + m.HIST_SLACK - QUEUE_DELAY, latest), latest
+
+
 def run_pct():
     p = Program("pct")
     p.ring_policy = (8, 0)
@@ -999,9 +1020,10 @@ def run_pct():
     for c in range(4):
         edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100)
     start = edge + 16
+    waves = [square(128 + 3 * c, 40 + 9 * c, v_hi=1200, v_lo=-300, noise_v=1023, noise_i=255, phase=5 * c,
+                    seed=0x4000 + c) for c in range(4)]
     for c in range(4):
-        p.wave(start, c, **square(128 + 3 * c, 40 + 9 * c, v_hi=1200, v_lo=-300, noise_v=1023, noise_i=255,
-                                  phase=5 * c, seed=0x4000 + c))
+        p.wave(start, c, **waves[c])
     # Back-to-back scans: each waits for the one before it, about 900 clocks at most.
     for rounds in range(3):
         for c in range(4):
@@ -1042,18 +1064,32 @@ def run_pct():
     # through it and sees the histogram before the clear, so after longer delays the read is
     # only timed. The shortest delay comes last, so that a summary lost from a queue held by
     # the scan and then the clear would still be missing from the final histograms.
+    def clear_in_scan(edge, c, delay, start=SCAN_START, alone=False):
+        event = p.add(edge, "pctclear", channel=c, addr=delay)
+        event.pct_cfg = p.pct_cfg
+        event.slack = p.window
+        event.read_checked = delay + 100 < SCAN_CLOCKS
+        effect, latest = scan_clear(p, edge, delay, start)
+        p.clears.append((effect, 1 << c))
+        if alone:
+            p.wave(latest + 40, c, **dict(waves[c], on=0))
+        read = latest + 2 * BACKLOG_CLOCKS + CLEAR_CLOCKS + 8
+        p.add(read, "readrange", addr=HIST_COUNT + 4 * c)
+        return max(edge + 1000, read + READ_WINDOW + 8)
+
     edge += 200
     for delay in (330, 280, 150, 8):
         for c in range(4):
-            event = p.add(edge, "pctclear", channel=c, addr=delay)
-            event.pct_cfg = p.pct_cfg
-            event.slack = p.window
-            event.read_checked = delay + 100 < SCAN_CLOCKS
-            latest = max(edge + p.window + SCAN_START + SCAN_CLOCKS + 16, edge + delay + p.window + 40)
-            p.clears.append(((edge + min(SCAN_CLOCKS, delay), latest + BACKLOG_CLOCKS), 1 << c))
-            read = latest + 2 * BACKLOG_CLOCKS + CLEAR_CLOCKS + 8
-            p.add(read, "readrange", addr=HIST_COUNT + 4 * c)
-            edge = max(edge + 1000, read + READ_WINDOW + 8)
+            edge = clear_in_scan(edge, c, delay)
+
+    # Each channel alone, so that its summaries leave the merge at the time bound and the model
+    # knows within a few clocks when each was merged. A clear during a scan must then take every
+    # summary queued during the scan, and HIST_COUNT after it counts only those merged later.
+    # The channel's samples stop after the clear, so that no summary lands around the read.
+    for c in range(4):
+        for other in range(4):
+            p.wave(edge, other, **dict(waves[other], on=1 if other == c else 0))
+        edge = clear_in_scan(edge + 500, c, 150, LONE_SCAN_START, alone=True)
     stop = edge + 600
     finish(p, stop)
     fit_bins(p, bins)

@@ -1692,6 +1692,39 @@ module psr_tb;
     end
   end
 
+  // AXI outputs change only at axi_clk rises, which are the clk rises that sample axi_phase = 1.
+  // They are sampled a quarter period after each clk edge, so a change at either edge is seen
+  // without a race against the flops that make it.
+  function automatic logic [41:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
+            s_axi_rdata, irq};
+  endfunction
+
+  initial begin
+    logic [41:0] after_rise;
+    logic [41:0] before_rise;
+    logic phase_at_rise;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    after_rise = axi_outputs();
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      before_rise = axi_outputs();
+      phase_at_rise = axi_phase;
+      if (cyc > 16 && before_rise !== after_rise) begin
+        fail($sformatf("AXI outputs changed at a falling clk edge: %h to %h", after_rise, before_rise));
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+      after_rise = axi_outputs();
+      if (cyc > 16 && phase_at_rise !== 1'b1 && after_rise !== before_rise) begin
+        fail($sformatf("AXI outputs changed at a clk rise that sampled axi_phase = 0: %h to %h", before_rise,
+                       after_rise));
+      end
+    end
+  end
+
   // test-specific sequences before the program
   task automatic release_both(input int length);
     core_reset_left = length;
@@ -2087,6 +2120,47 @@ module psr_tb;
             cfg_expect(1, 12'h001, 32'h0, "THRESH after both resets");
           end
         endcase
+      end
+    end
+
+    // Each reset kind asserted in each cycle of a ring word-0 read of each channel. Its answer
+    // comes four clocks after the request, late enough for an AXI reset to clear IND_ADDR while
+    // the channel still owes it, and the next core access must still get its own answer.
+    ind_addr(3, 12'h800);
+    start = cyc;
+    ind_read(data);
+    duration = int'(cyc - start);
+    $display("ring word-0 read takes %0d clocks", duration);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int j = 0; j < duration + 4; j++) begin
+          wait_core_ready();
+          cfg_write(0, 12'h000, 32'h10);
+          ind_addr(c, 12'h800);
+          fork
+            axi_read(A_IND_DATA, data, resp);
+            begin
+              repeat (j) @(negedge clk);
+              hold_reset(kind, 16);
+            end
+          join
+          if (!(resp == OKAY || resp == SLVERR || (kind != 0 && resp == ABORTED))) begin
+            fail($sformatf("%s reset at cycle %0d of a ring read of channel %0d: response %0d", names[kind], j, c,
+                           resp));
+          end
+          wait_released();
+          wait_core_ready();
+          if (kind != 0) begin
+            read_expect(A_IND_ADDR, 32'h0, 32'hFFFFFFFF, "IND_ADDR after an AXI reset cut a ring read");
+            ind_read(data);
+          end else begin
+            cfg_read(0, 12'h000, data);
+          end
+          if (data != ((kind == 1) ? 32'h10 : 32'h0)) begin
+            fail($sformatf("%s reset at cycle %0d of a ring read of channel %0d: CTRL of channel 0 read %h after it",
+                           names[kind], j, c, data));
+          end
+        end
       end
     end
 
