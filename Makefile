@@ -58,10 +58,10 @@ signoff-early-top: top-synth
 # of its own, so that the top's rules read the partition's views (flow/psr_top/sources.mk) once
 # they exist, not the stand-in that an empty build folder would give when the rules are read.
 # The partition's sign-off runs beside the top's flow, which took 2 h 21 min from synthesis on run t17.
-.PHONY: signoff signoff-channel signoff-top signoff-own
+.PHONY: signoff signoff-channel signoff-top signoff-own floorplan-final
 KEEP_GOING = $(findstring k,$(firstword -$(MAKEFLAGS)))
 signoff:
-	status=0; for part in channel-abstract "-j2 signoff-channel top-final" signoff-top signoff-own "-j2 views"; do \
+	status=0; for part in channel-abstract "-j2 signoff-channel top-final" signoff-top signoff-own floorplan-final "-j2 views"; do \
 	  $(MAKE) $$part || { status=1; [ -n "$(KEEP_GOING)" ] || exit 1; }; \
 	done; exit $$status
 
@@ -76,8 +76,15 @@ signoff-own:
 	$(MAKE) scan-shift SCAN_LEVEL=psr_channel
 	$(MAKE) scan-shift SCAN_LEVEL=psr_top
 	$(MAKE) fourstate FOURSTATE_CHANNEL_NETLIST=build/psr_channel/results/asap7/psr_channel/base/6_final.v
+
+# floorplan checks on both final databases; the second runs when the first fails
+floorplan-final:
+	status=0; \
 	PSR_CHECK_STAGE=final tclsh scripts/check_floorplan.tcl build/psr_channel/results/asap7/psr_channel/base/6_final.odb \
-	  flow/psr_channel/floorplan_targets.tcl
+	  flow/psr_channel/floorplan_targets.tcl || status=1; \
+	PSR_CHECK_STAGE=final tclsh scripts/check_floorplan.tcl $(PSR_TOP_RESULTS)/6_final.odb \
+	  flow/psr_top/floorplan_targets.tcl || status=1; \
+	exit $$status
 
 # the landing check; the flow and the function checks run side by side
 ci:
