@@ -11,11 +11,22 @@ include scripts/views.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-flow channel-check bench model-test docs-check signoff-fast channel-gp channel-gate signoff-early-channel signoff-early-top
+.PHONY: ci ci-flow channel-check bench model-test docs-check formal signoff-fast channel-gp channel-gate signoff-early-channel signoff-early-top
 
 # model and documents
 model-test:
 	python3 -m pytest -q tests/model
+
+# Mutant 16 of the top's draw at --seed 2 (hist_read without its reset) against the reset rule:
+# equal to the design when every reset is 15 edges or longer, and seen with two-edge resets.
+formal:
+	mkdir -p build/formal
+	python3 tests/formal/hist_read_pair.py rtl/psr_access.sv build/formal/psr_access_pair.sv
+	sby -f -d build/formal/min15 tests/formal/hist_read_reset.sby min15 > build/formal/min15.log; \
+	  grep -q "DONE (PASS" build/formal/min15.log || { tail -5 build/formal/min15.log; echo "formal: min15 did not pass"; exit 1; }
+	sby -f -d build/formal/min2 tests/formal/hist_read_reset.sby min2 > build/formal/min2.log; \
+	  grep -q "DONE (FAIL" build/formal/min2.log || { tail -5 build/formal/min2.log; echo "formal: min2 did not fail"; exit 1; }
+	@echo "formal: hist_read equal under 15-edge resets, differs under 2-edge resets"
 
 docs-check:
 	for f in doc/*.rst; do python3 -m docutils --report=2 --halt=2 $$f /dev/null || exit 1; done
@@ -88,7 +99,7 @@ floorplan-final:
 
 # the landing check; the flow and the function checks run side by side
 ci:
-	$(MAKE) model-test docs-check
+	$(MAKE) model-test docs-check formal
 	$(MAKE) -j2 signoff-fast ci-flow
 
 ci-flow:
