@@ -1513,3 +1513,32 @@ these scripts:
 
 Cell counts, utilization, slack, insertion and IR figures are measured at
 placement and later stages and kept in the run records, not here.
+
+Mutants equivalent to the design
+--------------------------------
+
+Some mutants change nothing that a port shows under the rules of *Dugong-PSR
+ports and registers*, and no test can catch them. We list each one found here
+with the reason.
+
+Survivor 16 of the top's mutant draw with ``--seed 2`` removes the reset of
+``hist_read`` in ``psr_access``, so the flop also decodes a histogram word-0
+read taken during a core reset. The histogram unit is reset by the same
+``core_rst_n`` and looks at ``hist_read`` only outside reset, so only a read
+taken at the last reset edge could reach it, one clock after the release.
+A read is taken only while the AXI side holds its request. The slave drops
+that request at its first ``axi_clk`` edge that sees core ready at 0, which
+is the first or second edge of the reset, and starts no new one while core
+ready is 0. A reset of the minimum length keeps ``core_rst_n`` low for at
+least 15 edges, so the request is long gone at the last one.
+
+This was checked with SymbiYosys (abc pdr, unbounded) on ``psr_clock_reset``,
+``psr_axi_slave`` and ``psr_access`` wired as in the top, with free AXI and
+core-side inputs and any start state before the power-up reset. The mutated
+flop was added beside the original, and since ``hist_read`` feeds nothing in
+the unit, both see the same state. They agree at every edge outside reset
+when each reset pin is low for at least three sampled edges. With two the
+check fails, and a simulation of the top then shows the difference. A
+word-0 read cut by a two-clock core reset in one ``axi_clk`` phase makes the
+mutant load the holding register from the cleared histogram, so a metric-1
+read after the clear returns 0 instead of the count loaded before the reset.
