@@ -1385,7 +1385,9 @@ with its size inside the counts read before and after the scan.
        last segment span both AXI resets. The cases are listed below.
    * - ``+test=ring``
      - Ring reads while records land, ``SUMMARY`` snapshots, ``freeze`` and
-       its release with the frozen records checked.
+       its release with the frozen records checked. Then on every channel
+       word 0 of a record and words 1 to 7 at the addresses of its
+       neighbour in the ring, which must return the first record.
    * - ``+test=gaps``
      - Invalid sample words and long gaps on each source channel, two pairs
        of channels on one marker source, pairing by clock.
@@ -1407,6 +1409,33 @@ with its size inside the counts read before and after the scan.
        the bound; then all four channels closing within a few clocks of each
        other across bucket boundaries, with a ``TREND_CFG`` change in
        mid-traffic.
+
+Some mutants of the sign-off draws change no output, and no test is written
+for them.
+
+.. list-table:: Mutants equivalent to the design
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``rtl/psr_hist_channel.sv:214:
+       u_hist.g_channel[1].u_channel.clear_addr[3] inverted (Yosys's $dff,
+       pin Q, bit 3 of 8)``
+     - The clear still writes every one of the 256 words exactly once, in
+       the order 8, 1, 10, 3, 12 and so on, and reaches 255 in its last
+       clock, so it ends in the same clock and leaves the same zeros.
+       Nothing reads the SRAM while a clear runs, because host reads,
+       updates and scans wait for it and the update in flight has been
+       written back before it starts. A core reset in mid-clear is followed
+       by a full clear before any read. We enumerated the order with a
+       short script. No formal proof was run.
+
+A survivor that holds bit 36 of channel 3's ``sum_data`` at 0 is not
+equivalent, but that bit is ``ts_end[36]``, which first rises 2\ :sup:`36`
+clocks (about 69 s) after a core reset, far beyond any bench run. Only
+``SUMMARY1`` would show it, since the merge rebuilds the timestamp from its
+low 16 bits.
 
 The reset cases are covered as follows. Every reset below is 16 clocks long,
 the minimum length of section Resets, unless the case says otherwise. Here x

@@ -30,6 +30,8 @@ CHECK_SUFFIX = 128
 PCT_START_ONLY = 1
 PCT_CHECK_ONLY = 2
 PCT_NO_IRQ = 4
+# ring check that reads words 1 to 7 through the address of the next record in its range
+RING_CROSS = 1
 # flag of a histogram read that a reset cuts, and the bench's codes of its outcome
 READ_MAY_FAIL = 1
 SLVERR = 2
@@ -1261,6 +1263,14 @@ def run_ring():
     p.wave(thaw_at - 40, 0, **dict(fast, on=0))
     p.cfg(thaw_at, 0, m.CTRL, 1)
     p.wave(thaw_at + p.window + 40, 0, **fast)
+
+    # words 1 to 7 named by another record's address
+    cross_at = thaw_at + 600
+    ring = dry_run(p, cross_at + 2500).ring
+    for c in range(4):
+        settled = [e.index for _, e in sorted(ring[c].items()) if e.edge < cross_at - 500]
+        first = next(j for j in settled if j + 1 in settled)
+        p.add(cross_at + 500 * c, "ringchk", channel=c, addr=first, length=2, data=RING_CROSS)
     stop = thaw_at + 3000
     finish(p, stop)
     fit_bins(p, bins)

@@ -1088,9 +1088,31 @@ module psr_tb;
     end
   endtask
 
-  task automatic do_ringchk(input int c, input int first, input int count);
+  task automatic do_ringchk(input int c, input int first, input int count, input bit other_words);
+    logic [511:0] entry;
+    logic [511:0] other;
+    logic [255:0] got;
+    logic [31:0] data;
     for (int j = first; j < first + count; j++) begin
-      check_record(c, j, "ring while frozen");
+      if (!other_words) begin
+        check_record(c, j, "ring while frozen");
+        continue;
+      end
+
+      // word 0 of record j, then words 1 to 7 at the addresses of the next record in the range
+      entry = case_mem[rec_base(c) + j];
+      other = case_mem[rec_base(c) + first + (j - first + 1) % count];
+      read_wide(c, 12'h800 + int'(entry[279:272]) * 8, 1, got);
+      ind_addr(c, 12'h800 + int'(other[279:272]) * 8 + 1);
+      for (int k = 1; k < 8; k++) begin
+        ind_read(data);
+        got[32 * k +: 32] = data;
+      end
+      if (!record_matches(entry, got)) begin
+        fail($sformatf("channel %0d ring %0d word 0, then words 1 to 7 of ring %0d: expected %s mask %h, got %s",
+                       c, int'(entry[279:272]), int'(other[279:272]), hex(record_expected(entry)), entry[266:256],
+                       hex(got)));
+      end
     end
   endtask
 
@@ -1622,7 +1644,7 @@ module psr_tb;
         EV_PCT: do_pct(w);
         EV_RINGPEEK: do_ringpeek(int'(w[47:40]));
         EV_SYNCCHK: do_syncchk(w);
-        EV_RINGCHK: do_ringchk(int'(w[47:40]), int'(w[63:48]), int'(w[127:96]));
+        EV_RINGCHK: do_ringchk(int'(w[47:40]), int'(w[63:48]), int'(w[127:96]), w[64]);
         EV_CALIB: do_calib(w);
         EV_READCHK: read_expect(w[59:48], w[95:64], w[127:96], "register");
         EV_READRANGE: do_readrange(w);

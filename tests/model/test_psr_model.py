@@ -288,3 +288,19 @@ def test_edges_run_reads_summary_between_a_timeout_close_and_a_close_just_after(
             last = after.edge + gen_cases.LINK_LATENCY - 1 - 4
             hits += sum(1 for s in snaps if s.channel == c and first <= s.edge + gen_cases.SNAP_READ <= last)
         assert hits >= 3, c
+
+
+def test_ring_run_reads_words_1_to_7_at_an_address_that_holds_another_record():
+    # A holding register loaded again by a word 1 read shows from word 2 on.
+    program = gen_cases.run_ring()
+    result = m.simulate(program.events, program.end_edge + program.drain)
+    checks = [e for e in program.events if e.kind == "ringchk" and e.data == gen_cases.RING_CROSS]
+    assert sorted(e.channel for e in checks) == [0, 1, 2, 3]
+    for check in checks:
+        entries = result.records[check.channel][check.addr:check.addr + check.length]
+        assert len(entries) == 2
+        for e in entries:
+            assert e.ring_certain and result.ring[check.channel][e.address] is e
+            assert e.edge < check.edge - 400
+        words = [m.pack(m.RECORD_FIELDS, e.record) >> 64 & 0xFFFFFFFF for e in entries]
+        assert entries[0].address != entries[1].address and words[0] != words[1]
