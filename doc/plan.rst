@@ -1413,30 +1413,6 @@ with its size inside the counts read before and after the scan.
 Some mutants of the sign-off draws change no output, and no test is written
 for them.
 
-.. list-table:: Mutants equivalent to the design
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Mutant
-     - Reason
-   * - ``rtl/psr_hist_channel.sv:214:
-       u_hist.g_channel[1].u_channel.clear_addr[3] inverted (Yosys's $dff,
-       pin Q, bit 3 of 8)``
-     - The clear still writes every one of the 256 words exactly once, in
-       the order 8, 1, 10, 3, 12 and so on, and reaches 255 in its last
-       clock, so it ends in the same clock and leaves the same zeros.
-       Nothing reads the SRAM while a clear runs, because host reads,
-       updates and scans wait for it and the update in flight has been
-       written back before it starts. A core reset in mid-clear is followed
-       by a full clear before any read. We enumerated the order with a
-       short script. No formal proof was run.
-
-A survivor that holds bit 36 of channel 3's ``sum_data`` at 0 is not
-equivalent, but that bit is ``ts_end[36]``, which first rises 2\ :sup:`36`
-clocks (about 69 s) after a core reset, far beyond any bench run. Only
-``SUMMARY1`` would show it, since the merge rebuilds the timestamp from its
-low 16 bits.
-
 The reset cases are covered as follows. Every reset below is 16 clocks long,
 the minimum length of section Resets, unless the case says otherwise. Here x
 is the first edge that samples the reset pin high again.
@@ -1547,11 +1523,34 @@ Mutants equivalent to the design
 --------------------------------
 
 Some mutants change nothing that a port shows under the rules of *Dugong-PSR
-ports and registers*, and no test can catch them. We list each one found here
+ports and registers*, and no test can catch them. We list each one found in
+the draws of ``signoff run --seed 1``, ``--seed 2`` and ``--seed 3`` here,
 with the reason.
 
-Survivor 16 of the top's mutant draw with ``--seed 2`` removes the reset of
-``hist_read`` in ``psr_access``, so the flop also decodes a histogram word-0
+.. list-table:: Mutants equivalent to the design
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``rtl/psr_access.sv:166: u_hist.g_channel[0].u_channel.u_queue.rst_n
+       stuck at 1 in 'if (!rst_n) begin', in the logic of
+       u_access.hist_read`` (top, ``--seed 2``)
+     - See below. ``make formal`` proves it for resets of the minimum
+       length.
+   * - ``rtl/psr_hist_channel.sv:214:
+       u_hist.g_channel[1].u_channel.clear_addr[3] inverted (Yosys's $dff,
+       pin Q, bit 3 of 8)`` (top, ``--seed 1``)
+     - The clear still writes every one of the 256 words exactly once, in
+       the order 8, 1, 10, 3, 12 and so on, and reaches 255 in its last
+       clock, so it ends in the same clock and leaves the same zeros.
+       Nothing reads the SRAM while a clear runs, because host reads,
+       updates and scans wait for it and the update in flight has been
+       written back before it starts. A core reset in mid-clear is followed
+       by a full clear before any read. We enumerated the order with a
+       short script. No formal proof was run.
+
+The mutant of ``hist_read`` makes the flop also decode a histogram word-0
 read taken during a core reset. The histogram unit is reset by the same
 ``core_rst_n`` and looks at ``hist_read`` only outside reset, so only a read
 taken at the last reset edge could reach it, one clock after the release.
@@ -1561,13 +1560,24 @@ is the first or second edge of the reset, and starts no new one while core
 ready is 0. A reset of the minimum length keeps ``core_rst_n`` low for at
 least 15 edges, so the request is long gone at the last one.
 
-This was checked with SymbiYosys (abc pdr, unbounded) on ``psr_clock_reset``,
-``psr_axi_slave`` and ``psr_access`` wired as in the top, with free AXI and
-core-side inputs and any start state before the power-up reset. The mutated
-flop was added beside the original, and since ``hist_read`` feeds nothing in
-the unit, both see the same state. They agree at every edge outside reset
-when each reset pin is low for at least three sampled edges. With two the
-check fails, and a simulation of the top then shows the difference. A
-word-0 read cut by a two-clock core reset in one ``axi_clk`` phase makes the
-mutant load the holding register from the cleared histogram, so a metric-1
-read after the clear returns 0 instead of the count loaded before the reset.
+``make formal`` checks this with SymbiYosys (abc pdr, unbounded) on
+``psr_clock_reset``, ``psr_axi_slave`` and ``psr_access`` wired as in the
+top, with free AXI and core-side inputs and any start state before the
+power-up reset. A copy of ``psr_access`` gets the mutated flop beside the
+original, and since ``hist_read`` feeds nothing in the unit, both see the
+same state. With every reset pin low for at least 15 sampled edges, the two
+flops agree at every edge outside reset and no request stands at the last
+reset edge. With two edges the check fails, as it must. In a simulation of
+the top, a word-0 read cut by a two-clock core reset in one ``axi_clk``
+phase then makes the mutant load the holding register from the cleared
+histogram, so a metric-1 read after the clear returns 0 instead of the
+count loaded before the reset.
+
+Mutants out of a bench's reach
+------------------------------
+
+A mutant that holds bit 36 of channel 3's ``sum_data`` at 0 (top,
+``--seed 3``) is not equivalent, but that bit is ``ts_end[36]``, which first
+rises 2\ :sup:`36` clocks (about 69 s) after a core reset, far beyond any
+bench run. Only ``SUMMARY1`` would show it, since the merge rebuilds the
+timestamp from its low 16 bits. It stays a survivor.
