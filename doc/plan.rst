@@ -1495,7 +1495,11 @@ these scripts:
      - Measures
    * - ``scripts/check_floorplan.tcl``
      - Utilization window, channel widths, keep-out, pin sides, macro
-       orientation, routing layers, scan chains, on the placed design.
+       orientation, routing layers, scan chains, on the placed design and,
+       in ``make signoff``, on both final databases.
+   * - ``tests/formal/hist_read_reset.sby`` (``make formal``)
+     - That ``hist_read`` without its reset equals the design under resets
+       of the minimum length (section Mutants equivalent to the design).
    * - ``scripts/tap_spread.tcl``
      - Clock arrival at the four partition ``clk`` pins, SS and FF.
    * - ``scripts/clock_report.tcl``
