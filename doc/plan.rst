@@ -1528,7 +1528,8 @@ Mutants equivalent to the design
 
 Some mutants change nothing that a port shows under the rules of *Dugong-PSR
 ports and registers*, and no test can catch them. We list each one found in
-the draws of ``signoff run --seed 1``, ``--seed 2`` and ``--seed 3`` here,
+the default draw of ``signoff run`` and those of ``--seed 1``, ``--seed 2``
+and ``--seed 3`` here,
 with the reason.
 
 .. list-table:: Mutants equivalent to the design
@@ -1542,6 +1543,12 @@ with the reason.
        u_access.hist_read`` (top, ``--seed 2``)
      - See below. ``make formal`` proves it for resets of the minimum
        length.
+   * - ``rtl/psr_channel.sv:48: u_ch3.channel[0] stuck at 1`` (top, default
+       draw)
+     - ``u_ch3``'s ``chan_id`` pins are tied to 3, so the port flop holds 1
+       in bit 0 from the first clock edge on. Only the start state differs,
+       and the first edge comes long before the end of the power-up reset.
+       The tool's proof starts from zeros, so it keeps this one.
    * - ``rtl/psr_hist_channel.sv:214:
        u_hist.g_channel[1].u_channel.clear_addr[3] inverted (Yosys's $dff,
        pin Q, bit 3 of 8)`` (top, ``--seed 1``)
