@@ -1331,7 +1331,12 @@ with its size inside the counts read before and after the scan.
    * - ``+test=sync``
      - Seven ``timebase_sync`` rises in mid-traffic, two pairs of them two
        and three clocks apart, ``SYNC_TIME`` and ``SYNC_COUNT``, merged order
-       and trend words with a shift of 9.
+       and trend words with a shift of 9. Then three rounds in which each
+       channel takes the markers of each other channel in turn, with
+       accepted markers in every lane for all twelve pairs. Channel 3's
+       detector holds off for 98 clocks while its receivers hold off for 32,
+       and some of its rises come exactly 97 and 98 clocks after its last
+       marker.
    * - ``+test=pct``
      - Three rounds of percentile scans on all four channels under full
        traffic, with a different percentile per metric. The RTL asserts that

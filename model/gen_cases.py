@@ -987,11 +987,47 @@ def run_sync():
             p.add(at + 30, "syncchk")
     for k in range(8):
         p.add(start + 1000 + 1700 * k, "snap", channel=k % 4)
-    stop = start + 14000
+    stop = relay_rounds(p, start + 13100)
     finish(p, stop)
     p.drain = 1200
     fit_bins(p, bins)
     return p
+
+
+RELAY_HOLDOFF = 98
+RELAY_CLOCKS = 700
+
+
+def relay_rounds(program, edge):
+    """Three rounds in which channel c takes the markers of channel c + 1, c + 2, then c + 3.
+
+    No samples arrive while the sources change, so no marker of the old or the new source meets
+    a change. Channel 3's detector holds off for RELAY_HOLDOFF clocks against 32 at its
+    receivers, so that its own holdoff spaces their closes. Its rises come 32 or 33 clocks apart
+    with a few invalid words, which puts its markers in every lane and some of its rises exactly
+    RELAY_HOLDOFF - 1 and RELAY_HOLDOFF clocks after a marker. Returns the edge after the rounds.
+    """
+    step = program.window + 4
+    for offset in (1, 2, 3):
+        for c in range(4):
+            program.wave(edge, c, **square(131, on=0))
+        edge += 40
+        if offset == 1:
+            program.cfg(edge, 3, m.HOLDOFF, RELAY_HOLDOFF)
+            edge += step
+        for c in range(4):
+            program.cfg(edge, c, m.CTRL, 1 | ((c + offset) % 4) << 2)
+            edge += step
+
+        # A source change lands anywhere in its write's window and its close starts a holdoff,
+        # so the samples come back one holdoff after the last window.
+        edge += RELAY_HOLDOFF
+        for c in range(4):
+            gap = 48 if c == 3 else 0
+            program.wave(edge, c, **square(131, 60, phase=13 * c + 5 * offset, gap=gap,
+                                           seed=0x3100 + 16 * offset + c, noise_v=127))
+        edge += RELAY_CLOCKS
+    return edge
 
 
 def scan_clear(program, edge, delay, start=SCAN_START):

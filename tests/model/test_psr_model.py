@@ -288,3 +288,49 @@ def test_edges_run_reads_summary_between_a_timeout_close_and_a_close_just_after(
             last = after.edge + gen_cases.LINK_LATENCY - 1 - 4
             hits += sum(1 for s in snaps if s.channel == c and first <= s.edge + gen_cases.SNAP_READ <= last)
         assert hits >= 3, c
+
+
+@functools.lru_cache(maxsize=None)
+def sync_program():
+    return gen_cases.run_sync()
+
+
+def relay_start(program):
+    return next(e.edge for e in program.events
+                if e.kind == "cfg" and e.channel == 3 and e.addr == m.HOLDOFF and e.data == gen_cases.RELAY_HOLDOFF)
+
+
+def test_sync_run_cuts_every_channel_on_every_other_channel_in_every_lane():
+    program = sync_program()
+    start = relay_start(program)
+    result = m.simulate(program.events, program.end_edge)
+    lanes = {(s, r): set() for s in range(4) for r in range(4) if s != r}
+    for r in range(4):
+        for e in result.records[r]:
+            record = e.record
+            if e.edge > start and record["source"] != r and not record["forced"] and not record["timeout"]:
+                lanes[(record["source"], r)].add(e.lane)
+    assert all(found == set(range(m.LANES)) for found in lanes.values()), lanes
+
+
+def test_sync_run_needs_channel_3_detector_holdoff_to_the_clock(monkeypatch):
+    # Channel 3's receivers hold off for less than its detector, so a detector that lets a rise
+    # through one clock early or late changes their records.
+    program = sync_program()
+    end = program.end_edge + program.drain
+    expected = m.simulate(program.events, end).records_count
+    detect = m.Channel.detect
+    for delta in (-1, 1):
+        def shifted(self, pe, valid, lanes, delta=delta):
+            if self.number != 3:
+                return detect(self, pe, valid, lanes)
+            holdoff = self.regs.holdoff
+            self.regs.holdoff = holdoff + delta
+            try:
+                return detect(self, pe, valid, lanes)
+            finally:
+                self.regs.holdoff = holdoff
+
+        monkeypatch.setattr(m.Channel, "detect", shifted)
+        counts = m.simulate(program.events, end).records_count
+        assert counts[:3] != expected[:3], delta
