@@ -1325,8 +1325,15 @@ with its size inside the counts read before and after the scan.
        ``detect_i``, ``HOLDOFF`` and ``DUTY_TH``. Then every channel on its
        own detector with a 100-clock ``TIMEOUT``: markers exactly at the
        timeout edge, which close normal records, and timeout closes followed
-       by an edge close 33 to 36 clocks later, with ``SUMMARY`` read while
-       the timeout close's summary is the last one sent. The RTL asserts the
+       by an edge close 33 to 36 clocks later. Three times on each channel
+       the testbench polls ``SUMMARY0`` from just after the beat before a
+       timeout close's summary until the value changes. The new value must
+       be word 0 of the timeout close's summary, and ``SUMMARY1`` to
+       ``SUMMARY3`` read after it must complete that summary. The run fails
+       if the value has not changed 300 clocks after the expected beat, if
+       the poll reads differ in length, or if the two reads around the change
+       were accepted at least as many clocks apart as the summary stays on
+       the link, since such polls could step over it. The RTL asserts the
        32-clock spacing of closes.
    * - ``+test=sync``
      - Seven ``timebase_sync`` rises in mid-traffic, two pairs of them two

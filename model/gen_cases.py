@@ -14,7 +14,7 @@ COMMAND = "python3 model/gen_cases.py"
 KIND = {
     "wave": 1, "sync": 2, "cfg": 3, "axiw": 4, "core_reset": 5, "axi_reset": 6, "both_reset": 7,
     "snap": 8, "pct": 9, "ringpeek": 10, "syncchk": 11, "ringchk": 12, "calib": 13, "end": 14,
-    "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19,
+    "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19, "summarywait": 20,
 }
 
 # check flags in the header
@@ -53,10 +53,14 @@ CLEAR_CLOCKS = 256
 READ_WINDOW = 40
 # a summary reaches the top's input flop this many clocks after the arrival of its closing word
 LINK_LATENCY = 49
-# a snap on an idle bus reads SUMMARY0 about this many clocks after its edge
-SNAP_READ = 14
-# clocks kept free for a snap's four reads
-SNAP_CLOCKS = 120
+# A summary wait starts this many clocks after the beat before the awaited one, and at least
+# WAIT_AHEAD clocks before the awaited beat, so that its first poll still reads the summary
+# before when reads take 30 clocks longer. It fails WAIT_LIMIT clocks after the awaited beat.
+WAIT_START = 16
+WAIT_AHEAD = 60
+WAIT_LIMIT = 300
+# clocks kept free for one summary wait, its polls and its three further reads
+WAIT_CLOCKS = 300
 # percentile scan: thresholds and 256 reads, and the clocks before it can start
 SCAN_CLOCKS = 264
 SCAN_START = 60
@@ -476,10 +480,26 @@ def event_checks(program, results, masks, events, cursor, put):
     return cursor
 
 
+def wait_checks(program, base, masks):
+    """A summary wait tells three summaries in a row apart by word 0 alone, so their timestamps
+    must be known and differ in bits 31:0, and the awaited one must be a timeout close."""
+    for event in program.events:
+        if event.kind != "summarywait":
+            continue
+        c, j = event.channel, event.addr
+        entries = [e for e in base.records[c] if e.segment == base.final_segment]
+        near = entries[j - 1:j + 2]
+        unknown = [e.index for e in near if {"ts", "timeout"} & masks[c][e.index][1]]
+        if len(near) != 3 or unknown or len({e.summary["ts"] & 0xFFFFFFFF for e in near}) != 3 \
+                or not entries[j].summary["timeout"]:
+            raise SystemExit(f"{program.name}: channel {c} summary {j} cannot be awaited by word 0")
+
+
 def build(program, out_dir):
     results = run_variants(program)
     base = results["lo"]
     masks = compare_records(program, results)
+    wait_checks(program, base, masks)
     final = base.final_segment
     members = hist_members(program, results)
     if program.suffix and not all(certain for channel in masks for _, _, certain in channel):
@@ -931,27 +951,31 @@ def run_edges():
     phase_h = phase_g + 700
     for c in range(4):
         p.wave(phase_h, c, **timeout_wave(c, 4 * (100 + 33 + c), lanes[c]))
-    stop = phase_h + 2400
+    stop = phase_h + 5600
 
-    # Such a summary is on the link only until the edge close's summary replaces it, so SUMMARY
-    # is read in the middle of that span, and 8 clocks either side, once for each channel.
-    closes = dry_run(p, stop).records
-    pairs = sorted((e.edge, c, after.edge - e.edge) for c in range(4)
-                   for e, after in zip(closes[c], closes[c][1:])
-                   if e.edge > phase_h + 300 and e.record["timeout"] and not after.record["timeout"])
-    offsets = [-8, 0, 8]
-    taken = [0] * 4
-    last = 0
-    for close, c, gap in pairs:
-        if taken[c] == len(offsets):
-            continue
-        at = close + LINK_LATENCY - 1 + gap // 2 - SNAP_READ + offsets[taken[c]]
-        if at >= last + SNAP_CLOCKS and at < stop - 200:
-            p.add(at, "snap", channel=c)
-            taken[c] += 1
-            last = at
-    if taken != [len(offsets)] * 4:
-        raise SystemExit(f"{p.name}: only {taken} summary reads fit after timeout closes")
+    # Such a summary is on the link only until the edge close's summary replaces it. SUMMARY0 is
+    # polled from shortly after the beat before it, and the bench checks that the value goes
+    # from that summary straight to this one, three times on each channel.
+    result = dry_run(p, stop)
+    beats = []
+    for c in range(4):
+        entries = [e for e in result.records[c] if e.segment == result.final_segment]
+        for j in range(1, len(entries) - 1):
+            e, after = entries[j], entries[j + 1]
+            if e.edge > phase_h + 300 and e.record["timeout"] and not after.record["timeout"]:
+                beat = e.edge + LINK_LATENCY - 1
+                beats.append((beat, c, j, entries[j - 1].edge + LINK_LATENCY - 1, after.edge - e.edge))
+    last = -WAIT_CLOCKS
+    for k in range(12):
+        c = k % 4
+        fits = [(beat_before + WAIT_START, beat, j, span) for beat, other, j, beat_before, span in sorted(beats)
+                if other == c and beat_before + WAIT_START >= last + WAIT_CLOCKS
+                and beat - beat_before - WAIT_START >= WAIT_AHEAD]
+        if not fits or fits[0][0] > stop - 400:
+            raise SystemExit(f"{p.name}: summary wait {k} does not fit after the timeout closes")
+        at, beat, j, span = fits[0]
+        p.add(at, "summarywait", channel=c, addr=j, data=beat + WAIT_LIMIT, length=span)
+        last = at
     finish(p, stop)
     fit_bins(p, bins)
     return p

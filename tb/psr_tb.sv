@@ -23,6 +23,7 @@ module psr_tb;
   localparam int EV_HISTREAD = 17;
   localparam int EV_PCTCLEAR = 18;
   localparam int EV_CFGCHK = 19;
+  localparam int EV_SUMMARY_WAIT = 20;
 
   localparam int CHECK_RING = 1;
   localparam int CHECK_HIST = 2;
@@ -1052,6 +1053,99 @@ module psr_tb;
     end
   endtask
 
+  // Word 0 of the summary before the awaited one is polled until it changes. Every poll read
+  // must take as long as the one before it, so that the spacing of their acceptances is the
+  // spacing of their SUMMARY0 samples. Around the change that spacing must be shorter than
+  // the time the awaited summary stays on the link, or the polls could step over it.
+  int waits_done;
+  longint wait_period_longest;
+
+  function automatic bit word0_is(input logic [511:0] entry, input logic [31:0] word);
+    return ((summary_expected(entry)[31:0] ^ word) & summary_mask(entry[136:128])[31:0]) == 0;
+  endfunction
+
+  task automatic do_summary_wait(input logic [511:0] w);
+    int c;
+    int j;
+    int deadline;
+    int span;
+    logic [511:0] earlier;
+    logic [511:0] entry;
+    logic [511:0] later;
+    logic [31:0] word;
+    logic [127:0] value;
+    longint accepted;
+    longint answered;
+    longint period;
+    bit first;
+    c = int'(w[47:40]);
+    j = int'(w[63:48]);
+    deadline = int'(w[95:64]);
+    span = int'(w[127:96]);
+    earlier = case_mem[sum_base(c) + j - 1];
+    entry = case_mem[sum_base(c) + j];
+    later = case_mem[sum_base(c) + j + 1];
+
+    // poll word 0
+    first = 1'b1;
+    forever begin
+      ind_addr(c, 12'h008);
+      read_ok(A_IND_DATA, word);
+      if (first && !word0_is(earlier, word)) begin
+        fail($sformatf("channel %0d summary wait: first SUMMARY0 %h is not word 0 %h of summary %0d", c, word,
+                       summary_expected(earlier)[31:0], j - 1));
+        return;
+      end
+      if (!first) begin
+        period = req_accept_edge - accepted;
+        if (req_response_edge - req_accept_edge != answered - accepted) begin
+          fail($sformatf("channel %0d summary wait: SUMMARY0 answered after %0d clocks, the poll before after %0d",
+                         c, req_response_edge - req_accept_edge, answered - accepted));
+        end
+        if (period > wait_period_longest) begin
+          wait_period_longest = period;
+        end
+        if (!word0_is(earlier, word)) begin
+          break;
+        end
+      end
+      if (now_pe() > deadline) begin
+        fail($sformatf("channel %0d summary wait: SUMMARY0 still shows summary %0d at edge %0d, past edge %0d",
+                       c, j - 1, now_pe(), deadline));
+        return;
+      end
+      first = 1'b0;
+      accepted = req_accept_edge;
+      answered = req_response_edge;
+    end
+
+    // the change, then words 1 to 3 of the summary that word 0 returned
+    if (period >= longint'(span)) begin
+      fail($sformatf("channel %0d summary wait: polls %0d clocks apart at the change, but summary %0d stays %0d clocks",
+                     c, period, j, span));
+    end
+    if (word0_is(later, word)) begin
+      fail($sformatf("channel %0d summary wait: SUMMARY0 went from summary %0d to %0d, missing summary %0d",
+                     c, j - 1, j + 1, j));
+      return;
+    end
+    if (!word0_is(entry, word)) begin
+      fail($sformatf("channel %0d summary wait: SUMMARY0 went from summary %0d to %h, not to word 0 %h of summary %0d",
+                     c, j - 1, word, summary_expected(entry)[31:0], j));
+      return;
+    end
+    value[31:0] = word;
+    for (int k = 1; k < 4; k++) begin
+      ind_read(word);
+      value[32 * k +: 32] = word;
+    end
+    if (!summary_matches(entry, value)) begin
+      fail($sformatf("channel %0d summary wait: summary %0d read %h, expected %h mask %h", c, j, value,
+                     summary_expected(entry), entry[136:128]));
+    end
+    waits_done++;
+  endtask
+
   task automatic do_ringpeek(input int c);
     logic [31:0] wrptr;
     logic [255:0] got;
@@ -1604,6 +1698,8 @@ module psr_tb;
     for (int c = 0; c < 4; c++) begin
       snap_index[c] = -1;
     end
+    waits_done = 0;
+    wait_period_longest = 0;
     for (int j = 0; j < n_events; j++) begin
       w = ev(j);
       kind = int'(w[39:32]);
@@ -1629,7 +1725,11 @@ module psr_tb;
         EV_HISTREAD: do_histread(w);
         EV_PCTCLEAR: do_pctclear(w);
         EV_CFGCHK: cfg_expect(int'(w[47:40]), int'(w[59:48]), w[95:64], "register");
+        EV_SUMMARY_WAIT: do_summary_wait(w);
         EV_END: begin
+          if (waits_done > 0) begin
+            $display("summary waits: %0d, longest poll period %0d clocks", waits_done, wait_period_longest);
+          end
           repeat (drain) @(negedge clk);
           final_checks();
         end

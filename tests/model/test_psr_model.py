@@ -272,19 +272,23 @@ def test_edges_run_has_a_marker_at_the_timeout_edge_on_every_channel():
         assert any(e.lane != 0 for e in met), c
 
 
-def test_edges_run_reads_summary_between_a_timeout_close_and_a_close_just_after():
-    # The timeout close's summary is in the sum_data flops from 48 clocks after the close until
-    # the next close's summary replaces it.
+def test_edges_run_waits_for_timeout_summaries_from_the_summary_before():
+    # A timeout close's summary is in the sum_data flops from 48 clocks after the close until
+    # the next close's summary replaces it. Each wait must begin after the beat before it, well
+    # ahead of the awaited beat, and only once the wait before it has had its clocks.
     program = edges_program()
     result = m.simulate(program.events, program.end_edge)
-    snaps = [e for e in program.events if e.kind == "snap"]
+    waits = [e for e in program.events if e.kind == "summarywait"]
     for c in range(4):
-        entries = result.records[c]
-        hits = 0
-        for e, after in zip(entries, entries[1:]):
-            if not e.record["timeout"] or after.record["timeout"] or after.edge - e.edge > 39:
-                continue
-            first = e.edge + gen_cases.LINK_LATENCY - 1 + 4
-            last = after.edge + gen_cases.LINK_LATENCY - 1 - 4
-            hits += sum(1 for s in snaps if s.channel == c and first <= s.edge + gen_cases.SNAP_READ <= last)
-        assert hits >= 3, c
+        entries = [e for e in result.records[c] if e.segment == result.final_segment]
+        mine = [w for w in waits if w.channel == c]
+        assert len(mine) == 3, c
+        for w in mine:
+            earlier, awaited, later = entries[w.addr - 1:w.addr + 2]
+            beat = awaited.edge + gen_cases.LINK_LATENCY - 1
+            assert awaited.record["timeout"] and not later.record["timeout"], (c, w.addr)
+            assert 33 <= later.edge - awaited.edge == w.length <= 36, (c, w.addr)
+            assert earlier.edge + gen_cases.LINK_LATENCY - 1 < w.edge <= beat - gen_cases.WAIT_AHEAD, (c, w.addr)
+            assert w.data == beat + gen_cases.WAIT_LIMIT
+    starts = sorted(w.edge for w in waits)
+    assert all(b - a >= gen_cases.WAIT_CLOCKS for a, b in zip(starts, starts[1:]))
