@@ -335,7 +335,7 @@ class Channel:
         if self.force_pending:
             if self.cycle is None:
                 self.force_pending = False
-            elif allows:
+            elif allows or pe - self.edge_open >= regs.timeout:
                 self.close(pe, sink, timeout=0, forced=1)
                 self.cycle = None
                 self.edge_last = pe
@@ -583,7 +583,7 @@ def simulate(events, end_edge, choice="lo", reset_margin=48):
             pointer += 1
             if event.kind == "wave":
                 stimuli[event.channel].set_wave(event.wave)
-            elif event.kind == "cfg":
+            elif event.kind in ("cfg", "cfgat"):
                 if pe >= in_reset_until:
                     channels[event.channel].write(event.addr, event.data)
             elif event.kind in ("core_reset", "both_reset"):

@@ -111,6 +111,32 @@ def test_disable_forces_a_close_after_the_holdoff():
     assert ch.cycle is None
 
 
+def test_forced_close_goes_at_the_timeout_before_a_longer_holdoff():
+    ch = enabled_channel(holdoff=600, timeout=300)
+    sink = Sink()
+    ch.accumulate(0, True, flat(1), 0, sink)
+    for pe in range(1, 320):
+        ch.accumulate(pe, True, flat(1), None, sink)
+    ch.write(m.CTRL, 0)
+    for pe in range(320, 700):
+        ch.accumulate(pe, True, flat(1), None, sink)
+    assert [(r["ts"], r["timeout"], r["forced"]) for r, _ in sink.records] == [(300, 1, 0), (600, 0, 1)]
+
+
+def test_forced_close_goes_ahead_when_enable_is_set_back():
+    ch = enabled_channel(holdoff=600)
+    sink = Sink()
+    for pe in range(650):
+        if pe == 10:
+            ch.write(m.CTRL, 0)
+        if pe == 100:
+            ch.write(m.CTRL, 1)
+        ch.accumulate(pe, True, flat(1), 0 if pe in (0, 300) else None, sink)
+    record, _ = sink.records[0]
+    assert (record["ts"], record["forced"], record["length"]) == (600, 1, 4 * 600)
+    assert ch.cycle is None
+
+
 def test_normalizer_truncates_toward_zero():
     record = {"ts": 7, "length": 3, "sum_vi": -10, "sum_vv": 10, "sum_ii": 27, "duty": 3,
               "timeout": 0, "forced": 1}
