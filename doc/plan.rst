@@ -1388,7 +1388,16 @@ with its size inside the counts read before and after the scan.
        its release with the frozen records checked.
    * - ``+test=gaps``
      - Invalid sample words and long gaps on each source channel, two pairs
-       of channels on one marker source, pairing by clock.
+       of channels on one marker source, pairing by clock. Then forced
+       closes that stay due when the cause is undone: channel 3 moved to
+       another source and back, and channel 2 disabled and enabled again,
+       both before the close is due. Channel 2 has a ``HOLDOFF`` of 600
+       over a ``TIMEOUT`` of 300, so its close goes at the timeout. Last,
+       channel 1 is enabled on a new source by a write timed to act on the
+       word of one of that source's markers, which opens a cycle that
+       closes normally at the next marker. A write is taken only at an
+       ``axi_clk`` edge, so the change is made at two markers of opposite
+       parity and one of them is met exactly.
    * - ``+test=regs``
      - Every register of the map: reset values, writable bits and read-back,
        read-only and unmapped addresses, misaligned addresses, the channel
@@ -1400,7 +1409,10 @@ with its size inside the counts read before and after the scan.
      - One v and one i spike of random size per cycle, often in the opening
        or closing word and a quarter of them at -2048, cycles of 129 and
        131 samples that start in every lane, so that every lane and bit of
-       ``peak_v`` and ``peak_i`` is reached on every channel.
+       ``peak_v`` and ``peak_i`` is reached on every channel. In the last
+       third half the words of channels 1 and 3 are invalid, so the word
+       after a split is often empty, and the lanes that the split closed
+       must not raise the next cycle's peak.
    * - ``+test=order``
      - One channel at a time, so that every head waits for the full merge
        bound, with a ``HIST_CLEAR`` landing between the latest arrival and

@@ -14,7 +14,7 @@ COMMAND = "python3 model/gen_cases.py"
 KIND = {
     "wave": 1, "sync": 2, "cfg": 3, "axiw": 4, "core_reset": 5, "axi_reset": 6, "both_reset": 7,
     "snap": 8, "pct": 9, "ringpeek": 10, "syncchk": 11, "ringchk": 12, "calib": 13, "end": 14,
-    "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19,
+    "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19, "cfgat": 20,
 }
 
 # check flags in the header
@@ -1295,11 +1295,78 @@ def run_gaps():
     p.wave(start + 8300, 3, **square(197, 60, gap=20))
     p.wave(start + 10000, 1, **square(159, 60, on=0))
     p.wave(start + 10500, 1, **square(159, 60, gap=200))
-    stop = start + 14000
-    finish(p, stop)
+    edge = forced_closes(p, start + 14000)
+    edge = exact_source_changes(p, edge)
+    finish(p, edge + 400)
     p.drain = 1700
     fit_bins(p, bins)
     return p
+
+
+def forced_closes(p, begin):
+    """Closes forced by a disable or a source change that is set back before the close is due.
+
+    Channels 2 and 3 take a 600-clock HOLDOFF and channel 2 a 300-clock TIMEOUT while channel 3's
+    samples are off, so that no marker meets the writes. Channel 2 is disabled first, because a
+    lowered TIMEOUT would end its open cycle at once. Returns the next free edge.
+    """
+    step = p.window + 4
+    source_wave = square(197, 60, gap=20)
+    own_wave = square(178, 60, phase=6, gap=60)
+    p.wave(begin, 3, **dict(source_wave, on=0))
+    edge = begin + 40
+    p.wave(edge - 4, 2, **dict(own_wave, on=0))
+    p.wave(edge + step, 2, **own_wave)
+    writes = [(2, m.CTRL, 3 << 2), (2, m.HOLDOFF, 600), (2, m.TIMEOUT, 300), (3, m.HOLDOFF, 600),
+              (2, m.CTRL, 1 | (3 << 2))]
+    for c, addr, data in writes:
+        p.cfg(edge, c, addr, data)
+        edge += step
+    resume = edge + 400
+    p.wave(resume, 3, **source_wave)
+
+    # Both open at channel 3's first marker. Channel 3 then moves to source 0 and back, and its
+    # close is due at the holdoff, 600 clocks after the open.
+    opened = next(e.edge for e in dry_run(p, resume + 1000).records[3] if e.edge >= resume)
+    p.cfg(opened + 8, 3, m.CTRL, 1)
+    p.cfg(opened + 8 + step, 3, m.CTRL, 1 | (3 << 2))
+
+    # Channel 2 times out every 300 clocks. It is disabled and enabled again early in its third
+    # cycle, whose close is due at the timeout, long before the holdoff allows it.
+    third = opened + 600
+    p.cfg(third + 8, 2, m.CTRL, 3 << 2)
+    p.cfg(third + 8 + step, 2, m.CTRL, 1 | (3 << 2))
+    return third + 8 + 2 * step + 40
+
+
+def exact_source_changes(p, begin):
+    """Channel 1 enabled on a new source exactly at one of that source's markers.
+
+    The IND_DATA half of the write is taken at the axi_clk edge before the marker's word, or one
+    clock earlier when that edge has the other phase, so each write acts on the marker's word or
+    the word before it, which gives the same records. The two markers have opposite parity, so one
+    of the writes acts exactly on its marker's word. Returns the next free edge.
+    """
+    step = p.window + 4
+    waves = {0: square(140, 60, gap=40), 1: square(159, 60, gap=200)}
+    edge = begin
+    parity = None
+    for old, new in ((3, 0), (0, 1)):
+        # Samples of channels 0 and 1 stop around the disable, so that no marker meets the write
+        # and the forced close takes the same samples wherever in its window the write acts.
+        for c, wave in waves.items():
+            p.wave(edge - 4, c, **dict(wave, on=0))
+            p.wave(edge + step, c, **wave)
+        p.cfg(edge, 1, m.CTRL, old << 2)
+        edge += step + 40
+        markers = [pe for pe, _ in dry_run(p, edge + 3000).marker_edges[new]
+                   if pe >= edge + 60 and pe % 2 != parity]
+        target = markers[0]
+        parity = target % 2
+        p.add(target - 60, "cfgat", channel=1, addr=m.CTRL, data=1 | (new << 2), window=(target - 1, target),
+              length=target)
+        edge = target + 100
+    return edge
 
 
 def run_regs():
@@ -1339,10 +1406,17 @@ def run_peaks():
     # i spike of random size, mostly in its opening or closing word, so that the peaks land in
     # every lane and every bit of both parts of a split word.
     periods = [129, 129, 131, 131]
+    waves = []
     for c in range(4):
-        p.wave(start, c, **square(periods[c], periods[c] // 2, v_hi=150, v_lo=-150, i_lo=-100,
-                                  i_step=(200 * 16) // periods[c], noise_v=31, noise_i=31,
-                                  phase=7 * sources[c], shape=2 if sources[c] == c else 3, seed=0x9100 + c))
+        waves.append(square(periods[c], periods[c] // 2, v_hi=150, v_lo=-150, i_lo=-100,
+                            i_step=(200 * 16) // periods[c], noise_v=31, noise_i=31,
+                            phase=7 * sources[c], shape=2 if sources[c] == c else 3, seed=0x9100 + c))
+        p.wave(start, c, **waves[c])
+
+    # Half the words of channels 1 and 3 invalid from here on. The word after a split is then
+    # often empty, and the next cycle must not take the peak of the lanes that the split closed.
+    for c in (1, 3):
+        p.wave(start + 5600, c, **dict(waves[c], gap=128, seed=0))
     stop = start + 8800
     finish(p, stop)
     fit_bins(p, bins)

@@ -23,6 +23,7 @@ module psr_tb;
   localparam int EV_HISTREAD = 17;
   localparam int EV_PCTCLEAR = 18;
   localparam int EV_CFGCHK = 19;
+  localparam int EV_CFGAT = 20;
 
   localparam int CHECK_RING = 1;
   localparam int CHECK_HIST = 2;
@@ -978,6 +979,39 @@ module psr_tb;
     end
   endtask
 
+  // A channel write taken at the axi_clk edge just before the target word, or one clock earlier
+  // when the phase puts no axi_clk edge there. Served at once, a write taken at edge w acts on
+  // enable and source from the word that arrives at w + 1.
+  task automatic do_cfgat(input logic [511:0] w);
+    int c;
+    int target;
+    int taken;
+    int resp;
+    c = int'(w[47:40]);
+    target = int'(w[127:96]);
+    ind_addr(c, int'(w[63:48]));
+    if (next_pe() > target - 4) begin
+      fail($sformatf("channel %0d word %h timed write for edge %0d started too late, at edge %0d", c, w[63:48],
+                     target, now_pe()));
+      return;
+    end
+    while (next_pe() < target - 4) begin
+      @(negedge clk);
+    end
+
+    // the master moves at the negedge after an axi_clk edge and is taken at the next one
+    taken = axi_phase ? target - 2 : target - 1;
+    repeat (axi_phase ? 1 : 2) @(posedge clk);
+    axi_write(A_IND_DATA, w[95:64], resp);
+    if (resp != OKAY) begin
+      fail($sformatf("channel %0d word %h timed write: response %0d, expected OKAY", c, w[63:48], resp));
+    end
+    if (int'(req_accept_edge) - origin != taken) begin
+      fail($sformatf("channel %0d word %h timed write taken at edge %0d, expected %0d", c, w[63:48],
+                     int'(req_accept_edge) - origin, taken));
+    end
+  endtask
+
   task automatic do_axiw(input logic [511:0] w);
     int limit;
     limit = int'(w[31:0]) + int'(w[127:96]);
@@ -1629,6 +1663,7 @@ module psr_tb;
         EV_HISTREAD: do_histread(w);
         EV_PCTCLEAR: do_pctclear(w);
         EV_CFGCHK: cfg_expect(int'(w[47:40]), int'(w[59:48]), w[95:64], "register");
+        EV_CFGAT: do_cfgat(w);
         EV_END: begin
           repeat (drain) @(negedge clk);
           final_checks();

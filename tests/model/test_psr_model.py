@@ -314,3 +314,125 @@ def test_edges_run_reads_summary_between_a_timeout_close_and_a_close_just_after(
             last = after.edge + gen_cases.LINK_LATENCY - 1 - 4
             hits += sum(1 for s in snaps if s.channel == c and first <= s.edge + gen_cases.SNAP_READ <= last)
         assert hits >= 3, c
+
+
+@functools.lru_cache(maxsize=None)
+def gaps_program():
+    return gen_cases.run_gaps()
+
+
+def records_with(monkeypatch, program, wrap, choice="lo"):
+    """Records of the run with Channel.accumulate wrapped as a faulty channel would act."""
+    monkeypatch.setattr(m.Channel, "accumulate", wrap(m.Channel.accumulate))
+    try:
+        return m.simulate(program.events, program.end_edge + program.drain, choice).records
+    finally:
+        monkeypatch.undo()
+
+
+def changed(good, bad, c):
+    """Records of channel c that differ, and None for a different count."""
+    return [e for e, other in zip(good[c], bad[c]) if e.record != other.record] \
+        + ([None] if len(good[c]) != len(bad[c]) else [])
+
+
+def test_gaps_run_needs_a_forced_close_at_the_timeout(monkeypatch):
+    program = gaps_program()
+    good = m.simulate(program.events, program.end_edge + program.drain).records
+
+    def holdoff_only(accumulate):
+        def wrapped(self, pe, valid, lanes, marker, sink):
+            if not self.force_pending:
+                return accumulate(self, pe, valid, lanes, marker, sink)
+            timeout = self.regs.timeout
+            self.regs.timeout = 1 << 20
+            accumulate(self, pe, valid, lanes, marker, sink)
+            self.regs.timeout = timeout
+        return wrapped
+
+    assert changed(good, records_with(monkeypatch, program, holdoff_only), 2)
+
+
+def test_gaps_run_needs_a_forced_close_that_a_set_back_leaves_due(monkeypatch):
+    program = gaps_program()
+    good = m.simulate(program.events, program.end_edge + program.drain).records
+
+    def set_back_cancels(accumulate):
+        def wrapped(self, pe, valid, lanes, marker, sink):
+            if self.force_pending and self.regs.enable and self.regs.source == getattr(self, "opened_on", None):
+                self.force_pending = False
+            before = self.cycle
+            accumulate(self, pe, valid, lanes, marker, sink)
+            if self.cycle is not None and self.cycle is not before:
+                self.opened_on = self.regs.source
+        return wrapped
+
+    bad = records_with(monkeypatch, program, set_back_cancels)
+    assert changed(good, bad, 2)
+    assert changed(good, bad, 3)
+
+
+def test_gaps_run_enables_channel_1_on_a_new_source_at_its_marker(monkeypatch):
+    # A channel that compares the source with the one of the clock before, and not with the one
+    # that opened the cycle, forces a close right after such an open.
+    program = gaps_program()
+    timed = [e for e in program.events if e.kind == "cfgat"]
+    assert len(timed) == 2
+    assert timed[0].length % 2 != timed[1].length % 2
+    result = m.simulate(program.events, program.end_edge)
+    for event in timed:
+        new = (event.data >> 2) & 3
+        assert event.length in [pe for pe, _ in result.marker_edges[new]]
+        assert event.window == (event.length - 1, event.length)
+
+    def source_of_the_clock_before(accumulate):
+        def wrapped(self, pe, valid, lanes, marker, sink):
+            before = self.cycle
+            accumulate(self, pe, valid, lanes, marker, sink)
+            if before is None and self.cycle is not None and self.regs.source != getattr(self, "last_source", 0):
+                self.force_pending = True
+            self.last_source = self.regs.source
+        return wrapped
+
+    # The write acts at the marker's word in the "hi" choice and a word earlier in "lo", with the
+    # same records for the cycle that the marker opens.
+    end = program.end_edge + program.drain
+    early = m.simulate(program.events, end, "lo").records
+    good = m.simulate(program.events, end, "hi").records
+    bad = records_with(monkeypatch, program, source_of_the_clock_before, "hi")
+    for event in timed:
+        first = next(j for j, e in enumerate(good[1]) if e.edge > event.length)
+        assert good[1][first].record == early[1][first].record
+        assert good[1][first].record != bad[1][first].record
+
+
+def test_peaks_run_needs_the_split_peak_dropped_after_an_empty_word(monkeypatch):
+    # The part register keeps the closed lanes of a split word until the next valid word. A channel
+    # that folds it into the new cycle's peak on an empty word differs in its ringed records.
+    program = gen_cases.run_peaks()
+    good = m.simulate(program.events, program.end_edge + program.drain).records
+
+    def carried_peak(accumulate):
+        def wrapped(self, pe, valid, lanes, marker, sink):
+            closed = []
+
+            def tap(c, record, address):
+                closed.append(record)
+                sink(c, record, address)
+
+            before = self.cycle
+            accumulate(self, pe, valid, lanes, marker, tap)
+            held = getattr(self, "held_peak", 0)
+            if self.cycle is not before:
+                split = valid and before is not None and self.cycle is not None and not closed[-1]["timeout"]
+                self.held_peak = max((abs(v) for v, _ in lanes[:marker]), default=0) if split else 0
+            elif self.cycle is not None and valid:
+                self.held_peak = max(abs(v) for v, _ in lanes)
+            elif self.cycle is not None:
+                self.cycle.peak_v = max(self.cycle.peak_v, held)
+        return wrapped
+
+    bad = records_with(monkeypatch, program, carried_peak)
+    for c in (1, 3):
+        ringed = len(good[c]) - 256
+        assert len([e for e in changed(good, bad, c) if e is not None and e.index >= ringed]) >= 3, c
