@@ -1413,7 +1413,13 @@ with its size inside the counts read before and after the scan.
        bound, with a ``HIST_CLEAR`` landing between the latest arrival and
        the bound; then all four channels closing within a few clocks of each
        other across bucket boundaries, with a ``TREND_CFG`` change in
-       mid-traffic.
+       mid-traffic. Then channels 0, 1 and 2 in turn hold off for 98 clocks
+       at the detector while the channel taking their markers holds off for
+       32, each with a rise exactly 98 clocks after a marker and one 97
+       clocks after the next. Last, with ``th_hi`` = 501 and ``th_lo`` = -99
+       on every channel, v rises exactly to ``th_hi`` in lane 3, which is the
+       marker lane, and then falls only to ``th_lo``, which does not re-arm
+       the detector.
 
 Some mutants of the sign-off draws change no output, and no test is written
 for them.

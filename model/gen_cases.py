@@ -1431,7 +1431,7 @@ def run_order():
     p.axiw(edge, TREND_CFG, 8)
     bins, edge = bin_events(p, edge + 10)
     for c in range(4):
-        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100, timeout=32767)
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=ODD_TH_HI, th_lo=ODD_TH_LO, timeout=32767)
     start = edge + 16
 
     # One channel at a time, so that every head waits for the time bound. A clear of the channel
@@ -1466,10 +1466,80 @@ def run_order():
     # reads of the write-only registers, which must neither clear nor scan
     p.add(together + 4000, "readchk", addr=HIST_CLEAR, data=0, length=0xFFFFFFFF)
     p.add(together + 4100, "readchk", addr=PCT_CMD, data=0, length=0xFFFFFFFF)
-    stop = together + 6000
+    edge = holdoff_rounds(p, together + 6000)
+    stop = exact_thresholds(p, edge)
     finish(p, stop)
     fit_bins(p, bins)
     return p
+
+
+ODD_TH_HI = 501
+ODD_TH_LO = -99
+HOLDOFF_PERIOD = 130
+HOLDOFF_ROUND_CLOCKS = 260
+THRESHOLD_PERIOD = 400
+
+
+def holdoff_rounds(program, edge):
+    """Channels 0 to 2 hold off for RELAY_HOLDOFF clocks at their detectors while the channels
+    that take their markers hold off for 32, as channel 3 does in the sync run.
+
+    Channels 0 and 1 go first, received by channels 2 and 3, then channel 2, received by
+    channel 3. With HOLDOFF_PERIOD samples the rises come 32.5 clocks apart, so three of them
+    span 97 or 98 clocks in turn. Each round starts low and rises first in lane 2, so the first
+    marker has a rise exactly RELAY_HOLDOFF clocks later, which must pass, and the second one a
+    rise one clock earlier than that, which must not. Returns the edge after the rounds, with
+    every channel back on its own markers.
+    """
+    step = program.window + 4
+    rounds = [
+        [(0, m.HOLDOFF, RELAY_HOLDOFF), (1, m.HOLDOFF, RELAY_HOLDOFF),
+         (2, m.CTRL, 1 | 0 << 2), (3, m.CTRL, 1 | 1 << 2)],
+        [(2, m.HOLDOFF, RELAY_HOLDOFF), (2, m.CTRL, 1 | 2 << 2), (3, m.CTRL, 1 | 2 << 2)],
+    ]
+    high = 60
+    for writes in rounds:
+        for c in range(4):
+            program.wave(edge, c, **square(HOLDOFF_PERIOD, on=0))
+        edge += 40
+        for c, addr, data in writes:
+            program.cfg(edge, c, addr, data)
+            edge += step
+
+        # samples back one holdoff after the last write window, as in the sync run
+        edge += RELAY_HOLDOFF
+        phase = (high - 4 * edge) % HOLDOFF_PERIOD
+        for c in range(4):
+            program.wave(edge, c, **square(HOLDOFF_PERIOD, high, phase=phase, noise_v=0, noise_i=0))
+        edge += HOLDOFF_ROUND_CLOCKS
+
+    for c in range(4):
+        program.wave(edge, c, **square(HOLDOFF_PERIOD, on=0))
+    edge += 40
+    program.cfg(edge, 3, m.CTRL, 1 | 3 << 2)
+    return edge + step + RELAY_HOLDOFF
+
+
+def exact_thresholds(program, edge):
+    """Samples exactly at the odd thresholds of the order run, every rise in lane 3.
+
+    First v rises exactly to th_hi in lane 3, which must be the marker lane rather than lane 0
+    of the next word. Half a period into a high phase, v then falls only to th_lo, which is not
+    below it, so the detector must not re-arm. A period of THRESHOLD_PERIOD samples keeps the rise
+    in one lane, and at 100 clocks it puts every rise outside the RELAY_HOLDOFF that channels 0
+    to 2 keep. Returns the edge after the two phases.
+    """
+    words = THRESHOLD_PERIOD // m.LANES
+    # the high phase starts in lane 3 when the phase is 1 modulo 4, and each wave starts low
+    phases = [(201 + 24 * c - 4 * edge) % THRESHOLD_PERIOD for c in range(4)]
+    for c in range(4):
+        program.wave(edge, c, **square(THRESHOLD_PERIOD, THRESHOLD_PERIOD // 2, v_hi=ODD_TH_HI, v_lo=-600,
+                                       noise_v=0, noise_i=0, phase=phases[c]))
+    edge += 3 * words + words // 2
+    for c in range(4):
+        program.wave(edge, c, **square(THRESHOLD_PERIOD, THRESHOLD_PERIOD // 2, v_hi=ODD_TH_HI,
+                                       v_lo=ODD_TH_LO, noise_v=0, noise_i=0, phase=phases[c]))
+    return edge + 2 * words
 
 
 RUNS = {

@@ -350,3 +350,77 @@ def test_sync_run_needs_channel_3_detector_holdoff_to_the_clock(monkeypatch):
         monkeypatch.setattr(m.Channel, "detect", shifted)
         counts = m.simulate(program.events, end).records_count
         assert counts[:3] != expected[:3], delta
+
+
+@functools.lru_cache(maxsize=None)
+def order_program():
+    return gen_cases.run_order()
+
+
+def last_records(result, channel, count):
+    return [(e.edge, e.lane, e.record["length"]) for e in result.records[channel][-count:]]
+
+
+def bench_sees(program, expected, result, channel):
+    # the bench reads RECORDS of every channel and the newest ring records
+    last = program.ring_policy[0]
+    return (result.records_count[channel] != expected.records_count[channel]
+            or last_records(result, channel, last) != last_records(expected, channel, last))
+
+
+def test_order_run_needs_the_lsb_of_v_in_lane_3(monkeypatch):
+    # Without bit 0 of v in lane 3, a sample at the odd th_hi is not a rise and one at the odd
+    # th_lo re-arms the detector.
+    program = order_program()
+    end = program.end_edge + program.drain
+    expected = m.simulate(program.events, end)
+    detect = m.Channel.detect
+
+    def lsb_lost(self, pe, valid, lanes):
+        lanes = list(lanes)
+        v, i = lanes[3]
+        lanes[3] = (v & ~1, i)
+        return detect(self, pe, valid, lanes)
+
+    monkeypatch.setattr(m.Channel, "detect", lsb_lost)
+    result = m.simulate(program.events, end)
+    for c in range(4):
+        assert bench_sees(program, expected, result, c), c
+
+
+def test_order_run_marks_lane_3_at_th_hi_and_never_re_arms_at_th_lo():
+    program = order_program()
+    result = m.simulate(program.events, program.end_edge)
+    waves = sorted({e.edge for e in program.events if e.kind == "wave" and e.wave.on
+                    and e.wave.v_hi == gen_cases.ODD_TH_HI})
+    assert len(waves) == 2
+    rising, level = waves
+    for c in range(4):
+        closes = [e for e in result.records[c] if rising < e.edge <= level + 8]
+        assert len(closes) >= 3 and {e.lane for e in closes} == {3}, c
+        assert not [e for e in result.records[c] if e.edge > level + 8 and not e.record["forced"]], c
+
+
+def test_order_run_needs_channels_0_to_2_detector_holdoff_to_the_clock(monkeypatch):
+    # Each of these channels holds off for RELAY_HOLDOFF at its detector in one round, and a
+    # channel that holds off for 32 takes its markers. A detector holdoff one clock short or long,
+    # or one that ends two clocks after the marker, changes the receiver's records.
+    program = order_program()
+    end = program.end_edge + program.drain
+    expected = m.simulate(program.events, end)
+    detect = m.Channel.detect
+    receivers = {0: 2, 1: 3, 2: 3}
+    for source, receiver in receivers.items():
+        for holdoff in (gen_cases.RELAY_HOLDOFF - 1, gen_cases.RELAY_HOLDOFF + 1, 2):
+            def changed(self, pe, valid, lanes, source=source, holdoff=holdoff):
+                if self.number != source or self.regs.holdoff != gen_cases.RELAY_HOLDOFF:
+                    return detect(self, pe, valid, lanes)
+                self.regs.holdoff = holdoff
+                try:
+                    return detect(self, pe, valid, lanes)
+                finally:
+                    self.regs.holdoff = gen_cases.RELAY_HOLDOFF
+
+            monkeypatch.setattr(m.Channel, "detect", changed)
+            result = m.simulate(program.events, end)
+            assert bench_sees(program, expected, result, receiver), (source, holdoff)
