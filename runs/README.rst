@@ -324,7 +324,7 @@ something is linked in the last column.
      - `make_signoff`_
    * - c13
      - channel
-     - make signoff from an empty build folder: c12 again, byte for byte; whole sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS; release 1.0
+     - make signoff from an empty build folder: c12 again, byte for byte; whole sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS; release 1.0; release run with the bench of release 1.0.1 (at 788809d): SIGNOFF PASS
      - +3.8
      - 0
      - +7.3
@@ -334,7 +334,7 @@ something is linked in the last column.
      - `make_signoff`_
    * - t20
      - top
-     - make signoff from an empty build folder, on c13: far clock pins buffered, min views in the hold repair; whole sign-off run: SIGNOFF PASS; own checks and budgets met; release run (at ab60c31): SIGNOFF PASS; release 1.0
+     - make signoff from an empty build folder, on c13: far clock pins buffered, min views in the hold repair; whole sign-off run: SIGNOFF PASS; own checks and budgets met; release run (at ab60c31): SIGNOFF PASS; release 1.0; release run with the bench of release 1.0.1 (at 788809d): SIGNOFF PASS
      - +6.6
      - 0
      - +7.5

@@ -396,6 +396,9 @@ hand-applied copy of mutant 95 fails ``test=edges`` at cycle 21751.
 Survivors 16, 25, 94 and 109 are open: tests for them (an AXI-output phase
 check against ``axi_phase``, resets across ring word-0 reads on every
 channel, and a clear 150 clocks after a scan command) were written but not
-run through the seed-2 draw to the end, and are not in this commit.
+run through the seed-2 draw to the end, and are not in this commit. Release
+1.0.1 brings them in with tests for the survivors of the draws at
+``--seed 1`` and ``--seed 3`` (`release_1_0_1`_).
 
 .. _top_t18: top_t18.rst
+.. _release_1_0_1: release_1_0_1.rst

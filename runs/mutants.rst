@@ -73,3 +73,9 @@ workload run prints ``FIGURE lanes 4``, ``FIGURE gsps_per_channel 4`` and
 ``FIGURE summaries_lost 0``; the first version of the figure read 3.997,
 because its window ended in the middle of a word, and now spans a whole
 number of clocks on every channel.
+
+The draws at ``--seed 1``, ``2`` and ``3`` after release 1.0, the tests
+that catch their survivors and the mutants shown equivalent are recorded in
+`release_1_0_1`_.
+
+.. _release_1_0_1: release_1_0_1.rst

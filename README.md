@@ -10,7 +10,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Signed off, release 1.0.** Both levels give SIGNOFF PASS in the whole sign-off run of one `make signoff` from an empty build folder and in `signoff run --release` (sign-off 1.6d). Nothing is pending in [signoff/pending](signoff/pending); what stays open is listed under Open below, each item with its figure.
+**Signed off, release 1.0.1.** Both levels give SIGNOFF PASS in the whole sign-off run of one `make signoff` from an empty build folder and in `signoff run --release` with the bench of release 1.0.1 (sign-off 1.6d). Nothing is pending in [signoff/pending](signoff/pending); what stays open is listed under Open below, each item with its figure.
+
+## Release 1.0.1
+
+Release 1.0.1 keeps the design of release 1.0 (commit d83bacc) and brings the bench that later work is held to. Its new checks catch every mutant that the draws at `--seed 1`, `2` and `3` left alive, except three that the specification's test plan shows equivalent to the design (one of them proved by `make formal`) and one that no bench run can reach; the `SUMMARY` reads of `+test=edges` wait for the summary instead of trusting the read latency; and `make signoff` runs the floorplan check on both final databases. The record is [runs/release_1_0_1.rst](runs/release_1_0_1.rst).
+
+| Level | Run | `signoff run --release` at 788809d | Mutant draws with the final bench (default, `--seed 1`, `2`, `3`) |
+|---|---|---|---|
+| `psr_channel` | c13 | SIGNOFF PASS, 29 passed (18 min 39 s at `-j 4`) | 30 of 30 and 20 of 20 in each, no survivor |
+| `psr_top` (four `psr_channel`) | t20 on c13 | SIGNOFF PASS, 30 passed (35 min 33 s at `-j 10`) | 29 or 30 of 30 and 19 or 20 of 20; survivors 23, 95 and 16 (equivalent) and 3 (`ts_end[36]` of channel 3, first set 2<sup>36</sup> clocks after reset) |
+
+Both runs read the databases of the release 1.0 build in its clean clone, brought to 788809d, where `make channel-abstract top-final` reran no stage.
 
 ## Release 1.0
 
@@ -27,10 +38,12 @@ The partition as built is run c13 (c12 rebuilt from synthesis by make, equal byt
 
 RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section).
 
-Figures below name their run and commit: c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); the release runs at d83bacc (partition) and ab60c31 (top); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
+Figures below name their run and commit: the bench, coverage and mutant figures and the release 1.0.1 runs at 788809d; c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); the release runs at d83bacc (partition) and ab60c31 (top); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
 
 Closed:
-- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.8% of branches, mutants 29 of 30 (the survivor forces a bit of `u_ch3`'s `chan_id` to 1, where it is tied to 1 already). Coverage and mutants are judged in CI.
+- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels and in the gate simulations of the release runs, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.81% of branches, partition 100% and 100%. Coverage and mutants are judged in CI.
+- Mutants (release 1.0.1, 788809d): in the default draw and at `--seed 1`, `2` and `3`, the partition leaves no survivor and the top only 23, 95 and 16, which the test plan shows equivalent to the design (16 by `make formal`, an unbounded SymbiYosys proof under the 16-clock reset minimum, which fails as it must with two-clock resets), and 3 (below, Open). Each new check failed on a hand-applied copy of its mutant ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+- `make signoff` runs the floorplan check on both final databases (`make floorplan-final`); on c13 and t20 both pass, and the target fails on a wrong or missing database.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
 - `make signoff` from an empty build folder (partition 99 min to its views, top 2 h 32 min from synthesis beside the partition's sign-off, the top's sign-off 29 min at `-j 14`), with no stage, session or stamp written by hand; the runs' INFO lines equal those of the runs that `make` built stage by stage before (c12, and t19 up to its stop).
 - The partition (run c13): SIGNOFF PASS with setup +3.8 ps at SS, hold +7.3 ps at FF, 0 DRC markers, IR 0.30% (VDD) and 0.29% (VSS), utilization 55.1%; register skew 72.6 ps and insertion 316.0 ps at SS, hold buffers 8.74% of the cell area, SLVT 22.0%; its release run passes (29 checks, `lock` and `record` among them).
@@ -40,7 +53,7 @@ Closed:
 - Register skew over both levels (own clock report, t20 with c13): 77.0 ps at SS and 68.4 ps at FF; insertion 541.2 ps (SS) and 357.1 ps (FF) for `clk`, 496.8 ps for `axi_clk` at SS; the top's own registers 58.7 ps of skew.
 - Port budgets against flat timing (t20 with c13, every group at each of the four placements, SS and FF, every mode): all met, max and min; closest +20.9 ps (link inputs, `func` at SS) and, on the min side, +32.8 ps (link inputs, `shift` at FF); the link outputs' min side, broken by 6.2 ps on t17, now has +49.5 ps. The table by placement is in [doc/integration.rst](doc/integration.rst).
 - Top clock: tap spread 1.99 ps (SS) and 1.79 ps (FF), the boundary flops 10.5 ps (SS) and 10.1 ps (FF) from the partitions' port flops; hold buffers 9.56% of the top's cell area; SLVT 4.38%; channels 10.01 um (t20).
-- The top's floorplan check on t20's final database passes (pins inside the plan's lines, 20 scan chains traced).
+- The top's floorplan check on t20's final database passes (pins inside the plan's lines, 20 scan chains traced), now inside `make signoff` (run at 788809d on the clean build).
 - IR drop per rail: top 1.49% (VDD) and 1.43% (VSS) against 2%, partition 0.30% and 0.29% against 1%, sum 1.79% and 1.73% against 3% (t20 and c13, sign-off and `ir_budget.py`).
 - Scan shift and four-state (in `make signoff`, t20 with c13): the partition's 4 chains flush (Icarus, 2,380 shift cycles, 193 s) and the top's 20 chains with the partitions' netlists (Verilator, 5,558 shift cycles, 164 s); the four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as c13's final netlist (1,236 cycles each); the partition's floorplan check passes.
 - Hand-off views: the views part of that `make signoff` built the 46 files of the manifest from c13 and t20 (manifest commit d83bacc, marked dirty because the sign-off runs' `--record` had rewritten `runs/signoff.csv` in that checkout). `make views` on the same databases in the clean clone at ab60c31 (whose build inputs equal d83bacc's) wrote all 46 again, each byte for byte the same (only the session logs differ), under a manifest that names ab60c31 clean. The integration notes are [doc/integration.rst](doc/integration.rst).
@@ -51,15 +64,19 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 - The closest max-side port budget margin is +20.9 ps (link inputs, `func` at SS, t20 with c13).
 - The SRAMs' timing views are typical only, so paths that touch them are estimates at SS and FF (sign-off notes it).
 - The top's ECO stage on the routed database is in the flow but off by default (its one run, t9e, lost setup and slew in its second detailed route).
-- Mutants of another draw (`signoff run --seed 2`) that still survive at the top: 16, 25, 94 and 109 (access unit's `hist_read` reset, AXI clock gate phase, `target_channel`, histogram `backlog`); the draw passes its bars (28 of 30, 18 of 20) but each needs a better test ([runs/make_signoff.rst](runs/make_signoff.rst), Other draws). Survivors 95, 10 and 110 of that draw are caught by the extended `+test=edges`.
+- Mutant 3 of the top's draw at `--seed 3` survives: bit 36 of channel 3's `sum_data` stuck at 0. That bit is `ts_end[36]`, which first rises 2<sup>36</sup> clocks (about 69 s) after a core reset, beyond any bench run.
+- Mutant 95 of `--seed 1` (the order of channel 1's clear addresses) is shown equivalent by an argument on the address order, not by a proof.
+- The edges phase polls `SUMMARY0` every 22 clocks against a summary that stays 33 to 36 clocks on the link; with about 12 more clocks of read latency its check fails (loudly, on the poll period). The other runs still time their reads from the program: `ring` fails with 10 more clocks of read latency, and `pct`, `reset` and `order` with 20.
+- Gaps in the new tests: the `+test=gaps` check of mutant 91 rests on one write that lands on its marker's word; `+test=order` tests bit 0 of lane 3's v stuck at 0, not stuck at 1; the peaks check of the split peak rests on five records.
+- The histogram holding register has no reset, so metric 1 to 3 reads before any word-0 read return its power-up value; the interface document does not say so, as it does for the ring's holding register.
 - [signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run (commit), source |
 |---|---|---|---|
-| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | top release run (ab60c31), bench `+test=workload` |
-| Summaries lost at full rate | 0 | 0 | top release run (ab60c31), bench `+test=workload` |
+| Sample rate per channel | lanes x 1 GS/s (4 GS/s) | 4.000 GS/s | top release runs (ab60c31, 788809d), bench `+test=workload` |
+| Summaries lost at full rate | 0 | 0 | top release runs (ab60c31, 788809d), bench `+test=workload` |
 | Lanes | 3 to 6 | 4 | specification |
 | Top's own cells | planned 47,000 (first estimate 16,000) | 47,058 synthesized (sign-off counts 47,048); 61,239 placed | t20 (d83bacc), synthesis report and sign-off |
 | Partition utilization | 52 to 56% routed | 55.1% | c13 (d83bacc), sign-off and floorplan check |
@@ -80,8 +97,8 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 | Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.30% / 0.29%; top 1.49% / 1.43%; sum 1.79% / 1.73% | c13; t20 with c13 (d83bacc), sign-off and `ir_budget.py` |
 | DRC and LVS | clean | partition clean; top clean (DRC on the windows that sign-off drew: 245 of 1,225 in the release run) | c13; t20 with c13 (d83bacc, ab60c31), sign-off |
 | Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c13; t20 netlist with c13 (d83bacc), in `make signoff` |
-| Coverage | 90% lines and branches | 100% / 99.8% (top) | sign-off coverage run (c2256fb) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | c2256fb; the top release run (ab60c31) passes `mutants` with one survivor |
+| Coverage | 90% lines and branches | 100% / 99.81% (top); 100% / 100% (partition) | `signoff run --only design,bench,coverage,mutants` and the release runs (788809d) |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 (default draw), at least 29 of 30 and 19 of 20 at `--seed 1` to `3`; partition 30 of 30 and 20 of 20 in all four draws | 788809d, runs/release_1_0_1.rst; the release runs pass `mutants` |
 
 ![Routed partition, run c13 (c12 rebuilt by make signoff): the two SRAMs east, logic west](doc/img/psr_channel_routed.png)
 
@@ -91,19 +108,19 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 
 ## Running it
 
-Tools: the `signoff` command (the project's sign-off; it must be on PATH, and only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator 5.046 or later (the top's scan simulation builds with `-fno-dfg-scoped`, which 5.032 does not know), Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3.11 with pytest and docutils (`.ci/run` installs the Python packages).
+Tools: the `signoff` command (the project's sign-off; it must be on PATH, and only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator 5.046 or later (the top's scan simulation builds with `-fno-dfg-scoped`, which 5.032 does not know), Icarus Verilog, SymbiYosys with ABC (`make formal`), KLayout's Python module (`$PYTHON_EXE`), Python 3.11 with pytest and docutils (`.ci/run` installs the Python packages).
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It takes about 15 minutes on this machine, in an empty build folder of its own under `/var/cache` for every run (`.ci/run` makes it). It runs the model's tests, checks the documents, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage and mutants are judged there against the specification's bars), takes the channel partition through global placement with a gate on macros and supplies, and runs `signoff run --early` on the placed partition and on the top's synthesized netlist.
+It takes about 15 minutes on this machine, in an empty build folder of its own under `/var/cache` for every run (`.ci/run` makes it). It runs the model's tests, checks the documents, runs `make formal`, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage and mutants are judged there against the specification's bars), takes the channel partition through global placement with a gate on macros and supplies, and runs `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
 The whole build and sign-off runs outside CI:
 
     make -k signoff
 
-It builds both levels from the committed files to GDS (the partition, its ECO stage (two rounds, the second on the first one's extraction) and its views first, each view in two sessions a corner, then the top, whose tree stage is followed by repair sessions of one corner each, and its global routes by a hold repair with both corners in the hold view and then sessions of one corner each, the test modes' among them; the top's ECO stage runs only with `PSR_TOP_ECO=1`, and a stage of threshold-voltage swaps, which changes no placement or route, follows the detailed route), runs `signoff run --record` at each level (the partition's beside the top's flow), then the project's own measurements (`make measure`), the scan shift simulations at both levels (Icarus for the partition, Verilator for the top with the four partitions' netlists), the four-state simulation with the partition's final netlist, the floorplan check on the routed partition, and the hand-off views (`make views`, into `build/handoff/`, described in [doc/integration.rst](doc/integration.rst)). Each stage reruns only when the content of its inputs changes (`scripts/stamp.sh` keeps a hash of them under `build/stamps/`), so a fresh checkout beside an old build folder reruns nothing that it did not change. On this machine the partition takes about two hours to its views and the top about two hours and twenty minutes, most of it in the partition's ECO rounds and the top's detailed routing. Stages can be run alone: `make channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-swap`, `top-final`, and the checks `make bench`, `fourstate`, `scan-shift`, `measure`, `top-check`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
+It builds both levels from the committed files to GDS (the partition, its ECO stage (two rounds, the second on the first one's extraction) and its views first, each view in two sessions a corner, then the top, whose tree stage is followed by repair sessions of one corner each, and its global routes by a hold repair with both corners in the hold view and then sessions of one corner each, the test modes' among them; the top's ECO stage runs only with `PSR_TOP_ECO=1`, and a stage of threshold-voltage swaps, which changes no placement or route, follows the detailed route), runs `signoff run --record` at each level (the partition's beside the top's flow), then the project's own measurements (`make measure`), the scan shift simulations at both levels (Icarus for the partition, Verilator for the top with the four partitions' netlists), the four-state simulation with the partition's final netlist, the floorplan check on both final databases (`make floorplan-final`), and the hand-off views (`make views`, into `build/handoff/`, described in [doc/integration.rst](doc/integration.rst)). Each stage reruns only when the content of its inputs changes (`scripts/stamp.sh` keeps a hash of them under `build/stamps/`), so a fresh checkout beside an old build folder reruns nothing that it did not change. On this machine the partition takes about two hours to its views and the top about two hours and twenty minutes, most of it in the partition's ECO rounds and the top's detailed routing. Stages can be run alone: `make channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-swap`, `top-final`, and the checks `make bench`, `formal`, `fourstate`, `scan-shift`, `measure`, `top-check`, `floorplan-final`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
 
 ## Layout of the repository
 
