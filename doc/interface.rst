@@ -410,7 +410,8 @@ address in ``IND_ADDR``. After it the address steps by one (0xFFF wraps to
 The histogram and the trend each have one holding register. Metrics 1 to 3
 and lanes 1 to 7 read it whatever channel, bin or word their address names,
 so they return slices of the word that the last metric-0 or lane-0 read
-loaded.
+loaded. Neither holding register is reset, so until the first such read
+they return undefined data.
 
 .. list-table:: Channel configuration space (word addresses, targets 0 to 3)
    :header-rows: 1

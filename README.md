@@ -68,7 +68,6 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 - Mutant 95 of `--seed 1` (the order of channel 1's clear addresses) is shown equivalent by an argument on the address order, not by a proof.
 - The edges phase polls `SUMMARY0` every 22 clocks against a summary that stays 33 to 36 clocks on the link; with about 12 more clocks of read latency its check fails (loudly, on the poll period). The other runs still time their reads from the program: `ring` fails with 10 more clocks of read latency, and `pct`, `reset` and `order` with 20.
 - Gaps in the new tests: the `+test=gaps` check of mutant 91 rests on one write that lands on its marker's word; `+test=order` tests bit 0 of lane 3's v stuck at 0, not stuck at 1; the peaks check of the split peak rests on five records.
-- The histogram holding register has no reset, so metric 1 to 3 reads before any word-0 read return its power-up value; the interface document does not say so, as it does for the ring's holding register.
 - [signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
