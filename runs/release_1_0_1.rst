@@ -213,6 +213,32 @@ level). The release draw of mutants left survivor 23 at the top and none at
 the partition. DRC ran on the release draw of windows (245 of 1,225 at the
 top, 36 of 144 at the partition).
 
+Further draws
+-------------
+
+As a probe after the release runs, the same bench (8da1e8b, whose bench
+files equal 788809d's) ran ``--only design,bench,mutants`` at ``--seed 4``,
+``5`` and ``6`` at both levels. Every draw passes its bars, but they leave
+survivors that need better tests or a reason, and these are open:
+
+* top ``--seed 4``: 2 (a carry-save operand bit in ``u_ch1``'s
+  accumulator), 8 (``sync_time[19]``), 12 (``u_ch2``'s ring
+  ``fetch_pending`` never cleared), 14 (bit 23 of ``u_ch1``'s record into
+  the ring SRAM), 108 (reset value of channel 3's histogram
+  ``update_active``)
+* top ``--seed 5``: 7 (``u_ch3``'s summary timeout flag inverted), 9 (bit 7
+  of the trend's ``bucket_start``), 13 (bit 11 of ``sync_count``), 31
+  (channel 2's histogram ``host_done``), 91 (``u_ch3``'s ``cycle_source``
+  on the wrong condition), 94 (channel 3's histogram ``update_active``)
+* top ``--seed 6``: 12 (the percentile unit's ``scan_request[2]``), 26 (the
+  trend's first SRAM written in every clock), 28 (the ``TREND_CFG`` write
+  decode), 108 (bit 11 of ``u_ch2``'s marker counter), 110 (``u_ch0``'s
+  ``force_close`` in ``take_marker``)
+* partition ``--seed 4``: 105 (the marker counter's saturation);
+  ``--seed 5``: 0 (bit 3 of lane 1's sample against ``th_lo``);
+  ``--seed 6``: 15 and 26 (``force_close`` in ``take_marker``, bit 24 of
+  a split cycle's partial current sum), 29 (the link FIFO's ``full``)
+
 Checks not made
 ---------------
 

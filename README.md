@@ -65,6 +65,7 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 - The SRAMs' timing views are typical only, so paths that touch them are estimates at SS and FF (sign-off notes it).
 - The top's ECO stage on the routed database is in the flow but off by default (its one run, t9e, lost setup and slew in its second detailed route).
 - Mutant 3 of the top's draw at `--seed 3` survives: bit 36 of channel 3's `sum_data` stuck at 0. That bit is `ts_end[36]`, which first rises 2<sup>36</sup> clocks (about 69 s) after a core reset, beyond any bench run.
+- Further draws at `--seed 4`, `5` and `6` (a probe after the release runs) pass their bars but leave survivors: 5, 6 and 5 at the top and 1, 1 and 3 at the partition, listed in [runs/release_1_0_1.rst](runs/release_1_0_1.rst) (Further draws). Each needs a better test or a written reason.
 - Mutant 95 of `--seed 1` (the order of channel 1's clear addresses) is shown equivalent by an argument on the address order, not by a proof.
 - The edges phase polls `SUMMARY0` every 22 clocks against a summary that stays 33 to 36 clocks on the link; with about 12 more clocks of read latency its check fails (loudly, on the poll period). The other runs still time their reads from the program: `ring` fails with 10 more clocks of read latency, and `pct`, `reset` and `order` with 20.
 - Gaps in the new tests: the `+test=gaps` check of mutant 91 rests on one write that lands on its marker's word; `+test=order` tests bit 0 of lane 3's v stuck at 0, not stuck at 1; the peaks check of the split peak rests on five records.
