@@ -92,9 +92,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # The hold margin covers part of the gap between estimated and extracted parasitics, and the
 # 4 to 6 ps by which hold inside a block reads worse in flat timing than alone. The first routed
-# run, at a margin of 5 ps, missed FF hold by 3.4 ps on 14 scan inputs. The link inputs' window
-# (600 ps max, -60 ps min) leaves room for only about 120 ps of padding at FF before the same
-# buffers, 2.6 times slower at SS, break setup, so the margin stays small.
+# run, at a margin of 5 ps, missed FF hold by 3.4 ps on 14 scan inputs. The link and scan inputs'
+# window in the constraints (720 ps max, -10 ps min) leaves 280 ps at SS from such a port to its
+# first register; every picosecond of padding added for hold at FF costs about 2.6 at SS in that
+# room, so the margin stays small.
 export HOLD_SLACK_MARGIN = 12
 # The first routed run missed SS setup by 3.6 ps on four cfg_wdata inputs.
 export SETUP_SLACK_MARGIN = 5
