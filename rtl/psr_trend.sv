@@ -94,6 +94,14 @@ module psr_trend (
   logic        accept;
   logic        count_in;
 
+  // A restart opens the bucket after the lagged time, or the first one that starts at or after
+  // the end of the last closed bucket if that is later, since buckets can close early on
+  // summaries of later buckets and their words must stay. The open bucket's own start is no
+  // guide, because after a restart at a long shift it can lie far ahead of the time base.
+  logic [47:0] closed_end;
+  logic [47:0] kept_start;
+
+  assign kept_start = (closed_end + step - 48'd1) & ~(step - 48'd1);
   assign running = (restart_stage == 2'd0) && !restart;
   assign time_close = time_lag >= bucket_end;
   assign summary_ahead = summary_valid && (summary_ts >= bucket_end);
@@ -127,6 +135,7 @@ module psr_trend (
       bucket <= 32'd0;
       bucket_start <= 48'd0;
       bucket_end <= 48'd1 << shift_setting;
+      closed_end <= 48'd0;
       trend_last <= 32'd0;
       close_event <= 1'b0;
     end else begin
@@ -135,16 +144,23 @@ module psr_trend (
         shift <= shift_setting;
         restart_stage <= 2'd1;
       end else if (restart_stage == 2'd1) begin
-        bucket <= 32'(time_lag >> shift) + 32'd1;
-        bucket_start <= (time_lag | (step - 48'd1)) + 48'd1;
+        bucket_end <= (time_lag | (step - 48'd1)) + 48'd1;
         restart_stage <= 2'd2;
       end else if (restart_stage == 2'd2) begin
-        bucket_end <= bucket_start + step;
+        if (kept_start > bucket_end) begin
+          bucket_end <= kept_start;
+        end
+        restart_stage <= 2'd3;
+      end else if (restart_stage == 2'd3) begin
+        bucket <= 32'(bucket_end >> shift);
+        bucket_start <= bucket_end;
+        bucket_end <= bucket_end + step;
         restart_stage <= 2'd0;
       end else if (close) begin
         bucket <= bucket + 32'd1;
         bucket_start <= bucket_end;
         bucket_end <= bucket_end + step;
+        closed_end <= bucket_end;
         trend_last <= bucket;
       end
     end
