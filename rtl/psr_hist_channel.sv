@@ -3,7 +3,8 @@
 // started every second cycle, with the word forwarded from the write register when the
 // previous operation wrote it. A clear writes zeros for 256 cycles and a percentile scan reads
 // all 256 words, and the queue waits during either. A clear waits for the update in flight,
-// and for the summaries and host read that waited through the last scan or clear.
+// for a scan commanded before it, and for the summaries and host read that waited through the
+// last scan or clear.
 module psr_hist_channel (
   input  logic         clk,
   input  logic         rst_n,
@@ -90,6 +91,7 @@ module psr_hist_channel (
   logic [31:0] update_bins;
   logic        clear_pending;
   logic        clear_active;
+  logic        clear_behind_scan;
   logic [4:0]  backlog;
   logic        host_held;
   logic [7:0]  clear_addr;
@@ -115,9 +117,10 @@ module psr_hist_channel (
 
   // Reads start only in even slots, so every write-back three cycles later falls in an odd one.
   // Once the backlog is served, a pending clear stops host reads and the queue, but never the
-  // rest of an update in flight, since the clear itself waits for that update.
+  // rest of an update in flight, since the clear itself waits for that update. A clear behind
+  // a waiting scan holds nothing, so the queue drains for the scan.
   assign issue_open = !issue_slot && !clear_active && !scan_ready && !scan_active;
-  assign clear_hold = clear_pending && (backlog == 5'd0) && !host_held;
+  assign clear_hold = clear_pending && !clear_behind_scan && (backlog == 5'd0) && !host_held;
   assign issue_host = issue_open && !clear_hold && host_pending;
   assign issue_update = issue_open && !issue_host && update_active;
   assign issue_dequeue = issue_open && !clear_hold && !host_pending && !update_active && !queue_empty;
@@ -126,7 +129,7 @@ module psr_hist_channel (
   assign write_back = data_valid && (data_kind == KIND_UPDATE);
   assign clear_start = clear_hold && pipeline_empty && !scan_ready && !scan_active;
   assign hold_end = (clear_active && clear_addr == 8'd255) || (scan_active && scan_addr == 8'd255);
-  assign scan_hold = scan_request && !scan_ready && !scan_active && !clearing
+  assign scan_hold = scan_request && !scan_ready && !scan_active && (!clearing || clear_behind_scan)
                   && pipeline_empty && queue_empty;
 
   // forwarding and increment
@@ -219,6 +222,7 @@ module psr_hist_channel (
       update_metric <= 2'd0;
       clear_pending <= 1'b1;
       clear_active <= 1'b0;
+      clear_behind_scan <= 1'b0;
       clear_addr <= 8'd0;
       backlog <= 5'd0;
       host_held <= 1'b0;
@@ -245,6 +249,14 @@ module psr_hist_channel (
         if (update_metric == 2'd3) begin
           update_active <= 1'b0;
         end
+      end
+
+      // Between a scan and a clear the one commanded first goes first. Once the scan is ready,
+      // the clear waits for its end and its backlog as after any pass.
+      if (clear_request && !clearing) begin
+        clear_behind_scan <= scan_request;
+      end else if (!scan_request) begin
+        clear_behind_scan <= 1'b0;
       end
 
       if (clear_request && !clearing) begin
