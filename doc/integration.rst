@@ -419,11 +419,11 @@ power-up, since that is the only time the ``axi_clk`` phase is set.
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - Every core control flop resets, and summaries and records in flight
-       are lost. The register bank keeps its values. While the core is not
-       ready, an access that needs the core completes with SLVERR and
-       changes nothing. After the release the histograms are cleared
-       (256 clocks), the trend restarts and the time base starts again at 0.
-       ``axi_clk`` keeps its phase.
+       are lost. The register bank keeps its values. An access that needs
+       the core and is judged while the core is not ready completes with
+       SLVERR and changes nothing. After the release the histograms are
+       cleared (256 clocks), the trend restarts and the time base starts
+       again at 0. ``axi_clk`` keeps its phase.
    * - ``axi_rst_n`` alone
      - 16 ``clk`` cycles
      - The AXI ready and valid outputs are low, the register bank takes its

@@ -209,8 +209,8 @@ these rules:
 * One transaction at a time. A write needs both AW and W, in either order or
   together, and B follows both. While idle the slave holds ``arready``,
   ``awready`` and ``wready`` high, so ready comes before valid. Once it has
-  taken AR, AW or W it takes no AR, and no second AW or W, until the
-  response has been accepted.
+  taken AR it takes nothing more, and once it has taken AW or W it takes no
+  AR and no second AW or W, until the response has been accepted.
 * A read and a write accepted at the same edge are served read first.
 * There is no WSTRB (every write is a whole word) and no PROT.
 * An address with bits 1:0 not 0 gets SLVERR, read data 0, and changes
@@ -218,7 +218,9 @@ these rules:
 * An access marked C in the register map needs the core. These are reads
   and writes of 0x010 to 0x018 and of 0x040 to 0x074, which include
   ``IND_ADDR`` and the unused 0x064 to 0x06C, and writes of ``PCT_CMD`` and
-  ``HIST_CLEAR``. While core ready is 0 such an access gets SLVERR and
+  ``HIST_CLEAR``. The slave judges such an access at the ``axi_clk`` edge
+  after it has taken it (both halves of a write, and R accepted for a write
+  taken with a read). If core ready is 0 then, the access gets SLVERR and
   changes nothing. One that was already handed to the core when a core reset
   starts also gets SLVERR.
 * Every other access gets OKAY. Unmapped addresses read 0 and ignore writes,
@@ -358,13 +360,19 @@ writes only).
 
 ``STATUS`` can be read at any time. Core ready is 1 from the edge at which
 the channels leave reset. ``pct_busy`` and ``pct_valid`` read 0 while the
-core is in reset. ``clearing`` reads 0xF from the first edge of a core reset
-until the 256-clock histogram clear after it has ended.
+core is in reset. ``clearing[c]`` is 1 from the ``HIST_CLEAR`` command, or
+the first edge of a core reset, until that clear has ended.
 
-Events of one kind that fall in one ``axi_clk`` cycle set their
-``IRQ_STATUS`` bit once. Writing 1 clears a bit, and an event in the same
-``axi_clk`` cycle as the clear leaves the bit set. ``irq`` follows
-``IRQ_STATUS & IRQ_ENABLE`` one ``axi_clk`` cycle later.
+A core event sets its ``IRQ_STATUS`` bit at the ``axi_clk`` edge at which
+it reaches the AXI side. For a time-base sync whose pin flop samples the
+rise at ``clk`` edge e, that is the first ``axi_clk`` edge at or after e+3.
+For the end of a scan or a bucket close at edge f, the edge that writes
+``PCT_RESULT`` or ``TREND_LAST``, it is the first at or after f+2. Events of
+one kind that reach the AXI side at one edge set the bit once. Writing 1
+clears a bit at the edge at which the slave judges the write, as for an
+access that needs the core, and an event that reaches the AXI side at that
+edge leaves the bit set. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one
+``axi_clk`` cycle later.
 
 A ``PCT_CMD`` write with bit 8 set starts a scan of the channel in bits 1:0.
 It is ignored (with OKAY) while ``pct_busy`` is 1. A ``HIST_CLEAR`` write
@@ -650,8 +658,9 @@ Where requests meet
    * - Channel registers
      - Write against the sample stream
      - Takes effect at one edge between the AXI write's acceptance and its
-       response. Words up to the acceptance see the old value, words after
-       the response the new one. The edge of each field is given in
+       response. Except for ``CTRL.freeze``, which goes by the ring write,
+       words up to the acceptance see the old value and words after the
+       response the new one. The edge of each field is given in
        *Dugong-PSR specification*, section Configuration changes.
    * - Bin maps
      - ``BIN_MAP`` write against merged summaries
@@ -665,9 +674,12 @@ Where requests meet
        after any one increment, and a summary's four increments may be seen
        in part. Which queued updates it sees is free.
    * - Histogram SRAM
-     - AXI read during a clear
-     - Waits for the end of the clear, then reads the cleared word with any
-       updates applied since.
+     - AXI read during a clear, or while one waits
+     - A read goes ahead of a clear that still waits for the summaries of
+       the last scan or clear, and returns the counts from before it.
+       Otherwise it waits for the end of the clear, then reads the cleared
+       word with any updates applied since. The cleared histogram is seen once
+       ``clearing[c]`` has fallen.
    * - Histogram SRAM
      - Update against a percentile scan
      - Updates of the scanned channel wait in its queue from the scan's start
@@ -755,7 +767,7 @@ transfer while the logic behind it is in reset.
      - SLVERR. A channel write that landed before the reset is undone by the
        reset.
    * - core
-     - AXI access that needs the core, arriving while core ready is 0
+     - AXI access that needs the core, judged while core ready is 0
      - SLVERR, no effect.
    * - core
      - AXI access that does not need the core
@@ -786,7 +798,8 @@ transfer while the logic behind it is in reset.
        has run out.
    * - AXI
      - Core events (scan done, bucket closed, sync)
-     - No interrupt bit is set while the domain is in reset. ``PCT_RESULT``,
+     - An event sets its bit only when it reaches the AXI side at or after
+       the first ``axi_clk`` edge at or after x+4. ``PCT_RESULT``,
        ``TREND_LAST`` and ``SYNC_*`` keep the core's values.
    * - AXI
      - Register bank contents
@@ -821,15 +834,16 @@ First access after a core reset
 -------------------------------
 
 The host pulls ``rst_n`` low for at least 16 ``clk`` cycles and releases it.
-Until core ready rises, a write of ``IND_ADDR`` or ``IND_DATA`` gets SLVERR
-and changes nothing, while ``STATUS`` and the register bank (``BIN_MAP``,
-``PCT_CFG``, ``TREND_CFG``, ``IRQ_ENABLE``) can be read and written as usual
-and keep their values. ``STATUS`` reads 0x0000003C during the reset
-(``clearing`` = 0xF). The host polls it and, 5 clocks after the
-first edge that samples ``rst_n`` high, reads 0x0000003D (core ready and
-``clearing`` = 0xF). ``IND_ADDR`` still holds what was written before the
-reset. The host now writes ``IND_ADDR`` = 0x00001000 (channel 1, ``CTRL``)
-and 0x00000005 to ``IND_DATA`` (enable, source 1). Both get OKAY, channel 1
-opens its first cycle at the next accepted marker of channel 1's own
-detector, and ``IND_ADDR`` steps to 0x1001. A histogram read issued now
-waits until the 256-clock clear is done and returns zeros.
+With x the first edge that samples ``rst_n`` high, a write of ``IND_ADDR``
+or ``IND_DATA`` taken before x+3 gets SLVERR and changes nothing, because
+the slave judges it before core ready reads 1 at x+5. ``STATUS`` and the
+register bank (``BIN_MAP``, ``PCT_CFG``, ``TREND_CFG``, ``IRQ_ENABLE``) can
+be read and written as usual and keep their values. ``STATUS`` reads
+0x0000003C during the reset (``clearing`` = 0xF). The host polls it, and a
+read taken from x+3 on returns 0x0000003D (core ready and ``clearing`` =
+0xF). ``IND_ADDR`` still holds what was written before the reset. The host
+now writes ``IND_ADDR`` = 0x00001000 (channel 1, ``CTRL``) and 0x00000005 to
+``IND_DATA`` (enable, source 1). Both get OKAY, channel 1 opens its first
+cycle at the next accepted marker of channel 1's own detector, and
+``IND_ADDR`` steps to 0x1001. A histogram read issued now waits until the
+256-clock clear is done and returns zeros.

@@ -396,11 +396,12 @@ once. When the write is served at once (no read ahead of it and
 ``psr_access`` idle), a = w+4, where w is the ``axi_clk`` edge at which the
 slave has taken both halves of the write, and ``s_axi_bvalid`` rises at
 w+8. Every change therefore acts at an edge between the AXI write's
-acceptance and its response. Words that arrive up to the acceptance
-see the old value and words after the response see the new one. A test
-compares records whose cycles do not straddle such a window, or accepts
-either outcome for the one that does. Changes of ``detect_i``, the
-thresholds, ``DUTY_TH`` or ``freeze`` close nothing.
+acceptance and its response. Except for ``freeze``, which goes by the ring
+write, words that arrive up to the acceptance see the old value and words
+after the response see the new one. A test compares records whose cycles do
+not straddle such a window, or accepts either outcome for the one that does.
+Changes of ``detect_i``, the thresholds, ``DUTY_TH`` or ``freeze`` close
+nothing.
 
 Records and summaries
 =====================
@@ -588,7 +589,8 @@ offset = -2\ :sup:`22` (``0xC00000``) and shift = 15 map -2\ :sup:`22` to
 bin 0 and 2\ :sup:`22` to 256, which clamps to 255. For ``vrms`` offset 0 and
 shift 3 give 8 codes per bin.
 
-Every merged summary of channel c enters c's update queue (16 deep). The
+Every merged summary of channel c enters c's update queue (16 deep). A
+summary is binned when it is merged, with the map in force then. The
 summaries leave it in order, one at a time, and each is applied as four
 read-modify-writes, one per metric, started every second clock, with
 forwarding between updates to the same word. ``HIST_COUNT[c]`` steps when a
@@ -609,7 +611,9 @@ waiting to clear or clearing is ignored.
 A host read of a histogram word goes ahead of the channel's queued updates.
 It waits for a scan or a clear of that channel that is running or about to
 start, which takes up to about 270 clocks. A read that waited through a scan
-or a clear is answered before a clear that follows it.
+or a clear is answered before a clear that follows it. A read goes ahead of a
+clear that still waits for the summaries of the last scan or clear. The
+cleared histogram is seen once ``clearing[c]`` has fallen.
 
 Percentiles
 -----------
@@ -764,11 +768,11 @@ same number of edges as the release. Both resets must be asserted together
 once after power-up.
 
 Core reset alone
-   Every core control flop resets. The register bank keeps its values.
-   While core ready is 0 an access that needs the core completes with SLVERR
-   and changes nothing, and an access that was already handed to the core
-   when the reset started completes with SLVERR. Summaries and records in
-   flight are lost.
+   Every core control flop resets. The register bank keeps its values. An
+   access that needs the core and is judged while core ready is 0 completes
+   with SLVERR and changes nothing, and an access that was already handed to
+   the core when the reset started completes with SLVERR. Summaries and
+   records in flight are lost.
    After the release every histogram is cleared (256 clocks), the trend
    restarts at B = 0 and T starts again. ``STATUS.clearing`` reads 0xF from
    the first edge of the reset until that clear ends. ``axi_clk`` keeps its
@@ -779,7 +783,9 @@ AXI reset alone
    values and the core uses them from then on (``BIN_MAP``, ``PCT_CFG``,
    ``TREND_CFG``). ``psr_access`` abandons any request of the AXI side and
    discards its result. Core traffic continues and ``axi_clk`` keeps its
-   phase. Core events while the AXI domain is in reset set no interrupt bit.
+   phase. A core event sets its interrupt bit only when it reaches the AXI
+   side at or after the first ``axi_clk`` edge at or after x+4 (its latency
+   is given in *Dugong-PSR ports and registers*).
 
 Both together
    Each domain behaves as when reset alone. In addition the phase register
@@ -1267,8 +1273,8 @@ The sample budget is the specification's 400 ps at the top pin and up to
 250 ps of top buffer, wire and repeater (t13 used 180.3 ps, t15 220 ps). In
 ``shift`` and ``capture`` the link and scan inputs get 7.2 ns, the link
 outputs 6.0 ns and the scan outputs 6.5 ns, with -10 and -60 ps min at the
-partition, and the scan pins 4.0 ns and 0 at the top. The other pins keep their ``func``
-values in those modes.
+partition, and the scan pins 5.0 ns and 0 at the top. The other pins keep
+their ``func`` values in those modes.
 
 At the top, ``smp*`` has 0 to 400 ps and ``timebase_sync`` 0 to 550 ps of
 input delay on ``clk``, and ``s_axi_*`` and ``irq`` have 0 to 1.0 ns in and
@@ -1476,9 +1482,10 @@ is the first edge that samples the reset pin high again.
        pin released seven clocks before the core pin (17 and 24 clocks)
      - ``+test=reset``, ``+test=reset_sweep``
    * - A core access started in each of the 14 clocks from x - 1 on (reads
-       and writes): SLVERR and no effect while core ready is 0, OKAY with
-       its effect when taken from x + 5 on, ``IND_ADDR`` stepped only by an
-       OKAY
+       and writes): SLVERR and no effect when taken before x + 3, OKAY with
+       its effect when taken from x + 3 on, ``IND_ADDR`` stepped only by an
+       OKAY. The run asserts OKAY only from x + 5 on, and no SLVERR after an
+       OKAY.
      - ``+test=reset_sweep``
    * - An access started in each of the 8 clocks from x - 1 on after an AXI
        reset: not taken before x + 4, then served as usual; the AXI ready
@@ -1491,8 +1498,10 @@ is the first edge that samples the reset pin high again.
        of a core reset: the first that counts is at x + 4, with T = 0; the
        time-base offset after each exactly timed reset puts T = 0 at x + 4
      - ``+test=reset_sweep``
-   * - A sync in each clock from x - 22 to x + 10 of an AXI reset: no
-       interrupt bit up to x, the bit set from x + 8 on, every sync counted
+   * - A sync in each clock from x - 22 to x + 10 of an AXI reset: the bit
+       set only when the sync reaches the AXI side at or after the first
+       ``axi_clk`` edge at or after x + 4, every sync counted. The run
+       asserts no bit up to x and the bit from x + 8 on.
      - ``+test=reset_sweep``
    * - Each reset kind asserted in each cycle of an indirect read
      - ``+test=reset``
