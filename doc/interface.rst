@@ -691,19 +691,21 @@ Where requests meet
      - Ignored, OKAY, no interrupt.
    * - Percentile unit
      - ``PCT_CMD`` against a clear or queued updates
-     - The scan starts when the channel is not clearing, no update is in
-       flight and its queue is empty, and includes everything applied by
-       then.
+     - The scan starts when no clear of the channel commanded before it is
+       waiting or running, no update is in flight and its queue is empty,
+       and includes everything applied by then.
    * - Histogram clear
      - ``HIST_CLEAR`` against an update in flight
      - The clear starts after the update has written all four counts.
        Summaries still queued then are counted after the clear.
    * - Histogram clear
-     - ``HIST_CLEAR`` of a channel being scanned
+     - ``HIST_CLEAR`` of a channel being scanned or whose scan is waiting
      - The clear waits for the end of the scan and for the summaries queued
        during it, which are applied first, so they are cleared even when
-       merged after the command. The result reflects the histogram before
-       the clear, and so does a host read answered before the clear starts.
+       merged after the command. Summaries queued while the scan waits are
+       applied before it, counted by it and removed by the clear. The result
+       reflects the histogram before the clear, and so does a host read
+       answered before the clear starts.
    * - Histogram clear
      - ``HIST_CLEAR`` soon after a scan or a clear of the channel
      - Summaries and a host read that waited through the scan or clear are
@@ -721,7 +723,8 @@ Where requests meet
    * - Trend
      - ``TREND_CFG`` write against the open bucket
      - The trend restarts, even when the value is unchanged, and the open
-       bucket is dropped without a write.
+       bucket is dropped without a write. Words of buckets already closed
+       stay as written.
    * - Core-side registers
      - ``HIST_COUNT``, ``PCT_RESULT``, ``TREND_LAST``, ``SYNC_*`` read
        in the clock of an update

@@ -598,15 +598,18 @@ summary leaves the queue, and its four increments are written within about
 ten clocks after that. No update is ever dropped.
 
 A clear (a ``HIST_CLEAR`` bit, or the end of a core reset) writes zeros to all
-256 words in 256 clocks and sets ``HIST_COUNT[c]`` to 0. It starts when no
-update of c is in flight, no scan of c is waiting or running, and the
-summaries and host read that were waiting when c's last scan or clear ended
-have been served. These go ahead as usual while the clear waits, so the queue
-is never held by two passes back to back. An update in flight always writes
-all four counts before the clear starts. Summaries still in the queue when it
-starts, including any merged before the command, are applied after it and
-count in the cleared histogram. A clear command for a channel that is already
-waiting to clear or clearing is ignored.
+256 words in 256 clocks and sets ``HIST_COUNT[c]`` to 0. Between a scan and a
+clear of one channel, the one commanded first goes first. A clear starts when
+no update of c is in flight, no scan of c commanded before it is waiting or
+running, and the summaries and host read that were waiting when c's last scan
+or clear ended have been served. These go ahead as usual while the clear
+waits, so the queue is never held by two passes back to back. A clear
+commanded while a scan waits holds neither the queue nor host reads, so the
+queue drains for the scan. An update in flight always writes all four counts
+before the clear starts. Summaries still in the queue when it starts,
+including any merged before the command, are applied after it and count in
+the cleared histogram. A clear command for a channel that is already waiting
+to clear or clearing is ignored.
 
 A host read of a histogram word goes ahead of the channel's queued updates.
 It waits for a scan or a clear of that channel that is running or about to
@@ -620,11 +623,11 @@ Percentiles
 
 A ``PCT_CMD`` start for channel c is ignored while ``pct_busy`` is set.
 Otherwise ``pct_busy`` is set and the scan starts as soon as c's queue is
-empty, no update of c is in flight and c is not clearing. Updates of c wait
-in the queue during the scan, so the scan sees the histogram as it stood at
-its start. ``PCT_CFG`` and count = ``HIST_COUNT[c]`` are taken at the
-start. One pass over the 256 words
-gives all four metrics. With t\ :sub:`m` = floor(count x p\ :sub:`m` / 256),
+empty, no update of c is in flight and no clear of c commanded before it is
+waiting or running. Updates of c wait in the queue during the scan, so the
+scan sees the histogram as it stood at its start. ``PCT_CFG`` and count =
+``HIST_COUNT[c]`` are taken at the start. One pass over the 256 words gives
+all four metrics. With t\ :sub:`m` = floor(count x p\ :sub:`m` / 256),
 result\ :sub:`m` is the smallest bin b whose cumulative count over bins 0 to
 b exceeds t\ :sub:`m`. Each bin word is registered before it is added to the
 running sums. With count = 0 all results are 0 and ``pct_valid[c]``
@@ -640,13 +643,13 @@ thresholds and 256 reads), in which at most 9 of c's summaries arrive, and a
 clear holds it for 256 clocks. The queue drains at 8 clocks per summary
 against at most one summary per 32 clocks, so 16 entries cover one scan or
 one clear with the merge's bursts. A clear requested during a scan of
-the same channel, or soon after a scan or a clear of it ends, starts only
-once the summaries held back by that pass have been applied (at most about 9,
-in about 75 clocks). Summaries merged after the command wait for this and for
-the clear, about 340 clocks, which brings at most 11 of c's summaries with
-steady traffic and 15 with the merge's bursts. A clear requested during a
-scan therefore removes every summary merged during the scan, including those
-merged after the command.
+the same channel or while one waits, or soon after a scan or a clear of it
+ends, starts only once the summaries held back by that pass have been applied
+(at most about 9, in about 75 clocks). A summary merged after the pass waits
+at most for this and for the clear, about 340 clocks, which brings at most 11
+of c's summaries with steady traffic and 15 with the merge's bursts. A clear
+requested during a scan or while one waits therefore removes every summary
+merged before the scan ends, including those merged after the command.
 
 Trend
 =====
@@ -686,15 +689,23 @@ B steps.
 
 Every ``TREND_CFG`` write restarts the trend, even one that writes the same
 value, and so does an AXI reset that changes the value. The open bucket's
-accumulators are dropped without a write, B = floor((T - D) / 2\ :sup:`shift`)
-+ 1 with the new shift (T - D taken as 0 while negative), and summaries of
-earlier buckets are not counted. The restart takes three clocks, during
-which merged summaries wait. Words not written since reset are undefined.
+accumulators are dropped without a write, and the trend opens bucket
+B = max(floor((T - D) / 2\ :sup:`shift`) + 1, ceil(S / 2\ :sup:`shift`))
+with the new shift (T - D taken as 0 while negative). S is the end of the
+last closed bucket (0 until one closes after a core reset, and kept across
+restarts), not the start of the open bucket, which after a restart at a long
+shift can lie far ahead of T. The words of buckets that closed early on
+later summaries therefore stay as written, and ``TREND_LAST`` does not step
+back within one shift. Summaries of earlier buckets are not counted. The
+restart takes four clocks, during which merged summaries wait. Words not
+written since reset are undefined.
 
 For example, with shift = 10 a summary with ``ts_end`` = 5,000 belongs to
 bucket 4, which covers 4,096 to 5,119. Bucket 4 closes at T = 5,344 unless a
 summary of bucket 5 or later arrives first, and its word goes to address 4 of
-the first trend SRAM.
+the first trend SRAM. With shift = 5, a write of the same value at
+T = 2,122, when buckets up to 62 have closed early (S = 2,016), opens bucket
+max(60, 63) = 63 and leaves words 60 to 62 as they are.
 
 Clocks and modes
 ================
