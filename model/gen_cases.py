@@ -498,6 +498,39 @@ def wait_checks(program, base, masks):
             raise SystemExit(f"{program.name}: channel {c} summary {j} cannot be awaited by word 0")
 
 
+def trend_shift_at(program, edge):
+    """Bucket shift in force at edge: that of the last TREND_CFG write or bank reset before it."""
+    shift = 10
+    for (low, _), value in program.trend_restarts:
+        if low <= edge:
+            shift = value
+    return max(5, shift)
+
+
+def trend_first_range(start_shift, restarts, emitted, offset):
+    """Least and greatest first bucket after the last of the restarts, with T = edge + offset.
+
+    emitted gives each summary of the segment as (ts, low, high), low and high being the edges
+    between which it leaves the merge. At each restart the end S of the last closed bucket lies
+    between what the summaries that certainly came since the previous restart close and what
+    those that possibly came close, so the first bucket is bounded from both.
+    """
+    shift = start_shift
+    bucket_low = bucket_high = 0
+    closed_low = closed_high = 0
+    previous = None
+    for (start, end), new_shift in restarts:
+        sure = [ts + offset for ts, low, high in emitted if high < start and (previous is None or low > previous[1])]
+        maybe = [ts + offset for ts, low, high in emitted if low <= end and (previous is None or high >= previous[0])]
+        closed_low = m.trend_closed_end(shift, bucket_high, closed_low, start + offset, sure)
+        closed_high = max(closed_high, m.trend_closed_end(shift, bucket_low, closed_high, end + offset, maybe))
+        bucket_low = m.trend_restart_bucket(start, offset, new_shift, closed_low)
+        bucket_high = m.trend_restart_bucket(end, offset, new_shift, closed_high)
+        shift = max(5, new_shift)
+        previous = (start, end)
+    return bucket_low, bucket_high
+
+
 def build(program, out_dir):
     results = run_variants(program)
     base = results["lo"]
@@ -641,12 +674,16 @@ def build(program, out_dir):
                        for choice, r in results.items()}
     last_ts = max((e.summary["ts"] for _, e in final_summaries["lo"]), default=0)
     variants = []
+    start_shift = trend_shift_at(program, release)
+    emitted = {choice: [(e.summary["ts"],) + windows[choice][(c, e.index)] for c, e in entries]
+               for choice, entries in final_summaries.items()}
     for v in range(TREND_VARIANTS if program.checks & CHECK_TREND else 0):
         offset = -(release + TREND_D_MIN + v)
         if restarts:
             (restart_low, restart_high), _ = restarts[-1]
-            first_low = m.trend_restart_bucket(restart_low, offset, shift)
-            first_high = m.trend_restart_bucket(restart_high, offset, shift)
+            ranges = [trend_first_range(start_shift, restarts, emitted[choice], offset) for choice in CHOICES]
+            first_low = min(low for low, _ in ranges)
+            first_high = max(high for _, high in ranges)
         else:
             restart_low = restart_high = None
             first_low = first_high = 0

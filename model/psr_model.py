@@ -678,6 +678,26 @@ def hist_membership(window, clears):
     return True
 
 
-def trend_restart_bucket(edge, offset, shift, delay=TREND_DELAY):
-    """First bucket of a trend restarted at program edge `edge`, with T = edge + offset."""
-    return (max(0, edge + offset - delay) >> max(5, shift)) + 1
+def trend_restart_bucket(edge, offset, shift, closed_end=0, delay=TREND_DELAY):
+    """First bucket of a trend restarted at program edge `edge`, with T = edge + offset.
+
+    closed_end is the end time S of the last closed bucket. The restart opens the bucket after
+    T - D, or the first one that starts at or after S if that is later, since buckets that closed
+    early on summaries of later buckets keep their words.
+    """
+    shift = max(5, shift)
+    after_delay = (max(0, edge + offset - delay) >> shift) + 1
+    kept = -(-closed_end >> shift)
+    return max(after_delay, kept)
+
+
+def trend_closed_end(shift, bucket, closed_end, time, summary_times, delay=TREND_DELAY):
+    """End time S of the last closed bucket at time base T = time.
+
+    The trend was last restarted (or reset) into bucket `bucket` at `shift`, with S = closed_end
+    then, and has since taken summaries with the timestamps summary_times. Buckets close on the
+    time base and on summaries of later buckets, so the open bucket is the latest of these.
+    """
+    shift = max(5, shift)
+    reached = max([bucket, max(0, time - delay) >> shift] + [t >> shift for t in summary_times])
+    return reached << shift if reached > bucket else closed_end

@@ -260,6 +260,51 @@ def test_trend_restart_bucket_counts_from_the_delay():
     assert m.trend_restart_bucket(m.TREND_DELAY + 64, 0, 3) == 3
 
 
+def test_trend_restart_keeps_buckets_that_closed_early():
+    # At T = 2122 with 32-clock buckets, bucket 62 has closed on a summary of bucket 63, so
+    # S = 2016. The time base alone would reopen bucket 60.
+    assert m.trend_restart_bucket(2122, 0, 5) == 60
+    assert m.trend_restart_bucket(2122, 0, 5, closed_end=2016) == 63
+    assert m.trend_restart_bucket(2122, 0, 5, closed_end=1920) == 60
+    # a longer shift rounds S up to its own bucket length
+    assert m.trend_restart_bucket(2122, 0, 7, closed_end=2016) == 16
+    assert m.trend_restart_bucket(2122, 0, 7, closed_end=1920) == 15
+
+
+def test_trend_closed_end_follows_time_and_summaries():
+    # restarted into bucket 50 with S = 1600; summaries up to bucket 63 have arrived by T = 2122
+    assert m.trend_closed_end(5, 50, 1600, 2122, [1990, 2018, 2020]) == 63 * 32
+    # the time base alone has closed buckets up to 58
+    assert m.trend_closed_end(5, 50, 1600, 2122, []) == 59 * 32
+    # nothing has closed since the restart, which leaves S as it was
+    assert m.trend_closed_end(5, 70, 1600, 2122, [2020]) == 1600
+    # a late summary closes nothing, the time base closes bucket 58
+    assert m.trend_closed_end(5, 58, 1600, 2122, [1700]) == 59 * 32
+
+
+def test_trend_first_range_takes_early_closes_before_the_restart():
+    restart = [((2122, 2122), 5)]
+    sure = [(2020, 2060, 2080)]
+    maybe = [(2020, 2060, 2130)]
+    assert gen_cases.trend_first_range(5, restart, sure, 0) == (63, 63)
+    assert gen_cases.trend_first_range(5, restart, maybe, 0) == (60, 63)
+    assert gen_cases.trend_first_range(5, restart, [], 0) == (60, 60)
+    # A second restart before anything more has closed leaves S at 2016, and one after a
+    # summary of bucket 66 has arrived opens bucket 66.
+    again = restart + [((2200, 2200), 5)]
+    assert gen_cases.trend_first_range(5, again, sure, 0) == (63, 63)
+    assert gen_cases.trend_first_range(5, again, sure + [(2130, 2150, 2160)], 0) == (66, 66)
+
+
+def test_trend_shift_at_takes_the_last_write_before_the_edge():
+    program = gen_cases.Program("shifts")
+    assert gen_cases.trend_shift_at(program, 100) == 10
+    program.axiw(200, gen_cases.TREND_CFG, 3)
+    program.axiw(900, gen_cases.TREND_CFG, 7)
+    assert gen_cases.trend_shift_at(program, 500) == 5
+    assert gen_cases.trend_shift_at(program, 1000) == 7
+
+
 @functools.lru_cache(maxsize=None)
 def edges_program():
     return gen_cases.run_edges()
@@ -576,3 +621,4 @@ def test_order_run_needs_channels_0_to_2_detector_holdoff_to_the_clock(monkeypat
             monkeypatch.setattr(m.Channel, "detect", changed)
             result = m.simulate(program.events, end)
             assert bench_sees(program, expected, result, receiver), (source, holdoff)
+
