@@ -74,7 +74,7 @@
       "+test=gaps",
       "+test=regs",
       "+test=peaks",
-      "+test=order"
+      "+test=order,trend_restart"
     ]
   },
   "spec": "doc/plan.rst",

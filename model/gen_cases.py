@@ -15,7 +15,7 @@ KIND = {
     "wave": 1, "sync": 2, "cfg": 3, "axiw": 4, "core_reset": 5, "axi_reset": 6, "both_reset": 7,
     "snap": 8, "pct": 9, "ringpeek": 10, "syncchk": 11, "ringchk": 12, "calib": 13, "end": 14,
     "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19, "summarywait": 20,
-    "cfgat": 21,
+    "cfgat": 21, "trendkeep": 25,
 }
 
 # check flags in the header
@@ -83,6 +83,12 @@ LONE_SCAN_START = 20
 
 TREND_VARIANTS = 32
 TREND_D_MIN = -4
+# A restart against buckets that closed early: the bench writes TREND_CFG once TREND_LAST shows
+# a bucket that ends after T - D by more than the read took plus KEEP_MARGIN clocks, so that a
+# restart on the time base alone would still open a bucket at or below it when the write acts.
+# KEEP_WRITE covers the write itself in the restart's window.
+KEEP_MARGIN = 8
+KEEP_WRITE = 40
 CHOICES = ("lo", "mid", "hi")
 
 
@@ -143,6 +149,13 @@ class Program:
         if ignored:
             return self.add(edge, "axiw", addr=HIST_CLEAR, data=mask)
         return self.axiw(edge, HIST_CLEAR, mask, effect=effect or (edge, edge + self.window + 4 + CLEAR_WAIT))
+
+    def trend_keep(self, edge, value, limit):
+        """TREND_CFG = value, written as soon as TREND_LAST shows a bucket closed early (within
+        limit clocks of edge); the bench then reads back the words of the buckets closed before."""
+        self.trend_shift = value & 0x1F
+        self.trend_restarts.append(((edge, edge + limit + KEEP_WRITE), value & 0x1F))
+        return self.add(edge, "trendkeep", addr=KEEP_MARGIN, data=value, length=limit)
 
     def pct(self, edge, channel, flags=0, slack=None):
         """A percentile scan; slack is how late the bench may start it after its edge."""
@@ -1678,6 +1691,70 @@ def exact_thresholds(program, edge):
     return edge + 2 * words
 
 
+# bucket shift, rounds, clocks a round may poll TREND_LAST, clocks a round takes
+KEEP_ROUNDS = ((5, 4, 300, 1500), (6, 2, 400, 1800), (7, 2, 1200, 3200))
+
+
+def run_trend_restart():
+    """TREND_CFG written with the value in force while buckets ahead of T - D have closed early.
+
+    Every channel runs on its own detector with cycles of 32 clocks, one clock apart, so the
+    merge emits each summary as soon as the four slots fill, about 70 clocks after its close,
+    and the first summary of a bucket closes the one before it three or four buckets ahead of
+    T - D at shift 5. The words of those buckets must stay as written. At shift 7 a bucket
+    closes at most about 30 clocks before T - D reaches the end of the one before it, less the
+    clocks from the start of the next bucket to its first close. The cycles there are 33 clocks
+    long, so that first close moves from one bucket to the next and some bucket leaves the
+    bench time to read and write.
+    """
+    p = Program("trend_restart")
+    p.checks |= CHECK_TREND
+    edge = p.calibrate(60)
+    p.axiw(edge, TREND_CFG, 5)
+    edge += 20
+    for c in range(4):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100)
+    start = edge + 16
+    for c in range(4):
+        p.wave(start, c, **square(128, 64, phase=4 * c, seed=0xC000 + c))
+    edge = start + 800
+    for shift, rounds, limit, clocks in KEEP_ROUNDS:
+        if shift == 7:
+            for c in range(4):
+                p.wave(edge, c, **square(132, 66, phase=4 * c, seed=0xC010 + c))
+        if shift != 5:
+            p.axiw(edge, TREND_CFG, shift, window=24)
+            edge += 800
+        for _ in range(rounds):
+            p.trend_keep(edge, shift, limit)
+            edge += clocks
+    finish(p, edge + 1500)
+    keep_checks(p)
+    return p
+
+
+def keep_checks(program):
+    """Every bucket that a round can read back must hold a summary of every channel at any
+    time-base offset, since an emptied word would otherwise pass."""
+    result = dry_run(program, program.end_edge)
+    release = final_release(program, result)
+    times = [[e.summary["ts"] for e in result.records[c] if e.segment == result.final_segment] for c in range(4)]
+    for event in program.events:
+        if event.kind != "trendkeep":
+            continue
+        shift = max(5, event.data)
+        for v in range(TREND_VARIANTS):
+            offset = -(release + TREND_D_MIN + v)
+            first = ((event.edge + offset - m.TREND_DELAY) >> shift) - 1
+            last = ((event.edge + event.length + KEEP_WRITE + offset) >> shift) + 5
+            for c in range(4):
+                filled = {(t + offset) >> shift for t in times[c]}
+                missing = [b for b in range(first, last + 1) if b not in filled]
+                if missing:
+                    raise SystemExit(f"{program.name}: round at {event.edge}, offset {offset}: channel {c} "
+                                     f"has no summary in buckets {missing}")
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1690,6 +1767,7 @@ RUNS = {
     "regs": run_regs,
     "peaks": run_peaks,
     "order": run_order,
+    "trend_restart": run_trend_restart,
 }
 
 

@@ -25,6 +25,7 @@ module psr_tb;
   localparam int EV_CFGCHK = 19;
   localparam int EV_SUMMARY_WAIT = 20;
   localparam int EV_CFGAT = 21;
+  localparam int EV_TREND_KEEP = 25;
 
   localparam int CHECK_RING = 1;
   localparam int CHECK_HIST = 2;
@@ -1443,6 +1444,154 @@ module psr_tb;
     end
   endtask
 
+  // Trend restarts against buckets that closed early. A round polls TREND_LAST until it shows a
+  // bucket that a restart on the time base alone would still reopen, and then writes TREND_CFG
+  // with the value in force. The buckets that had closed must keep their words, and TREND_LAST
+  // must not step back.
+  localparam int KEEP_SLACK = 2;
+
+  function automatic longint trend_time(input longint edge_cycle);
+    return edge_cycle - longint'(origin) + k_off[seg];
+  endfunction
+
+  // count, max and min of every channel over the model's summaries of one bucket
+  task automatic trend_expected(input longint bucket, input int bucket_shift, output logic [255:0] word,
+                                output bit filled, output bit known);
+    logic [511:0] entry;
+    longint ts;
+    int count;
+    logic signed [23:0] power;
+    logic signed [23:0] low;
+    logic signed [23:0] high;
+    word = '0;
+    filled = 1'b1;
+    known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      count = 0;
+      low = '0;
+      high = '0;
+      for (int j = 0; j < sum_count(c); j++) begin
+        entry = case_mem[sum_base(c) + j];
+        ts = longint'(ts_abs(entry[47:0], int'(entry[183:180])));
+        if ((ts >> bucket_shift) != bucket) begin
+          continue;
+        end
+        if (!entry[128] || !entry[131]) begin
+          known = 1'b0;
+        end
+        power = entry[91:68];
+        if (count == 0 || power < low) begin
+          low = power;
+        end
+        if (count == 0 || power > high) begin
+          high = power;
+        end
+        count++;
+      end
+      if (count == 0) begin
+        filled = 1'b0;
+      end
+      word[64 * c +: 64] = {16'(count), high, low};
+    end
+  endtask
+
+  task automatic check_trend_word(input longint bucket, input int bucket_shift, input string what);
+    logic [255:0] expected;
+    logic [255:0] got;
+    bit filled;
+    bit known;
+    trend_expected(bucket, bucket_shift, expected, filled, known);
+    if (!filled || !known) begin
+      fail($sformatf("trend bucket %0d %s: the model has no summary of some channel there, or an uncertain one",
+                     bucket, what));
+      return;
+    end
+    read_wide(5, int'((bucket % 512) << 3), 8, got);
+    if (got != expected) begin
+      fail($sformatf("trend bucket %0d %s: expected %s, got %s", bucket, what, hex(expected), hex(got)));
+    end
+  endtask
+
+  task automatic do_trend_keep(input logic [511:0] w);
+    int edge_at;
+    int margin;
+    int value;
+    int bucket_shift;
+    int limit;
+    logic [31:0] last;
+    logic [31:0] after;
+    logic [31:0] seen;
+    logic [31:0] previous;
+    longint asked;
+    longint lead;
+    longint t_read;
+    longint t_write;
+    longint first_old;
+    longint settled;
+    edge_at = int'(w[31:0]);
+    margin = int'(w[63:48]);
+    value = int'(w[95:64]);
+    bucket_shift = (value < 5) ? 5 : value;
+    limit = int'(w[127:96]);
+    if (!k_known[seg]) begin
+      fail("trend restart round before the time base is known");
+      return;
+    end
+
+    // Wait for a bucket that closed early enough. It must still end after T - D once a write
+    // as long as this read has followed, with the event's margin to spare.
+    while (1'b1) begin
+      asked = cyc;
+      read_ok(A_TREND_LAST, last);
+      t_read = trend_time(req_response_edge);
+      lead = (longint'(last) << bucket_shift) - (t_read - TREND_DELAY);
+      if (lead > longint'(margin) + req_response_edge - asked) begin
+        break;
+      end
+      if (now_pe() > edge_at + limit) begin
+        fail($sformatf("trend round at edge %0d: within %0d clocks TREND_LAST never showed a bucket ending long enough after T - %0d (last %0d at T = %0d)",
+                       edge_at, limit, TREND_DELAY, last, t_read));
+        return;
+      end
+    end
+    write_ok(A_TREND_CFG, 32'(value));
+    t_write = trend_time(req_response_edge);
+
+    // The write has acted by its response. A restart on the time base alone would open this
+    // bucket at the latest, which must not be after the last closed one, or the round is void.
+    first_old = ((t_write + KEEP_SLACK - TREND_DELAY) >> bucket_shift) + 1;
+    if (first_old > longint'(last)) begin
+      fail($sformatf("trend round at edge %0d: TREND_CFG written by T = %0d, too late to meet bucket %0d closed early",
+                     edge_at, t_write, last));
+      return;
+    end
+
+    // TREND_LAST never steps back, polled until every bucket checked below has closed
+    read_ok(A_TREND_LAST, after);
+    if (after < last) begin
+      fail($sformatf("TREND_LAST stepped back from %0d to %0d after the restart at T = %0d", last, after, t_write));
+    end
+    previous = after;
+    settled = ((longint'(after) + 5) << bucket_shift) + TREND_DELAY + 2;
+    while (trend_time(cyc) < settled) begin
+      read_ok(A_TREND_LAST, seen);
+      if (seen < previous) begin
+        fail($sformatf("TREND_LAST stepped back from %0d to %0d after the restart at T = %0d", previous, seen,
+                       t_write));
+      end
+      previous = seen;
+    end
+    $display("trend restart at T = %0d, shift %0d: TREND_LAST %0d at T = %0d, %0d after, buckets %0d to %0d kept",
+             t_write, bucket_shift, last, t_read, after, first_old - 1, last);
+
+    for (longint b = first_old - 1; b <= longint'(last); b++) begin
+      check_trend_word(b, bucket_shift, "closed before the restart");
+    end
+    for (longint b = longint'(after) + 3; b <= longint'(after) + 4; b++) begin
+      check_trend_word(b, bucket_shift, "opened after the restart");
+    end
+  endtask
+
   // final checks after the drain
   longint ring_ts [4][$];
   longint ring_len [4][$];
@@ -1783,6 +1932,7 @@ module psr_tb;
         EV_CFGCHK: cfg_expect(int'(w[47:40]), int'(w[59:48]), w[95:64], "register");
         EV_SUMMARY_WAIT: do_summary_wait(w);
         EV_CFGAT: do_cfgat(w);
+        EV_TREND_KEEP: do_trend_keep(w);
         EV_END: begin
           if (waits_done > 0) begin
             $display("summary waits: %0d, longest poll period %0d clocks", waits_done, wait_period_longest);
@@ -2651,19 +2801,56 @@ module psr_tb;
   endtask
 
 
-  // main sequence
-  initial begin
+  // Cases of one run after the first start afresh. The stimulus stops, the program state is
+  // cleared, and the next case's first event resets both domains.
+  task automatic next_case();
+    prog_on = 1'b0;
+    repeat (100) @(negedge clk);
     #(period_ns / 4.0);
-    load_case();
-    if (errors == 0) begin
+    tp = 0;
+    seg = 0;
+    for (int s = 0; s < 16; s++) begin
+      k_off[s] = 0;
+      k_known[s] = 1'b0;
+      sync_count[s] = 0;
+      sync_pe[s] = 0;
+    end
+    stim_init();
+  endtask
+
+  // main sequence: +test names a case, or several separated by commas, run in turn
+  initial begin
+    string names [$];
+    int from;
+    string all_names;
+    #(period_ns / 4.0);
+    all_names = test_name;
+    from = 0;
+    for (int k = 0; k <= all_names.len(); k++) begin
+      if (k == all_names.len() || all_names[k] == ",") begin
+        names.push_back(all_names.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+    foreach (names[n]) begin
+      test_name = names[n];
+      if (n > 0) begin
+        next_case();
+      end
+      load_case();
+      if (errors != 0) begin
+        break;
+      end
       $display("run %s: %0d events, end at edge %0d, window %0d", test_name, n_events, end_edge, window);
-      run_prologue();
+      if (n == 0) begin
+        run_prologue();
+      end
       origin = int'(cyc) + 2 + shift;
       prog_on = 1'b1;
       run_program();
+      $display("run %s finished at cycle %0d", test_name, cyc);
     end
     if (errors == 0) begin
-      $display("run %s finished at cycle %0d", test_name, cyc);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);

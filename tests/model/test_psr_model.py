@@ -622,3 +622,39 @@ def test_order_run_needs_channels_0_to_2_detector_holdoff_to_the_clock(monkeypat
             result = m.simulate(program.events, end)
             assert bench_sees(program, expected, result, receiver), (source, holdoff)
 
+
+@functools.lru_cache(maxsize=None)
+def trend_restart_program():
+    return gen_cases.run_trend_restart()
+
+
+def test_trend_restart_run_restarts_at_shifts_5_to_7():
+    program = trend_restart_program()
+    rounds = [e for e in program.events if e.kind == "trendkeep"]
+    assert [e.data for e in rounds] == [5, 5, 5, 5, 6, 6, 7, 7]
+    assert all(e.addr == gen_cases.KEEP_MARGIN for e in rounds)
+    # every round is a restart of the model's, over the clocks the bench may take to write
+    shifts = [shift for _, shift in program.trend_restarts]
+    assert shifts == [5, 5, 5, 5, 5, 6, 6, 6, 7, 7, 7]
+
+
+def test_trend_restart_run_refuses_a_bucket_without_a_summary():
+    # channel 2 stops for a while in the first round, so some bucket read back there is empty
+    program = gen_cases.Program("empty")
+    program.calibrate(60)
+    for c in range(4):
+        program.setup_channel(200 + 400 * c, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100)
+    for c in range(4):
+        program.wave(2000, c, **gen_cases.square(128, 64, phase=4 * c))
+    program.wave(3000, 2, **gen_cases.square(128, on=0))
+    program.wave(3100, 2, **gen_cases.square(128, 64, phase=8))
+    program.trend_keep(2900, 5, 300)
+    program.end(5000)
+    try:
+        gen_cases.keep_checks(program)
+    except SystemExit as refused:
+        assert "channel 2" in str(refused)
+    else:
+        raise AssertionError("a round over an empty bucket was accepted")
+    program.events = [e for e in program.events if not (e.kind == "wave" and e.edge in (3000, 3100))]
+    gen_cases.keep_checks(program)
