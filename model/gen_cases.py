@@ -1062,13 +1062,12 @@ def scan_clear(program, edge, delay, start=SCAN_START):
     the same channel at `edge`, and the latest edge at which the scan ends or the clear lands.
     `start` bounds the wait of the scan for the channel's queue.
 
-    A clear that lands once the scan has started waits for the end of the scan and for the
-    summaries queued during it, so it takes every summary queued before the scan ends and none
-    merged after both the end and the command. One that may land first goes ahead of the scan.
+    The scan was commanded first, so it goes first, also while it still waits for the queue,
+    which keeps draining for it. The clear waits for the end of the scan and for the summaries
+    queued during it, so it takes every summary queued before the scan ends and none merged
+    after both the end and the command.
     """
     latest = max(edge + program.window + start + SCAN_CLOCKS + 16, edge + delay + program.window + 40)
-    if delay < program.window + start:
-        return (edge + delay, latest + BACKLOG_CLOCKS), latest
     # Removal here does not wait for the summary to be applied, only queued, so the slack that
     # clear_fate allows for the queue is given back.
     return (edge + SCAN_CLOCKS + m.HIST_SLACK - QUEUE_DELAY, latest), latest

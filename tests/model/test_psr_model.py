@@ -253,6 +253,19 @@ def test_clear_keeps_later_summaries_only():
     assert m.hist_membership((600, 616), []) is True
 
 
+def test_clear_commanded_after_a_scan_waits_for_it():
+    # However soon after the scan command the clear comes, the scan goes first. A summary queued
+    # while the scan still waits for its queue is counted by the scan and removed by the clear,
+    # and one merged after both the end of the scan and the command stays.
+    program = gen_cases.Program("probe")
+    edge = 1000
+    for delay in (0, 8, 150, 330):
+        clear, latest = gen_cases.scan_clear(program, edge, delay)
+        assert clear[0] > edge + gen_cases.SCAN_CLOCKS
+        assert m.clear_fate((edge + 20, edge + 36), clear) is False
+        assert m.clear_fate((latest + 1, latest + 1 + m.EMIT_SLACK), clear) is True
+
+
 def test_trend_restart_bucket_counts_from_the_delay():
     assert m.trend_restart_bucket(100, 0, 10) == 1
     assert m.trend_restart_bucket(m.TREND_DELAY + 2048, 0, 10) == 3
