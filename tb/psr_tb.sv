@@ -137,6 +137,7 @@ module psr_tb;
   // run settings
   real period_ns;
   string test_name;
+  string case_name;
   int shift;
   int errors;
   longint cyc;
@@ -209,7 +210,7 @@ module psr_tb;
 
   task automatic load_case();
     string path;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {"tests/cases/", case_name, ".hex"};
     for (int k = 0; k < CASE_WORDS; k++) begin
       case_mem[k] = '0;
     end
@@ -2642,7 +2643,7 @@ module psr_tb;
   endtask
 
   task automatic run_prologue();
-    case (test_name)
+    case (case_name)
       "regs": prologue_regs();
       "reset": prologue_reset();
       "reset_sweep": prologue_reset_sweep();
@@ -2651,19 +2652,57 @@ module psr_tb;
   endtask
 
 
-  // main sequence
+  // The program of a further case file starts like the first one, from the stimulus' reset
+  // state and a new time-base segment count. Its edge-0 event resets both domains.
+  task automatic next_case();
+    prog_on = 1'b0;
+    tp = 0;
+    seg = 0;
+    for (int s = 0; s < 16; s++) begin
+      k_off[s] = 0;
+      k_known[s] = 1'b0;
+      sync_count[s] = 0;
+      sync_pe[s] = 0;
+    end
+    stim_init();
+  endtask
+
+  // main sequence: the case files named in +test, separated by commas, run one after another,
+  // with the prologue of the first one before them
   initial begin
+    string names [$];
+    int from;
     #(period_ns / 4.0);
-    load_case();
-    if (errors == 0) begin
-      $display("run %s: %0d events, end at edge %0d, window %0d", test_name, n_events, end_edge, window);
-      run_prologue();
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+    foreach (names[j]) begin
+      case_name = names[j];
+      if (j > 0) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        next_case();
+      end
+      load_case();
+      if (errors != 0) begin
+        break;
+      end
+      $display("run %s: %0d events, end at edge %0d, window %0d", case_name, n_events, end_edge, window);
+      if (j == 0) begin
+        run_prologue();
+      end
       origin = int'(cyc) + 2 + shift;
       prog_on = 1'b1;
       run_program();
+      if (errors == 0) begin
+        $display("run %s finished at cycle %0d", case_name, cyc);
+      end
     end
     if (errors == 0) begin
-      $display("run %s finished at cycle %0d", test_name, cyc);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
