@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=edges",
       "+test=sync",
-      "+test=pct",
+      "+test=pct,clear_order",
       "+test=reset",
       "+test=reset +shift=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",

@@ -15,7 +15,7 @@ KIND = {
     "wave": 1, "sync": 2, "cfg": 3, "axiw": 4, "core_reset": 5, "axi_reset": 6, "both_reset": 7,
     "snap": 8, "pct": 9, "ringpeek": 10, "syncchk": 11, "ringchk": 12, "calib": 13, "end": 14,
     "readchk": 15, "readrange": 16, "histread": 17, "pctclear": 18, "cfgchk": 19, "summarywait": 20,
-    "cfgat": 21,
+    "cfgat": 21, "clearorder": 30, "scanflight": 31, "clearfirst": 32,
 }
 
 # check flags in the header
@@ -518,6 +518,7 @@ def build(program, out_dir):
     event_base = 16
     events = sorted(program.events, key=lambda e: e.edge)
     cursor = event_checks(program, results, masks, events, event_base + len(events), put)
+    order_checks(program, results, masks, events)
     for j, event in enumerate(events):
         word = event.edge & 0xFFFFFFFF
         word |= KIND[event.kind] << 32
@@ -1640,6 +1641,216 @@ def exact_thresholds(program, edge):
     return edge + 2 * words
 
 
+# scans and clears of one channel in command order
+
+IRQ_ENABLE = 0x00C
+ORDER_BIN_MAPS = (0x0C000000, 0x03000000, 0x03000000, 0x02000000)
+ORDER_ROUNDS = 6
+# channel 1's cycle while channel 0 is alone, 800 clocks
+LONE_PERIOD = 3200
+# scan commands around the arrival of a lone summary, from its earliest arrival at the bound
+FLIGHT_OFFSETS = tuple(range(-12, 17))
+FLIGHT_REFERENCES = (-400, 400)
+# flags of the scan and clear events
+ORDER_LAST = 1
+ORDER_REFERENCE = 2
+
+
+def removed_by(view, c, clear):
+    """Least and most of c's first summaries removed by the clears up to `clear`."""
+    fates = view.fates(c, [cut for cut in view.clears[c] if cut[0] <= clear[0]])
+    least = 0
+    while least < len(fates) and fates[least] is False:
+        least += 1
+    most = least
+    while most < len(fates) and fates[most] is None:
+        most += 1
+    if any(fate is not True for fate in fates[most:]):
+        raise SystemExit(f"{view.program.name}: channel {c} clears up to {clear} remove no prefix")
+    return least, most
+
+
+def order_outcome(program, views, masks, event, removed_at, early, late):
+    """Result word of every non-empty histogram that a scan starting between early and late
+    may see, which must be one, and the least and most summaries that the scan counts. An
+    empty histogram gives 0 with pct_valid 0."""
+    c = event.channel
+    words = set()
+    sizes = []
+    for view in views:
+        k_low, k_high = removed_by(view, c, removed_at)
+        a_low, a_high = view.applied(c, early, late)
+        for k in range(k_low, k_high + 1):
+            for a in range(max(a_low, k), max(a_high, k) + 1):
+                sizes.append(a - k)
+                if a == k:
+                    continue
+                histogram = [[0] * 4 for _ in range(256)]
+                for j in range(k, a):
+                    if not masks[c][view.entries[c][j].index][2]:
+                        raise SystemExit(f"{program.name}: channel {c} summary {j} has no certain bins")
+                    for metric, b in enumerate(view.bins(c, j)):
+                        histogram[b][metric] += 1
+                results = m.percentiles(histogram, a - k, event.pct_cfg)
+                words.add(results[0] | (results[1] << 8) | (results[2] << 16) | (results[3] << 24))
+    if len(words) > 1:
+        raise SystemExit(f"{program.name}: scan at {event.edge} may give {sorted(words)}")
+    return words.pop() if words else 0, min(sizes), max(sizes)
+
+
+def count_after(views, c, clear, early, late):
+    """Least and most HIST_COUNT of c read from early to late, after the clears up to `clear`."""
+    least = None
+    most = 0
+    for view in views:
+        fates = view.fates(c, [cut for cut in view.clears[c] if cut[0] <= clear[0]])
+        low = sum(1 for (first, last), fate in zip(view.windows[c], fates)
+                  if fate is True and last + m.HIST_SLACK < early)
+        high = sum(1 for (first, last), fate in zip(view.windows[c], fates)
+                   if fate is not False and first <= late)
+        least = low if least is None else min(least, low)
+        most = max(most, high)
+    return least, most
+
+
+def order_checks(program, results, masks, events):
+    """Fills in what the bench checks at the scans of the clear_order run: the result word of a
+    non-empty histogram, and the bounds of HIST_COUNT inside the scan and after the clear that
+    follows it."""
+    views = [HistView(program, r) for r in results.values()]
+    for event in events:
+        if event.kind not in ("clearorder", "clearfirst", "scanflight"):
+            continue
+        c = event.channel
+        word, least, most = order_outcome(program, views, masks, event, event.removed_at, *event.scan_window)
+        event.data = word
+        event.addr = event.flags
+        after = count_after(views, c, event.after_clear, *event.read_window) if event.after_clear else (0, 0)
+        event.aux = [least, most, after[0], after[1]]
+
+
+def waiting_scan_round(p, edge):
+    """HIST_CLEAR of channel 0 under traffic, channel 0 disabled 150 clocks later, then, as soon
+    as STATUS shows the clear ended, a scan command and at once a second clear. The first
+    clear holds the queue, so the scan must wait for the summaries that merged during it, and
+    the second clear must wait for the scan. Returns the next free edge."""
+    p.clear(edge, 0x1)
+    first = p.clears[-1][0]
+    p.cfg(edge + 150, 0, m.CTRL, 1 << 2)
+    event = p.add(edge + 216, "clearorder", channel=0)
+    event.pct_cfg = p.pct_cfg
+    event.flags = 0
+    deadline = first[1] + CLEAR_CLOCKS + READ_WINDOW
+    event.length = deadline
+    command = first[0] + CLEAR_CLOCKS
+    effect, latest = scan_clear(p, command, 0, deadline - command + BACKLOG_CLOCKS)
+    p.clears.append((effect, 0x1))
+    event.removed_at = first
+    event.scan_window = (command, deadline + p.window + BACKLOG_CLOCKS + 16)
+    event.after_clear = effect
+    done = latest + BACKLOG_CLOCKS + CLEAR_CLOCKS + 2 * READ_WINDOW
+    event.read_window = (effect[0] + CLEAR_CLOCKS, done)
+    p.cfg(done + 40, 0, m.CTRL, 1 | (1 << 2))
+    return done + 40 + 400
+
+
+def clear_first(p, edge):
+    """HIST_CLEAR of channel 0 and at once a scan command: the clear goes first, and the scan
+    waits for its end and for the summaries queued during it. Returns the latest edge at which
+    the scan ends."""
+    event = p.add(edge, "clearfirst", channel=0)
+    event.pct_cfg = p.pct_cfg
+    event.flags = 0
+    effect = (edge, edge + p.window + 4 + CLEAR_WAIT)
+    p.clears.append((effect, 0x1))
+    event.removed_at = effect
+    late = effect[1] + CLEAR_CLOCKS + BACKLOG_CLOCKS + p.window + 16
+    event.scan_window = (effect[0] + CLEAR_CLOCKS, late)
+    event.after_clear = None
+    event.read_window = None
+    return late + SCAN_CLOCKS + 16
+
+
+def scan_in_flight(p, edge, flags):
+    """A scan command and at once a clear of channel 0. Returns the latest edge at which the
+    clear has ended and HIST_COUNT has been read."""
+    event = p.add(edge, "scanflight", channel=0)
+    event.pct_cfg = p.pct_cfg
+    event.flags = flags
+    command = edge + p.window
+    effect, latest = scan_clear(p, edge, p.window, SCAN_START)
+    p.clears.append((effect, 0x1))
+    event.removed_at = (edge, edge)
+    event.scan_window = (edge, command + SCAN_START)
+    event.after_clear = effect
+    done = latest + BACKLOG_CLOCKS + CLEAR_CLOCKS + 2 * READ_WINDOW
+    event.read_window = (effect[0] + CLEAR_CLOCKS, done)
+    return done
+
+
+def run_clear_order():
+    p = Program("clear_order")
+    p.suffix = True
+    edge = p.calibrate(60)
+    for k, value in enumerate(ORDER_BIN_MAPS):
+        p.axiw(edge + 8 * k, BIN_MAP + 4 * k, value)
+    p.axiw(edge + 32, PCT_CFG, 0x80808080)
+    edge += 48
+
+    # Channel 0 cuts its cycles on channel 1's markers with v = 1000 and i = 500 in every lane,
+    # so every summary of it falls in bins 122, 125, 62 and 255. Channels 1 to 3 run on their
+    # own edges, so channel 0's summaries merge as soon as all links hold a head.
+    edge = p.setup_channel(edge, 0, ctrl=1 | (1 << 2))
+    for c in (1, 2, 3):
+        edge = p.setup_channel(edge, c, ctrl=1 | (c << 2), th_hi=500, th_lo=-100)
+    start = edge + 16
+    p.wave(start, 0, **square(128, v_hi=1000, v_lo=1000, i_lo=500, i_step=0, noise_v=0, noise_i=0))
+    busy = {c: square(128 + 4 * c, 50 + 5 * c, phase=9 * c, seed=0xC000 + c) for c in (1, 2, 3)}
+    for c, wave in busy.items():
+        p.wave(start, c, **wave)
+    edge = start + 600
+    for _ in range(ORDER_ROUNDS):
+        edge = waiting_scan_round(p, edge)
+
+    # Channel 0 alone: channels 1 to 3 disabled, and channel 1's detector, which runs on,
+    # gives a marker every 800 clocks. Channel 0's summaries then leave the merge at the bound.
+    # The samples of channels 1 to 3 stop before they are disabled, so that their forced closes
+    # take the same samples wherever the writes land.
+    for c in (1, 2, 3):
+        p.wave(edge, c, **dict(busy[c], on=0))
+    edge += 200
+    for c in (1, 2, 3):
+        p.cfg(edge, c, m.CTRL, c << 2)
+        edge += p.window + 4
+    p.wave(edge + 40, 1, **square(LONE_PERIOD, LONE_PERIOD // 2, noise_v=0, noise_i=0))
+    lone = edge + 2 * LONE_PERIOD // m.LANES
+    periods = 2 * (len(FLIGHT_OFFSETS) + len(FLIGHT_REFERENCES)) + 8
+    closes = [e.edge for e in dry_run(p, lone + periods * LONE_PERIOD // m.LANES).records[0] if e.edge >= lone]
+
+    # The clear goes first: one summary merges during it, which the scan must count alone.
+    # Then a clear with no summary near, after which the scan must find the histogram empty.
+    last = clear_first(p, closes[0] + 40)
+    last = clear_first(p, max(last, closes[1] + 300))
+    p.axiw(last + 40, IRQ_ENABLE, 0x1)
+
+    # The scan command lands in turn from just before the arrival of a summary to after its
+    # update, with the summary before it already counted. Two references far from any summary
+    # give the time a scan takes when it need not wait.
+    offsets = FLIGHT_REFERENCES[:1] + FLIGHT_OFFSETS + FLIGHT_REFERENCES[1:]
+    for k, offset in enumerate(offsets):
+        close = closes[4 + 2 * k]
+        flags = ORDER_LAST if k == len(offsets) - 1 else 0
+        if offset in FLIGHT_REFERENCES:
+            flags |= ORDER_REFERENCE
+        at = close + m.MERGE_BOUND + offset
+        if at < last + 40 or at < closes[3 + 2 * k] + m.MERGE_BOUND + m.EMIT_SLACK + m.HIST_SLACK:
+            raise SystemExit(f"{p.name}: scan at {at} meets the one before or its first summary")
+        last = scan_in_flight(p, at, flags)
+    p.axiw(last + 40, IRQ_ENABLE, 0x0)
+    finish(p, last + 200)
+    return p
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1652,6 +1863,7 @@ RUNS = {
     "regs": run_regs,
     "peaks": run_peaks,
     "order": run_order,
+    "clear_order": run_clear_order,
 }
 
 

@@ -1444,6 +1444,283 @@ module psr_tb;
     end
   endtask
 
+  // Scans and clears of one channel in the order of their commands. Each check reads
+  // HIST_COUNT inside the scan, where it holds the count that the scan took, and judges the
+  // result by it: an empty histogram gives 0 with pct_valid 0, any other the word of the event.
+  localparam int EV_CLEAR_ORDER = 30;
+  localparam int EV_SCAN_FLIGHT = 31;
+  localparam int EV_CLEAR_FIRST = 32;
+  localparam int ORDER_LAST = 1;
+  localparam int ORDER_REFERENCE = 2;
+  localparam int SCAN_CLOCKS = 264;
+  localparam int SCAN_INSIDE = 145;
+  localparam int PASS_CLOCKS = 2000;
+
+  // A scan waits at most for a full queue (16 summaries, 8 clocks each) and the update in
+  // flight, so a read started SCAN_INSIDE clocks after the scan could start falls inside the
+  // scan, as long as it is answered within SCAN_CLOCKS of the earliest start.
+  task automatic read_in_scan(input int c, input longint start_latest, input longint start_earliest,
+                              output logic [31:0] count);
+    while (cyc < start_latest + SCAN_INSIDE) begin
+      @(negedge clk);
+    end
+    read_ok(A_HIST_COUNT + 12'(4 * c), count);
+    if (req_response_edge >= start_earliest + SCAN_CLOCKS) begin
+      fail($sformatf("channel %0d: HIST_COUNT read for the scan answered %0d clocks after the scan could start, past its earliest end",
+                     c, req_response_edge - start_earliest));
+    end
+  endtask
+
+  task automatic order_status(input int c, output bit busy, output bit clearing);
+    logic [31:0] status;
+    read_ok(A_STATUS, status);
+    busy = status[1];
+    clearing = status[2 + c];
+  endtask
+
+  task automatic check_count_range(input int c, input logic [31:0] value, input logic [31:0] least,
+                                   input logic [31:0] most, input string what);
+    if (value < least || value > most) begin
+      fail($sformatf("channel %0d HIST_COUNT %s: expected %0d..%0d, got %0d", c, what, least, most, value));
+    end
+  endtask
+
+  task automatic check_order_result(input logic [511:0] w, input int c, input logic [31:0] counted);
+    logic [31:0] result;
+    logic [31:0] status;
+    logic [31:0] expected;
+    read_ok(A_PCT_RESULT + 12'(4 * c), result);
+    read_ok(A_STATUS, status);
+    expected = (counted != 0) ? w[95:64] : 32'h0;
+    if (result != expected || status[6 + c] != (counted != 0)) begin
+      fail($sformatf("channel %0d scan over %0d summaries: PCT_RESULT %h pct_valid %0d, expected %h and %0d", c,
+                     counted, result, status[6 + c], expected, counted != 0));
+    end
+    check_pct_irq(c, 1'b1);
+  endtask
+
+  // After a scan that went first: pct_busy falls while the clear waits or runs, then the clear
+  // ends and leaves the count that the model gives.
+  task automatic scan_then_clear(input logic [511:0] w, input int c, input logic [31:0] counted);
+    bit busy;
+    bit clearing;
+    bit ahead;
+    longint start;
+    logic [31:0] after;
+    ahead = 1'b0;
+    start = cyc;
+    do begin
+      order_status(c, busy, clearing);
+      if (busy && !clearing && !ahead) begin
+        fail($sformatf("channel %0d: clearing fell while pct_busy was 1, so the clear went ahead of the scan", c));
+        ahead = 1'b1;
+      end
+      if (cyc - start > PASS_CLOCKS) begin
+        fail($sformatf("channel %0d: scan still busy %0d clocks after the clear command", c, PASS_CLOCKS));
+        return;
+      end
+    end while (busy);
+    if (!clearing && !ahead) begin
+      fail($sformatf("channel %0d: no clear waiting or running when the scan ended", c));
+    end
+    check_order_result(w, c, counted);
+    start = cyc;
+    while (clearing) begin
+      order_status(c, busy, clearing);
+      if (cyc - start > PASS_CLOCKS) begin
+        fail($sformatf("channel %0d: the clear after the scan never ended", c));
+        return;
+      end
+    end
+    read_ok(A_HIST_COUNT + 12'(4 * c), after);
+    check_count_range(c, after, w[223:192], w[255:224], "after the clear that followed the scan");
+  endtask
+
+  // A scan command as soon as STATUS shows the end of a clear, and at once a second clear.
+  // The first clear must still run when the poll starts, so that the command follows its end
+  // by one poll.
+  task automatic do_clear_order(input logic [511:0] w);
+    int c;
+    bit busy;
+    bit clearing;
+    longint start;
+    longint accepted;
+    longint answered;
+    logic [31:0] at_clear;
+    logic [31:0] counted;
+    c = int'(w[47:40]);
+    order_status(c, busy, clearing);
+    if (!clearing) begin
+      fail($sformatf("channel %0d: the clear before the scan had ended when the poll began at edge %0d", c, now_pe()));
+      return;
+    end
+    start = cyc;
+    do begin
+      order_status(c, busy, clearing);
+      if (cyc - start > PASS_CLOCKS) begin
+        fail($sformatf("channel %0d: the clear before the scan never ended", c));
+        return;
+      end
+    end while (clearing);
+    if (now_pe() > int'(w[127:96])) begin
+      fail($sformatf("channel %0d: scan command at edge %0d, after edge %0d that the model allows", c, now_pe(),
+                     int'(w[127:96])));
+    end
+    write_ok(A_PCT_CMD, 32'h100 | 32'(c));
+    accepted = req_accept_edge;
+    answered = req_response_edge;
+    write_ok(A_HIST_CLEAR, 32'(1 << c));
+    read_ok(A_HIST_COUNT + 12'(4 * c), at_clear);
+    read_in_scan(c, answered, accepted, counted);
+    check_count_range(c, counted, w[159:128], w[191:160], "inside the scan");
+
+    // a count that grew after the clear command shows that the scan was still waiting for the queue
+    if (at_clear >= counted) begin
+      fail($sformatf("channel %0d: HIST_COUNT %0d after the clear command and %0d in the scan, so either the scan never waited or the clear went first",
+                     c, at_clear, counted));
+    end
+    $display("channel %0d: clear commanded behind a waiting scan, HIST_COUNT %0d then, %0d inside the scan", c,
+             at_clear, counted);
+    scan_then_clear(w, c, counted);
+  endtask
+
+  // A clear and at once a scan command: the clear goes first and ends while pct_busy is 1.
+  task automatic do_clear_first(input logic [511:0] w);
+    int c;
+    bit busy;
+    bit clearing;
+    longint start;
+    longint running;
+    longint ended;
+    logic [31:0] counted;
+    c = int'(w[47:40]);
+    write_ok(A_HIST_CLEAR, 32'(1 << c));
+    write_ok(A_PCT_CMD, 32'h100 | 32'(c));
+    order_status(c, busy, clearing);
+    if (!busy || !clearing) begin
+      fail($sformatf("channel %0d: pct_busy %0d and clearing %0d just after a clear and a scan command", c, busy,
+                     clearing));
+      return;
+    end
+    start = cyc;
+    running = req_accept_edge;
+    do begin
+      order_status(c, busy, clearing);
+      if (!busy) begin
+        fail($sformatf("channel %0d: the scan ended before the clear that was commanded first", c));
+        return;
+      end
+      if (clearing) begin
+        running = req_accept_edge;
+      end
+      if (cyc - start > PASS_CLOCKS) begin
+        fail($sformatf("channel %0d: the clear before the scan never ended", c));
+        return;
+      end
+    end while (clearing);
+    ended = req_response_edge;
+    read_in_scan(c, ended, running, counted);
+    check_count_range(c, counted, w[159:128], w[191:160], "inside the scan behind the clear");
+    start = cyc;
+    do begin
+      order_status(c, busy, clearing);
+      if (cyc - start > PASS_CLOCKS) begin
+        fail($sformatf("channel %0d: scan behind the clear never ended", c));
+        return;
+      end
+    end while (busy);
+    $display("channel %0d: scan behind a clear counted %0d summaries", c, counted);
+    check_order_result(w, c, counted);
+  endtask
+
+  // A scan command and at once a clear, around the arrival of a summary of a channel that runs
+  // alone, the command a clock later in each step. The irq pin gives the end
+  // of each scan to the clock, so a scan that ended later than the references waited for the
+  // update of the new summary. Where it ended as many clocks later as the clear was accepted
+  // after the scan command, the clear was commanded while the scan waited.
+  longint flight_took [$];
+  longint flight_gap [$];
+  bit flight_reference [$];
+  longint irq_rise_edge;
+  logic irq_before;
+
+  initial begin
+    irq_rise_edge = -1;
+    irq_before = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      irq_rise_edge = cyc;
+    end
+    irq_before = irq;
+  end
+
+  task automatic do_scan_flight(input logic [511:0] w);
+    int c;
+    int flags;
+    int waited;
+    longint accepted;
+    longint answered;
+    longint shortest;
+    string label;
+    logic [31:0] counted;
+    c = int'(w[47:40]);
+    flags = int'(w[63:48]);
+    if (irq !== 1'b0) begin
+      fail($sformatf("channel %0d: irq high before a scan in flight", c));
+    end
+    write_ok(A_PCT_CMD, 32'h100 | 32'(c));
+    accepted = req_accept_edge;
+    answered = req_response_edge;
+    if (accepted - origin > longint'(w[31:0]) + window) begin
+      fail($sformatf("channel %0d: scan command in flight taken at edge %0d, after the window ending at %0d", c,
+                     accepted - origin, int'(w[31:0]) + window));
+    end
+    irq_rise_edge = -1;
+    write_ok(A_HIST_CLEAR, 32'(1 << c));
+    flight_gap.push_back(req_accept_edge - accepted);
+    read_in_scan(c, answered, accepted, counted);
+    check_count_range(c, counted, w[159:128], w[191:160], "inside a scan in flight");
+    scan_then_clear(w, c, counted);
+    if (irq_rise_edge < accepted) begin
+      fail($sformatf("channel %0d: no irq rise after the scan in flight", c));
+    end
+    flight_took.push_back(irq_rise_edge - accepted);
+    flight_reference.push_back((flags & ORDER_REFERENCE) != 0);
+    if (!(flags & ORDER_LAST)) begin
+      return;
+    end
+
+    shortest = 0;
+    foreach (flight_took[k]) begin
+      if (flight_reference[k] && (shortest == 0 || flight_took[k] < shortest)) begin
+        shortest = flight_took[k];
+      end
+    end
+    waited = 0;
+    foreach (flight_took[k]) begin
+      label = "";
+      if (flight_reference[k]) begin
+        label = " (reference)";
+      end
+      $display("scan in flight %0d%s: irq %0d clocks after the command, %0d over the references, clear %0d clocks after the command",
+               k, label, flight_took[k], flight_took[k] - shortest, flight_gap[k]);
+      if (flight_reference[k] && flight_took[k] != shortest) begin
+        fail($sformatf("scan in flight %0d: reference scans took %0d and %0d clocks", k, shortest, flight_took[k]));
+      end
+      if (!flight_reference[k] && flight_took[k] - shortest >= flight_gap[k]) begin
+        waited++;
+      end
+    end
+    if (shortest <= 0 || waited == 0) begin
+      fail("no scan in flight waited until its clear had been commanded");
+    end
+    flight_took.delete();
+    flight_gap.delete();
+    flight_reference.delete();
+  endtask
+
   // final checks after the drain
   longint ring_ts [4][$];
   longint ring_len [4][$];
@@ -1784,6 +2061,9 @@ module psr_tb;
         EV_CFGCHK: cfg_expect(int'(w[47:40]), int'(w[59:48]), w[95:64], "register");
         EV_SUMMARY_WAIT: do_summary_wait(w);
         EV_CFGAT: do_cfgat(w);
+        EV_CLEAR_ORDER: do_clear_order(w);
+        EV_SCAN_FLIGHT: do_scan_flight(w);
+        EV_CLEAR_FIRST: do_clear_first(w);
         EV_END: begin
           if (waits_done > 0) begin
             $display("summary waits: %0d, longest poll period %0d clocks", waits_done, wait_period_longest);

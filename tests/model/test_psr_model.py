@@ -3,6 +3,7 @@
 import functools
 import os
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
@@ -589,3 +590,68 @@ def test_order_run_needs_channels_0_to_2_detector_holdoff_to_the_clock(monkeypat
             monkeypatch.setattr(m.Channel, "detect", changed)
             result = m.simulate(program.events, end)
             assert bench_sees(program, expected, result, receiver), (source, holdoff)
+
+
+@functools.lru_cache(maxsize=None)
+def clear_order_program():
+    program = gen_cases.run_clear_order()
+    with tempfile.TemporaryDirectory() as out:
+        gen_cases.build(program, out)
+    return program
+
+
+def order_events(program, kind):
+    return sorted((e for e in program.events if e.kind == kind), key=lambda e: e.edge)
+
+
+def test_clear_order_run_bins_every_summary_of_channel_0_alike():
+    # v = 1000 and i = 500 in every lane: mean power 500000, Vrms 1000, Irms 500, duty 1023.
+    program = clear_order_program()
+    result = m.simulate(program.events, program.end_edge)
+    bins = {m.summary_bins(e.summary, program.bin_maps) for e in result.records[0]
+            if e.segment == result.final_segment}
+    assert bins == {(122, 125, 62, 255)}
+    for kind in ("clearorder", "clearfirst", "scanflight"):
+        for event in order_events(program, kind):
+            assert event.data == (0xFF3E7D7A if event.aux[1] else 0), (kind, event.edge)
+
+
+def test_clear_order_run_polls_the_first_clear_and_clears_each_round():
+    # The poll starts well before the first clear can end, and the clear behind the scan
+    # leaves nothing, since channel 0 is disabled by then.
+    program = clear_order_program()
+    rounds = order_events(program, "clearorder")
+    assert len(rounds) == gen_cases.ORDER_ROUNDS == 6
+    for event in rounds:
+        assert event.removed_at[0] + gen_cases.CLEAR_CLOCKS - event.edge >= 32
+        assert event.aux[2:] == [0, 0]
+        assert event.after_clear[0] > event.removed_at[0] + gen_cases.CLEAR_CLOCKS + gen_cases.SCAN_CLOCKS
+
+
+def test_clear_order_run_scans_behind_a_clear():
+    # One summary merges during the first of these clears and none near the second.
+    program = clear_order_program()
+    assert [e.aux[:2] for e in order_events(program, "clearfirst")] == [[1, 1], [0, 0]]
+
+
+def test_clear_order_run_sweeps_scan_commands_over_a_lone_arrival():
+    # Channel 0 runs alone, so each summary leaves the merge inside its 16-clock window at the
+    # bound. The scans step a clock at a time across it, each over a histogram that already
+    # holds a summary, and the references meet no arrival.
+    program = clear_order_program()
+    result = m.simulate(program.events, program.end_edge)
+    windows = m.emission_windows(result)
+    arrivals = [windows[(0, e.index)] for e in result.records[0] if e.segment == result.final_segment]
+    flights = order_events(program, "scanflight")
+    offsets = []
+    for event in flights:
+        assert event.aux[0] >= 1, event.edge
+        if event.addr & gen_cases.ORDER_REFERENCE:
+            span = (event.edge - 40, event.edge + gen_cases.READ_WINDOW + program.window + 16)
+            assert not [w for w in arrivals if w[1] >= span[0] and w[0] <= span[1]], event.edge
+            continue
+        low, high = min((w for w in arrivals if w[1] >= event.edge - 40), key=lambda w: w[0])
+        assert high - low == m.EMIT_SLACK
+        offsets.append(event.edge - low)
+    assert offsets == list(gen_cases.FLIGHT_OFFSETS) == list(range(-12, 17))
+    assert flights[-1].addr & gen_cases.ORDER_LAST
