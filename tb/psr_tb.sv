@@ -1591,6 +1591,8 @@ module psr_tb;
     for (longint b = longint'(after) + 3; b <= longint'(after) + 4; b++) begin
       check_trend_word(b, bucket_shift, "opened after the restart");
     end
+  endtask
+
   // Scans and clears of one channel in the order of their commands. Each check reads
   // HIST_COUNT inside the scan, where it holds the count that the scan took, and judges the
   // result by it: an empty histogram gives 0 with pct_valid 0, any other the word of the event.
