@@ -1174,8 +1174,11 @@ rails, M5 straps in the bands and channels and over the top SRAMs, and an M8
 and M9 mesh with via stacks from M8 down to the M5 straps and to the
 partitions' M5 pins. M2 and M8 are both horizontal, so the rails are reached
 only through the M5 straps. Nothing is drawn in the keep-out. The IR sources
-are bump sites on a 50 um grid on M9 from (25, 25), VDD and VSS alternating,
-45 sites with the four inside the keep-out left out.
+are the bumps of a staggered array on M9 with 16 um pads, VDD on a 50 um grid
+from (25, 25) and VSS on a 50 um grid from (50, 50), so that each rail has a
+bump every 50 um and neighbouring pads of the two rails are 25 um apart in x
+and in y. Sites whose pads would reach into the keep-out are left out, which
+leaves 45 VDD and 35 VSS bumps.
 
 The static drop limit of 3% per rail is split 2% to the top and 1% to the
 partition, since the drops add. SRAMs count 3 mW per 256x128 and 5 mW per
@@ -1322,6 +1325,10 @@ the newest ``HIST_COUNT`` summaries of the channel. A scan must give the
 percentiles of one histogram of consecutive summaries that the model allows,
 with its size inside the counts read before and after the scan.
 
+A run can name several case files, separated by commas, which then play in
+turn, each from a reset of both domains, since sign-off takes twelve runs at
+most.
+
 .. list-table:: Testbench runs
    :header-rows: 1
    :widths: 22 78
@@ -1383,6 +1390,19 @@ with its size inside the counts read before and after the scan.
        scan command of it. That clear removes every summary merged before
        the scan ends, including those queued during the scan, and
        ``HIST_COUNT`` after it counts only later ones.
+   * - ``+test=clear_order`` (after ``+test=pct`` in one run)
+     - Channel 0 on channel 1's markers with v = 1000 and i = 500, so that
+       every summary falls in bins 122, 125, 62 and 255. Six rounds of
+       ``HIST_CLEAR``, channel 0 disabled 150 clocks later, and as soon as
+       ``clearing[0]`` reads 0 a ``PCT_CMD`` and at once a second clear.
+       ``HIST_COUNT0`` must rise between the second clear command and a read
+       during the scan, ``clearing[0]`` must stay 1 while ``pct_busy`` is 1,
+       and ``PCT_RESULT0`` must be 0xFF3E7D7A with ``pct_valid[0]`` set and
+       ``HIST_COUNT0`` 0 after the clear. Then two clears commanded before a
+       scan, which go first, so that the scan counts only what merged during
+       the clear. Last, scan commands stepped one clock at a time across a
+       summary's arrival, each followed at once by a clear, where some scan
+       must have waited for that summary's update.
    * - every run
      - The AXI outputs (ready, valid, response, read data and ``irq``)
        change only at ``clk`` rises that sample ``axi_phase`` = 1, and never
@@ -1456,6 +1476,17 @@ with its size inside the counts read before and after the scan.
        on every channel, v rises exactly to ``th_hi`` in lane 3, which is the
        marker lane, and then falls only to ``th_lo``, which does not re-arm
        the detector.
+   * - ``+test=trend_restart`` (after ``+test=order`` in one run)
+     - ``TREND_CFG`` = 5 and every channel on its own detector with 32-clock
+       cycles, so that buckets close early on later summaries, three or four
+       ahead of T - D. In eight rounds (four at shift 5, two at 6 and two at
+       7 with 33-clock cycles) the host reads ``TREND_LAST`` until it shows a
+       bucket that a restart on the time base alone would reopen, then
+       writes ``TREND_CFG`` with the value in force. The words of the buckets
+       that had closed, and of two buckets opened after the restart, must
+       hold the count, min and max of the model's summaries, and
+       ``TREND_LAST`` must never step back. A round fails if no bucket closed
+       early enough or the write came too late.
 
 Some mutants of the sign-off draws change no output, and no test is written
 for them.
