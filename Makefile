@@ -77,7 +77,7 @@ signoff:
 	done; exit $$status
 
 signoff-channel: channel-abstract
-	signoff run signoff/psr_channel.toml -j 6 --record --out $(SIGNOFF_OUT)/psr_channel
+	signoff run signoff/psr_channel.toml -j 3 --record --out $(SIGNOFF_OUT)/psr_channel
 
 signoff-top: top-final channel-abstract
 	signoff run signoff/psr_top.toml -j 14 --record --out $(SIGNOFF_OUT)/psr_top

@@ -5,7 +5,7 @@ PSR_TOP_DIR := $(PSR_ROOT)/flow/psr_top
 export DESIGN_NAME = psr_top
 export DESIGN_NICKNAME = psr_top
 export PLATFORM = asap7
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # sources
 include $(PSR_TOP_DIR)/sources.mk

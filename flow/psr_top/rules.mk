@@ -12,7 +12,7 @@ PSR_TOP_RESULTS := $(PSR_TOP_WORK)/results/asap7/psr_top/base
 PSR_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*
 
 PSR_TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PSR_TOP_CONFIG) \
-  WORK_HOME=$(PSR_TOP_WORK) NUM_CORES=8 DONT_USE_CELLS="$(PSR_TOP_DONT_USE)"
+  WORK_HOME=$(PSR_TOP_WORK) NUM_CORES=12 DONT_USE_CELLS="$(PSR_TOP_DONT_USE)"
 
 # stand-in partition views until the hardened abstract exists
 $(PSR_ROOT)/build/psr_top/standin/%: scripts/psr_top_channel_standin.tcl
