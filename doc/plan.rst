@@ -1641,6 +1641,21 @@ with the reason.
        written back before it starts. A core reset in mid-clear is followed
        by a full clear before any read. We enumerated the order with a
        short script. No formal proof was run.
+   * - ``rtl/psr_hist_channel.sv:256:
+       u_hist.g_channel[3].u_channel.clear_request inverted in
+       'clear_request && !clearing', in the logic of
+       u_hist.g_channel[3].u_channel.clear_behind_scan`` (top, default
+       draw)
+     - The mutant loads ``clear_behind_scan`` from ``scan_request`` in every
+       clock without a clear command and holds it in the clock of the
+       command, where the design loads it. The two differ only when
+       ``scan_request`` rises in the very clock of the clear command.
+       ``scan_request`` rises two clocks after ``psr_access`` takes a
+       ``PCT_CMD`` write, and the clear command comes one clock after it
+       takes a ``HIST_CLEAR`` write. It takes one request at a time and
+       holds each until the AXI side drops it at an ``axi_clk`` edge, so two
+       takes are never one clock apart. This is an argument only, and no
+       proof was run.
 
 The mutant of ``hist_read`` makes the flop also decode a histogram word-0
 read taken during a core reset. The histogram unit is reset by the same
