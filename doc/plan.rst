@@ -1177,8 +1177,8 @@ only through the M5 straps. Nothing is drawn in the keep-out. The IR sources
 are the bumps of a staggered array on M9 with 16 um pads, VDD on a 50 um grid
 from (25, 25) and VSS on a 50 um grid from (50, 50), so that each rail has a
 bump every 50 um and neighbouring pads of the two rails are 25 um apart in x
-and in y. Sites whose pads would reach into the keep-out are left out, which
-leaves 45 VDD and 35 VSS bumps.
+and in y. Sites whose pads would touch the keep-out are left out, which
+leaves 45 VDD and 32 VSS bumps.
 
 The static drop limit of 3% per rail is split 2% to the top and 1% to the
 partition, since the drops add. SRAMs count 3 mW per 256x128 and 5 mW per
