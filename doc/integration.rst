@@ -13,7 +13,7 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-This is release 1.0: the design of commit d83bacc, which one ``make
+The RTL after release 1.0.1 mends two faults of the top (the trend restart and the order of a histogram clear and a percentile scan); the top of that RTL is not yet laid out, so the views and figures on this page are still release 1.0's, except the bump map below, which is the one the top's IR sources now follow. Release 1.0 is the design of commit d83bacc, which one ``make
 signoff`` built from an empty build folder and signed off at both levels (c13
 for the partition, c12 again byte for byte, and t20 for the top), and whose
 release runs (``signoff run --release``) pass at both levels. The views
@@ -679,7 +679,8 @@ since their drops add.
    * - ``psr_top``
      - 2%
      - VDD 1.49%, VSS 1.43% (run t17 with c12, sign-off, grid G12 with five
-       feed points a pad); run t7's grid read 4.31% and 4.94%. With c12's
+       feed points a pad, on the earlier map whose VDD and VSS pads
+       overlapped; not yet measured on the map above); run t7's grid read 4.31% and 4.94%. With c12's
        share, 1.79% and 1.73% against 3% (``ir_budget.py``)
 
 Keep-out

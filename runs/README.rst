@@ -342,6 +342,26 @@ something is linked in the last column.
      - 0
      - 61,239
      - `make_signoff`_
+   * - c14
+     - channel
+     - make from an empty build folder on a new machine: c13 again (same ECO lines and sign-off figures); whole sign-off run: SIGNOFF PASS; release run: SIGNOFF PASS
+     - +3.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 31,594
+     - `rtl_mends_c14_t21`_
+   * - t21
+     - top
+     - from synthesis on c14 with the trend and clear-order mends, 12 threads; stopped in its detailed route (session end); global routes: setup +0.2, hold +18.1
+     - not routed
+     - -
+     - -
+     - 0 (global)
+     - not run
+     - -
+     - `rtl_mends_c14_t21`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run
 t7's databases and are recorded in `top_grid`_ and `top_clock_plan`_. Run t9e
@@ -376,3 +396,4 @@ that CI runs on the placed partition is recorded in `ci_gate`_.
 .. _top_first_pass: top_first_pass.rst
 .. _mutants: mutants.rst
 .. _ci_gate: ci_gate.rst
+.. _rtl_mends_c14_t21: rtl_mends_c14_t21.rst

@@ -10,7 +10,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Signed off, release 1.0.1.** Both levels give SIGNOFF PASS in the whole sign-off run of one `make signoff` from an empty build folder and in `signoff run --release` with the bench of release 1.0.1 (sign-off 1.6d). Nothing is pending in [signoff/pending](signoff/pending); what stays open is listed under Open below, each item with its figure.
+**The top of the current RTL is not signed off.** Release 1.0.1 (design of commit d83bacc) is signed off at both levels. The commits after it mend two faults in the top's RTL (`psr_trend`, `psr_hist_channel`), so that release's top no longer matches the RTL. The partition's RTL did not change: its rebuild from an empty build folder, run c14, gives c13's figures and passes its whole sign-off run and its release run (sign-off 1.6d). The top of the mended RTL, run t21, reached its detailed route and was stopped there, so it has no sign-off, flat timing, measurement or IR figure yet. The top's figures below are release 1.0's (run t20, old RTL), and its IR figures rest on the old bump map, whose VDD and VSS pads overlapped. [signoff/pending](signoff/pending) is empty because no sign-off run of the mended top exists.
+
+## Since release 1.0.1 (not released)
+
+- A `TREND_CFG` write (or an AXI reset that changes the shift) reopened the trend below buckets that had already closed early on later summaries and wrote their words with zeros. A restart now opens bucket max(floor((T - D) / 2<sup>shift</sup>) + 1, ceil(S / 2<sup>shift</sup>)), S being the end of the last closed bucket, in four clocks.
+- A `HIST_CLEAR` written after `PCT_CMD` of the same channel ran before the waiting scan, which then reported an empty histogram. Between a scan and a clear of one channel the one commanded first now goes first.
+- Each fault has a bench case that fails on the old RTL and passes on the new, `+test=trend_restart` and `+test=clear_order`. Sign-off takes twelve runs at most, so they play after `+test=order` and `+test=pct` in the same runs. Both benches pass 15 of 15, and the model's tests pass (44).
+- The specification and the interface state both rules, and eight other places of the two documents were corrected (core accesses around the end of a core reset, what the slave takes while a read is outstanding, `CTRL.freeze`, interrupt latency, binning of a queued summary, `STATUS.clearing`, reads against a waiting clear, the top's scan budget).
+- The top's IR sources now come from a bump map that a chip can build: a staggered array of 16 um pads, VDD on a 50 um grid from (25, 25) and VSS on a 50 um grid from (50, 50), 45 and 32 bumps, none touching the keep-out (`scripts/power_sources.tcl`, which refuses overlapping pads). It has not been measured yet (no routed top of this RTL).
+- `hold_area.tcl` counts the partition ECO's hold pads (12 on c14) beside the hold repair's buffers: the partition's share is 8.76%, where 8.74% was reported without them.
+- The top's flow is pinned at 12 threads (it was 8).
+
+The record is [runs/rtl_mends_c14_t21.rst](runs/rtl_mends_c14_t21.rst). CI (`.ci/run` on a clean clone) passed at 59d16ce in 28 min 31 s with the machine loaded.
+
+| Level | Run | Whole sign-off in `make signoff` (fdc7273 to c787b91) | `signoff run --release` |
+|---|---|---|---|
+| `psr_channel` | c14 (c13 again) | SIGNOFF PASS, 27 passed (lock not applicable in the build checkout; `--only lock` passes in the project's) | SIGNOFF PASS, 29 passed (45 min at `-j 3`) |
+| `psr_top` (four `psr_channel`) | t21 on c14 | not run: stopped in its detailed route | not run |
 
 ## Release 1.0.1
 
@@ -38,15 +55,16 @@ The partition as built is run c13 (c12 rebuilt from synthesis by make, equal byt
 
 RTL frozen, with one change after freeze (the percentile unit registers each bin word before adding it, for the top's SS setup; see the specification's floorplan section).
 
-Figures below name their run and commit: the bench, coverage and mutant figures and the release 1.0.1 runs at 788809d; c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); the release runs at d83bacc (partition) and ab60c31 (top); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
+Figures below name their run and commit. Those of t20 are of the old RTL and stand for the mended top only until t21 or a later run is signed off. The bench, coverage and mutant figures are from the CI run at 59d16ce and c14's sign-off (the mended RTL), c14 from `make signoff` at fdc7273; the release 1.0.1 runs at 788809d; c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); the release runs at d83bacc (partition) and ab60c31 (top); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
 
 Closed:
-- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs pass under `signoff run --only bench` at both levels and in the gate simulations of the release runs, among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.81% of branches, partition 100% and 100%. Coverage and mutants are judged in CI.
+- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs, two of which play two case files each, pass under `signoff run --only bench` at both levels on the mended RTL and in the gate simulations of c14's sign-off runs (the top's gate simulation of the mended RTL is not run), among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.81% of branches, partition 100% and 100% (CI at 59d16ce). Coverage and mutants are judged in CI.
+- Mutants of the mended RTL (default draw, CI at 59d16ce): the partition 30 of 30 and 20 of 20, the top 28 of 30 and 20 of 20, survivors 23 (equivalent, as before) and 4 (`clear_request` inverted in the load of `clear_behind_scan`, which the test plan argues equivalent since two commands are never one clock apart; no proof run).
 - Mutants (release 1.0.1, 788809d): in the default draw and at `--seed 1`, `2` and `3`, the partition leaves no survivor and the top only 23, 95 and 16, which the test plan shows equivalent to the design (16 by `make formal`, an unbounded SymbiYosys proof under the 16-clock reset minimum, which fails as it must with two-clock resets), and 3 (below, Open). Each new check failed on a hand-applied copy of its mutant ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
 - `make signoff` runs the floorplan check on both final databases (`make floorplan-final`); on c13 and t20 both pass, and the target fails on a wrong or missing database.
 - Throughput: 4 samples per clock per channel, sustained, with no summary lost (workload run).
 - `make signoff` from an empty build folder (partition 99 min to its views, top 2 h 32 min from synthesis beside the partition's sign-off, the top's sign-off 29 min at `-j 14`), with no stage, session or stamp written by hand; the runs' INFO lines equal those of the runs that `make` built stage by stage before (c12, and t19 up to its stop).
-- The partition (run c13): SIGNOFF PASS with setup +3.8 ps at SS, hold +7.3 ps at FF, 0 DRC markers, IR 0.30% (VDD) and 0.29% (VSS), utilization 55.1%; register skew 72.6 ps and insertion 316.0 ps at SS, hold buffers 8.74% of the cell area, SLVT 22.0%; its release run passes (29 checks, `lock` and `record` among them).
+- The partition (run c13, and c14 with the same figures): SIGNOFF PASS with setup +3.8 ps at SS, hold +7.3 ps at FF, 0 DRC markers, IR 0.30% (VDD) and 0.29% (VSS), utilization 55.1%; register skew 72.6 ps and insertion 316.0 ps at SS, hold buffers 8.76% of the cell area with the ECO's 12 pads (c14), SLVT 22.0%; its release run passes (29 checks, `lock` and `record` among them, c13 at d83bacc and c14 at c787b91).
 - The partition's timing views for the top: OCV added to each arc from a timed difference, setup arcs at the 60 ps input slew budget, hold arcs at a sharp edge, the budget as each data input's `max_transition`, clock-to-output arcs from the latest path at SS and TT and from the earliest at FF; a budget view at SS for the top's flow, whose setup and clock-to-output arcs take the partition's room above its budgets (commit a40aa43); and min views at SS and FF for the top's hold repair, whose clock-to-output arcs sit at the min budgets (commit 49e5ae6).
 - Top sign-off (t20 with c13, whole run): setup +6.6 ps at SS and hold +7.5 ps at FF, every mode at SS, TT and FF; no pin over a slew limit and no register clock pin over 60 ps at TT (worst 34.5 ps); equivalence and RTL equivalence, gate simulation and the workload on the final netlist, routing, DRC, LVS with the partition merged, clocks, constraints and exceptions, macros and grid, IR, levels, lock. The top's release run (`signoff run --release` at ab60c31, on the same databases) passes too (30 checks, `lock` and `record` among them).
 - Flat timing over both levels (t20 with c13, `flat_timing.tcl`): met in `func`, `shift` and `capture` at SS and FF (worst: `func` SS setup +6.6 ps, FF setup +244.7 ps, FF hold +7.5 ps at `u_trend`'s SRAM input, SS hold +27.5 ps).
@@ -54,11 +72,17 @@ Closed:
 - Port budgets against flat timing (t20 with c13, every group at each of the four placements, SS and FF, every mode): all met, max and min; closest +20.9 ps (link inputs, `func` at SS) and, on the min side, +32.8 ps (link inputs, `shift` at FF); the link outputs' min side, broken by 6.2 ps on t17, now has +49.5 ps. The table by placement is in [doc/integration.rst](doc/integration.rst).
 - Top clock: tap spread 1.99 ps (SS) and 1.79 ps (FF), the boundary flops 10.5 ps (SS) and 10.1 ps (FF) from the partitions' port flops; hold buffers 9.56% of the top's cell area; SLVT 4.38%; channels 10.01 um (t20).
 - The top's floorplan check on t20's final database passes (pins inside the plan's lines, 20 scan chains traced), now inside `make signoff` (run at 788809d on the clean build).
-- IR drop per rail: top 1.49% (VDD) and 1.43% (VSS) against 2%, partition 0.30% and 0.29% against 1%, sum 1.79% and 1.73% against 3% (t20 and c13, sign-off and `ir_budget.py`).
+- IR drop per rail, on the old bump map for the top: top 1.49% (VDD) and 1.43% (VSS) against 2%, partition 0.30% and 0.29% against 1%, sum 1.79% and 1.73% against 3% (t20 and c13, sign-off and `ir_budget.py`).
 - Scan shift and four-state (in `make signoff`, t20 with c13): the partition's 4 chains flush (Icarus, 2,380 shift cycles, 193 s) and the top's 20 chains with the partitions' netlists (Verilator, 5,558 shift cycles, 164 s); the four-state simulation (Icarus) leaves no control output unknown after reset, on the RTL and with the partitions as c13's final netlist (1,236 cycles each); the partition's floorplan check passes.
 - Hand-off views: the views part of that `make signoff` built the 46 files of the manifest from c13 and t20 (manifest commit d83bacc, marked dirty because the sign-off runs' `--record` had rewritten `runs/signoff.csv` in that checkout). `make views` on the same databases in the clean clone at ab60c31 (whose build inputs equal d83bacc's) wrote all 46 again, each byte for byte the same (only the session logs differ), under a manifest that names ab60c31 clean. The integration notes are [doc/integration.rst](doc/integration.rst).
 
-Open (none of them is a sign-off item; each is a weakness seen and left):
+Open:
+- The top of the mended RTL (run t21) is not laid out to the end and not signed off: no sign-off run, flat timing, clock, budget, hold-area or scan measurement, and no IR figure on the new bump map. Its flow reached the detailed route with global-route figures like t20's (setup +0.2 ps, hold +18.1 ps, no overflow).
+- The README's top figures and the integration notes' figures and hand-off views are release 1.0's (t20, old RTL, old bump map).
+- The new cases' weaknesses: the shift-7 rounds of `trend_restart` and `clear_order` fail (loudly) with 10 and 30 more clocks of read latency; the step-back poll caught the old RTL in 2 of 8 rounds (the word read-back in all 8); the update-in-flight steps of `clear_order` catch the old RTL in 2 of 29 steps.
+- The top's default-draw survivor 4 (`clear_behind_scan`) is argued equivalent, not proved.
+
+Open from release 1.0.1 (none of them is a sign-off item; each is a weakness seen and left):
 - The sessions of the top's own repair scripts load the database without the stages' dont-use list, so their hold buffers are HB4xp67, which the list names (the last session on the global routes applies it, and on t20 repaired 328 slew pins that the sessions before it had left).
 - The top's hold buffers take 9.56% of its cell area against the 10% limit (t20); the min views added about 440.
 - The closest max-side port budget margin is +20.9 ps (link inputs, `func` at SS, t20 with c13).
@@ -92,13 +116,13 @@ Open (none of them is a sign-off item; each is a weakness seen and left):
 | Tap spread | 25 ps at SS and FF | 1.99 ps (SS), 1.79 ps (FF) | t20 with c13 (d83bacc), `tap_spread.tcl` |
 | Top boundary flops against partition port flops | 30 ps | 10.5 ps (SS), 10.1 ps (FF) | t20 with c13 (d83bacc), `arrival_gap.tcl` |
 | Port budgets against flat timing | every group met at each placement | all met: max side closest +20.9 ps (link inputs), min side closest +32.8 ps (link inputs); link outputs min +49.5 ps | t20 with c13 (d83bacc), `budget_margins.tcl` |
-| Hold buffers | at most 10% of cell area | partition 8.74%; top 9.56% | c13; t20 (d83bacc), `hold_area.tcl` |
+| Hold buffers | at most 10% of cell area | partition 8.76% (12 ECO pads counted); top 9.56% (hold repair's buffers only, old RTL) | c14 (c787b91); t20 (d83bacc), `hold_area.tcl` |
 | SLVT cells | at most 25% | partition 22.0%; top 4.38% | c13; t20 (d83bacc), `vt_share.tcl` |
-| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.30% / 0.29%; top 1.49% / 1.43%; sum 1.79% / 1.73% | c13; t20 with c13 (d83bacc), sign-off and `ir_budget.py` |
+| Static IR drop | 1% partition, 2% top, 3% sum per rail | partition 0.30% / 0.29%; top 1.49% / 1.43% and sum 1.79% / 1.73% on the old, overlapping bump map (the new map not yet measured) | c13; t20 with c13 (d83bacc), sign-off and `ir_budget.py` |
 | DRC and LVS | clean | partition clean; top clean (DRC on the windows that sign-off drew: 245 of 1,225 in the release run) | c13; t20 with c13 (d83bacc, ab60c31), sign-off |
 | Scan shift, all chains | flushed | partition 4 chains, top 20 chains pass | c13; t20 netlist with c13 (d83bacc), in `make signoff` |
-| Coverage | 90% lines and branches | 100% / 99.81% (top); 100% / 100% (partition) | `signoff run --only design,bench,coverage,mutants` and the release runs (788809d) |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 (default draw), at least 29 of 30 and 19 of 20 at `--seed 1` to `3`; partition 30 of 30 and 20 of 20 in all four draws | 788809d, runs/release_1_0_1.rst; the release runs pass `mutants` |
+| Coverage | 90% lines and branches | 100% / 99.81% (top); 100% / 100% (partition) | mended RTL: CI at 59d16ce and c14's sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | mended RTL, default draw: top 28 of 30 and 20 of 20, partition 30 of 30 and 20 of 20; release 1.0.1: top at least 29 of 30 and 19 of 20 at `--seed 1` to `3` | CI at 59d16ce and c14's sign-off runs; 788809d, runs/release_1_0_1.rst |
 
 ![Routed partition, run c13 (c12 rebuilt by make signoff): the two SRAMs east, logic west](doc/img/psr_channel_routed.png)
 
@@ -114,13 +138,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It takes about 15 minutes on this machine, in an empty build folder of its own under `/var/cache` for every run (`.ci/run` makes it). It runs the model's tests, checks the documents, runs `make formal`, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage and mutants are judged there against the specification's bars), takes the channel partition through global placement with a gate on macros and supplies, and runs `signoff run --early` on the placed partition and on the top's synthesized netlist.
+It takes about 20 minutes on this machine (28 minutes with the machine loaded), in an empty build folder of its own under `/var/cache` for every run (`.ci/run` makes it). It runs the model's tests, checks the documents, runs `make formal`, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage and mutants are judged there against the specification's bars), takes the channel partition through global placement with a gate on macros and supplies, and runs `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
 The whole build and sign-off runs outside CI:
 
     make -k signoff
 
-It builds both levels from the committed files to GDS (the partition, its ECO stage (two rounds, the second on the first one's extraction) and its views first, each view in two sessions a corner, then the top, whose tree stage is followed by repair sessions of one corner each, and its global routes by a hold repair with both corners in the hold view and then sessions of one corner each, the test modes' among them; the top's ECO stage runs only with `PSR_TOP_ECO=1`, and a stage of threshold-voltage swaps, which changes no placement or route, follows the detailed route), runs `signoff run --record` at each level (the partition's beside the top's flow), then the project's own measurements (`make measure`), the scan shift simulations at both levels (Icarus for the partition, Verilator for the top with the four partitions' netlists), the four-state simulation with the partition's final netlist, the floorplan check on both final databases (`make floorplan-final`), and the hand-off views (`make views`, into `build/handoff/`, described in [doc/integration.rst](doc/integration.rst)). Each stage reruns only when the content of its inputs changes (`scripts/stamp.sh` keeps a hash of them under `build/stamps/`), so a fresh checkout beside an old build folder reruns nothing that it did not change. On this machine the partition takes about two hours to its views and the top about two hours and twenty minutes, most of it in the partition's ECO rounds and the top's detailed routing. Stages can be run alone: `make channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-swap`, `top-final`, and the checks `make bench`, `formal`, `fourstate`, `scan-shift`, `measure`, `top-check`, `floorplan-final`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
+It builds both levels from the committed files to GDS (the partition, its ECO stage (two rounds, the second on the first one's extraction) and its views first, each view in two sessions a corner, then the top, whose tree stage is followed by repair sessions of one corner each, and its global routes by a hold repair with both corners in the hold view and then sessions of one corner each, the test modes' among them; the top's ECO stage runs only with `PSR_TOP_ECO=1`, and a stage of threshold-voltage swaps, which changes no placement or route, follows the detailed route), runs `signoff run --record` at each level (the partition's beside the top's flow), then the project's own measurements (`make measure`), the scan shift simulations at both levels (Icarus for the partition, Verilator for the top with the four partitions' netlists), the four-state simulation with the partition's final netlist, the floorplan check on both final databases (`make floorplan-final`), and the hand-off views (`make views`, into `build/handoff/`, described in [doc/integration.rst](doc/integration.rst)). Each stage reruns only when the content of its inputs changes (`scripts/stamp.sh` keeps a hash of them under `build/stamps/`), so a fresh checkout beside an old build folder reruns nothing that it did not change. On this machine the partition takes about two to three hours to its views and the top about two and a half hours (t20, 8 threads; t21 at 12 threads took 1 h 28 min to its detailed route), most of it in the partition's ECO rounds and the top's detailed routing. Stages can be run alone: `make channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-abstract`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-swap`, `top-final`, and the checks `make bench`, `formal`, `fourstate`, `scan-shift`, `measure`, `top-check`, `floorplan-final`. `build/` should be a link to a folder outside the checkout (for example `/var/cache/psr-build`).
 
 ## Layout of the repository
 
