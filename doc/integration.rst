@@ -13,15 +13,19 @@ clocking are given in *Dugong-PSR specification* and *Dugong-PSR ports and
 registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
-The RTL after release 1.0.1 mends two faults of the top (the trend restart and the order of a histogram clear and a percentile scan); the top of that RTL is not yet laid out, so the views and figures on this page are still release 1.0's, except the bump map below, which is the one the top's IR sources now follow. Release 1.0 is the design of commit d83bacc, which one ``make
+The RTL after release 1.0.1 mends two faults of the top (the trend restart and
+the order of a histogram clear and a percentile scan); the top of that RTL is
+not yet laid out, so the views and figures on this page are still release
+1.0's, except the bump map below, which is the one the top's IR sources now
+follow. Release 1.0 is the design of commit d83bacc, which one ``make
 signoff`` built from an empty build folder and signed off at both levels (c13
 for the partition, c12 again byte for byte, and t20 for the top), and whose
 release runs (``signoff run --release``) pass at both levels. The views
-described here were built by the views part of that ``make signoff``
-(manifest commit d83bacc, 46 files) and again by ``make views`` on the same
-databases at ab60c31, whose build inputs equal d83bacc's: every
-view came out byte for byte the same, and only the session logs differ. What is
-still open is listed at the end.
+described here were built by the views part of that ``make signoff`` (manifest
+commit d83bacc, 46 files) and again by ``make views`` on the same databases at
+ab60c31, whose build inputs equal d83bacc's: every view came out byte for byte
+the same, and only the session logs differ. What is still open is listed at
+the end.
 
 Pins
 ====
