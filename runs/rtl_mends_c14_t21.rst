@@ -143,10 +143,10 @@ Its stages up to the global routes took 1 h 28 min, against about an hour at
      - setup -107.1 ps before, +0.2 ps after (hold +18.1 ps)
      - -54.2 ps before, -0.6 ps after (hold +16.4 ps)
 
-Its detailed route started at 05:45 and was 80% through its first pass
-(9,679 violations, 29.4 GB) after 33 minutes, far slower than t20's whole
-route of 1 h 31 min suggested. The session had to land its work within six
-hours, so the run was stopped there. Not run on the mended top: the detailed
+Its detailed route started at 05:45. It was 80% through its first pass
+(9,679 violations, 29.4 GB) after 33 minutes, and 30% through its second
+(12,917 violations, 31.7 GB) after 1 h 18 min, when it was stopped at 07:03
+because the session had to land its work. Not run on the mended top: the detailed
 route and the stages after it, its sign-off, flat timing, the clock, budget
 and hold-area measurements, its scan shift, the IR check on the new bump map
 and ``ir_budget.py``, and the hand-off views. The figures of t20 (release
