@@ -14,10 +14,13 @@ registers*. This page says what the chip needs in order to place, connect,
 power and time the block.
 
 The RTL after release 1.0.1 mends two faults of the top (the trend restart and
-the order of a histogram clear and a percentile scan); the top of that RTL is
-not yet laid out, so the views and figures on this page are still release
-1.0's, except the bump map below, which is the one the top's IR sources now
-follow. Release 1.0 is the design of commit d83bacc, which one ``make
+the order of a histogram clear and a percentile scan). Its layout, partition
+run c14 (c13 again) and top run t21, is signed off at both levels, and the
+clock, budget and IR figures on this page are t21's with c14, on the bump map
+below. ``make views`` wrote the 46 hand-off views again from c14 and t21
+(manifest commit e6026ec, marked dirty because the sign-off run's ``--record``
+had rewritten ``runs/signoff.csv`` in that checkout); no release run of the
+mended top has been made. Release 1.0 is the design of commit d83bacc, which one ``make
 signoff`` built from an empty build folder and signed off at both levels (c13
 for the partition, c12 again byte for byte, and t20 for the top), and whose
 release runs (``signoff run --release``) pass at both levels. The views
@@ -350,32 +353,32 @@ pins. The top's own registers hang on a separate branch from the root.
      - Figure
      - Source
    * - Partition ``clk`` pins (taps), late, on sign-off's parasitics
-     - 242.4 to 244.4 ps (FF 155.5 to 157.3 ps)
-     - run t20 with c13, ``tap_spread.tcl``
+     - 262.6 to 267.5 ps (FF 165.9 to 169.6 ps)
+     - run t21 with c14, ``tap_spread.tcl``
    * - Spread of the four taps, SS and FF (limit 25 ps)
-     - 1.99 ps, 1.79 ps
-     - run t20 with c13, ``tap_spread.tcl``
+     - 4.91 ps, 3.73 ps
+     - run t21 with c14, ``tap_spread.tcl``
    * - Partition port registers, mean, from the partition's ``clk`` pin
      - 260.2 ps
      - run c13 (as c12), written beside the views
    * - Top boundary flops against the partition port flops, late and early
        (limit 30 ps)
-     - SS 10.5 ps and 10.8 ps; FF 10.1 ps and 9.7 ps
-     - run t20 with c13, ``arrival_gap.tcl``
+     - SS 11.2 ps and 12.1 ps; FF 16.3 ps and 15.1 ps
+     - run t21 with c14, ``arrival_gap.tcl``
    * - Top registers, insertion and skew
-     - 541.2 ps, 58.7 ps
-     - run t20, ``clock_report.tcl``
+     - 571.8 ps, 73.8 ps
+     - run t21, ``clock_report.tcl``
    * - ``axi_clk`` registers, insertion (limit 700 ps)
-     - 496.8 ps
-     - run t20, ``clock_report.tcl``
+     - 511.6 ps
+     - run t21, ``clock_report.tcl``
    * - All registers of both levels, insertion and skew (limits 600 ps,
        100 ps)
-     - 541.2 ps, 77.0 ps (FF: 357.1 ps, 68.4 ps)
-     - run t20 with c13, flat
+     - 571.8 ps, 87.3 ps (FF: 381.5 ps, 82.5 ps)
+     - run t21 with c14, flat
 
 The port registers of every partition therefore see ``clk`` about 505 ps
-after the top's pin at SS (504.5 ps, mean of the late arrivals on t20 with
-c13, ``arrival_gap.tcl``) and 318 ps at FF, and the port budgets below count
+after the top's pin at SS (526.6 ps, mean of the late arrivals on t21 with
+c14, ``arrival_gap.tcl``; 504.5 ps on t20) and 330 ps at FF (318 ps on t20), and the port budgets below count
 from such mean arrivals. The Liberty views
 carry each level's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
@@ -613,7 +616,7 @@ Flat margins at the four placements
 
 The margins below come from the budget table over both levels
 (``scripts/budget_margins.tcl``, ``make measure-budgets``) on the top's run
-t20 with partition run c13 and the extraction of t20's sign-off; the tables
+t21 with partition run c14 and the extraction of t21's sign-off; the tables
 are written by ``scripts/budget_table.py`` from that table. Each is the
 partition's budget less the share that the top uses at each placement, from
 the mean clock arrival at that placement's registers, worst over the group's
@@ -623,15 +626,17 @@ sample budget is 650 ps in every mode.
 
 .. include:: integration_budgets.rst
 
-Every budget holds on t20 with c13, at each placement, in every mode, at SS
-and FF. The closest on the setup side is the link inputs in ``func`` at SS
-(+20.9 ps), and on the hold side the link inputs in ``shift`` at FF
-(+32.8 ps). On t17 with c12 one budget broke on the hold side: ``u_ch0``'s
+Every budget holds on t21 with c14, at each placement, in every mode, at SS
+and FF. The closest on the setup side is the sample inputs in ``func`` at SS
+(+19.3 ps, ``smp_data[18]`` of ``u_ch0``), and on the hold side the link
+inputs in ``shift`` at FF (+29.4 ps, ``mark_in[10]`` of ``u_ch2``). On t20
+with c13 they were the link inputs, +20.9 ps and +32.8 ps. On t17 with c12 one budget broke on the hold side: ``u_ch0``'s
 ``sum_data[90]`` needed the partition to hold it 66.2 ps after the mean
 arrival at SS, 6.2 ps more than the -60 ps budget gives; flat hold was met
 only because the partition holds its outputs longer than its budget asks.
 The top's flow now holds itself to the min side through the min views
-(above), and the link outputs' min side reads +49.5 ps on t20.
+(above), and the link outputs' min side reads +33.0 ps on t21 (+49.5 ps on
+t20).
 
 On t15 with c8, three setup-side budgets broke in ``func`` at SS
 (``cfg_wdata[0]`` of ``u_ch1``: 693.7 ps of 640; ``scan_in[3]`` of ``u_ch3``:
@@ -679,13 +684,14 @@ since their drops add.
      - Measured
    * - ``psr_channel``
      - 1%
-     - 0.30% (VDD) and 0.29% (VSS) (run c12, sign-off); c9 0.32% and 0.31%
+     - 0.30% (VDD) and 0.29% (VSS) (runs c12 and c14, sign-off); c9 0.32% and 0.31%
    * - ``psr_top``
      - 2%
-     - VDD 1.49%, VSS 1.43% (run t17 with c12, sign-off, grid G12 with five
-       feed points a pad, on the earlier map whose VDD and VSS pads
-       overlapped; not yet measured on the map above); run t7's grid read 4.31% and 4.94%. With c12's
-       share, 1.79% and 1.73% against 3% (``ir_budget.py``)
+     - VDD 1.45%, VSS 1.53% (run t21 with c14, sign-off, on the bump map
+       above); with c14's share, 1.75% and 1.82% against 3%
+       (``ir_budget.py``). On the earlier map, whose VDD and VSS pads
+       overlapped, t17 read 1.49% and 1.43%; run t7's grid read 4.31% and
+       4.94%
 
 Keep-out
 ========
@@ -829,18 +835,19 @@ estimates:
 What stays open
 ===============
 
-Nothing stands in ``signoff/pending``: both levels pass sign-off and its
-release bars. The README lists the weaknesses that were seen and left. For
+Nothing stands in ``signoff/pending``: both levels of the mended RTL (c14 and
+t21) pass sign-off; the partition passes its release bars, and the top's
+release run was last made on release 1.0's t20. The README lists the weaknesses that were seen and left. For
 the chip they mean:
 
 * The ECO stage on the routed top is in the flow but off by default: its one
   run (t9e) met functional hold and lost setup and slew in its second
   detailed route.
-* The closest max-side budget margin at the partition's ports is +20.9 ps
-  (link inputs, ``func`` at SS, t20 with c13). It is inside the block and
+* The closest max-side budget margin at the partition's ports is +19.3 ps
+  (sample inputs, ``func`` at SS, t21 with c14). It is inside the block and
   needs nothing from the chip, but a change of the partition's views would
   have to keep within it.
-* The top's hold buffers take 9.56% of its cell area (limit 10%), so a
+* The top's hold buffers take 9.53% of its cell area (limit 10%, t21), so a
   respin with later partition outputs has little room for more.
 * The top's own repair sessions may use HB4xp67 hold buffers, which the
   stages' dont-use list names; sign-off passes with them.

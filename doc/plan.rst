@@ -1129,9 +1129,8 @@ of the registers that drive their inputs, since the fakeram inputs need about
    * - top boundary flops against partition port flops (mean arrival)
      - 30 ps
 
-Measured on the top's run t20 with partition run c13 (the pair that ``make
-signoff`` built from an empty build folder and signed off), by the project's
-clock scripts on sign-off's extraction:
+Measured on the top's run t21 with partition run c14 (the mended RTL, signed
+off at both levels), by the project's clock scripts on sign-off's extraction:
 
 .. list-table:: Clock figures measured
    :header-rows: 1
@@ -1141,29 +1140,32 @@ clock scripts on sign-off's extraction:
      - SS
      - FF
    * - ``clk`` pin to partition taps (late)
-     - 242.4 to 244.4 ps
-     - 155.5 to 157.3 ps
+     - 262.6 to 267.5 ps
+     - 165.9 to 169.6 ps
    * - tap spread (late / early)
-     - 1.99 / 1.78 ps
-     - 1.79 / 1.62 ps
-   * - tap to the partition's port registers (mean, c13)
+     - 4.91 / 4.42 ps
+     - 3.73 / 3.24 ps
+   * - tap to the partition's port registers (mean, c14 as c13)
      - 260.2 ps
      -
-   * - the partition's registers from its ``clk`` pin (c13)
+   * - the partition's registers from its ``clk`` pin (c14)
      - 243.5 to 316.0 ps, skew 72.6 ps
      -
-   * - the top's own registers: plan target and insertion
-     - 528.6 ps, 482.6 to 541.2 ps (skew 58.7 ps)
+   * - the top's own registers: insertion
+     - 497.9 to 571.8 ps (skew 73.8 ps)
      -
    * - all ``clk`` registers of both levels: insertion and skew
-     - 541.2 ps, 77.0 ps
-     - 357.1 ps, 68.4 ps
+     - 571.8 ps, 87.3 ps
+     - 381.5 ps, 82.5 ps
    * - ``axi_clk`` registers: insertion
-     - 496.8 ps
-     - 297.1 ps
+     - 511.6 ps
+     - 302.5 ps
    * - top boundary flops against partition port flops (late / early)
-     - 10.5 / 10.8 ps
-     - 10.1 / 9.7 ps
+     - 11.2 / 12.1 ps
+     - 16.3 / 15.1 ps
+
+On release 1.0's t20 with c13 the same figures were 242.4 to 244.4 ps to the
+taps, a spread of 1.99 ps, 541.2 ps and 77.0 ps over both levels at SS.
 
 Power
 =====

@@ -354,13 +354,13 @@ something is linked in the last column.
      - `rtl_mends_c14_t21`_
    * - t21
      - top
-     - from synthesis on c14 with the trend and clear-order mends, 12 threads; stopped in its detailed route (session end); global routes: setup +0.2, hold +18.1
-     - not routed
-     - -
-     - -
-     - 0 (global)
-     - not run
-     - -
+     - from synthesis on c14 with the trend and clear-order mends, 12 threads; first detailed route stopped (session end), second 2 h 0 min; first sign-off FAIL (FF hold -2.6 at an SRAM input), mended by the swap stage's hold session (one flop LVT to RVT); sign-off PASS (28); IR 1.45% / 1.53% on the staggered bump map
+     - +6.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 62,234
      - `rtl_mends_c14_t21`_
 
 Trials that decided the grid and the register clock plan of run t8 ran on run

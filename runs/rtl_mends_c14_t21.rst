@@ -1,13 +1,13 @@
-=========================================================================
-Trend restart and clear order mended: partition c14, top t21 (unfinished)
-=========================================================================
+=============================================================
+Trend restart and clear order mended: partition c14, top t21
+=============================================================
 
 These commits mend two faults in the top's RTL that lost or falsified data
 that the host asked for, move the top's IR sources to a bump map that a chip
 can build, count every hold buffer, and lay both levels out again from an
-empty build folder. The partition's RTL did not change. The partition (c14)
-is signed off; the top (t21) was in its detailed route when the session
-that ran it ended, so the mended top is not yet signed off.
+empty build folder. The partition's RTL did not change. Both are signed
+off: the partition (c14) and, after one FF hold miss of 2.6 ps was taken by a
+new hold swap in the swap stage, the top (t21).
 
 The two faults
 --------------
@@ -112,8 +112,8 @@ The partition's scan shift (4 chains, 2,380 shift cycles, 195 s in Icarus)
 and the four-state simulation on the mended RTL and with c14's netlist as
 the partitions (1,236 cycles each) pass.
 
-Top t21 (unfinished)
---------------------
+Top t21
+-------
 
 The top's flow ran from synthesis on c14's views at 12 threads from 04:17.
 Its stages up to the global routes took 1 h 28 min, against about an hour at
@@ -143,11 +143,89 @@ Its stages up to the global routes took 1 h 28 min, against about an hour at
      - setup -107.1 ps before, +0.2 ps after (hold +18.1 ps)
      - -54.2 ps before, -0.6 ps after (hold +16.4 ps)
 
-Its detailed route started at 05:45. It was 80% through its first pass
-(9,679 violations, 29.4 GB) after 33 minutes, and 30% through its second
-(12,917 violations, 31.7 GB) after 1 h 18 min, when it was stopped at 07:03
-because the session had to land its work. Not run on the mended top: the detailed
-route and the stages after it, its sign-off, flat timing, the clock, budget
-and hold-area measurements, its scan shift, the IR check on the new bump map
-and ``ir_budget.py``, and the hand-off views. The figures of t20 (release
-1.0) stand for the old RTL only.
+The first detailed route (from 05:45) was stopped at 07:03 in its second
+pass, when that session had to land its work. The next session ran ``make
+top-final`` in the same build folder, which started the detailed route
+again from the global routes' database at 14:22 (12 threads). It took
+2 h 0 min and 33.2 GB at its peak: 17,451 violations after the first pass
+(35 min), then 1,952, 1,102, 32, 3, 3 and 0 after the seventh.
+
+The swap stage then read, on its own extraction, -9.8 ps of setup at SS
+(``u_merge.slot_entry[3][92]`` and two partition data inputs of ``u_ch0``),
+and four buffers swapped to SLVT took it to +6.3 ps (hold at SS +19.5 ps).
+
+First sign-off (``make signoff-top``, 16:25 to 17:14, ``-j 14``)::
+
+    SIGNOFF FAIL psr_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail hold/func/FF: -0.002555 ns (at least 0), u_hist.g_channel[3].u_channel.ram_wdata[73]$_SDFFCE_PN0P_/QN to u_hist.g_channel[3].u_channel.u_ram.u_ram/wd_in[73]; 1 of 23898 endpoints miss, by 0.002555 ns in all
+
+and the same endpoint in ``shift`` and ``capture``. Setup at SS was +6.3 ps,
+the swap stage's own figure; the next hold endpoint at FF had +6.0 ps. The
+missing path runs from the flop (LVT, 37.1 ps clock to QN at FF) through a
+hold buffer and an inverter that are RVT already into the SRAM's data input,
+whose clock pin the SRAM clock buffer reaches through 101.7 ps of wire at
+FF, so the input needs 50 ps of hold after a late edge. The global routes'
+fast sessions had timed it on estimated wires.
+
+Mend (commit e6026ec): the swap stage starts a session with the fast corner
+alone, which takes every FF hold endpoint under 3 ps by swapping the cell
+nearest the endpoint that has a slower twin (SLVT to LVT, LVT to RVT); the
+setup plan makes those swaps first and never swaps those cells back. A probe
+on the final database with sign-off's own FF and SS extraction gave, with
+the flop swapped to RVT, +6.0 ps of hold on the path and +296 ps on the
+flop's worst setup path at SS. The stage's make recipe did not change, so
+``make top-final`` reran the swap and final stages only (12 minutes). The
+hold session swapped the one flop (hold -2.6 ps before, +5.6 ps after on its
+own extraction); the setup plan made the same four SLVT swaps as before. The
+flow's extraction of the new final database differs from the first only in
+the master named on that flop's three pins.
+
+Second sign-off (``signoff run signoff/psr_top.toml -j 11 --record``, 17:35
+to 18:29, beside the measurements)::
+
+    SIGNOFF PASS psr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+setup +6.3 ps at SS (``func``), hold +6.0 ps at FF (the next endpoint; the
+swapped path reads +6.0 ps as well), 48,237 synthesized cells, cell area
+9,690 um2, 566,916 um of wire, 129.3 mW, DRC on 245 of 1,225 windows clean
+(markers of the 18 rules that stock blocks break are not judged), bench 15 of
+15 on the final netlist, mutants with survivors 4 and 23 as in CI. ``lock``
+was not applicable in the build checkout; ``signoff run --only lock`` passes
+at both levels in the project's checkout. IR on the staggered bump map: VDD
+1.45% and VSS 1.53% (worst 10.14 mV and 10.71 mV), against the 2% share;
+``ir_budget.py`` with c14's share gives 1.75% and 1.82% against 3%. The map of
+the VSS rail is ``doc/img/psr_top_ir_t21_vss.png`` (``scripts/ir_map.py``
+from the sign-off voltage file, ``--ground --die 344 --bin 1.0 --scale-mv
+12`` with the four partition outlines).
+
+Own checks on t21 with c14 (``make -k -j2 measure-taps measure-clocks
+measure-arrival-gap measure-hold-area measure-vt-share measure-channels
+measure-flat measure-budgets`` with ``MEASURE_TOP_PARASITICS`` at the first
+sign-off's extraction, whose wires are the final database's; then ``make
+measure-ir``, ``scan-shift``, ``floorplan-final`` and ``views``), all pass:
+
+* flat timing: ``func`` setup +6.3 ps (SS) and +255.8 ps (FF), hold +19.6 ps
+  (SS) and +6.0 ps (FF, the swapped SRAM input); ``shift`` hold +31.8 ps (SS)
+  and +11.8 ps (FF); ``capture`` hold +26.1 ps (SS) and +6.0 ps (FF); test
+  modes' setup +454.1 ps (SS);
+* clocks: flat ``clk`` insertion 571.8 ps and skew 87.3 ps at SS (381.5 ps
+  and 82.5 ps at FF), the top alone 571.8 ps and 73.8 ps, ``axi_clk`` 511.6 ps;
+  taps 262.6 to 267.5 ps at SS, spread 4.91 ps (SS) and 3.73 ps (FF);
+  boundary flops 11.2 ps (SS) and 16.3 ps (FF) from the partitions' port
+  flops;
+* port budgets: 288 rows, none negative; closest +19.3 ps (sample inputs,
+  ``func`` SS, ``u_ch0`` ``smp_data[18]``) and, on the min side, +29.4 ps
+  (link inputs, ``shift`` FF);
+* hold buffers 9.53% of the top's cell area (9,058 buffers, no ECO pads),
+  8.76% of the partition's; SLVT 4.50% (top); channels 10.01 um;
+* the top's 20 scan chains flush (Verilator, 5,582 shift cycles, 165 s); the
+  floorplan check passes on both final databases; ``make views`` wrote the
+  46 hand-off files (manifest commit e6026ec, dirty for ``runs/signoff.csv``).
+
+Against t20, the mended top's clock is later and wider: 571.8 ps of SS
+insertion against 541.2 ps (limit 600 ps, the plan's target 550 ps), 87.3 ps
+of skew over both levels against 77.0 ps, and the taps 20 ps later. Its cause
+was not looked into in this run.
+
+Not run on t21: ``signoff run --release`` for the top, and mutant draws
+other than the default one.
