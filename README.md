@@ -23,7 +23,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 - The top's swap stage after the detailed route now also takes the last FF hold misses, by swapping the cell nearest the endpoint to a slower threshold voltage in a session with the fast corner alone (commit e6026ec). t21's first sign-off missed hold by 2.6 ps at one SRAM data input; the stage swapped the launching flop from LVT to RVT and the second sign-off passed.
 - The top's flow is pinned at 12 threads (it was 8).
 
-The record is [runs/rtl_mends_c14_t21.rst](runs/rtl_mends_c14_t21.rst). CI (`.ci/run` on a clean clone) passed at 59d16ce in 28 min 31 s with the machine loaded.
+The record is [runs/rtl_mends_c14_t21.rst](runs/rtl_mends_c14_t21.rst). CI (`.ci/run` on a clean clone with an empty HOME) passed at f226921 in about 23 minutes (and at 59d16ce in 28 min 31 s with the machine loaded).
 
 | Level | Run | Whole sign-off (`make signoff` parts, fdc7273 to e6026ec) | `signoff run --release` |
 |---|---|---|---|
