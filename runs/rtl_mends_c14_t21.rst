@@ -189,7 +189,9 @@ setup +6.3 ps at SS (``func``), hold +6.0 ps at FF (the next endpoint; the
 swapped path reads +6.0 ps as well), 48,237 synthesized cells, cell area
 9,690 um2, 566,916 um of wire, 129.3 mW, DRC on 245 of 1,225 windows clean
 (markers of the 18 rules that stock blocks break are not judged), bench 15 of
-15 on the final netlist, mutants with survivors 4 and 23 as in CI. ``lock``
+15 items on the RTL, gate simulation 24 of 24 (the twelve bench runs on the
+synthesized and on the final netlist, each from seed1, seed2, seed3 and
+ones), mutants with survivors 4 and 23 as in CI. ``lock``
 was not applicable in the build checkout; ``signoff run --only lock`` passes
 at both levels in the project's checkout. IR on the staggered bump map: VDD
 1.45% and VSS 1.53% (worst 10.14 mV and 10.71 mV), against the 2% share;

@@ -59,7 +59,7 @@ RTL frozen, with one change after freeze (the percentile unit registers each bin
 Figures below name their run and commit. Top figures marked t21 are of the mended RTL, from its sign-off at e6026ec and the own checks on the same databases; those of t20 are of the old RTL. The bench, coverage and mutant figures are from the CI run at 59d16ce and c14's sign-off (the mended RTL), c14 from `make signoff` at fdc7273; the release 1.0.1 runs at 788809d; c13 and t20 from `make signoff` at d83bacc (the own checks in the same `make signoff`); the release runs at d83bacc (partition) and ab60c31 (top); run c12 measured at 35ce214; t17 with c12 signed off at ae1c7d4 and measured at fb71f8d and ae1c7d4; the function figures are from commit c2256fb.
 
 Closed:
-- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs, two of which play two case files each, pass under `signoff run --only bench` at both levels on the mended RTL and in the gate simulations of c14's sign-off runs (the top's gate simulation of the mended RTL is not run), among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.81% of branches, partition 100% and 100% (CI at 59d16ce). Coverage and mutants are judged in CI.
+- RTL of every unit at full size (`LANES` = 4), the Python reference model and the self-checking bench: 12 runs, two of which play two case files each, pass under `signoff run --only bench` at both levels on the mended RTL and in the gate simulations of c14's and t21's sign-off runs (every run on the synthesized and on the final netlist, each from four initial states), among them the review cases S5 and S6 (in `+test=pct`) and every reset case of the requirements (`+test=reset`, `+test=reset_sweep`); top coverage 100% of lines and 99.81% of branches, partition 100% and 100% (CI at 59d16ce). Coverage and mutants are judged in CI.
 - Mutants of the mended RTL (default draw, CI at 59d16ce): the partition 30 of 30 and 20 of 20, the top 28 of 30 and 20 of 20, survivors 23 (equivalent, as before) and 4 (`clear_request` inverted in the load of `clear_behind_scan`, which the test plan argues equivalent since two commands are never one clock apart; no proof run).
 - Mutants (release 1.0.1, 788809d): in the default draw and at `--seed 1`, `2` and `3`, the partition leaves no survivor and the top only 23, 95 and 16, which the test plan shows equivalent to the design (16 by `make formal`, an unbounded SymbiYosys proof under the 16-clock reset minimum, which fails as it must with two-clock resets), and 3 (below, Open). Each new check failed on a hand-applied copy of its mutant ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
 - `make signoff` runs the floorplan check on both final databases (`make floorplan-final`); on c13 and t20 both pass, and the target fails on a wrong or missing database.
